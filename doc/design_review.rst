@@ -1,0 +1,213 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and worked only from the requirements and the plan. Three reviews each
+looked for one kind of failure across the whole design: ordinary operation
+(O), limits, errors and mode changes (E), and the budgets (B). Each finding
+below came with a failing case, and the plan was changed as the fix says. No
+test exists yet, so each covering test or run is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - Neighbor records followed the parser while the binarizer ran an
+       element FIFO behind, so in a run of short P_L0_16x16 macroblocks
+       (ref_idx 1, one MVD, CBP 0, 6 parse cycles for 24 bins) the binarizer
+       saw the next macroblock as its left neighbor and coded mvd bin 0 with
+       ctxIdx 42 instead of 40.
+     - serious
+     - The neighbor unit computes all neighbor-dependent context increments
+       at parse time, and the increments travel with the elements. The 5-cycle
+       bound is measured there.
+     - ``p_slices`` (planned)
+   * - O2
+     - The record could not tell I_NxN from I_16x16, had no DC coded-block
+       flags, and lost the previous macroblock's mb_qp_delta at a row start,
+       which mb_type bin 0 of an I slice, the Intra16x16 DC coded_block_flag
+       and the mb_qp_delta context all need.
+     - serious
+     - The record gains I_NxN and I_16x16 bits and the luma, Cb and Cr DC
+       flags. The previous macroblock's mb_qp_delta flag is kept at parse time.
+     - ``workload`` with mixed I_16x16 and I_NxN neighbors and rows ending in
+       a nonzero mb_qp_delta (planned)
+   * - O3
+     - CAVLC's P_8x8ref0, which an open encoder writes with several
+       references, has no CABAC binarization, so passing elements one for one
+       could not code it.
+     - serious
+     - The parser turns it into P_8x8 with ref_idx_l0 = 0 for each partition
+       when num_ref_idx_l0_active_minus1 is above 0.
+     - ``p_slices`` with three references and P_8x8 on reference 0 (planned)
+   * - O4
+     - A one-block ping-pong buffer between parser and binarizer gave 172 bins
+       in 224 cycles (0.77 per cycle) on alternating dense and sparse 8x8
+       blocks, below the 0.9 target.
+     - serious
+     - A store between parser and binarizer lets the parser run several blocks
+       ahead. S1 later sized it at 256 positions.
+     - ``workload``, ``lane_bin_rate`` at least 0.9 (planned)
+   * - O5
+     - One shared ``s_axis_tready`` with fixed FIFO regions tied all lanes to
+       the slowest. With channels at 0.7 and 0.5 input bits per bin and a
+       round-robin DMA, lane 0 fell to 0.71 bins per cycle once its region
+       drained.
+     - serious
+     - The DMA names the lane in ``s_axis_tdest`` and follows the per-lane
+       credit ``s_axis_lane_ready``.
+     - ``workload`` with unequal channel densities, each lane at least 0.9
+       (planned)
+   * - E1
+     - A shared header engine waited for channel A's header bytes while
+       channel B's beats filled lane 1's region, and ``s_axis_tready`` then
+       fell on a B beat that AXI cannot withdraw, which deadlocked the link.
+     - serious
+     - Each lane parses its own NAL and slice headers, and the rewriter only
+       patches at the offsets the lane reports. With the credit, a waiting lane
+       never holds the link.
+     - ``backpressure`` with a split header on one lane beside long traffic on
+       another (planned)
+   * - E2
+     - The register block's gate opened only during accesses, so the counters
+       inside it stopped, ``lane_bin_rate`` read 0/0, errors went uncounted and
+       its reset never acted.
+     - serious
+     - Counters sit in the units that count. The register block's gate opens
+       during reset, during an access and while an event is pending.
+     - ``workload`` reads the counters, ``errors`` counts an error injected
+       mid-traffic (planned)
+   * - E3
+     - A core reset during a register read dropped the core's acknowledge after
+       the bridge had half seen it. After the reset the core answered the same
+       request again and reloaded its read data inside the bridge's capture
+       window, so ``reg_rdata`` could mix two values and a write could land
+       twice.
+     - serious
+     - The core's reset state crosses to the bridge. An unfinished access ends
+       with 0xFFFF_FFFF and BRIDGE_STATUS.ABORTED once the core is out of
+       reset, never during it. The register block answers only a request first
+       seen low, and its read-data register loads only while its acknowledge
+       is low.
+     - ``resets`` with a core reset at each phase of an access and an access
+       in the first cycle after each reset (planned)
+   * - E4
+     - With one PPS per channel, a stream with PPS 0 (8x8 transform) for I
+       slices and PPS 1 (weighted prediction) for P slices lost all slices
+       naming the PPS not held.
+     - serious
+     - A channel holds one SPS and PPS ids 0 to 5.
+     - ``p_slices`` with two PPS per channel (planned)
+   * - E5
+     - A 4352-pixel-wide picture (272 macroblocks, legal at level 5.1) passed
+       the scope checks, wrapped onto line SRAM word 0 at column 256 and was
+       coded corrupt without a flag.
+     - serious
+     - A picture wider than 256 macroblocks puts its SPS out of scope, so the
+       channel's slices pass through and the channel is flagged.
+     - ``errors`` with a 272-macroblock-wide SPS (planned)
+   * - E6
+     - The clock gates' enable flops reset to off, so gated flops missed the
+       synchronous reset and ``m_axis_tvalid`` stayed unknown after reset in a
+       four-state run.
+     - minor
+     - All clock gates are held open while their domain is in reset.
+     - four-state reset simulation script (planned)
+   * - B1
+     - Counting each SRAM at its flat figure put one busy lane at about 63%
+       of full load against the 55% target with three lanes.
+     - serious
+     - The one-lane and idle figures take each SRAM's power from its enable
+       duty in simulation, marked as estimates. The flat figures serve the
+       full-load IR check only.
+     - power scripts on ``workload``, ``one_lane`` and ``idle`` (planned)
+   * - B2
+     - With VDD and VSS bumps alternating on the 50 um grid and each bump fed
+       at one point, the estimated drop at full load was about 3.9% against
+       2.4%.
+     - minor
+     - The bump grid is aligned to give each arm two rows, and each bump is
+       fed at several points under its 16 um pad.
+     - sign-off ``ir`` check (planned)
+   * - B3
+     - In a picture one macroblock wide the above record was prefetched before
+       the current macroblock's record had been written.
+     - minor
+     - A read whose address matches a write in flight takes that write's
+       record.
+     - ``wide`` with pictures one and two macroblocks wide (planned)
+   * - B4
+     - The locked ceiling of 100,000 cells was read as relaxing the planned
+       size of about 50,000.
+     - minor
+     - No change. The entry is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The lane count meets
+       the size, and the count is reported against 50,000.
+     - first synthesis's cell count per lane count in runs/, sign-off
+       ``size`` check (planned)
+   * - B5
+     - The draft lock held figures that the requirements do not state, a
+       1.25 ns crossing bound, ``tready`` budgets, scan budgets, port drivers
+       and loads.
+     - minor
+     - The crossing bound left the lock and stays a plan choice in the SDC.
+       Each link's figure covers all its signals, since ``tready`` meets the
+       same DMA. Scan budgets (half the shift cycle), drivers and loads stay
+       locked, because sign-off needs them for each port with a delay.
+     - sign-off ``sdc`` check in func and shift (planned)
+
+A second review of the plan, also before design work and with nothing run,
+found three more cases. All three held for the plan, and the specification
+now carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 17 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - CAVLC may set the CBP bit of an 8x8 transform block whose four 4x4
+       blocks are all empty. CABAC has no coded_block_flag for that block and
+       cannot code it empty, and the plan had already sent the CBP before the
+       residual.
+     - serious
+     - The front holds the CBP of an 8x8-transform macroblock until its luma
+       residual is known, in a coefficient store of 256 positions, clears the
+       bits of empty blocks, and sets the chroma CBP to 1 where needed to keep
+       a nonzero mb_qp_delta.
+     - ``p_slices`` with empty 8x8 blocks, one with mb_qp_delta not 0
+       (planned)
+     - fixed in the specification, test planned
+   * - S2
+     - Passing a whole channel through once any of its parameter sets was out
+       of scope left CAVLC slices under a PPS that had already gone out
+       patched to CABAC.
+     - serious
+     - Scope is decided per PPS. A slice is transcoded only under a held,
+       patched PPS and an unchanged in-scope SPS, and copied otherwise.
+     - ``errors`` with one PPS in scope and one out on the same channel
+       (planned)
+     - fixed in the specification, test planned
+   * - S3
+     - A truncated or corrupt slice had no defined end, so its lane never
+       released the channel's ticket, and the lanes holding that channel's
+       later NAL units stopped too.
+     - serious
+     - The lane ends the slice with end_of_slice_flag 1, flushes, sends the
+       packet, counts the error, releases the ticket and discards the rest of
+       the NAL unit up to TLAST.
+     - ``errors`` with truncated and corrupt slices of a channel whose next
+       NAL unit sits in another lane (planned)
+     - fixed in the specification, test planned
