@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Build the bench's case folders (input.hex, expected.hex, counts.hex)."""
+
+import argparse
+import json
+import os
+import random
+import sys
+import time
+
+import model_link
+import packets as link
+import synthetic
+
+GENERATOR = "scripts/streams/make_cases.py"
+
+# the throughput figure needs this many bins on every lane of the workload
+WORKLOAD_BINS = 30000
+
+
+class Case:
+    """Packets of one case in the order the DMA offers them."""
+
+    def __init__(self, name, summary, lanes, seed):
+        self.name = name
+        self.summary = summary
+        self.lanes = lanes
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.channels = {}
+        self.queues = {}
+        self.notes = []
+
+    def add(self, channel, stream, lanes):
+        """Queue a stream's NAL units on a channel; lanes is the lane of
+        each unit in turn, repeated as needed."""
+        packets = []
+        for index, unit in enumerate(stream.units):
+            lane = lanes[index % len(lanes)]
+            packets.append(link.Packet(lane, channel, self.framed(unit)))
+        self.channels[channel] = {"stream": stream, "lanes": sorted(set(lanes))}
+        self.queues[channel] = packets
+        return packets
+
+    def framed(self, unit):
+        start_code = self.rng.choice([3, 4, 4])
+        draw = self.rng.random()
+        if draw < 0.7:
+            zeros = 0
+        elif draw < 0.9:
+            zeros = self.rng.randint(1, 3)
+        else:
+            zeros = self.rng.randint(9, 13)
+        return link.framed(unit, start_code, zeros)
+
+    def insert(self, channel, position, packet):
+        """Put an extra packet into a channel's queue before position."""
+        self.queues[channel].insert(position, packet)
+
+    def order(self):
+        """Merge the channel queues, each kept in order, in random turns."""
+        queues = {channel: list(packets) for channel, packets in self.queues.items()}
+        merged = []
+        while any(queues.values()):
+            channel = self.rng.choice([c for c, q in queues.items() if q])
+            merged.append(queues[channel].pop(0))
+        return merged
+
+
+# case definitions
+
+def workload_streams(scratch):
+    """Dense intra streams of unequal density, one per lane."""
+    settings = [("intra_dense", 6, 1), ("intra_medium", 3, 2), ("intra_light", 0, 4),
+                ("intra_medium", 10, 1)]
+    streams = []
+    for index, (setting, noise, frames) in enumerate(settings):
+        stream = synthetic.x264_stream(f"{setting}_{index}", setting, 64, 48, frames,
+                                       noise=noise, seed=11 + index, scratch=scratch)
+        streams.append(stream)
+    return streams
+
+
+def case_workload(lanes, scratch):
+    case = Case("workload", "every lane on dense I slices of unequal density", lanes, 101)
+    streams = workload_streams(scratch)
+    for channel in range(max(3, lanes)):
+        case.add(channel, streams[channel], [channel % lanes])
+    return case
+
+
+def case_one_lane(lanes, scratch):
+    case = Case("one_lane", "the workload's channels on lane 0 only", lanes, 101)
+    streams = workload_streams(scratch)
+    for channel in range(max(3, lanes)):
+        case.add(channel, streams[channel], [0])
+    return case
+
+
+def case_idle(lanes, scratch):
+    case = Case("idle", "parameter sets of two channels, then nothing", lanes, 103)
+    case.add(0, synthetic.parameters_only(), [0])
+    case.add(1, synthetic.parameters_only(sps_id=1), [1])
+    return case
+
+
+def case_p_slices(lanes, scratch):
+    case = Case("p_slices", "P slices on several references, two PPS per channel, "
+                "one channel alternating between two lanes", lanes, 104)
+    case.add(0, synthetic.p_references(7), [0, 1 % lanes])
+    refs = synthetic.x264_stream("x264_refs", "inter_refs", 64, 48, 8, noise=3, seed=21,
+                                 scratch=scratch)
+    case.add(1, refs, [1 % lanes])
+    weighted = synthetic.x264_stream("x264_weighted", "inter_weighted", 64, 48, 6,
+                                     noise=2, seed=22, scratch=scratch)
+    case.add(2, weighted, [2 % lanes])
+    return case
+
+
+def case_wide(lanes, scratch):
+    case = Case("wide", "256 macroblocks wide with I_PCM and level escapes, "
+                "and one macroblock wide", lanes, 105)
+    case.add(0, synthetic.wide_stream(8), [0])
+    case.add(1, synthetic.narrow_stream(9), [1 % lanes])
+    return case
+
+
+def case_errors(lanes, scratch):
+    case = Case("errors", "out-of-scope parameter sets, dropped and broken slices, "
+                "link errors", lanes, 106)
+    slots = synthetic.pps_slots_stream(10)
+    case.add(0, slots, [0])
+    cabac = case.add(1, synthetic.cabac_pps_stream(12, model_link.transcode_channel),
+                     [1 % lanes])
+    too_wide = synthetic.sps_272_stream(13)
+    case.add(2, too_wide, [2 % lanes])
+    interlaced = synthetic.interlaced_stream(14)
+    case.add(3, interlaced, [0])
+    with_b = synthetic.x264_stream("x264_b", "with_b", 32, 32, 5, noise=3, seed=23,
+                                   scratch=scratch)
+    case.add(4, with_b, [1 % lanes])
+    # consecutive units of the broken stream sit on different lanes
+    case.add(5, synthetic.broken_stream(15), list(range(lanes)))
+    case.add(6, synthetic.parameter_variants_stream(17), [2 % lanes])
+
+    # Slices with a bad start code: a nonzero byte before it, or none at all.
+    # Slices make a wrongly accepted packet show up as an extra output.
+    case.insert(0, 4, link.Packet(0, 0, b"\x00\x07\x00\x00\x01" + slots.units[-1]))
+    case.insert(3, 3, link.Packet(0, 3, interlaced.units[-1]))
+    case.notes.append("channel 0: a slice with 0x07 before its start code")
+    case.notes.append("channel 3: a slice without a start code")
+
+    if lanes < 4:
+        case.insert(2, 1, link.Packet(lanes, 2, link.framed(interlaced.units[-1])))
+        case.notes.append(f"channel 2: a small slice sent to lane {lanes}")
+
+    # a beat of channel 4 inside a packet of channel 1
+    target = max(range(len(cabac)), key=lambda index: len(cabac[index].data))
+    cabac[target].switch_beats = (2,)
+    cabac[target].switch_channel = 4
+    case.notes.append("channel 1: one beat tagged channel 4 inside its longest packet")
+    return case
+
+
+def case_short(lanes, scratch):
+    case = Case("short", "a few small NAL units for reset and register runs", lanes, 107)
+    case.add(0, synthetic.short_stream(16), list(range(lanes)))
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "one_lane": case_one_lane,
+    "idle": case_idle,
+    "p_slices": case_p_slices,
+    "wide": case_wide,
+    "errors": case_errors,
+    "short": case_short,
+}
+
+
+# output
+
+def build(case, out):
+    beats = link.interleave(case.order(), case.seed)
+    packets, bad_lane, switched = link.link_packets(beats, case.lanes)
+    result = model_link.transcode(beats, case.lanes)
+
+    folder = os.path.join(out, case.name)
+    os.makedirs(folder, exist_ok=True)
+    link.write_input(os.path.join(folder, "input.hex"), beats)
+    link.write_expected(os.path.join(folder, "expected.hex"), result.outputs)
+    link.write_counts(os.path.join(folder, "counts.hex"), result.counts)
+
+    channels = {}
+    for channel, entry in sorted(case.channels.items()):
+        stream = entry["stream"]
+        channels[str(channel)] = {
+            "stream": stream.name, "lanes": entry["lanes"], "compare": stream.compare,
+            "dropped_pictures": stream.dropped_pictures, "notes": stream.notes,
+        }
+    manifest = {
+        "generator": GENERATOR,
+        "command": f"python3 {GENERATOR} --lanes {case.lanes} --out tests/cases",
+        "case": case.name,
+        "summary": case.summary,
+        "lanes": case.lanes,
+        "seed": case.seed,
+        "beats": len(beats),
+        "input_packets": len(packets),
+        "output_packets": len(result.outputs),
+        "expected_bytes": sum(len(data) for _, data in result.outputs),
+        "lane_bins": result.lane_bins,
+        "lane_nals": result.lane_nals,
+        "lane_mbs": result.lane_mbs,
+        "link_errors": {"bad_lane_beats": bad_lane, "channel_switch_beats": switched},
+        "notes": case.notes,
+        "channels": channels,
+    }
+    with open(os.path.join(folder, "manifest.json"), "w") as handle:
+        json.dump(manifest, handle, indent=1, sort_keys=True)
+        handle.write("\n")
+    return manifest
+
+
+def write_readme(out, manifests, lanes):
+    lines = [
+        "Bench cases",
+        "===========",
+        "",
+        "The case folders in the table below are generated, every file in them, by",
+        f"``{GENERATOR}`` from synthetic pictures and the reference model. They",
+        "are not edited by hand. All of them are rebuilt with",
+        "",
+        "::",
+        "",
+        f"    python3 {GENERATOR} --lanes {lanes} --out tests/cases",
+        "",
+        "Each folder holds ``input.hex`` (one input beat a line), ``expected.hex``",
+        "(the model's output packets), ``counts.hex`` (lane and error counters)",
+        "and ``manifest.json`` (what the case contains and how its channels are",
+        "checked by ``tests/test_streams.py``).",
+        "",
+        f"The sizes are those for LANES = {lanes}.",
+        "",
+    ]
+    rows = [("case", "beats", "expected bytes", "bins per lane", "contents")]
+    for manifest in manifests:
+        used = manifest["lane_bins"][:lanes]
+        rows.append((manifest["case"], str(manifest["beats"]), str(manifest["expected_bytes"]),
+                     " ".join(str(value) for value in used), manifest["summary"]))
+    widths = [max(len(row[column]) for row in rows) for column in range(5)]
+    rule = "  ".join("=" * width for width in widths)
+    lines.append(rule)
+    for index, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    with open(os.path.join(out, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lanes", type=int, default=3, choices=[2, 3, 4],
+                        help="LANES of the design (default 3)")
+    parser.add_argument("--out", default="tests/cases", help="folder of the case folders")
+    parser.add_argument("--scratch", default="build/streams",
+                        help="folder for the encoder's temporary files")
+    parser.add_argument("cases", nargs="*", help="cases to build (all by default)")
+    args = parser.parse_args()
+
+    os.makedirs(args.scratch, exist_ok=True)
+    names = args.cases or list(CASES)
+    manifests = []
+    for name in names:
+        started = time.time()
+        case = CASES[name](args.lanes, args.scratch)
+        manifest = build(case, args.out)
+        manifests.append(manifest)
+        print(f"{name}: {manifest['beats']} beats, {manifest['expected_bytes']} bytes out, "
+              f"bins {manifest['lane_bins'][:args.lanes]}, {time.time() - started:.1f} s")
+        if name == "workload" and min(manifest["lane_bins"][:args.lanes]) < WORKLOAD_BINS:
+            print(f"workload: a lane codes fewer than {WORKLOAD_BINS} bins", file=sys.stderr)
+            return 1
+    if not args.cases:
+        write_readme(args.out, manifests, args.lanes)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

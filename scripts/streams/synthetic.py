@@ -1,0 +1,434 @@
+"""Test streams: encoder output and streams from the syntax writer."""
+
+import random
+from collections import Counter
+from dataclasses import dataclass, field
+
+import cavlc_writer as writer
+import encoder
+import macroblocks
+import nal
+from model_link import BitReader
+from cavlc_writer import INTER, INTRA_NXN, INTRA_16X16, INTRA_PCM, Pps, SliceHeader, Sps
+
+
+@dataclass
+class Stream:
+    """One channel's NAL units and what the decode check expects of them."""
+    name: str
+    units: list
+    compare: bool = True
+    dropped_pictures: int = 0
+    notes: dict = field(default_factory=dict)
+
+
+class Sequence:
+    """Pictures of one SPS written with the syntax writer."""
+
+    def __init__(self, seed, sps, pps_list):
+        self.rng = random.Random(seed)
+        self.sps = sps
+        self.pps = {pps.pps_id: pps for pps in pps_list}
+        self.units = [writer.sps_unit(sps)] + [writer.pps_unit(pps) for pps in pps_list]
+        self.frame_num = 0
+        self.pictures = 0
+        self.references = 0
+        self.stats = Counter()
+        self.header_bits = 0
+
+    def notes(self, **extra):
+        """Contents of the stream for the case manifest."""
+        notes = dict(extra)
+        notes["macroblocks"] = dict(sorted(self.stats.items()))
+        notes["longest slice header bits"] = self.header_bits
+        return notes
+
+    def add_pps(self, pps):
+        self.pps[pps.pps_id] = pps
+        self.units.append(writer.pps_unit(pps))
+
+    def picture(self, slice_type, style, pps_id=0, slices=None, explicit=None,
+                references=None, reference=True, units=True, **header_fields):
+        """Write one picture and return its slice NAL units.
+
+        slices lists the macroblock count of each slice (one slice by
+        default). explicit maps macroblock addresses to macroblock
+        dictionaries, or to functions of the slice writer that return one.
+        references is the active reference count of a P picture; it
+        defaults to every reference held, up to the PPS default.
+        """
+        sps = self.sps
+        pps = self.pps[pps_id]
+        total = sps.width_mbs * sps.height_mbs
+        slices = slices or [total]
+        idr = self.pictures == 0 and slice_type == writer.I_SLICE
+        if idr:
+            self.frame_num = 0
+            self.references = 0
+        picture = writer.Picture(sps)
+        out = []
+        first = 0
+        max_poc = 1 << (sps.log2_max_poc_lsb_minus4 + 4)
+        max_frame = 1 << (sps.log2_max_frame_num_minus4 + 4)
+        for count in slices:
+            header = SliceHeader(slice_type, first_mb=first, pps_id=pps_id,
+                                 frame_num=self.frame_num % max_frame, idr=idr,
+                                 poc_lsb=(2 * self.pictures) % max_poc,
+                                 ref_idc=3 if reference else 0)
+            if slice_type == writer.P_SLICE:
+                active = references or min(self.references, pps.num_ref_idx_default)
+                if active != pps.num_ref_idx_default:
+                    header.num_ref_idx_active = active
+            for key, value in header_fields.items():
+                setattr(header, key, value)
+            slice_writer = writer.SliceWriter(sps, pps, picture, header)
+            for address in range(first, first + count):
+                item = (explicit or {}).get(address)
+                if item is None:
+                    macroblocks.fill_slice(self.rng, slice_writer, style, 1)
+                    continue
+                if callable(item):
+                    item = item(slice_writer, self.rng)
+                if item == "skip":
+                    slice_writer.skip()
+                else:
+                    slice_writer.macroblock(item)
+            out.append(slice_writer)
+            first += count
+        for slice_writer in out:
+            self.header_bits = max(self.header_bits, slice_writer.header_bits)
+            for key, value in slice_writer.stats.items():
+                if key == "largest level":
+                    self.stats[key] = max(self.stats[key], value)
+                else:
+                    self.stats[key] += value
+        self.pictures += 1
+        if reference:
+            self.frame_num += 1
+            self.references = min(self.references + 1, sps.max_num_ref_frames)
+        if not units:
+            return out
+        unit_list = [slice_writer.unit() for slice_writer in out]
+        self.units += unit_list
+        return unit_list
+
+
+# x264 streams
+
+def x264_stream(name, setting, width, height, frames, noise=0, seed=1,
+                keep_sei=False, scratch=None):
+    data = encoder.encode(setting, width, height, frames, noise=noise, seed=seed,
+                          scratch=scratch)
+    units = [unit for unit in nal.split(data) if keep_sei or nal.kind(unit) != nal.SEI]
+    dropped = 0
+    for unit in units:
+        if nal.kind(unit) in (nal.SLICE, nal.IDR) and _slice_type(unit) == writer.B_SLICE:
+            dropped += 1
+    return Stream(name, units, dropped_pictures=dropped,
+                  notes={"encoder": encoder.version(),
+                         "options": " ".join(encoder.BASE_OPTIONS + encoder.SETTINGS[setting]),
+                         "size": f"{width}x{height}", "frames": frames})
+
+
+def _slice_type(unit):
+    start = nal.unescape(unit[1:12])
+    reader = BitReader(start, limit=8 * len(start))
+    reader.ue()
+    return reader.ue() % 5
+
+
+# explicit macroblocks
+
+def inter_cbp0(reference, mvd):
+    return {"kind": INTER, "shape": "16x16", "refs": [reference], "mvds": [mvd],
+            "cbp": (0, 0), "transform_8x8": 0}
+
+
+def empty_8x8(kind, block8, qp_delta, other_luma=0, chroma=0):
+    """An 8x8-transform macroblock whose luma 8x8 block8 has its CBP bit set
+    and no coefficient. other_luma adds CBP bits of coded 8x8 blocks."""
+
+    def build(slice_writer, rng):
+        if kind == INTER:
+            mb = {"kind": INTER, "shape": "16x16", "refs": [0], "mvds": [(1, -1)]}
+        else:
+            mb = {"kind": INTRA_NXN, "modes": [2, 2, 2, 2], "chroma_mode": 0}
+        mb["transform_8x8"] = 1
+        mb["luma"] = []
+        for index in range(4):
+            levels = [0] * 64
+            if other_luma & (1 << index):
+                levels[0] = rng.choice([-3, 2, 5])
+                levels[rng.randrange(1, 64)] = rng.choice([-1, 1, 7])
+            mb["luma"].append(levels)
+        mb["chroma_dc"] = [[1, 0, 0, -1], [0, 2, 0, 0]]
+        mb["chroma_ac"] = [[[0] * 15 for _ in range(4)] for _ in range(2)]
+        mb["chroma_ac"][0][1][0] = 1
+        mb["cbp"] = ((1 << block8) | other_luma, chroma)
+        mb["qp_delta"] = qp_delta
+        return mb
+    return build
+
+
+def empty_8x8_set(kind):
+    """The cases of an empty coded 8x8 block, one macroblock each."""
+    return [
+        empty_8x8(kind, 0, 0),
+        empty_8x8(kind, 1, 3),
+        empty_8x8(kind, 2, -2),
+        empty_8x8(kind, 3, 0, other_luma=0b0001),
+        empty_8x8(kind, 0, 4, other_luma=0b1010),
+        empty_8x8(kind, 3, -5, chroma=1),
+        empty_8x8(kind, 1, 0, chroma=2),
+        empty_8x8(kind, 2, 6, chroma=2),
+    ]
+
+
+def pcm_macroblock(slice_writer, rng):
+    return {"kind": INTRA_PCM, "samples": macroblocks.pcm_samples(rng)}
+
+
+def intra16_plain(slice_writer, rng):
+    return {"kind": INTRA_16X16, "mode": 2, "chroma_mode": 0,
+            "luma_dc": [rng.choice([0, 0, 1, -2]) for _ in range(16)],
+            "luma": [[0] * 15 for _ in range(16)], "cbp": (0, 0), "qp_delta": 0}
+
+
+# writer streams
+
+def p_references(seed):
+    """IDR then P pictures on up to four references under two PPS, with skip
+    runs, P_8x8ref0, empty coded 8x8 blocks and long slice headers."""
+    sps = Sps(4, 3, max_num_ref_frames=4)
+    pps_main = Pps(0, num_ref_idx_default=3, pic_init_qp=28)
+    pps_weighted = Pps(1, weighted_pred=1, transform_8x8_mode=0, num_ref_idx_default=2,
+                       pic_init_qp=32, chroma_qp_index_offset=3,
+                       second_chroma_qp_index_offset=-2)
+    sequence = Sequence(seed, sps, [pps_main, pps_weighted])
+    rng = sequence.rng
+    dense = macroblocks.Style(density=0.25, escape=0.02, skip=0.1, empty_8x8=0.3,
+                              pcm=0.02, qp_range=(18, 40))
+    sparse = macroblocks.Style(density=0.08, skip=0.45, empty_8x8=0.3, qp_range=(18, 40))
+
+    def weights(count, chance=0.6):
+        table = []
+        for _ in range(count):
+            luma = (rng.randint(16, 48), rng.randint(-10, 10)) if rng.random() < chance else None
+            chroma = ([(rng.randint(8, 24), rng.randint(-6, 6)) for _ in range(2)]
+                      if rng.random() < chance else None)
+            table.append((luma, chroma))
+        return table
+
+    explicit_i = {index + 2: build for index, build in enumerate(empty_8x8_set(INTRA_NXN))}
+    sequence.picture(writer.I_SLICE, dense, explicit=explicit_i)
+    sequence.picture(writer.P_SLICE, dense, explicit={5: pcm_macroblock})
+    sequence.picture(writer.P_SLICE, sparse, pps_id=1, weights=weights(2))
+    sequence.picture(writer.P_SLICE, dense, references=3, modifications=[(0, 1), (1, 0)])
+
+    # frame 4: long-term marking, and one short-term picture released to stay at four
+    explicit_p = {index + 1: build for index, build in enumerate(empty_8x8_set(INTER))}
+    sequence.picture(writer.P_SLICE, dense, references=3, explicit=explicit_p,
+                     mmco=[(4, 2), (3, 3, 0), (1, 2)])
+
+    # frame 5: long-term picture first in the list
+    sequence.picture(writer.P_SLICE, sparse, references=3,
+                     modifications=[(2, 0), (0, 0)])
+
+    # frame 6: long header on the weighted PPS
+    sequence.picture(writer.P_SLICE, dense, pps_id=1, references=4,
+                     modifications=[(0, 0), (2, 0), (0, 1)],
+                     weights=weights(4, chance=1.0), mmco=[(6, 1), (1, 0)],
+                     deblocking=(0, 2, -3), qp_delta=-3)
+
+    # frame 7: small macroblocks without residual on reference 1
+    cbp0 = {address: inter_cbp0(1, (rng.randint(-12, 12), rng.randint(-12, 12)))
+            for address in range(12)}
+    sequence.picture(writer.P_SLICE, dense, references=3, explicit=cbp0)
+
+    # frame 8: two slices, long-term release
+    sequence.picture(writer.P_SLICE, dense, references=3, slices=[5, 7], mmco=[(2, 0)],
+                     explicit={4: pcm_macroblock, 11: pcm_macroblock})
+    return Stream("p_references", sequence.units, notes=sequence.notes(size="64x48", frames=9))
+
+
+def wide_stream(seed):
+    """256 macroblocks wide and two rows tall: I_PCM and level escapes in the
+    first row, sparse macroblocks and a final I_PCM in the second."""
+    sps = Sps(256, 2, level_idc=51, max_num_ref_frames=1)
+    pps = Pps(0, pic_init_qp=30)
+    sequence = Sequence(seed, sps, [pps])
+    escapes = macroblocks.Style(density=0.06, escape=0.2, pcm=0.05, qp_range=(24, 36))
+    light = macroblocks.Style(density=0.02, escape=0.05, intra16=0.6)
+
+    def sparse(slice_writer, rng):
+        return macroblocks.intra(rng, slice_writer, light)
+
+    explicit = {address: sparse for address in range(256, 511)}
+    explicit[511] = pcm_macroblock
+    sequence.picture(writer.I_SLICE, escapes, explicit=explicit)
+    return Stream("wide", sequence.units, notes=sequence.notes(size="4096x32", frames=1))
+
+
+def narrow_stream(seed):
+    """One macroblock wide, eight tall, I then P pictures."""
+    sps = Sps(1, 8, max_num_ref_frames=2)
+    pps = Pps(0, num_ref_idx_default=2)
+    sequence = Sequence(seed, sps, [pps])
+    style = macroblocks.Style(density=0.3, escape=0.03, pcm=0.05, skip=0.2)
+    sequence.picture(writer.I_SLICE, style)
+    sequence.picture(writer.P_SLICE, style)
+    sequence.picture(writer.P_SLICE, style)
+    return Stream("narrow", sequence.units, notes=sequence.notes(size="16x128", frames=3))
+
+
+def sps_272_stream(seed):
+    """An SPS 272 macroblocks wide, beyond the line memory, with one row."""
+    sps = Sps(272, 1, level_idc=51, max_num_ref_frames=1)
+    sequence = Sequence(seed, sps, [Pps(0)])
+    explicit = {address: intra16_plain for address in range(272)}
+    sequence.picture(writer.I_SLICE, None, explicit=explicit)
+    return Stream("sps_272", sequence.units, notes=sequence.notes(size="4352x16", frames=1))
+
+
+def interlaced_stream(seed):
+    """frame_mbs_only_flag 0, frame pictures without MBAFF."""
+    sps = Sps(4, 4, frame_mbs_only=0, max_num_ref_frames=1)
+    sequence = Sequence(seed, sps, [Pps(0)])
+    style = macroblocks.Style(density=0.15, skip=0.3)
+    sequence.picture(writer.I_SLICE, style)
+    sequence.picture(writer.P_SLICE, style)
+    return Stream("interlaced", sequence.units, notes=sequence.notes(size="64x64", frames=2))
+
+
+def pps_slots_stream(seed):
+    """PPS ids 0 to 5 and 7 on one channel, slices naming several, and PPS 3
+    sent again with other contents before it is used."""
+    sps = Sps(3, 2, max_num_ref_frames=2)
+    pps_list = [Pps(index, pic_init_qp=22 + 3 * index, transform_8x8_mode=index % 2,
+                    chroma_qp_index_offset=index - 2, num_ref_idx_default=1 + index % 2)
+                for index in range(6)]
+    pps_list.append(Pps(7, pic_init_qp=30, num_ref_idx_default=2))
+    sequence = Sequence(seed, sps, pps_list)
+    style = macroblocks.Style(density=0.2, skip=0.3, empty_8x8=0.2)
+    sequence.picture(writer.I_SLICE, style, pps_id=5)
+    sequence.picture(writer.P_SLICE, style, pps_id=7)
+    sequence.picture(writer.P_SLICE, style, pps_id=1)
+    sequence.add_pps(Pps(3, pic_init_qp=36, transform_8x8_mode=1, num_ref_idx_default=2,
+                         weighted_pred=0, chroma_qp_index_offset=-4))
+    sequence.picture(writer.P_SLICE, style, pps_id=3)
+    sequence.picture(writer.P_SLICE, style, pps_id=7, slices=[2, 4])
+    sequence.picture(writer.P_SLICE, style, pps_id=0)
+    return Stream("pps_slots", sequence.units, notes=sequence.notes(size="48x32", frames=6))
+
+
+def truncated_unit(slice_writer, rng):
+    """The slice cut inside a macroblock in its second half."""
+    rbsp = slice_writer.finish()
+    starts = slice_writer.mb_starts + [8 * len(rbsp)]
+    count = len(slice_writer.mb_starts)
+    for index in rng.sample(range(count // 2, count), count - count // 2):
+        low = starts[index] // 8 + 2
+        high = (starts[index + 1] - 8) // 8
+        cuts = [cut for cut in range(low, high) if rbsp[cut - 1] != 0]
+        if cuts:
+            cut = rng.choice(cuts)
+            kind = nal.IDR if slice_writer.header.idr else nal.SLICE
+            return nal.unit(kind, rbsp[:cut], slice_writer.header.ref_idc)
+    raise ValueError("no macroblock long enough to cut")
+
+
+def broken_stream(seed):
+    """Good slices between a truncated slice and two with invalid codes."""
+    sps = Sps(4, 3, max_num_ref_frames=2)
+    sequence = Sequence(seed, sps, [Pps(0, num_ref_idx_default=2)])
+    rng = sequence.rng
+    style = macroblocks.Style(density=0.3, skip=0.1, pcm=0.0)
+    sequence.picture(writer.I_SLICE, style)
+
+    cut = sequence.picture(writer.P_SLICE, style, units=False)[0]
+    sequence.units.append(truncated_unit(cut, rng))
+    sequence.picture(writer.P_SLICE, style)
+
+    bad_type = {7: {"kind": INTER, "bad_mb_type": 40}}
+    sequence.picture(writer.P_SLICE, style, explicit=bad_type, slices=[8, 4])
+    sequence.picture(writer.P_SLICE, style)
+
+    bad_cbp = {5: {"kind": INTRA_NXN, "transform_8x8": 0, "modes": [2] * 16,
+                   "chroma_mode": 0, "bad_cbp": 48}}
+    sequence.picture(writer.P_SLICE, style, explicit=bad_cbp)
+    sequence.picture(writer.P_SLICE, style)
+
+    # a level beyond the 16-bit range of a coefficient
+    too_large = {"kind": INTRA_NXN, "transform_8x8": 0, "modes": [2] * 16,
+                 "chroma_mode": 0, "cbp": (1, 0), "qp_delta": 0,
+                 "luma": [[0, 3, 40000, -1] + [0] * 12] + [[0] * 16] * 15}
+    sequence.picture(writer.P_SLICE, style, explicit={9: too_large})
+    sequence.picture(writer.P_SLICE, style)
+    return Stream("broken", sequence.units, compare=False,
+                  notes=sequence.notes(size="64x48", frames=9,
+                                       broken="picture 1 truncated, 3 and 5 invalid codes, "
+                                              "7 a level of 40000"))
+
+
+def short_stream(seed):
+    """A few small NAL units for reset and register runs."""
+    sps = Sps(2, 1, max_num_ref_frames=1)
+    sequence = Sequence(seed, sps, [Pps(0)])
+    style = macroblocks.Style(density=0.2, skip=0.3)
+    sequence.units.append(writer.sei_unit(b"willamette-etx short run"))
+    sequence.picture(writer.I_SLICE, style)
+    sequence.picture(writer.P_SLICE, style)
+    sequence.picture(writer.P_SLICE, style)
+    return Stream("short", sequence.units, notes=sequence.notes(size="32x16", frames=3))
+
+
+def parameters_only(sps_id=0):
+    sps = Sps(4, 3, sps_id=sps_id)
+    return Stream("parameters", [writer.sps_unit(sps), writer.pps_unit(Pps(0, sps_id=sps_id))],
+                  compare=False)
+
+
+def cabac_pps_stream(seed, transcode_channel):
+    """PPS 0 in CAVLC and PPS 1 in CABAC on one channel, slices naming each.
+
+    The same pictures are written twice, naming PPS 0 and PPS 1, from the
+    same random seed. The PPS 1 copy goes through the model, which gives the
+    CABAC PPS and slices; the channel then takes each picture from one copy.
+    """
+    sps = Sps(4, 3, max_num_ref_frames=2)
+    settings = dict(num_ref_idx_default=2, pic_init_qp=30)
+    style = macroblocks.Style(density=0.2, skip=0.3, pcm=0.03)
+    plan = [(writer.I_SLICE, 0), (writer.P_SLICE, 1), (writer.P_SLICE, 0),
+            (writer.P_SLICE, 1), (writer.P_SLICE, 1), (writer.P_SLICE, 0)]
+    copies = [Sequence(seed, sps, [Pps(pps_id, **settings)]) for pps_id in (0, 1)]
+    for pps_id, sequence in enumerate(copies):
+        for slice_type, _ in plan:
+            sequence.picture(slice_type, style, pps_id=pps_id)
+    cabac = transcode_channel(copies[1].units)
+
+    units = copies[0].units[:2] + [cabac[1]]
+    for index, (_, pps_id) in enumerate(plan):
+        units.append(copies[0].units[2 + index] if pps_id == 0 else cabac[2 + index])
+    notes = copies[0].notes(size="64x48", frames=len(plan))
+    notes["pictures on PPS 1 (CABAC)"] = [index for index, (_, pps_id) in enumerate(plan)
+                                          if pps_id == 1]
+    return Stream("cabac_pps", units, notes=notes)
+
+
+def parameter_variants_stream(seed):
+    """Out-of-scope SPS and PPS of other kinds, then an in-scope pair and an
+    I picture. Only the last pair is patched."""
+    variants = [
+        Sps(4, 3, profile_idc=122, chroma_format_idc=2),
+        Sps(4, 3, profile_idc=110, bit_depth_luma_minus8=2, bit_depth_chroma_minus8=2),
+        Sps(4, 3, profile_idc=244, transform_bypass=1),
+        Sps(4, 3, profile_idc=77),
+    ]
+    units = []
+    for sps in variants:
+        units += [writer.sps_unit(sps), writer.pps_unit(Pps(0))]
+    sequence = Sequence(seed, Sps(4, 3), [Pps(0), Pps(1, slice_group_runs=(6, 6))])
+    sequence.picture(writer.I_SLICE, macroblocks.Style(density=0.2))
+    return Stream("parameter_variants", units + sequence.units, compare=False,
+                  notes={"out of scope": "4:2:2, 10-bit, lossless bypass and Main-profile "
+                                         "SPS, a PPS with two slice groups"})
