@@ -1,6 +1,6 @@
 // CAVLC to CABAC transcoder top level
 module willamette_etx #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,
