@@ -1,0 +1,150 @@
+# The project's own checks beside sign-off: four-state reset, scan shift,
+# SLVT share, clock tree figures and power by bench run. Simulator commands
+# come from tools/checks.mk, layout commands from tools/tools.mk.
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_CELLS = $(BUILD)/checks/cells
+CHECK_SCRIPTS = scripts/checks
+
+# Inputs, each replaceable on the command line
+RESET_NETLIST ?= $(SYNTH_DIR)/willamette_etx.v
+RESET_SWAP ?=
+FINAL_DEF ?= $(PNR_DIR)/10_final.def
+FINAL_SPEF ?= $(PNR_DIR)/10_final.spef
+PLACED_DEF ?= $(PNR_DIR)/6_place.def
+LAYOUT_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+LAYOUT_SPEF ?= $(if $(filter $(FINAL_DEF),$(LAYOUT_DEF)),$(wildcard $(FINAL_SPEF)))
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_NETLIST ?=
+VT_LAYOUT ?= $(LAYOUT_DEF)
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_SPEF ?= $(wildcard $(FINAL_SPEF))
+POWER_LAYOUT ?= $(LAYOUT_DEF)
+POWER_SPEF ?= $(LAYOUT_SPEF)
+POWER_CORNER ?= TT
+POWER_RUNS = workload one_lane idle
+
+# Figures and verdict of the three runs in POWER_DIR
+power_summary = python3 $(CHECK_SCRIPTS)/power_summary.py $(POWER_DIR) > $(CHECKS_DIR)/power_summary.txt; \
+  status=$$?; cat $(CHECKS_DIR)/power_summary.txt; exit $$status
+
+# Gate netlist of a DEF, for simulation: $(call netlist_of,DEF,OUT)
+netlist_of = NETLIST_DEF=$(abspath $(1)) NETLIST_OUT=$(abspath $(2)) \
+  $(PNR_RUN) $(CHECK_SCRIPTS)/write_netlist.tcl > $(2).log 2>&1 || { rm -f $(2); tail -20 $(2).log; exit 1; }
+
+# Standard-cell power of one activity file: $(call power_of,SAIF,RESULT)
+power_of = POWER_LAYOUT=$(abspath $(POWER_LAYOUT)) POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
+  POWER_SAIF=$(abspath $(1)) POWER_CORNER=$(POWER_CORNER) POWER_RESULT=$(abspath $(2)) \
+  $(PNR_RUN) $(CHECK_SCRIPTS)/power.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+.PHONY: checks check-reset check-reset-rtl check-reset-gates check-scan check-vt report-clock check-power \
+  power-summary power-activity checks-netlist FORCE
+
+checks: check-reset check-scan check-vt report-clock check-power
+
+# Four-state reset
+check-reset: check-reset-rtl check-reset-gates
+
+check-reset-rtl:
+	@mkdir -p $(CHECKS_DIR)/reset
+	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl $(if $(RESET_SWAP),--swap $(RESET_SWAP)) \
+	  --bench tb/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/rtl.f
+	$(CHECK_SCRIPTS)/run_logged.sh "reset (RTL)" $(CHECKS_DIR)/reset/rtl.log \
+	  $(call sim_run,reset_check_tb,$(CHECKS_DIR)/reset/rtl.f,)
+
+check-reset-gates: $(RESET_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/reset
+	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(RESET_NETLIST) --cells $(CHECK_CELLS) \
+	  --bench tb/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/gates.f
+	$(CHECK_SCRIPTS)/run_logged.sh "reset ($(RESET_NETLIST))" $(CHECKS_DIR)/reset/gates.log \
+	  $(call sim_run,reset_check_tb,$(CHECKS_DIR)/reset/gates.f,$(SIM_NETLIST))
+
+# Scan shift through every chain of the stitched layout
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_GATES = $(or $(SCAN_NETLIST),$(SCAN_DIR)/netlist.v)
+
+check-scan: $(or $(SCAN_NETLIST),$(LAYOUT_DEF)) $(SCAN_CHAINS)
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	$(if $(SCAN_NETLIST),,$(call netlist_of,$(LAYOUT_DEF),$(SCAN_GATES)))
+	python3 $(CHECK_SCRIPTS)/scan_plan.py --chains $(SCAN_CHAINS) --netlist $(SCAN_GATES) \
+	  --out $(SCAN_DIR)/chains.args
+	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(SCAN_GATES) --cells $(CHECK_CELLS) \
+	  --bench tb/checks/scan_shift_tb.sv --out $(SCAN_DIR)/files.f
+	$(CHECK_SCRIPTS)/run_logged.sh "scan ($(or $(SCAN_NETLIST),$(LAYOUT_DEF)))" $(SCAN_DIR)/shift.log \
+	  $(call sim_run,scan_shift_tb,$(SCAN_DIR)/files.f,$(SIM_NETLIST) $(call sim_arguments,$(SCAN_DIR)/chains.args))
+
+# SLVT share of the standard cells
+check-vt: $(VT_LAYOUT)
+	python3 $(CHECK_SCRIPTS)/vt_share.py $(VT_LAYOUT)
+
+# Insertion delay and skew once the clock tree is built
+report-clock: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS_DIR)/clock
+	CLOCK_LAYOUT=$(abspath $(CLOCK_DEF)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	  CLOCK_RESULT=$(abspath $(CHECKS_DIR)/clock/figures.txt) \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/clock_tree.tcl > $(CHECKS_DIR)/clock/clock.log 2>&1; \
+	  status=$$?; grep -vE '^(\[INFO|read |wrote |generated-by)' $(CHECKS_DIR)/clock/clock.log; exit $$status
+
+# Power of the full-load, one-lane and idle runs. Each run is simulated
+# twice on the layout's gate netlist: whole, where it must pass and give the
+# bench's power window, then again with activity written over that window
+# alone. Results are kept until an input changes.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_NETLIST = $(if $(filter %.def,$(POWER_LAYOUT)),$(POWER_DIR)/netlist.v,$(POWER_LAYOUT))
+POWER_CASES = $(foreach run,$(POWER_RUNS),$(wildcard tests/cases/$(run)/*.hex))
+POWER_SOURCES = tb/willamette_etx_tb.sv $(POWER_CASES) $(wildcard rtl/macro_models/*.v) \
+  $(CHECK_SCRIPTS)/power.tcl $(CHECK_SCRIPTS)/sim_files.py $(CHECK_SCRIPTS)/bench_window.py tools/checks.mk
+
+check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
+	$(power_summary)
+
+power-summary:
+	$(power_summary)
+
+$(POWER_DIR)/inputs: $(POWER_LAYOUT) $(POWER_SPEF) FORCE
+	@mkdir -p $(@D)
+	@{ echo "layout $(POWER_LAYOUT) spef $(POWER_SPEF) corner $(POWER_CORNER)"; \
+	   sha256sum $(POWER_LAYOUT) $(POWER_SPEF) $(POWER_SOURCES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/netlist.v: $(POWER_DIR)/inputs
+	$(call netlist_of,$(POWER_LAYOUT),$@)
+
+$(POWER_DIR)/files.f: $(POWER_DIR)/inputs $(POWER_NETLIST)
+	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(POWER_NETLIST) --cells $(CHECK_CELLS) \
+	  --bench tb/willamette_etx_tb.sv --out $@
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/files.f
+	$(call sim_run,willamette_etx_tb,$<,$(SIM_NETLIST) +test=$* +period_ns=1.25) > $(POWER_DIR)/$*.bench.log 2>&1 \
+	  || { tail -12 $(POWER_DIR)/$*.bench.log; echo "CHECK FAIL power: the $* run fails on $(POWER_NETLIST)"; exit 1; }
+	python3 $(CHECK_SCRIPTS)/bench_window.py $(POWER_DIR)/$*.bench.log --out $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.window
+	$(call sim_window,willamette_etx_tb,$(POWER_DIR)/files.f,$(SIM_NETLIST) +test=$* +period_ns=1.25,$@,\
+	  willamette_etx_tb.dut,$(word 1,$(file <$<)),$(word 2,$(file <$<))) > $(POWER_DIR)/$*.activity.log 2>&1 \
+	  || { rm -f $@; tail -12 $(POWER_DIR)/$*.activity.log; echo "CHECK FAIL power: the $* run stops early"; exit 1; }
+	@if grep -q '^BENCH FAIL' $(POWER_DIR)/$*.activity.log; then \
+	  rm -f $@; echo "CHECK FAIL power: the $* run fails inside its window"; exit 1; fi
+
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.saif
+	$(call power_of,$<,$@)
+
+# Power of any activity file of the layout's netlist
+power-activity: $(POWER_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	$(call power_of,$(POWER_ACTIVITY),$(CHECKS_DIR)/power_activity.json)
+
+# Netlist of the layout, and the value of a setting, for the tests
+checks-netlist: $(LAYOUT_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(call netlist_of,$(LAYOUT_DEF),$(CHECKS_DIR)/netlist.v)
+
+checks-print-%:
+	@echo '$($*)'
+
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).window $(POWER_DIR)/$(run).saif)
+
+FORCE:
+
+include tests/checks/checks.mk
