@@ -1,0 +1,35 @@
+# Simulator commands for the unit benches. Other make files and scripts
+# name only these targets.
+
+SIM_TOOL ?= poppy
+SIM_THREADS ?= 2
+SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS)
+
+LANE_BACK_CASES = random_intra random_inter random_short stream_short stream_narrow stream_p_references stream_wide
+SHARED_BENCHES = tb_dispatch_fifo tb_rewriter tb_registers
+LANE_FRONT_CASES = intra dense refs weighted bframes written narrow pair wide slots broken scope short
+ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# name, file list, top and arguments; every run must end on BENCH PASS
+UNIT_RUNS = $(foreach b,$(SHARED_BENCHES),$(b)@tb/unit/$(b).f@$(b)@--seed=1) \
+  $(foreach c,$(LANE_BACK_CASES),lane_back_$(c)@tb/unit/etx_lane_back_tb.f@etx_lane_back_tb@+case=tests/cases/lane_back/$(c)) \
+  lane_back_gaps@tb/unit/etx_lane_back_tb.f@etx_lane_back_tb@+case=tests/cases/lane_back/stream_p_references,+gaps,+seed=3 \
+  $(foreach c,$(LANE_FRONT_CASES),lane_front_$(c)@tb/unit/tb_lane_front.f@tb_lane_front@$(ICG_MODEL),+case=tests/cases/lane/$(c)) \
+  lane_front_gaps@tb/unit/tb_lane_front.f@tb_lane_front@$(ICG_MODEL),+case=tests/cases/lane/refs,+seed=5,+input_gaps=80,+output_stalls=50 \
+  lane_back_stall@tb/unit/etx_lane_back_tb.f@etx_lane_back_tb@+case=tests/cases/lane_back/stream_wide,+stall=40
+
+.PHONY: unit-tests
+
+unit-tests:
+	@mkdir -p build/unit
+	@failed=0; passed=0; \
+	for run in $(UNIT_RUNS); do \
+	  name=$${run%%@*}; rest=$${run#*@}; list=$${rest%%@*}; rest=$${rest#*@}; top=$${rest%%@*}; args=$$(echo $${rest#*@} | tr ',' ' '); \
+	  if $(SIM_RUN) -f $$list --top $$top $$args > build/unit/$$name.log 2>&1 && [ "$$(tail -1 build/unit/$$name.log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "unit $$name: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "unit $$name: FAIL (build/unit/$$name.log)"; tail -5 build/unit/$$name.log; \
+	  fi; \
+	done; \
+	echo "unit benches: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
