@@ -1,0 +1,133 @@
+# Power grid and bumps
+
+source [file join [file dirname [info script]] load.tcl]
+set result_dir $::env(FLOW_RESULTS)
+load_stage $result_dir/2_scan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The notch obstructions trim every strap and rail at the notch edge.
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+# M8 and M9 repeat every 6.25 um, which divides the bump pitch, so every
+# bump pad sees its straps in the same place.
+set top_pitch [expr {$bump_pitch / 8}]
+set top_spacing [expr {$top_pitch / 2 - 1.6}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $top_spacing -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $top_spacing -pitch $top_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 and V8 arrays at the default pitch break the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grids: the macros' supply pins are M4 bars under the M5 straps.
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen -dont_add_pins
+
+# Bumps
+# Rows 50 um apart, centred in the die height, so that each arm (half the
+# height) holds two; columns 50 um apart near the middle of the width, each
+# pad centred between a VDD and a VSS strap so that it covers two M9 straps
+# of either net. VDD and VSS alternate along rows and columns, and no pad
+# lies over the notch. Each bump becomes a supply pin on the M9 straps of
+# its net under its pad.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set notch [lindex [$block getObstructions] 0]
+set notch_x [expr {[[$notch getBBox] xMin] / double($dbu)}]
+set notch_y [expr {[[$notch getBBox] yMin] / double($dbu)}]
+set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set half [expr {$bump_pad / 2}]
+set m9 [[ord::get_db_tech] findLayer M9]
+set strap {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m9} {
+      lappend strap [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set between [expr {[tcl::mathfunc::min {*}$strap] + $top_pitch / 4}]
+set centred [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_x [expr {$between + $top_pitch * round(($centred - $between) / $top_pitch)}]
+
+set bumps {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    if {$x + $half > $notch_x && $y + $half > $notch_y} continue
+    lappend bumps [list [expr {($row + $column) % 2 ? "VSS" : "VDD"}] $x $y]
+  }
+}
+
+# Feed points: every 4 um along each M9 strap of the bump's net under its pad
+set sources {}
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set pin [odb::dbBPin_create $bterm]
+  $pin setPlacementStatus FIRM
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set left [expr {[$box xMin] / double($dbu)}]
+      set right [expr {[$box xMax] / double($dbu)}]
+      if {$left < $x - $half || $right > $x + $half} continue
+      odb::dbBox_create $pin $m9 [$box xMin] [expr {round(($y - $half) * $dbu)}] \
+        [$box xMax] [expr {round(($y + $half) * $dbu)}]
+      set centre [expr {($left + $right) / 2}]
+      foreach offset {-6 -2 2 6} {
+        lappend sources [list $net_name $centre [expr {$y + $offset}]]
+      }
+    }
+  }
+}
+puts "Bumps: [llength $bumps] ($columns columns, $rows rows from [format %.2f $first_x], [format %.2f $first_y]), [llength $sources] feed points"
+
+# Feed points for the sign-off configuration
+set file [open $result_dir/power_sources.toml w]
+puts $file "# Generated by flow/pdn.tcl from the bump grid of this layout."
+puts $file "\[power\]"
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach source $sources {
+    lassign $source name x y
+    if {$name eq $net_name} { lappend points [format {["M9", %.3f, %.3f]} $x $y] }
+  }
+  puts $file "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+}
+close $file
+
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
+}
+
+save_stage 3_pdn

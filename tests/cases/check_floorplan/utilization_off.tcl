@@ -1,0 +1,3 @@
+# expect: utilization
+# Holds the floorplan to 60%, not the 53% that it was sized for.
+set target_utilization 0.60
