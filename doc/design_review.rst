@@ -6,12 +6,17 @@ The plan was reviewed before any design work, by reviewers who had no part in
 it and worked only from the requirements and the plan. Three reviews each
 looked for one kind of failure across the whole design: ordinary operation
 (O), limits, errors and mode changes (E), and the budgets (B). Each finding
-below came with a failing case, and the plan was changed as the fix says. No
-test exists yet, so each covering test or run is marked planned.
+below came with a failing case, and the plan was changed as the fix says.
+
+The last column names the testbench run, check or run record that now covers
+the case, and the part of the test case that does it. Bench runs are chosen
+with ``+test=NAME`` (see the specification, section "Testbench runs"), and
+their cases are described in tests/cases/. The README gives the current
+results of these runs and checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 8 27 27
 
    * - ID
      - Failing case
@@ -28,7 +33,9 @@ test exists yet, so each covering test or run is marked planned.
      - The neighbor unit computes all neighbor-dependent context increments
        at parse time, and the increments travel with the elements. The 5-cycle
        bound is measured there.
-     - ``p_slices`` (planned)
+     - ``p_slices``. Picture 7 of channel 0 holds twelve P_L0_16x16
+       macroblocks on reference 1 with one MVD and CBP 0 each. The lane's
+       assertion on the 5-cycle bound is active in every run.
    * - O2
      - The record could not tell I_NxN from I_16x16, had no DC coded-block
        flags, and lost the previous macroblock's mb_qp_delta at a row start,
@@ -37,8 +44,11 @@ test exists yet, so each covering test or run is marked planned.
      - serious
      - The record gains I_NxN and I_16x16 bits and the luma, Cb and Cr DC
        flags. The previous macroblock's mb_qp_delta flag is kept at parse time.
-     - ``workload`` with mixed I_16x16 and I_NxN neighbors and rows ending in
-       a nonzero mb_qp_delta (planned)
+     - ``workload``, whose encoder-made I pictures mix I_16x16 and I_NxN
+       neighbors. ``p_slices``, ``wide`` and ``errors``, whose written
+       pictures change the QP between macroblocks and contain rows that start
+       after a nonzero mb_qp_delta (the encoder's pictures in ``workload`` keep
+       one QP, so they have none).
    * - O3
      - CAVLC's P_8x8ref0, which an open encoder writes with several
        references, has no CABAC binarization, so passing elements one for one
@@ -46,7 +56,8 @@ test exists yet, so each covering test or run is marked planned.
      - serious
      - The parser turns it into P_8x8 with ref_idx_l0 = 0 for each partition
        when num_ref_idx_l0_active_minus1 is above 0.
-     - ``p_slices`` with three references and P_8x8 on reference 0 (planned)
+     - ``p_slices``. Channel 0 codes P_8x8ref0 in P pictures with up to four
+       active references. ``errors`` has more on channels 0, 1 and 5.
    * - O4
      - A one-block ping-pong buffer between parser and binarizer gave 172 bins
        in 224 cycles (0.77 per cycle) on alternating dense and sparse 8x8
@@ -54,7 +65,9 @@ test exists yet, so each covering test or run is marked planned.
      - serious
      - A store between parser and binarizer lets the parser run several blocks
        ahead. S1 later sized it at 256 positions.
-     - ``workload``, ``lane_bin_rate`` at least 0.9 (planned)
+     - ``workload``. The bench prints ``FIGURE lane_bin_rate``, the lowest
+       lane's LANE_BINS over LANE_BUSY, and the sign-off goal
+       ``bench_lane_bin_rate`` holds it to at least 0.9.
    * - O5
      - One shared ``s_axis_tready`` with fixed FIFO regions tied all lanes to
        the slowest. With channels at 0.7 and 0.5 input bits per bin and a
@@ -63,18 +76,22 @@ test exists yet, so each covering test or run is marked planned.
      - serious
      - The DMA names the lane in ``s_axis_tdest`` and follows the per-lane
        credit ``s_axis_lane_ready``.
-     - ``workload`` with unequal channel densities, each lane at least 0.9
-       (planned)
+     - ``workload``. Lane 0 carries a dense channel (QP 3) and a light one
+       (QP 18), lane 1 a medium one (QP 10), and the bench keeps the credit of
+       each lane. ``lane_bin_rate`` is the slower lane's figure.
    * - E1
      - A shared header engine waited for channel A's header bytes while
        channel B's beats filled lane 1's region, and ``s_axis_tready`` then
        fell on a B beat that AXI cannot withdraw, which deadlocked the link.
      - serious
-     - Each lane parses its own NAL and slice headers, and the rewriter only
-       patches at the offsets the lane reports. With the credit, a waiting lane
-       never holds the link.
-     - ``backpressure`` with a split header on one lane beside long traffic on
-       another (planned)
+     - Each lane parses and patches its own NAL and slice headers, and the
+       rewriter only frames the output. With the credit, a waiting lane never
+       holds the link.
+     - ``backpressure`` with seeds 1 to 3 on ``p_slices``, ``wide`` and
+       ``errors``. The two lanes' beats interleave in random order with gaps,
+       so slice headers of up to 275 bits (five beats) on channel 0 of
+       ``p_slices`` arrive split beside long traffic on the other lane. The
+       monitor fails any fall of ``s_axis_tready`` while the credit is kept.
    * - E2
      - The register block's gate opened only during accesses, so the counters
        inside it stopped, ``lane_bin_rate`` read 0/0, errors went uncounted and
@@ -82,8 +99,11 @@ test exists yet, so each covering test or run is marked planned.
      - serious
      - Counters sit in the units that count. The register block's gate opens
        during reset, during an access and while an event is pending.
-     - ``workload`` reads the counters, ``errors`` counts an error injected
-       mid-traffic (planned)
+     - Every run reads all counters and flags at the end and compares them
+       with the case's ``counts.hex``. ``errors`` injects link errors in
+       mid-stream (32 beats to lane 2, a ``tid`` change inside channel 1's
+       longest packet, two packets with bad start codes). ``registers``
+       checks COUNTER_CLEAR and the clearing of each error flag.
    * - E3
      - A core reset during a register read dropped the core's acknowledge after
        the bridge had half seen it. After the reset the core answered the same
@@ -96,15 +116,21 @@ test exists yet, so each covering test or run is marked planned.
        reset, never during it. The register block answers only a request first
        seen low, and its read-data register loads only while its acknowledge
        is low.
-     - ``resets`` with a core reset at each phase of an access and an access
-       in the first cycle after each reset (planned)
+     - ``resets`` with seeds 1 and 2. A STATUS read is swept against core
+       resets that start 0.1 ns to 40 ns after the request and last 4 to 68
+       cycles, and both outcomes must occur. Further steps reset the core
+       while ``reg_ack`` is high, read in the first register cycle after each
+       reset, and reset the register port at each phase of a read.
    * - E4
      - With one PPS per channel, a stream with PPS 0 (8x8 transform) for I
        slices and PPS 1 (weighted prediction) for P slices lost all slices
        naming the PPS not held.
      - serious
      - A channel holds one SPS and PPS ids 0 to 5.
-     - ``p_slices`` with two PPS per channel (planned)
+     - ``p_slices``. Channel 0 holds PPS 0 (8x8 transform, three references)
+       and PPS 1 (weighted prediction, no 8x8 transform) with slices on each.
+       In ``errors``, channel 0 uses PPS ids 0 to 5 and 7 and resends PPS 3
+       with other contents before using it.
    * - E5
      - A 4352-pixel-wide picture (272 macroblocks, legal at level 5.1) passed
        the scope checks, wrapped onto line SRAM word 0 at column 256 and was
@@ -112,14 +138,17 @@ test exists yet, so each covering test or run is marked planned.
      - serious
      - A picture wider than 256 macroblocks puts its SPS out of scope, so the
        channel's slices pass through and the channel is flagged.
-     - ``errors`` with a 272-macroblock-wide SPS (planned)
+     - ``errors``. Channel 2 sends an SPS 272 macroblocks wide and one row of
+       I_16x16 macroblocks, which must come out unchanged with the channel
+       flagged.
    * - E6
      - The clock gates' enable flops reset to off, so gated flops missed the
        synchronous reset and ``m_axis_tvalid`` stayed unknown after reset in a
        four-state run.
      - minor
      - All clock gates are held open while their domain is in reset.
-     - four-state reset simulation script (planned)
+     - The four-state reset simulation, ``make check-reset-rtl`` on the RTL
+       and ``make check-reset-gates`` on the synthesized netlist.
    * - B1
      - Counting each SRAM at its flat figure put one busy lane at about 63%
        of full load against the 55% target with three lanes.
@@ -127,7 +156,9 @@ test exists yet, so each covering test or run is marked planned.
      - The one-lane and idle figures take each SRAM's power from its enable
        duty in simulation, marked as estimates. The flat figures serve the
        full-load IR check only.
-     - power scripts on ``workload``, ``one_lane`` and ``idle`` (planned)
+     - ``make check-power`` on the ``workload``, ``one_lane`` and ``idle``
+       runs of the routed netlist, against 72% for one lane with two lanes
+       and 15% for idle.
    * - B2
      - With VDD and VSS bumps alternating on the 50 um grid and each bump fed
        at one point, the estimated drop at full load was about 3.9% against
@@ -135,14 +166,17 @@ test exists yet, so each covering test or run is marked planned.
      - minor
      - The bump grid is aligned to give each arm two rows, and each bump is
        fed at several points under its 16 um pad.
-     - sign-off ``ir`` check (planned)
+     - Sign-off ``ir`` check, with the feed points that the power grid stage
+       writes (eight per bump).
    * - B3
      - In a picture one macroblock wide the above record was prefetched before
        the current macroblock's record had been written.
      - minor
      - A read whose address matches a write in flight takes that write's
        record.
-     - ``wide`` with pictures one and two macroblocks wide (planned)
+     - ``wide``, whose channel 1 is one macroblock wide and eight tall (I and
+       P pictures). ``errors``, whose channel 4 is two macroblocks wide and
+       two tall. A stale record shows in the output bytes.
    * - B4
      - The locked ceiling of 100,000 cells was read as relaxing the planned
        size of about 50,000.
@@ -150,8 +184,8 @@ test exists yet, so each covering test or run is marked planned.
      - No change. The entry is a ceiling at twice the estimate, because
        synthesis settings alone move the count by half. The lane count meets
        the size, and the count is reported against 50,000.
-     - first synthesis's cell count per lane count in runs/, sign-off
-       ``size`` check (planned)
+     - Run record "Lane count from the first synthesis" (cells for two, three
+       and four lanes against 50,000), and the sign-off ``size`` check.
    * - B5
      - The draft lock held figures that the requirements do not state, a
        1.25 ns crossing bound, ``tready`` budgets, scan budgets, port drivers
@@ -161,22 +195,21 @@ test exists yet, so each covering test or run is marked planned.
        Each link's figure covers all its signals, since ``tready`` meets the
        same DMA. Scan budgets (half the shift cycle), drivers and loads stay
        locked, because sign-off needs them for each port with a delay.
-     - sign-off ``sdc`` check in func and shift (planned)
+     - Sign-off ``sdc`` check in func and shift.
 
 A second review of the plan, also before design work and with nothing run,
-found three more cases. All three held for the plan, and the specification
-now carries their fixes.
+found three more cases. All three held for the plan, and the specification and
+the RTL carry their fixes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 17 13
+   :widths: 5 30 8 27 30
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
-     - Status
    * - S1
      - CAVLC may set the CBP bit of an 8x8 transform block whose four 4x4
        blocks are all empty. CABAC has no coded_block_flag for that block and
@@ -187,9 +220,11 @@ now carries their fixes.
        residual is known, in a coefficient store of 256 positions, clears the
        bits of empty blocks, and sets the chroma CBP to 1 where needed to keep
        a nonzero mb_qp_delta.
-     - ``p_slices`` with empty 8x8 blocks, one with mb_qp_delta not 0
-       (planned)
-     - fixed in the specification, test planned
+     - ``p_slices``. In channel 0, an I and a P picture each hold one
+       macroblock for every form of an empty coded 8x8 block (alone, beside
+       coded 8x8 blocks, with and without chroma), two of them with a nonzero
+       mb_qp_delta and nothing else coded. More such blocks appear at random
+       in ``p_slices``, ``wide`` and ``errors``.
    * - S2
      - Passing a whole channel through once any of its parameter sets was out
        of scope left CAVLC slices under a PPS that had already gone out
@@ -197,9 +232,9 @@ now carries their fixes.
      - serious
      - Scope is decided per PPS. A slice is transcoded only under a held,
        patched PPS and an unchanged in-scope SPS, and copied otherwise.
-     - ``errors`` with one PPS in scope and one out on the same channel
-       (planned)
-     - fixed in the specification, test planned
+     - ``errors``. Channel 1 sends PPS 0 in CAVLC and PPS 1 already in CABAC,
+       with slices naming each. Channel 6 sends out-of-scope SPS of four
+       kinds, then PPS 0 in scope and PPS 1 with two slice groups.
    * - S3
      - A truncated or corrupt slice had no defined end, so its lane never
        released the channel's ticket, and the lanes holding that channel's
@@ -208,6 +243,8 @@ now carries their fixes.
      - The lane ends the slice with end_of_slice_flag 1, flushes, sends the
        packet, counts the error, releases the ticket and discards the rest of
        the NAL unit up to TLAST.
-     - ``errors`` with truncated and corrupt slices of a channel whose next
-       NAL unit sits in another lane (planned)
-     - fixed in the specification, test planned
+     - ``errors``. Channel 5 sends its NAL units to lanes 0 and 1 in turn,
+       with picture 1 cut inside a macroblock, invalid codes in pictures 3
+       and 5 (mb_type 40, coded_block_pattern 48) and a level of 40,000 in
+       picture 7. After the case, one slice on each lane claims sixteen
+       coefficients in a luma AC block.

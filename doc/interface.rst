@@ -6,14 +6,16 @@ The block meets the SoC at two AXI4-Stream links on ``clk``, one from the
 stream DMA and one to the storage DMA, and at a request and acknowledge
 register port on ``reg_clk``. This document gives what is seen at those ports,
 fully enough to verify the block, a DMA or a register master against it. The
-content of the output NAL units is given in doc/specification.rst, section
-"What the output contains".
+content of the output NAL units is given in "willamette-etx specification",
+section "What the output contains".
 
 
 Ports
 =====
 
-``LANES`` is the top-level parameter, 3 by default and 2 to 4 allowed.
+``LANES`` is the top-level parameter. It is 2 in the block as built, chosen
+from the first synthesis (run record "Lane count from the first synthesis"),
+and the RTL also builds with 3 or 4.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 1.25 ns
+     - core clock, 1.25 ns (10 ns in shift)
    * - ``rst_n``
      - in
      - 1
@@ -90,7 +92,8 @@ Ports
      - 2
      - ``clk``
      - west
-     - lane
+     - lane, 0 to ``LANES`` - 1 (values 2 and 3 are bad lanes with two
+       lanes)
    * - ``s_axis_lane_ready``
      - out
      - ``LANES``
@@ -186,12 +189,14 @@ Ports
      - 8
      -
      - west
-     - chain outputs, tied low until the chains are stitched
+     - chain outputs, chain 0 on ``reg_clk``, chains 1 to 7 on ``clk``
 
 Each stream port is registered at the boundary, and no input reaches an
-output through logic alone. The port budgets are in doc/specification.rst,
-section "Port budgets". In func mode ``scan_in`` is ignored and ``scan_out``
-has no function.
+output through logic alone. The port budgets are in "willamette-etx
+specification", section "Port budgets". In func mode ``scan_in`` is ignored
+and ``scan_out`` has no function. The RTL ties ``scan_out`` low, and the
+layout's scan stitch connects each bit to the last flop of its chain
+("willamette-etx specification", section "Scan").
 
 ``s_axis_tready``, ``s_axis_lane_ready`` and ``m_axis_tvalid`` are 0 while
 the core is in reset, and ``reg_ack`` is 0 while the register port is in
@@ -212,9 +217,10 @@ its emulation prevention bytes up to TLAST, and no trailing zero bytes.
 beat, and never 0. ``s_axis_tid`` gives the camera channel and
 ``s_axis_tdest`` the lane, which the DMA chooses.
 
-A packet whose bytes before the first 00 00 01 are not all zero, or that has
-no 00 00 01, is discarded and counted once in CNT_BAD_START_CODE. It gives no
-output and does not hold back later packets of its channel.
+A packet whose bytes before the first 00 00 01 are not all zero, that has no
+00 00 01, or that ends right after its 00 00 01 with no NAL unit byte, is
+discarded and counted once in CNT_BAD_START_CODE. It gives no output, takes
+no ticket and does not hold back later packets of its channel.
 
 Lane credit
 -----------
@@ -251,6 +257,11 @@ lane L begins. A channel opens its next packet only after it has closed its
 last one, so its packets never overlap and its NAL order is the order in
 which it sends them. The output keeps that order.
 
+The block takes a channel's order from its packets' first NAL unit bytes (the
+byte after 00 00 01), in the order in which they are accepted. A DMA that
+breaks the rule above and overlaps two packets of one channel on two lanes
+therefore gets them out in the order of their first NAL unit bytes.
+
 Link errors
 -----------
 
@@ -262,7 +273,8 @@ A beat whose ``s_axis_tid`` differs from the first beat of its packet is
 discarded and counted in CNT_CHANNEL_SWITCH, and sets
 ERROR_FLAGS.CHANNEL_SWITCH. The packet goes on under its first ``tid``. If
 that beat carries TLAST, the packet still ends there, without the beat's
-bytes.
+bytes. A packet so ended before its start code was complete is also counted
+in CNT_BAD_START_CODE, so that one beat then counts in both.
 
 
 Output link
@@ -344,7 +356,7 @@ Register map
    * - 0x0004
      - CONFIG
      - RO
-     - 0x0100_4003 with three lanes
+     - 0x0100_4002 with two lanes
      - see below
    * - 0x0008
      - CONTROL
@@ -396,13 +408,16 @@ Register map
      - CNT_SLICE_DATA_ERROR
      - RO
      - 0
-     - slices ended early for an invalid code or an early end of the NAL unit
+     - slices ended early for an invalid code or an early end of the NAL
+       unit, and slices dropped for a damaged header ("willamette-etx
+       specification", section "Slice data errors")
    * - 0x0054
      - CNT_PASS_THROUGH
      - RO
      - 0
      - slices copied unchanged because their PPS or SPS is not held, not
-       patched or out of scope
+       patched or out of scope, or because their first header fields cannot
+       be read
    * - 0x0100 + 0x20 L
      - LANE_BINS
      - RO
@@ -492,7 +507,7 @@ writing 0 leaves it alone.
      - a B, SP or SI slice dropped under a patched PPS
    * - [4]
      - SLICE_DATA_ERROR
-     - a slice ended early
+     - a slice ended early, or dropped for a damaged header
    * - [5]
      - OUT_OF_SCOPE
      - an out-of-scope SPS, or an out-of-scope PPS with an id of 5 or less
@@ -512,7 +527,13 @@ BRIDGE_STATUS fields:
        interrupted, cleared by writing 1
    * - [1]
      - CORE_IN_RESET
-     - the core's reset state as the bridge sees it, through its synchronizer
+     - the core's reset flag as the bridge sees it through its synchronizer.
+       The core raises the flag with its reset and keeps it up until the
+       bridge has echoed it back, so even a 4-cycle core reset reads as 1 for
+       a few ``reg_clk`` cycles. After a core reset that fell within a
+       register reset it reads as 1 for a few ``reg_clk`` cycles after the
+       register port leaves reset. Accesses to core registers wait while it
+       is 1.
 
 The bridge answers BRIDGE_STATUS itself in ``reg_clk``, also while the core is
 in reset.
@@ -638,9 +659,10 @@ Register access and resets
        normally. Otherwise the bridge waits until the core is out of reset,
        then raises ``reg_ack`` with ``reg_rdata`` = 0xFFFF_FFFF and sets
        BRIDGE_STATUS.ABORTED. Which of the two happens when the reset and the
-       answer reach the bridge together is free. An aborted write may or may
-       not have taken effect, which makes no lasting difference, because the
-       core reset clears all registers that a write can change.
+       answer reach the bridge together is free. The register block does not
+       execute an aborted access after the reset. If it had executed a write
+       before the reset, the reset has cleared what it changed, so an aborted
+       write leaves no effect.
    * - any access while the register port is in reset
      - ``reg_ack`` stays 0 and the bridge returns to idle. A read in flight is
        lost, and a write in flight may or may not take effect. Core registers

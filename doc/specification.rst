@@ -10,22 +10,27 @@ and the rewritten NAL units leave on a second link in each camera's order.
 A register port on its own clock gives control, status and counters.
 
 The block is one flat ASAP7 level signed off at 800 MHz at SS (0.63 V, 100 C),
-with TT and FF as the other corners. ``LANES`` is 3 in the plan, and 2 or 4 are
-accepted. It is set once, after the first synthesis, to the value whose
-instance count lies nearest 50,000. The lane count also sets the macro count
-(three per lane and two shared, so 11 with three lanes) and the throughput.
+with TT and FF as the other corners. The plan allowed 2 to 4 lanes and set
+``LANES`` after the first synthesis to the count whose size lies nearest
+50,000 instances. That is 2 (run record "Lane count from the first
+synthesis"). A lane came to about 42,800 cells and the shared part to about
+25,100, so two lanes give 110,759 cells, three 158,277 and four 208,407. None
+is near 50,000. The largest part of a lane is its coefficient store, which
+keeps 256 positions of 16 bits in flops (about 15,300 cells). The lane count
+also sets the macros (three per lane and two shared, so 8) and the
+throughput.
 
 ::
 
     s_axis ──> dispatcher ──> input FIFO (one region per lane)
                                    │
-              ┌────────────────────┼────────────────────┐
-              v                    v                    v
-           lane 0               lane 1               lane 2
+                        ┌──────────┴──────────┐
+                        v                     v
+                     lane 0                lane 1
       parser ─> neighbor unit ─> binarizer ─> arithmetic coder ─> output buffer
-              │                    │                    │
-              └──────────────> rewriter <───────────────┘ ──> m_axis
-                          (parameter memory, tickets)
+                        │                     │
+                        └────> rewriter <─────┘ ──> m_axis
+                     (parameter memory, tickets)
 
 ITU-T H.264 (Advanced video coding for generic audiovisual services) rules
 the bitstream. The three reference papers describe CAVLC from the encoder
@@ -58,8 +63,8 @@ whose id is the PPS's seq_parameter_set_id.
 
 An SPS always leaves unchanged and is stored with an in-scope bit. An
 in-scope PPS leaves with entropy_coding_mode_flag set to 1, which is the only
-bit that changes, and its slot is marked patched. Any other PPS leaves unchanged and,
-if its id is at most 5, its slot is marked not patched. A slice follows its
+bit that changes, and its slot is marked patched. Any other PPS leaves
+unchanged and, if its id is at most 5, its slot is marked not patched. A slice follows its
 PPS. It is transcoded only if that PPS is held and patched and the held SPS is
 still in scope with the same id. The table lists the outcomes.
 
@@ -87,6 +92,16 @@ still in scope with the same id. The table lists the outcomes.
      - cut short and sent (see `Slice data errors`_)
      - CNT_SLICE_DATA_ERROR
      - SLICE_DATA_ERROR
+   * - slice other than B, SP or SI under a held, patched PPS, whose header
+       is damaged
+     - dropped, no packet (see `Slice data errors`_)
+     - CNT_SLICE_DATA_ERROR
+     - SLICE_DATA_ERROR
+   * - slice whose first_mb_in_slice, slice_type or pic_parameter_set_id
+       cannot be read
+     - copied unchanged
+     - CNT_PASS_THROUGH
+     - none
    * - SPS out of scope
      - copied unchanged
      - none
@@ -111,7 +126,7 @@ still in scope with the same id. The table lists the outcomes.
      - beat discarded
      - CNT_CHANNEL_SWITCH
      - CHANNEL_SWITCH
-   * - packet without a valid start code
+   * - packet without a valid start code, or with no byte after it
      - packet discarded
      - CNT_BAD_START_CODE
      - BAD_START_CODE
@@ -140,15 +155,17 @@ Units
    * - dispatcher
      - ``etx_dispatcher``
      - 1
-     - accepts the input link, routes each beat to the lane that
-       ``s_axis_tdest`` names, strips start codes and emulation prevention,
-       writes RBSP words into that lane's FIFO region, gives each packet its
-       ticket and drives the lane credit
+     - accepts the input link through a skid buffer, routes each beat to the
+       lane that ``s_axis_tdest`` names, strips start codes and emulation
+       prevention, packs RBSP words for that lane's FIFO region, gives each
+       packet its ticket, counts the link errors and drives the lane credit
    * - input FIFO
      - ``etx_in_fifo``
      - 1
      - the 256x64 macro split into ``LANES`` circular regions of 256/``LANES``
-       words, rounded down (85 with three lanes)
+       words, rounded down (128 with two lanes), behind a write queue of
+       ``LANES`` + 6 words, with a queue of up to 24 NAL descriptors and a
+       two-word read buffer per lane
    * - CAVLC parser
      - ``etx_cavlc_parser``
      - per lane
@@ -163,7 +180,8 @@ Units
    * - coefficient store
      - ``etx_coef_store``
      - per lane
-     - holds at least 256 coefficient positions between parser and binarizer
+     - holds 256 coefficient positions between parser and binarizer, as
+       sixteen slots of sixteen positions
    * - binarizer
      - ``etx_binarizer``
      - per lane
@@ -176,14 +194,20 @@ Units
    * - rewriter
      - ``etx_rewriter``
      - 1
-     - keeps the parameter memory and the tickets, patches PPS and slice
-       headers at the offsets that lanes report, restores emulation prevention,
-       adds start codes and drives the output link
+     - keeps the parameter memory and the tickets, and per lane a framer that
+       adds the start code and restores emulation prevention, then sends the
+       lanes' NAL units round robin through a registered skid buffer to the
+       output link
+   * - event counters
+     - ``etx_event_counters``
+     - 1
+     - counts the lanes' slice events, and holds the error flags and the
+       flagged channels, under the register block's gate
    * - register block
      - ``etx_regs``
      - 1
-     - control, status and error registers on ``clk``, and the read path to the
-       counters, which sit in the units that count
+     - control and status registers on ``clk``, and the read path to the
+       counters and flags, which sit in the units that count
    * - register bridge
      - ``etx_reg_bridge``
      - 1
@@ -203,15 +227,21 @@ Lane pipeline
 A lane takes one NAL unit at a time from its FIFO region and works through it
 in these steps.
 
-1. The bit reader keeps two prefetched FIFO words and shows the parser a 64-bit
-   window.
-2. The parser reads the NAL header and waits for its channel's ticket turn
-   (see `Link and ordering`_). For an SPS or PPS it checks the scope and writes
-   the fields into the channel's parameter word. For a slice it reads the
-   parameter word, parses the slice header, copies the header bits into the
-   output buffer, and reports to the rewriter the bit offset where
-   cabac_init_idc goes (P slices, just before slice_qp_delta) and the offset
-   where slice_data starts. Other NAL units are copied.
+1. The bit reader keeps up to eight of the NAL unit's words in a circular
+   buffer ahead of the read position and shows the parser a 64-bit window.
+   While the parser reads a header ahead, no word is freed, so a header of
+   up to 448 bits can be read and then read again from the NAL unit's first
+   bit.
+2. The header parser waits for its channel's ticket turn (see `Link and
+   ordering`_), reads the channel's parameter word and then the NAL header.
+   An SPS is read once, checked for scope and stored. A PPS or a slice header
+   is first read ahead without output while the bit reader holds its words,
+   so that the decision (patch, copy, drop or transcode) is known before the
+   NAL unit's first element leaves. The reader then rewinds and the header
+   is read again, with every bit copied out as RAW elements and patched where
+   CABAC needs it (entropy_coding_mode_flag of a PPS, cabac_init_idc of a P
+   slice). Other NAL units are copied, so the lane writes every RBSP byte of
+   the output and the rewriter only frames it.
 3. The parser decodes slice_data at one element per cycle, and one coefficient
    level per cycle in residual blocks, using nC from the neighbor unit.
    Coefficients go into the coefficient store and block headers into the
@@ -229,9 +259,66 @@ in these steps.
 6. The coder codes one bin per cycle and writes bytes into the output buffer,
    from which the rewriter sends the NAL unit.
 
-The parameter word of a channel is 256 bits. An SPS takes about 40 bits of
-fields and each PPS about 32, so one SPS and six PPS use about 232 bits, and
-the valid, in-scope and patched bits fit in the rest.
+The parameter word of a channel is 256 bits, a 64-bit group for the SPS and
+a 32-bit group for each of PPS ids 0 to 5. The groups hold only the fields
+that a later slice header or the scope checks need, and unused bits are 0. A
+word never written since reset reads as zeros, that is no SPS and no PPS
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - SPS bits
+     - Field
+   * - [0]
+     - SPS held
+   * - [1]
+     - SPS in scope
+   * - [6:2]
+     - seq_parameter_set_id
+   * - [10:7]
+     - log2_max_frame_num_minus4
+   * - [12:11]
+     - pic_order_cnt_type
+   * - [16:13]
+     - log2_max_pic_order_cnt_lsb_minus4
+   * - [17]
+     - delta_pic_order_always_zero_flag
+   * - [25:18]
+     - pic_width_in_mbs_minus1
+   * - [46:26]
+     - PicSizeInMbs
+
+The group of PPS id k starts at bit 64 + 32k, and its fields lie at these
+offsets within the group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Offset
+     - Field
+   * - [0]
+     - PPS held
+   * - [1]
+     - PPS patched
+   * - [6:2]
+     - the PPS's seq_parameter_set_id
+   * - [7]
+     - bottom_field_pic_order_in_frame_present_flag
+   * - [12:8]
+     - num_ref_idx_l0_default_active_minus1
+   * - [13]
+     - weighted_pred_flag
+   * - [19:14]
+     - pic_init_qp_minus26
+   * - [20]
+     - deblocking_filter_control_present_flag
+   * - [21]
+     - redundant_pic_cnt_present_flag
+   * - [22]
+     - transform_8x8_mode_flag
 
 Neighbor unit
 -------------
@@ -282,11 +369,26 @@ each residual block into the coefficient store. A block header with a nonzero
 count takes the oldest closed block of the store. An empty block takes no
 place in the store.
 
-The store holds at least 256 coefficient positions, that is four 8x8 blocks or
+The store holds 256 coefficient positions, that is four 8x8 blocks or
 sixteen 4x4 blocks in any mix. That size comes from the CBP rule for the 8x8
 transform (see `What the output contains`_). The front must know the whole
 luma residual of an 8x8-transform macroblock before it can send that
 macroblock's CBP, and the luma residual is 4 x 64 = 256 positions.
+
+The store has sixteen slots of sixteen positions, each a 16-bit level per
+position and a bitmap of the nonzero ones, all in flops. A block takes slots
+in ring order as its positions need them (one for a 4x4 block, up to four for
+an 8x8 block), and gives them back when the binarizer releases it. The parser
+parses a residual block whole before it writes the block's first coefficient,
+so that a slice data error never leaves half a block in the store.
+
+In an 8x8-transform macroblock with luma residual, the parser holds back the
+CBP and every element after it. It parses the luma blocks into the store
+first, then sends the CBP that CABAC codes (the bits of empty blocks
+cleared),
+transform_size_8x8_flag of an inter macroblock, mb_qp_delta and the luma
+block headers, one a cycle, and goes on with chroma. A four-entry element
+queue lies between the parser and the binarizer.
 
 Context loop
 ------------
@@ -379,9 +481,17 @@ slice at once. The elements already sent are coded, the macroblock in progress
 is cut off there, end_of_slice_flag 1 follows, and the engine is flushed. The
 packet is sent, CNT_SLICE_DATA_ERROR counts it, the ticket is released, and
 the rest of the NAL unit is discarded up to its TLAST. Other lanes and channels
-carry on, and the reference model produces the same bytes. The outcome for a
-slice whose header itself is damaged is not specified, and the test streams
-contain none.
+carry on, and the reference model produces the same bytes.
+
+A damaged slice header is found during the read-ahead, before anything of
+the slice has left, so its outcome is decided whole. If first_mb_in_slice,
+slice_type or pic_parameter_set_id cannot be read, the slice is copied
+unchanged and counted in CNT_PASS_THROUGH, like any slice whose PPS is not
+held. If the slice would be transcoded and its slice_type is above 9, its
+first_mb_in_slice lies beyond the picture, or a later header field is
+missing or out of range, the slice is dropped without a packet, counted in
+CNT_SLICE_DATA_ERROR and flagged as SLICE_DATA_ERROR. The reference model
+does the same.
 
 
 Lane throughput
@@ -391,8 +501,8 @@ Each lane codes at most one bin per cycle and must sustain 0.9 bins per busy
 cycle on dense I slices. A lane is busy from the first cycle of context
 initialization to the cycle that writes the slice's last byte. The coder does
 not stall itself, since the context loop closes in one cycle even for two
-bins on one context, so the rate depends on how well the front keeps the binarizer
-fed.
+bins on one context, so the rate depends on how well the front keeps the
+binarizer fed.
 
 On residual data the front is the faster side. A coefficient costs the parser
 about one cycle, while CABAC spends about four bins on it (its significance
@@ -406,22 +516,20 @@ binarizer waits only in three places:
   The store frees space block by block as the binarizer finishes the previous
   macroblock, and the front fills it behind, so when the binarizer reaches the
   held CBP only the positions of the last freed block remain to be parsed.
-  That costs about 20 cycles per macroblock.
+  That costs about 20 cycles per macroblock, plus the few cycles in which the
+  held elements are sent again.
 * In sparse stretches, where a block can take more parse cycles than bins (an
   8x8 block with one coefficient costs about 6 cycles for 4 bins). The store
-  and the element FIFO let the front run on into such blocks while the
+  and the element queue let the front run on into such blocks while the
   binarizer still works on dense ones behind it, so only the average over a
   macroblock or more counts.
-
-The element FIFO must take, without stalling the parser, the burst that
-follows a held CBP (CBP, mb_qp_delta and four luma block headers). Its depth
-is otherwise the lane front's choice.
 
 As an estimate, a dense I macroblock gives about 1,000 bins and loses about 20
 cycles to the CBP hold, and an 80-macroblock slice adds 58 cycles of
 initialization, which gives about 0.98 bins per busy cycle. The measured
 figure is ``lane_bin_rate`` from the ``workload`` run (the lowest lane's
-LANE_BINS over LANE_BUSY), recorded in runs/ once that run exists. The output
+LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the goal
+``bench_lane_bin_rate``. The README gives its current value. The output
 link moves 64 bits a cycle against well under one bit per bin from each lane,
 so it limits nothing unless the receiver holds ``m_axis_tready`` low.
 
@@ -460,7 +568,12 @@ Memories
 
 A lane holds a NAL unit from its first FIFO word until the rewriter has read
 the last word of its output. No enable of a lane's three macros is high while
-the lane holds no NAL unit, and an assertion checks this in all runs.
+the lane holds no NAL unit. RTL assertions check this in every run. The
+lane's own covers the line SRAM, and the coder's covers the context register
+file and the output buffer, whose enables may be high only while the coder
+has work. Two
+more at the top level keep the FIFO macro quiet while the link and all lanes
+are idle, and the parameter memory unused while no lane holds a NAL unit.
 
 The wrappers have one port (``clk``, ``ce``, ``we``, ``addr``, ``wdata``,
 ``rdata``), with read data valid in the cycle after a read. The register file
@@ -494,11 +607,13 @@ Clocks and resets
 The two clocks are asynchronous. The only data crossing is between the
 register bridge and the register block, a four-phase request and acknowledge
 through two-flop synchronizers, with address, write data and read data held
-stable while they are sampled. The core's reset state also crosses to the
-bridge. The crossing paths get ``set_max_delay 1.25`` with
-``-ignore_clock_latency`` and a false hold path. 1.25 ns is shorter than the
-two ``clk`` cycles that the request needs through its synchronizer, so the
-bus has settled before the request that announces it.
+stable while they are sampled. The core's reset flag and the bridge's echo
+of it also cross, each through its own synchronizer. The crossing paths get
+a maximum delay of 1,250 ps with clock latency ignored, and no hold check.
+1.25 ns is shorter than the two ``clk`` cycles that the request needs through
+its synchronizer, so the bus has settled before the request that announces
+it. The reset pins get the same 1,250 ps bound, which keeps each reset
+synchronizer near its pin.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port. Each
 passes a two-flop synchronizer (``etx_reset_sync``) and then acts as a
@@ -512,8 +627,11 @@ still gives the synchronized reset at least three clean edges, and two are
 needed, one to open the clock gates (their enables are registered) and one for
 the gated registers to take the reset. A 4-cycle core reset lasts only 5 ns,
 half a ``reg_clk`` period, so a plain synchronizer into ``reg_clk`` could miss
-it. The register block therefore holds its reset indication high until the
-bridge has echoed it back, and the bridge sees a core reset however short it is.
+it. The register block therefore raises a reset flag with every core reset
+and holds it until the bridge has echoed it back through a synchronizer, so
+the bridge sees a core reset however short it is. While the register port
+is itself in reset the bridge echoes nothing, and the flag stays up until
+the bridge is out of reset and has seen it.
 
 What a reset of one domain alone does at the ports:
 
@@ -550,11 +668,14 @@ What a reset of one domain alone does at the ports:
 
 The block may raise ``s_axis_tready`` in the first cycle after the core reset
 ends. The exact register-port outcomes, including an access in the first
-cycle after each reset, are in doc/interface.rst.
+cycle after each reset, are in "willamette-etx interface", section
+"Register access and resets".
 
 After its reset, the register block answers only a request that it has first
 seen low, and its read-data register has no reset and loads only while its
-acknowledge is low. After its own reset, the bridge raises a new request to
+acknowledge is low. A request that was already high when a core reset began
+is answered after the reset as aborted and is not executed, while one raised
+during the reset runs normally. After its own reset, the bridge raises a new request to
 the core only once it sees the core's acknowledge low. These two rules keep a
 reset of either side from answering one access twice or mixing two read
 values.
@@ -577,28 +698,32 @@ lane credit allows. The credit promises room for a burst of beats, so a slow
 lane cannot hold the link and the DMA can feed each lane at its rate.
 ``s_axis_tready`` falls only in reset or when a DMA breaks the credit rule.
 The exact rule, the interleaving rules and the link errors are in
-doc/interface.rst.
+"willamette-etx interface", section "Input link".
 
 A channel's NAL units can sit in several lanes at once, so per-channel tickets
-keep their order. The dispatcher gives each packet the ticket
-``opened[ch]`` when it finds the packet's start code, counting per channel. The
-rewriter keeps ``hdr_done[ch]`` and ``sent[ch]``. A lane parses a NAL unit's
+keep their order. The dispatcher gives each packet the ticket ``opened[ch]``,
+counting per channel, one pipeline stage after its byte walk has found the
+packet's first NAL unit byte. Opens pass that stage in link order, so the
+next packet of a channel always sees the count that the one before it left.
+A packet discarded for its start code takes no ticket. The rewriter keeps
+``hdr_done[ch]`` and ``sent[ch]``. A lane parses a NAL unit's
 header only in its turn, when all earlier NAL units of its channel have had
 their headers parsed, so parameter set updates reach the parameter memory in
 order. The turn reads the channel's word (a word never written since reset
 reads as zeros) and may write it once. The lane releases the turn as soon as
-its header work is done, after the write for an SPS or PPS, after the read for
-a slice, and at once for other NAL units. The rewriter sends a NAL unit only
-when all earlier ones of its channel have been sent. A dropped slice passes as
-a drop marker, so it still advances ``sent[ch]``.
+its header work is done, after the write for an SPS or PPS (or at once for a
+PPS whose id is above 5 or cannot be read), and after the read for a slice or
+any other NAL unit. The rewriter sends a NAL unit only when all earlier ones
+of its channel have been sent. A dropped slice passes the rewriter's framer
+as a drop marker without beats, so it still advances ``sent[ch]``.
 
 Tickets follow the order in which packets open, and each lane takes its
 packets in that order, so the oldest unfinished NAL unit can always proceed
 and the tickets cannot wait on each other in a cycle. Eight-bit tickets do not
-alias. Take a channel's oldest unsent NAL unit and a later one of the same
-channel in lane B. Each NAL unit of the channel between the two is unsent, so
-it sits in a third lane or in a FIFO region other than lane B's, at least one
-word each. With any lane count that is fewer than 200.
+alias, because a channel never has 256 NAL units in the block at once. Each
+lane holds one NAL unit in work, and its FIFO region holds at most 24 more
+(its descriptor queue), so with two lanes at most about 50 NAL units of all
+channels together are in the block, and with four about 100.
 
 
 Registers
@@ -609,7 +734,8 @@ byte address and 32-bit data. The map holds an ID, a configuration word
 (``LANES``, 64 channels, 256 macroblocks of width), a counter clear, status,
 six sticky error flags, six event counters, per-channel out-of-scope flags,
 four counters per lane, and the bridge's status. All of it, with access
-types, reset values and the counter rules, is in doc/interface.rst.
+types, reset values and the counter rules, is in "willamette-etx interface",
+section "Register port".
 
 
 Floorplan
@@ -620,74 +746,104 @@ its northeast corner, 0.45 W by 0.5 H, belongs to the video decoder and is
 blocked for cells, pins and metal on all layers. The L's area is
 W H - 0.225 W H = 0.775 W H = 1.1625 H².
 
-The outline is sized for a starting utilization of 53% over the L, counting
-standard cells and macros:
+The outline is sized for a starting utilization of 53% over the core inside
+the L, counting standard cells and macros:
 
 .. math::
 
    H = \sqrt{\frac{A_{cells} + A_{macros}}{0.53 \times 1.1625}}, \qquad W = 1.5 H
 
-The macros with three lanes are three 256x128 line SRAMs (16.72 x 84 um), four
-256x64 buffers (16.72 x 42 um), three 64x64 register files (8.36 x 28 um) and
-one 64x256 parameter memory (33.25 x 46.8 um), 9,281 um² in all. The plan's
-estimate of the cells is 7,600 um². That gives an L of 31,850 um², H =
-165.5 um and W = 248.3 um, rounded to a 250 x 166 um box. At RTL freeze the
-synthesized cell area replaces the estimate in the formula and fixes the
-outline. Until then the figures in this section rest on the estimate.
-
-With that box the L has two arms, each 83 um deep. The north arm is the
-upper half of the west part, 137 x 83 um, and the east arm is the lower half
-of the east part, 112 x 83 um. The corner where they meet is the inside
-corner.
-
-* The dispatcher and the input FIFO sit behind the input pins in the middle of
-  the west edge.
-* The rewriter, the parameter memory and the three output buffers sit behind
-  the output pins along the south edge. Side by side the four macros take
-  about 83 um, the middle third of the edge.
-* The register bridge and register block take the southwest corner.
-* A line SRAM is 84 um tall, more than either arm's depth, so it cannot stand
-  in the east arm. The three line SRAMs stand in a row along the north edge
-  of the west part, 50 um wide together, pins toward their lanes, mirrored
-  where needed and placed on track.
-* Lane 0 fills the north arm, lane 1 the inside corner and lane 2 the east
-  arm. Each lane's register file sits beside its coder. The above-row path of
-  lane 2, which runs from the north edge to the east arm, is pipelined, and
-  its stages count against the 5-cycle bound.
-* Each macro keeps a halo with room for about five hold buffers per input
-  pin, since fakeram input pins want 50 ps of hold at every corner.
+The floorplan script (flow/floorplan.tcl) starts from that box, keeps a core
+margin of 1.08 um, rounds the core to whole sites and rows, and widens the
+box one site at a time until the core inside the L holds the cells and
+macros at 53%. The plan estimated 7,600 um² of cells and 9,281 um² for the 11
+macros of three lanes, which gave a 250 x 166 um box. With two lanes the
+macros are two 256x128 line SRAMs (16.72 x 84 um), three 256x64 macros for
+the two output buffers and the input FIFO (16.72 x 42 um), two 64x64 register
+files (8.36 x 28 um) and the 64x256 parameter memory (33.25 x 46.8 um),
+6,940 um² in all. Synthesis gave 15,807 um² of cells, so the box grew by about
+16% each way. The run record "First placement" gives these figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 30 26
+   :widths: 40 60
+
+   * - Figure
+     - First placement
+   * - die
+     - 291.006 x 194.940 um
+   * - core (1.08 um margin)
+     - 288.846 x 192.780 um
+   * - notch (northeast)
+     - 130.950 x 97.470 um
+   * - core inside the L
+     - 42,920 um²
+   * - starting utilization
+     - 53.0%
+   * - placed utilization (scan flops, buffers and taps)
+     - 58.3%
+
+The outline follows the synthesized area until RTL freeze, when the derived
+die width is written into flow/settings.tcl (``frozen_die_width``) and stops
+moving. Until then each synthesis can move it by a fraction of a micron.
+
+The L has two arms, each 97.47 um tall. The north arm is the upper half of
+the west part, 160.1 x 97.5 um, and the east arm is the lower half of the
+east part, 131.0 x 97.5 um. The corner where they meet is the inside corner.
+The macros are found by their paths and placed from the data flow. All stand
+upright, so their pins stay on one vertical M4 edge (R0 puts it west, MY
+east).
+
+* The input FIFO sits in the middle of the west edge behind a strip of 0.1 W
+  for the dispatcher, its pins facing the dispatcher and the input pins.
+* The parameter memory and lane 0's output buffer stand on the south edge
+  west of W/3 facing east, and lane 1's output buffer east of 2 W/3 facing
+  west, so the rewriter lies between them behind the output pins.
+* The line SRAMs stand upright along the north edge of the north arm. Lane
+  1's stands against the notch and faces east into a channel that leads south
+  to the inside corner and the east arm. Lane 0's stands back to back with it
+  and faces west into the north arm.
+* Lane 0's context register file sits in the northwest corner of the north
+  arm and lane 1's on the east edge of the east arm, halfway up the arm, so
+  lane 0 fills the north arm and lane 1 the east arm and the inside corner.
+  The placer puts each lane's coder beside its register file.
+* A ring of 2.16 um round every macro stays free of rows. The pin edge also
+  gets room for five hold buffers per input pin at half density, and never
+  less than a 10 um channel, since the SRAM input pins want 50 ps of hold at
+  every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 34 24
 
    * - Interface
      - Pins
      - Edge
-     - Edge length
+     - Length (first placement)
    * - input stream
      - 83 + ``LANES``
      - west, middle third
-     - 55 um
+     - 65 um
    * - output stream
      - 81
      - south, middle third
-     - 83 um
+     - 97 um
    * - register port, ``reg_clk``, ``reg_rst_n``
      - 85
-     - southwest corner
-     - foot of the west edge and west third of the south edge
-   * - ``clk``, ``rst_n``
-     - 2
-     - west
-     -
+     - west, from the southwest corner up to 0.2 H
+     - 38 um
    * - scan
      - 17
-     - west, lower third
-     - 55 um
+     - west, from 0.2 H to H/3
+     - 24 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - west, ``clk`` at H/2 and ``rst_n`` just above it
+     -
 
-Pins sit on M4 (west) and M5 (south) at a 48 nm track pitch, so even the input
-stream gets more than ten tracks per pin. Signals route on M1 to M7.
+Pins sit on M4 on the west edge and on M5 on the south edge, at a 48 nm track
+pitch, so the register port, the most crowded, gets about nine tracks per pin.
+Signals route on M2 to M7, and the clock tree on M4 to M7.
 
 
 Timing budgets
@@ -697,34 +853,41 @@ Context loop budget
 -------------------
 
 The loop budget at SS, for the path from the context macro's read at edge t
-to the state write and range register at edge t+1:
+to the state write and range register at edge t+1, as planned and as built:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 18 30
 
    * - Item
-     - ps
+     - Plan (ps)
+     - As built (ps)
    * - macro clock-to-output, 218 ps in the kit's typical-only view, plus the
        10% derate for such a view
+     - 240
      - 240
    * - slot select, bypass multiplexer, rangeTabLPS lookup, range
        subtraction, renormalization shift
      - about 650
+     - 840 to 865, about 30 cells (run record "First placement")
    * - setup and uncertainty (35 ps of it uncertainty)
      - about 85
-   * - sum
-     - 975
+     - about 85
    * - left of the 1,250 ps period
      - 275
-   * - OCV at 5% on the 890 ps of data path and on the clock branches below
-       their common point
-     - about 75
-   * - spare
-     - about 200
+     - 60 to 85
+   * - slack after routing, with the clock tree, the SRAM clock buffers and
+       5% OCV
+     -
+     - +61.0 (run record "SRAM clock buffers")
 
-The 240 ps is an estimate until a real SS view of the macro exists, and the
-reports say so wherever they rest on it.
+The logic came out about 200 ps slower than planned, which used up most of
+the spare. The loop still meets timing because the context macro's clock is
+taken from a leaf buffer of its own (see `Clock tree`_), and synthesis works
+with a late derate of 1.10, 5% over the constraints' own. After routing the
+block's worst setup path is in a lane's slice-data parser, no longer in the
+loop. The 240 ps is an estimate until a real SS view of the macro exists, and
+every figure that rests on it is marked so.
 
 Port budgets
 ------------
@@ -767,6 +930,8 @@ one flop and a wire.
 
 Sign-off also holds the port registers close to that mean arrival, so the
 port flops of each interface are balanced with each other in the clock tree.
+On the first routed layout sign-off read 7.7 ps of port-register skew
+against the 62.5 ps allowed (run record "First route to GDS").
 
 
 Clock gating and power
@@ -774,11 +939,12 @@ Clock gating and power
 
 Each lane has one lane gate at the root of its branch, and behind it one gate
 per unit (parser, neighbor unit, binarizer, coder). The FIFO, the rewriter and
-the register block have one gate each, which makes 18 gates with three lanes.
-The dispatcher's port stage and the bridge run ungated. The register block's
-gate opens during reset, during an access, and while an event or error is
-pending. Counters sit in the units that count and run under those units'
-gates. A counter clear holds the lane gates open for its two cycles.
+the register block have one gate each, which makes 13 gates with two lanes.
+The dispatcher's port stage, the bridge, the gate enable flops and the event
+capture flops run ungated. The register block's gate opens during reset,
+during an access, and while an event arrives or a clear is pending. Counters
+sit in the units that count and run under those units' gates. A counter
+clear holds the lane gates open for its two cycles.
 
 Each enable comes straight from a flop beside its gate, on an ungated branch,
 and is computed one cycle ahead. The gates sit near the root and get their
@@ -814,11 +980,91 @@ half lanes, which is why the gating puts most of the tree behind lane and unit
 enables. Idle standard-cell power must stay at or below 15% of full load.
 
 In these figures each SRAM's power is its estimate (1.2 mW per 256-word macro,
-0.6 mW for each other macro, at 800 MHz) times its enable duty in that run,
-and the figures are marked as estimates. The flat per-macro figures, 10.8 mW
-for the 11 macros, serve only the full-load IR check. The three figures come
-from the project's power scripts on the routed design and are recorded in
-runs/ once those runs exist.
+0.6 mW for each other macro, at 800 MHz) times the share of cycles in which
+its enable is high in that run (a register file counts its read and write
+enables for half each), and the figures are marked as estimates. The flat
+per-macro figures, 7.8 mW for the 8 macros, serve only the full-load IR check.
+The three figures come from ``make check-power``, which simulates the bench
+runs on the layout's netlist, takes each net's activity over the run's power
+window and reports power with the layout's parasitics at TT. The README gives
+the current figures.
+
+
+Clock tree
+==========
+
+The tree of ``clk`` uses LVT buffers only (``BUFx4``, ``BUFx8`` and
+``BUFx12f``, with a ``BUFx16f`` at the root), the flops' own threshold, and
+no inverters, so every net of a branch has the polarity of its root. It is
+built for a skew of 30 ps, under half the 62.5 ps that sign-off allows the
+port registers round the mean arrival, and for 60 ps of slew. Each clock gate
+stays where the placer put it, beside its enable flop on the ungated root
+net, so each gated branch starts where its enable is made. The run record
+"First route to GDS" gives these figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``clk``
+     - ``reg_clk``
+   * - sinks
+     - 23,136
+     -
+   * - buffers and levels
+     - 914, ten levels
+     -
+   * - insertion delay by the tree builder
+     - 316.4 to 325.2 ps
+     - 74.8 to 75.5 ps
+   * - skew by the tree builder, without derates
+     - 8.8 ps
+     - 0.7 ps
+   * - spread of the register clocks by the timer, OCV derates included
+     - 58.9 ps
+     -
+   * - clock gate enable paths, worst gating slack
+     - 767 ps
+     -
+
+The SRAM clock pins are taken off before the tree is built, because the tree
+builder would otherwise give the eight macros a tree of their own and clock
+them well before the registers that feed them. Each SRAM clock pin is about
+25 fF, as much as fifty register clock pins, and the context macro has two
+(``rclk`` and ``wclk``). Hung directly on a leaf net, they slowed that leaf
+and clocked the macro about 80 ps late, which the context loop pays in full.
+Each macro therefore gets a leaf buffer of its own (``BUFx8``, named
+``clkbuf_sram_N``), placed 4 um outside its clock pin edge and fed by the net
+that feeds the nearest leaf buffer of the macro's own branch. The run record
+"SRAM clock buffers" gives the effect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (slow corner)
+     - On leaf nets
+     - Own leaf buffers
+   * - latest SRAM clock pin, routed
+     - 362.9 ps
+     - 342.6 ps
+   * - worst register clock slew
+     - 134.8 ps
+     - 47.3 ps
+   * - context macro clock slew
+     - 115.3 ps
+     - 68.7 ps
+   * - context loop worst slack, routed
+     - +34.5 ps
+     - +61.0 ps
+   * - hold buffers after the tree
+     - 6,896
+     - 5,185
+
+The context macro is still the latest sink, about 40 ps after the mean
+register arrival, since its feed net runs to it from the middle of its
+branch. A feed from a level nearer the root has not been tried.
 
 
 Power grid
@@ -826,57 +1072,112 @@ Power grid
 
 M1 and M2 carry the rails, straps run up through M7, and M8 and M9 carry power
 from bumps on a 50 um grid, VDD and VSS alternating, with none over the notch.
-The macros' supply pins are on M4.
+The macros' supply pins are M4 bars, which connect to the M5 straps above
+them.
 
-The grid is aligned so that each arm holds two bump rows. Four rows at 50 um
-pitch span 150 um, so on the 166 um box they go at y = 8, 58, 108 and 158 um,
-with half a 16 um pad of margin at the top and bottom, two rows in the south
-band and two in the north arm. Columns at x = 25, 75, 125, 175 and 225 um give
-ten bumps in the south band and three in each row of the north arm, 16 bumps
-in all. Centered rows keep two per arm for any box height from 166 to 216 um.
-Sign-off reads each bump as several points on the M9 straps under its 16 um
-pad, given as ``power.sources``, not as a single point.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Layer
+     - Width and pitch
+     - Use
+   * - M1, M2
+     - 0.018 um, on the rows
+     - cell rails
+   * - M5
+     - 0.12 um, 5.4 um
+     - straps, and the connection to the macros' M4 supply pins
+   * - M6
+     - 0.288 um, 5.4 um
+     - straps
+   * - M7
+     - 0.544 um, 10.8 um
+     - straps
+   * - M8, M9
+     - 1.6 um, 6.25 um
+     - straps under the bumps
+
+The M8 and M9 pitch of 6.25 um divides the bump pitch by eight, so every bump
+pad sees its straps in the same place. The notch obstructions trim every
+strap and rail at the notch edge.
+
+The bump grid is aligned so that each arm holds two rows. The rows lie 50 um
+apart, centred in the die height, and the columns 50 um apart, each pad
+centred between a VDD and a VSS strap so that it covers two M9 straps of its
+own net. VDD and VSS alternate along rows and columns, and a bump whose pad
+would reach over the notch is left out. On the outline of the first placement
+that gives 18 bumps in 4 rows and 6 columns, the southwest one a VDD bump
+at about (20.3, 22.5) um. Each of the two south rows holds six and each of the
+two rows of the north arm three (run record "First placement"). The plan's
+250 x 166 um box had 16. Sign-off reads each bump as points every 4 um along
+each M9 strap of its net under its 16 um pad, eight points a bump and 144 in
+all, which the power grid stage writes for the sign-off configuration
+(``power.sources``).
 
 The static IR drop must stay within 3% per rail at 1.25 times full-load
 power. Static drop scales with current, so the bar at the full-load workload
 is 3% / 1.25 = 2.4%, which is the figure in signoff/willamette_etx.limits.toml.
+The drop counts from the feed points under the bump pads, so the drop in the
+bumps and the package comes on top of it at chip level.
 
 
 Scan
 ====
 
-All registers are scan flops. Flops are swapped after the floorplan, and the
-chains are stitched by location after global placement. There are 8 chains,
-split by clock domain. Chain 0 holds the ``reg_clk`` flops and chains 1 to 7
-the ``clk`` flops. A synchronizer's two flops are stitched next to each other,
-first stage then second, so the first stage drives nothing but the second and
-no chain ends on a first stage. ``scan_out`` is tied low in the RTL until the
-chains are stitched.
+All registers are scan flops (``SDFH``, rising edge). Flops are swapped for
+their scan twins after the floorplan, and the chains are stitched by location
+after global placement. There are 8 chains, split by clock domain. Chain 0
+holds the ``reg_clk`` flops and chains 1 to 7 share the ``clk`` flops
+equally. Within its domain a chain walks the placement in bands 10 um tall,
+west to east and back. A synchronizer's two flops are stitched next to each
+other, first stage then second, so the first stage drives nothing but the
+second and no chain ends on a first stage. Each flop's ``QN`` drives the next
+flop's ``SI``, so a bit is inverted at every flop it passes. The RTL ties
+``scan_out`` low, and the stitch connects each bit to the last flop of its
+chain. The stage writes the chains in shift order, one flop a line, to
+``scan_chains.txt`` beside the placed database.
 
-The flop count and the chain lengths are not known yet. They come from the
-flow's stitching report after global placement and will be entered here. Chain
-0 will be far shorter than the others, since the ``reg_clk`` domain holds
-only the bridge. The longest chain times 10 ns gives the shift time.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Flops (run record "First placement")
+   * - 0
+     - ``reg_clk``
+     - 65
+   * - 1 to 7
+     - ``clk``
+     - 3,305 or 3,306 each
+
+The longest chain takes 3,306 shift cycles, 33.1 us at 100 MHz.
 
 
 Verification
 ============
 
-The specification and a Python reference model (model/) come before the RTL.
+The specification and a Python reference model (model/) came before the RTL.
 The model reads the input beats and writes the expected output packets and
-counter values. Nothing in this section has run yet. Each figure that a run
-will give is named here with its run and recorded in runs/ when it exists.
+counter values. Each figure that a run gives is recorded in runs/ or in the
+README, which also holds the current results of the runs below.
 
 Test streams
 ------------
 
-The project makes its test streams from synthetic pictures with an open H.264
-encoder set to CAVLC, and edits some with its own scripts for cases that an
-encoder does not write (empty 8x8 blocks with their CBP bit set, truncated and
-corrupt slices, out-of-scope parameter sets, a 272-macroblock-wide SPS). An
-open decoder decodes both the CAVLC input and the model's CABAC output, and
-the pictures must be equal. Each case lives in tests/cases/ with the script
-that made it:
+The test streams come from two sources. An open H.264 encoder set to CAVLC
+encodes synthetic pictures for the dense I slices and for P slices with
+several references, weighted prediction and B pictures. The project's own
+CAVLC writer (scripts/streams/) writes what an encoder does not: P_8x8ref0
+on several references, empty coded 8x8 blocks, I_PCM, level escapes up to
+level_prefix 19, pictures 256 and one macroblock wide, long slice headers,
+truncated and corrupt slices, out-of-scope parameter sets and an SPS 272
+macroblocks wide. An open decoder decodes both the CAVLC input and the
+model's CABAC output of every channel that is compared, and the pictures must
+be equal (``make model-tests``). Each case lives in tests/cases/ with a
+manifest of its contents, written by scripts/streams/make_cases.py for
+``LANES`` = 2:
 
 .. list-table::
    :header-rows: 1
@@ -898,82 +1199,100 @@ that made it:
        then CNT_BAD_LANE, CNT_CHANNEL_SWITCH, CNT_BAD_START_CODE,
        CNT_SLICE_DROPPED, CNT_SLICE_DATA_ERROR and CNT_PASS_THROUGH, then
        ERROR_FLAGS, FLAGGED_LO and FLAGGED_HI
+   * - ``manifest.json``
+     - what the case contains, channel by channel
 
 Testbench runs
 --------------
 
 The self-checking top-level testbench is written from this specification and
-doc/interface.rst by someone other than the RTL's author. It sends each lane's
-beats in file order, keeps the lane credit, compares each output packet with
-the model's byte for byte, and reads the counters through the register port at
-the end. A run is chosen with ``+test=NAME``. Sign-off repeats the runs on
-netlists and for mutants, so all runs together must finish within 40 seconds.
+"willamette-etx interface" by someone other than the RTL's author. It sends
+each lane's beats in file order, keeps the lane credit, compares each output
+packet with the model's byte for byte per channel, and reads every counter
+and flag through the register port at the end. A monitor holds the ports to
+the interface's rules in every run. A run is chosen with ``+test=NAME``.
+Sign-off repeats the runs on netlists and for mutants, so all runs together
+must finish within 40 seconds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 20 46 34
 
    * - Run
      - Stimulus
-     - Checks beyond the output bytes
+     - Checks beyond the bytes and counters
    * - ``workload``
-     - all lanes on dense I slices of unequal density, three channels
-       interleaved, alternating dense and sparse blocks, I_16x16 and I_NxN
-       neighbors, rows ending in a nonzero mb_qp_delta
-     - counters, ``FIGURE lane_bin_rate`` at least 0.9, activity for full-load
-       power
+     - three dense intra channels of unequal density (QP 3, 10 and 18), two
+       on lane 0 and one on lane 1, I_16x16 and I_NxN mixed
+     - ``FIGURE lane_bin_rate``, at least 0.9 by the sign-off goal, and the
+       power window for full load
    * - ``one_lane``
-     - one channel on lane 0, the other lanes idle
-     - no SRAM enable on an idle lane, activity for one-lane power
+     - the same channels, all on lane 0
+     - exactly one lane busy, and the power window for one lane
    * - ``idle``
-     - clocks running, streams quiet
-     - activity for idle power, STATUS idle
+     - parameter sets of two channels, then 4,000 quiet cycles
+     - credit and ``s_axis_tready`` high, no output, LANE_BUSY still, and the
+       power window for idle
    * - ``p_slices``
-     - P slices with the 8x8 transform, three references, P_8x8ref0, runs of
-       small CBP-0 macroblocks, two PPS per channel, empty 8x8 blocks with
-       their CBP bit set (one with mb_qp_delta not 0)
-     - counters
+     - P slices on up to four references under two PPS on one channel,
+       P_8x8ref0, a picture of small CBP-0 macroblocks on reference 1, empty
+       coded 8x8 blocks (some with a nonzero mb_qp_delta and nothing else
+       coded), I_PCM, level escapes, a channel alternating between the lanes
+     -
    * - ``wide``
-     - a 256-macroblock-wide picture with I_PCM and level escapes, and
-       pictures one and two macroblocks wide
-     - above-row bound
-   * - ``backpressure``
-     - gaps on the input link, ``m_axis_tready`` low in bursts, a split header
-       on one lane beside long traffic on another
-     - ``s_axis_tready`` stays high
-   * - ``resets``
-     - each reset alone in mid-traffic, a core reset at each phase of a
-       register access, an access in the first cycle after each reset
-     - the reset outcomes above and in doc/interface.rst
-   * - ``registers``
-     - all registers, unmapped addresses, write-one-to-clear, counter clear
-     - access types and reset values
+     - a picture 256 macroblocks wide with I_PCM and level escapes, and one
+       one macroblock wide
+     -
    * - ``errors``
-     - bad ``tdest``, a ``tid`` change inside a packet, bad start codes, B, SP
-       and SI slices, truncated and corrupt slices of a channel whose next
-       NAL unit sits in another lane, out-of-scope SPS and PPS, a PPS with id
-       above 5, a channel with one PPS in scope and one out
-     - counters and flags
+     - beats to lane 2, a ``tid`` change inside a packet, two bad start codes,
+       B slices, PPS ids 0 to 5 and 7, a CABAC PPS beside a CAVLC one,
+       out-of-scope SPS and PPS, an SPS 272 macroblocks wide, a picture two
+       macroblocks wide, truncated and corrupt slices alternating between the
+       lanes, then on each lane an SPS with the longest Exp-Golomb codes, a
+       PPS and a slice that ends as a data error
+     -
+   * - ``registers``
+     - the short case, with register accesses during and after it
+     - reset values, address bits [1:0], unmapped addresses and lanes not
+       built, read-only writes, the bench's own link errors, COUNTER_CLEAR,
+       ERROR_FLAGS cleared one bit at a time
+   * - ``backpressure``, seeds 1 to 3
+     - ``p_slices``, ``wide`` and ``errors`` with random input gaps, random
+       and long ``m_axis_tready`` stalls, random lane order, random data on
+       idle lines, and one stretch in which the source ignores the credit
+     - ``s_axis_tready`` high while the credit is kept, low during the
+       overrun and high again after it
+   * - ``resets``, seeds 1 and 2
+     - ``workload`` then ``p_slices``, and ``one_lane`` then ``errors``, with
+       core resets swept over a register read, a core reset in mid-stream,
+       and register resets at each phase of a read
+     - the reset outcomes above and in "willamette-etx interface", section
+       "Register access and resets"
 
 Assertions
 ----------
 
-RTL assertions check that no SRAM enable rises on an idle lane, that the above
-record reaches context selection within 5 cycles of a macroblock's start, and
-that a read of a context written in the previous cycle takes the bypass
-register, never the macro's output.
+RTL assertions, active in every run, check that the above record reaches
+context selection within 5 cycles of a macroblock's start, that no SRAM
+enable rises on an idle lane (see `Memories`_), that a bin on the context
+coded in the cycle before takes the bypass register and every state read is
+known, that output beats hold still while the sink stalls them, and that the
+coefficient store is read only for a closed block.
 
 Sign-off
 --------
 
 The block is signed off by ``signoff run signoff/willamette_etx.toml`` with
 the limits in signoff/willamette_etx.limits.toml, which include the
-``lane_bin_rate`` goal. The project's own scripts cover what that command does
-not: a scan shift simulation through each chain, a short four-state
-simulation in which no control output is unknown after reset, the idle and
-one-lane power ratios, the SLVT share (at most 28% of cells), and the
-floorplan and scan settings. CI
-runs the lock, design and bench checks, the flow through global placement, the
-early sign-off check on that database and an equivalence proof of its
-netlist. The full sign-off run rebuilds everything from a clean checkout and
-runs outside CI.
+``bench_lane_bin_rate`` goal. The project's own scripts cover what that
+command does not, each under its make target: the four-state reset
+simulation of the RTL and of the synthesized netlist (``check-reset-rtl``,
+``check-reset-gates``), the scan shift simulation through all eight chains
+(``check-scan``), the SLVT share of at most 28% of cells (``check-vt``), the
+clock tree figures (``report-clock``), the idle and one-lane power ratios
+(``check-power``) and the floorplan and scan settings (``check-floorplan``).
+``checks-test`` runs each of them on a broken input and expects it to fail.
+CI runs the lock, design and bench checks, the model and unit tests, the flow
+through placement with the floorplan check, an equivalence proof of the
+placed netlist and the early sign-off check on the placed layout. The full
+sign-off run rebuilds everything from a clean checkout and runs outside CI.
