@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Continuous-integration steps. Every step runs; the summary line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# sign-off exits 1 on SIGNOFF FAIL and 2 on a configuration it can't read
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/willamette_etx.toml --out "$out" "$@"
+}
+
+step signoff_function signoff_step build/ci/signoff_function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}"
+step model_tests make model-tests
+step unit_benches make unit-tests
+step flow_to_placement make flow-ci
+step equivalence make equivalence
+step signoff_early signoff_step build/ci/signoff_early --early build/pnr/6_place.def
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
