@@ -504,14 +504,16 @@ module etx_arith_coder
   assign clock_needed = work || slice_open || (slice_closing != 2'd0);
 
   // Checks. The state check fails on X, which the macro model gives for a
-  // slot read in the cycle that writes it, so a missed bypass shows.
+  // slot read in the cycle that writes it, so a missed bypass shows. Each
+  // check waits for rst to be a known 0, because a four-state run has rst
+  // unknown until the reset synchronizer has filled.
   context_bypass: assert property (@(posedge clk)
-    rst || !(stage_commit && stage_regular && bypass_valid && (stage_ctx == bypass_ctx)) || (state == bypass_state));
+    (rst !== 1'b0) || !(stage_commit && stage_regular && bypass_valid && (stage_ctx == bypass_ctx)) || (state == bypass_state));
 
   context_known: assert property (@(posedge clk)
-    rst || !(stage_commit && stage_regular) || ((^state) !== 1'bx));
+    (rst !== 1'b0) || !(stage_commit && stage_regular) || ((^state) !== 1'bx));
 
   memories_idle: assert property (@(posedge clk)
-    rst || work || !(ctx_ren || ctx_wen || out_ram_ce));
+    (rst !== 1'b0) || work || !(ctx_ren || ctx_wen || out_ram_ce));
 
 endmodule

@@ -868,9 +868,9 @@ module etx_binarizer
 
   assign clock_needed = elem_valid || cur_valid || bin_valid;
 
-  // Checks
+  // Checks, held off until rst is known
   level_after_map: assert property (@(posedge clk)
-    rst || !(advance && (cur_kind == ELEM_BLOCK) && (phase == PHASE_LEVEL) && gen_final)
+    (rst !== 1'b0) || !(advance && (cur_kind == ELEM_BLOCK) && (phase == PHASE_LEVEL) && gen_final)
     || ((level_map == 64'd0) && !fetch_valid && !data_valid));
 
 endmodule

@@ -165,8 +165,8 @@ module etx_coef_store (
 
   assign clock_needed = cw_valid || (closed != 5'd0);
 
-  // Checks
+  // Checks, held off until rst is known
   read_needs_block: assert property (@(posedge clk)
-    rst || !(read_enable || release_block) || (closed != 5'd0));
+    (rst !== 1'b0) || !(read_enable || release_block) || (closed != 5'd0));
 
 endmodule

@@ -143,12 +143,12 @@ module etx_dispatcher #(
   logic [1:0] lane;
   logic       first_beat;
   logic       channel_switch;
-  logic       discard;
   logic [5:0] packet_channel;
   logic [1:0] phase_start;
   logic [1:0] zeros_start;
   logic [1:0] phase_walk [9];
   logic [1:0] zeros_walk [9];
+  logic [7:0] walk_keep;
   logic [7:0] keep_byte;
   logic       opens;
   logic       closes;
@@ -174,7 +174,11 @@ module etx_dispatcher #(
   end
 
   assign channel_switch = lane_match && !first_beat && (beat_tid != packet_channel);
-  assign discard = bad_lane || channel_switch;
+
+  // A channel-switch beat loses its bytes but not its TLAST. It walks as a
+  // beat without bytes, so the lane state carries over and a TLAST still
+  // closes the packet, or counts it as a bad start code.
+  assign walk_keep = channel_switch ? 8'd0 : beat_keep;
 
   // Byte walk: start code search, then emulation prevention removal
   always_comb begin
@@ -187,7 +191,7 @@ module etx_dispatcher #(
       value = beat_data[8*i +: 8];
       phase_walk[i+1] = phase_walk[i];
       zeros_walk[i+1] = zeros_walk[i];
-      if (beat_keep[i]) begin
+      if (walk_keep[i]) begin
         case (phase_walk[i])
           PHASE_SEARCH: begin
             if (value == 8'h00) begin
@@ -230,7 +234,7 @@ module etx_dispatcher #(
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_in_packet <= '0;
-    end else if (strip_step && !discard) begin
+    end else if (strip_step && !bad_lane) begin
       lane_in_packet[lane] <= !beat_last;
       lane_channel[lane] <= packet_channel;
       lane_phase[lane] <= phase_walk[8];
@@ -250,7 +254,7 @@ module etx_dispatcher #(
     if (rst) begin
       strip_valid <= 1'b0;
     end else if (!hold) begin
-      strip_valid <= beat_valid && !discard;
+      strip_valid <= beat_valid && !bad_lane && (!channel_switch || beat_last);
       strip_lane <= lane;
       strip_data <= beat_data;
       strip_keep <= keep_byte;
@@ -269,7 +273,7 @@ module etx_dispatcher #(
     end else begin
       error_bad_lane <= strip_step && bad_lane;
       error_channel_switch <= strip_step && channel_switch;
-      error_bad_start_code <= strip_step && !discard && bad_start;
+      error_bad_start_code <= strip_step && !bad_lane && bad_start;
     end
   end
 
@@ -295,13 +299,19 @@ module etx_dispatcher #(
   logic [63:0] packed_bytes;
   logic [3:0]  packed_count;
 
+  // Each byte finds its slot by compare, because the SystemVerilog reader that
+  // sign-off uses for mutants gets a part-select write at a variable offset wrong.
   always_comb begin
     logic [3:0] position;
     packed_bytes = 64'd0;
     position = 4'd0;
     for (int i = 0; i < 8; i++) begin
       if (strip_keep[i]) begin
-        packed_bytes[8*position[2:0] +: 8] = strip_data[8*i +: 8];
+        for (int slot = 0; slot < 8; slot++) begin
+          if (position[2:0] == 3'(slot)) begin
+            packed_bytes[8*slot +: 8] = strip_data[8*i +: 8];
+          end
+        end
         position = position + 4'd1;
       end
     end
@@ -354,18 +364,26 @@ module etx_dispatcher #(
   logic [LANES-1:0][55:0] part_data;
   logic [LANES-1:0][2:0]  part_count;
 
+  logic         comp_inside;
+  logic [55:0]  comp_part;
+  logic [2:0]   comp_part_count;
   logic [55:0]  part_valid_bytes;
   logic [119:0] field;
   logic [4:0]   total;
   logic [55:0]  next_part;
   logic [2:0]   next_count;
 
+  // A lane number past LANES never occurs; it reads an empty packer
+  assign comp_inside = (32'(comp_lane) < LANES);
+  assign comp_part = comp_inside ? part_data[comp_lane] : 56'd0;
+  assign comp_part_count = comp_inside ? part_count[comp_lane] : 3'd0;
+
   // Bytes above a packer's count are stale, so they are masked off here
   // rather than cleared at every close.
   always_comb begin
-    part_valid_bytes = part_data[comp_lane] & ~({56{1'b1}} << (8 * part_count[comp_lane]));
-    field = {64'd0, part_valid_bytes} | ({56'd0, comp_data} << (8 * part_count[comp_lane]));
-    total = 5'(part_count[comp_lane]) + 5'(comp_count);
+    part_valid_bytes = comp_part & ~({56{1'b1}} << (8 * comp_part_count));
+    field = {64'd0, part_valid_bytes} | ({56'd0, comp_data} << (8 * comp_part_count));
+    total = 5'(comp_part_count) + 5'(comp_count);
     push_words = 2'd0;
     push_close_bytes = 4'd8;
     next_part = 56'd0;

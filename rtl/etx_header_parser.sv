@@ -476,7 +476,16 @@ module etx_header_parser
 
   assign sps_held = param[0];
   assign sps_in_scope = param[1];
-  assign pps_group = param[64 + 32 * pps_id +: 32];
+
+  // One compare per slot, so that identifiers 6 and 7 read zeros rather
+  // than bits past the end of the parameter word
+  always_comb begin
+    pps_group = 32'd0;
+    for (int slot = 0; slot < 6; slot++)
+      if (pps_id == 3'(slot))
+        pps_group = param[64 + 32 * slot +: 32];
+  end
+
   assign pps_slot_ok = pps_id_small && pps_group[0] && pps_group[1] && pps_group[6:2] == param[6:2];
   assign transcodable = sps_held && sps_in_scope && pps_slot_ok;
   assign slice_drop_type = slice_type == 4'd1 || slice_type == 4'd3 || slice_type == 4'd4
@@ -945,13 +954,18 @@ module etx_header_parser
   assign hdr_ticket = nal_ticket;
   assign prm_wdata = param;
 
+  // The PPS group is written by one compare per slot, because the
+  // SystemVerilog reader that sign-off uses for mutants gets a part-select
+  // write at a variable offset wrong.
   always_ff @(posedge clk) begin
     if (state == S_WAIT_PARAM && prm_rvalid)
       param <= prm_rdata;
     else if (state == S_SPS_WRITE && !prm_wreq && !write_done)
       param[63:0] <= sps_new;
     else if (state == S_PPS_WRITE && !prm_wreq && !write_done && pps_id_known && pps_id_small)
-      param[64 + 32 * pps_id +: 32] <= pps_new;
+      for (int slot = 0; slot < 6; slot++)
+        if (pps_id == 3'(slot))
+          param[64 + 32 * slot +: 32] <= pps_new;
   end
 
   always_ff @(posedge clk) begin
@@ -1078,7 +1092,7 @@ module etx_header_parser
       sps_size <= 21'd0;
     end else if (state == S_SPS_SIZE) begin
       size_step <= size_step + 4'd1;
-      if (width_mbs[size_step])
+      if (size_step < 4'd9 && width_mbs[size_step])
         sps_size <= sps_size + ({9'd0, sps_height_minus1} + 21'd1 << size_step);
     end
   end

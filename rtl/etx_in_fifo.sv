@@ -123,12 +123,16 @@ module etx_in_fifo #(
       logic in_flight;
       logic room;
       logic closed;
-      closed = desc_closed[l][desc_head[l]];
-      head_words[l] = desc_words[l][desc_head[l]];
-      head_channel[l] = desc_channel[l][desc_head[l]];
-      head_ticket[l] = desc_ticket[l][desc_head[l]];
+      logic head_inside;
+      logic [2:0] last_bytes;
+      head_inside = (desc_head[l] < 5'(DESCRIPTORS));
+      closed = head_inside && desc_closed[l][desc_head[l]];
+      head_words[l] = head_inside ? desc_words[l][desc_head[l]] : '0;
+      head_channel[l] = head_inside ? desc_channel[l][desc_head[l]] : '0;
+      head_ticket[l] = head_inside ? desc_ticket[l][desc_head[l]] : '0;
       head_last[l] = closed && (head_words[l] == COUNT_BITS'(1));
-      head_bytes[l] = head_last[l] ? 4'(desc_bytes[l][desc_head[l]]) + 4'd1 : 4'd8;
+      last_bytes = head_inside ? desc_bytes[l][desc_head[l]] : '0;
+      head_bytes[l] = head_last[l] ? 4'(last_bytes) + 4'd1 : 4'd8;
       in_flight = fetch_valid && fetch_lane == 2'(l);
       room = (buffer_count[l] + 2'(in_flight)) < 2'd2;
       read_request[l] = (stored[l] != 8'd0)
@@ -147,9 +151,15 @@ module etx_in_fifo #(
   logic       do_read;
   logic [1:0] read_lane;
   logic [1:0] write_lane;
+  logic       write_inside;
+  logic       read_inside;
 
-  assign write_lane = queue_lane[queue_head];
-  assign write_possible = (queue_count != 4'd0) && (stored[write_lane] != 8'(REGION));
+  // Lane and queue numbers past the end of their arrays never occur, but
+  // each read is guarded so that no x reaches a register or the macro.
+  assign write_lane = (queue_head < 4'(QUEUE)) ? queue_lane[queue_head] : 2'd0;
+  assign write_inside = (32'(write_lane) < LANES);
+  assign read_inside = (32'(read_lane) < LANES);
+  assign write_possible = write_inside && (stored[write_lane] != 8'(REGION)) && (queue_count != 4'd0);
   assign do_write = write_possible && ((queue_count >= 4'd2) || (read_request == '0) || prefer_write);
   assign do_read = (read_request != '0) && !do_write;
 
@@ -166,24 +176,30 @@ module etx_in_fifo #(
 
   // Macro
 
+  logic [7:0]  write_address;
+  logic [7:0]  read_address;
   logic [7:0]  ram_address;
+  logic [63:0] ram_wdata;
   logic [63:0] ram_rdata;
 
+  assign write_address = write_inside ? write_pointer[write_lane] : 8'd0;
+  assign read_address = read_inside ? read_pointer[read_lane] : 8'd0;
   assign ram_enable = do_write || do_read;
-  assign ram_address = do_write ? write_pointer[write_lane] : read_pointer[read_lane];
+  assign ram_address = do_write ? write_address : read_address;
+  assign ram_wdata = (queue_head < 4'(QUEUE)) ? queue_data[queue_head] : 64'd0;
 
   etx_ram_256x64 u_ram (
     .clk   (gated_clk),
     .ce    (ram_enable),
     .we    (do_write),
     .addr  (ram_address),
-    .wdata (queue_data[queue_head]),
+    .wdata (ram_wdata),
     .rdata (ram_rdata)
   );
 
   logic read_last;
 
-  assign read_last = head_last[read_lane];
+  assign read_last = read_inside && head_last[read_lane];
 
   // Push side
   logic       push_fire;
@@ -284,7 +300,10 @@ module etx_in_fifo #(
 
         // Only the head and the newest entry change their counts
         head_next = head_words[l] - COUNT_BITS'(read);
-        newest_next = desc_words[l][newest] + pushed_words;
+        newest_next = pushed_words;
+        if (newest < 5'(DESCRIPTORS)) begin
+          newest_next = desc_words[l][newest] + pushed_words;
+        end
         if (same) begin
           head_next = head_next + pushed_words;
           newest_next = head_next;
@@ -332,11 +351,11 @@ module etx_in_fifo #(
     end else begin
       fetch_valid <= do_read;
       fetch_lane <= read_lane;
-      fetch_first <= at_first[read_lane];
+      fetch_first <= read_inside && at_first[read_lane];
       fetch_last <= read_last;
-      fetch_bytes <= head_bytes[read_lane];
-      fetch_channel <= head_channel[read_lane];
-      fetch_ticket <= head_ticket[read_lane];
+      fetch_bytes <= read_inside ? head_bytes[read_lane] : 4'd8;
+      fetch_channel <= read_inside ? head_channel[read_lane] : 6'd0;
+      fetch_ticket <= read_inside ? head_ticket[read_lane] : 8'd0;
     end
   end
 
@@ -387,10 +406,14 @@ module etx_in_fifo #(
     end
   end
 
-  // Free space for the credit
+  // Free space for the credit. A DMA that broke the credit rule can leave
+  // words queued for a full region, so the space stops at zero instead of
+  // wrapping to a large value that would raise the credit again.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      space_words[l] = 8'(REGION) - stored[l] - queued[l];
+      logic [8:0] taken;
+      taken = 9'(stored[l]) + 9'(queued[l]);
+      space_words[l] = (taken >= 9'(REGION)) ? 8'd0 : 8'(9'(REGION) - taken);
       space_nals[l] = 6'(DESCRIPTORS) - desc_count[l];
     end
   end

@@ -432,17 +432,15 @@ module etx_lane
       above_wait <= above_wait + 3'd1;
   end
 
-  property above_record_in_time;
-    @(posedge clk) disable iff (rst) above_wait <= 3'd5;
-  endproperty
-
-  property line_ram_idle;
-    @(posedge clk) disable iff (rst) !lane_busy |-> !line_ram_enable;
-  endproperty
-
-  assert property (above_record_in_time)
+  // Both checks are plain expressions that wait for rst to be a known 0,
+  // so that a four-state run stays quiet before the reset synchronizer has
+  // filled and synthesis front ends without SVA support still read them.
+  above_record_in_time: assert property (@(posedge clk)
+    (rst !== 1'b0) || (above_wait <= 3'd5))
     else $error("lane %0d: above record later than five cycles after a macroblock start", LANE);
-  assert property (line_ram_idle)
+
+  line_ram_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || lane_busy || !line_ram_enable)
     else $error("lane %0d: line SRAM enabled while the lane is idle", LANE);
 
 endmodule

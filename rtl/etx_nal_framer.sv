@@ -66,6 +66,20 @@ module etx_nal_framer (
   assign chunk_bytes = upper ? 3'(bytes - 4'd4) : ((bytes > 4'd4) ? 3'd4 : 3'(bytes));
   assign chunk_final = upper || (bytes <= 4'd4);
 
+  // The SystemVerilog reader that sign-off uses for mutants gets a
+  // part-select write at a variable offset wrong, so the byte goes in by a
+  // loop over the slots.
+  function automatic logic [55:0] with_byte(logic [55:0] bytes_in, logic [2:0] slot, logic [7:0] byte_value);
+    logic [55:0] bytes_out;
+    bytes_out = bytes_in;
+    for (int i = 0; i < 7; i++) begin
+      if (slot == 3'(i)) begin
+        bytes_out[8*i +: 8] = byte_value;
+      end
+    end
+    return bytes_out;
+  endfunction
+
   always_comb begin
     logic [1:0] z;
     logic [7:0] value;
@@ -82,11 +96,11 @@ module etx_nal_framer (
         if (3'(i) < chunk_bytes) begin
           value = chunk[8*i +: 8];
           if (z == 2'd2 && value <= 8'h03) begin
-            emitted[8*emitted_count +: 8] = 8'h03;
+            emitted = with_byte(emitted, emitted_count, 8'h03);
             emitted_count = emitted_count + 3'd1;
             z = 2'd0;
           end
-          emitted[8*emitted_count +: 8] = value;
+          emitted = with_byte(emitted, emitted_count, value);
           emitted_count = emitted_count + 3'd1;
           // The NAL header byte stays out of the zero count
           if (value == 8'h00 && !(header && i == 0)) begin
@@ -98,7 +112,7 @@ module etx_nal_framer (
       end
       // A NAL whose last RBSP byte is zero gets a final 0x03
       if (chunk_final && last && value == 8'h00) begin
-        emitted[8*emitted_count +: 8] = 8'h03;
+        emitted = with_byte(emitted, emitted_count, 8'h03);
         emitted_count = emitted_count + 3'd1;
       end
     end

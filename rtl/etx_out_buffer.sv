@@ -115,15 +115,17 @@ module etx_out_buffer
   assign nal_start = pack_valid && (pack_op == OP_NAL_START);
   assign bytes_after = byte_count + {2'd0, keep_byte};
 
+  // The new byte goes in by a compare in the slot loop rather than a
+  // part-select at a variable offset, which the SystemVerilog reader that
+  // sign-off uses for mutants gets wrong.
   always_comb begin
     word_value = {8'd0, word_bytes};
     for (int lane = 0; lane < 8; lane++) begin
-      if (lane >= byte_count) begin
+      if (keep_byte && (byte_count == 3'(lane))) begin
+        word_value[8 * lane +: 8] = byte_value;
+      end else if (lane >= byte_count) begin
         word_value[8 * lane +: 8] = 8'd0;
       end
-    end
-    if (keep_byte) begin
-      word_value[8 * byte_count +: 8] = byte_value;
     end
   end
 
@@ -138,8 +140,10 @@ module etx_out_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (keep_byte && (byte_count != 3'd7)) begin
-      word_bytes[8 * byte_count +: 8] <= byte_value;
+    for (int lane = 0; lane < 7; lane++) begin
+      if (keep_byte && (byte_count == 3'(lane))) begin
+        word_bytes[8 * lane +: 8] <= byte_value;
+      end
     end
   end
 

@@ -58,6 +58,9 @@ module etx_rewriter #(
   logic [LANES-1:0] eligible_header;
   logic       grant;
   logic [1:0] grant_lane;
+  logic       grant_inside;
+  logic [5:0] grant_channel;
+  logic       turn_inside;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -78,6 +81,12 @@ module etx_rewriter #(
 
   assign grant = !turn_busy && (eligible_header != '0);
 
+  // Lane numbers past LANES never occur, but the guards keep x out of the
+  // registers and the macro pins behind the arbiters.
+  assign grant_inside = (32'(grant_lane) < LANES);
+  assign grant_channel = grant_inside ? hdr_channel[grant_lane] : 6'd0;
+  assign turn_inside = (32'(turn_lane) < LANES);
+
   // Parameter memory pipeline: grant, then address, then data
   logic       read_issue;
   logic [1:0] read_issue_lane;
@@ -90,9 +99,10 @@ module etx_rewriter #(
   logic       ram_write;
   logic [5:0] ram_address;
   logic [63:0] channel_written;
+  logic [255:0] ram_wdata;
   logic [255:0] ram_rdata;
 
-  assign write_request = turn_busy && !turn_written && prm_wreq[turn_lane]
+  assign write_request = turn_busy && !turn_written && (turn_inside && prm_wreq[turn_lane])
                       && !read_issue && !read_data && !ram_enable;
 
   always_ff @(posedge gated_clk) begin
@@ -119,16 +129,16 @@ module etx_rewriter #(
         turn_busy <= 1'b1;
         turn_written <= 1'b0;
         turn_lane <= grant_lane;
-        turn_channel <= hdr_channel[grant_lane];
+        turn_channel <= grant_channel;
         last_granted <= grant_lane;
-      end else if (turn_busy && hdr_release[turn_lane]) begin
+      end else if (turn_busy && (turn_inside && hdr_release[turn_lane])) begin
         turn_busy <= 1'b0;
         header_done[turn_channel] <= header_done[turn_channel] + 8'd1;
       end
 
       read_issue <= grant;
       read_issue_lane <= grant_lane;
-      read_channel <= hdr_channel[grant_lane];
+      read_channel <= grant_channel;
       read_data <= read_issue;
       read_data_lane <= read_issue_lane;
       read_zero <= !channel_written[ram_address];
@@ -158,12 +168,14 @@ module etx_rewriter #(
 
   // The read data go straight from the macro to the lanes, which sample them
   // only while prm_rvalid is high. A word never written reads as zeros.
+  assign ram_wdata = turn_inside ? prm_wdata[turn_lane] : 256'd0;
+
   etx_ram_64x256 u_param_ram (
     .clk   (gated_clk),
     .ce    (ram_enable),
     .we    (ram_write),
     .addr  (ram_address),
-    .wdata (prm_wdata[turn_lane]),
+    .wdata (ram_wdata),
     .rdata (ram_rdata)
   );
 
@@ -215,6 +227,12 @@ module etx_rewriter #(
   logic [1:0]       select;
   logic             selected;
   logic             push;
+  logic             select_inside;
+  logic             select_drop;
+  logic             select_last;
+  logic [5:0]       select_channel;
+  logic [63:0]      select_data;
+  logic [7:0]       select_keep;
 
   // A NAL may go once its channel has sent every NAL before it. The check
   // is registered: a lane's flag only rises while its NAL waits, and it is
@@ -250,7 +268,13 @@ module etx_rewriter #(
   end
 
   assign selected = (candidate_lane != '0);
-  assign push = selected && !framer_drop[select];
+  assign select_inside = (32'(select) < LANES);
+  assign select_drop = select_inside && framer_drop[select];
+  assign select_last = select_inside && framer_last[select];
+  assign select_channel = select_inside ? framer_channel[select] : 6'd0;
+  assign select_data = select_inside ? framer_data[select] : 64'd0;
+  assign select_keep = select_inside ? framer_keep[select] : 8'd0;
+  assign push = selected && !select_drop;
 
   always_comb begin
     framer_take = '0;
@@ -267,8 +291,8 @@ module etx_rewriter #(
       end
     end else if (selected) begin
       last_sent <= select;
-      if (framer_drop[select] || framer_last[select]) begin
-        sent[framer_channel[select]] <= sent[framer_channel[select]] + 8'd1;
+      if (select_drop || select_last) begin
+        sent[select_channel] <= sent[select_channel] + 8'd1;
       end
     end
   end
@@ -301,17 +325,17 @@ module etx_rewriter #(
         spare_valid <= 1'b0;
       end else begin
         out_valid_q <= push;
-        m_axis_tdata <= framer_data[select];
-        m_axis_tkeep <= framer_keep[select];
-        m_axis_tlast <= framer_last[select];
-        m_axis_tid <= framer_channel[select];
+        m_axis_tdata <= select_data;
+        m_axis_tkeep <= select_keep;
+        m_axis_tlast <= select_last;
+        m_axis_tid <= select_channel;
       end
     end else if (push) begin
       spare_valid <= 1'b1;
-      spare_data <= framer_data[select];
-      spare_keep <= framer_keep[select];
-      spare_last <= framer_last[select];
-      spare_tid <= framer_channel[select];
+      spare_data <= select_data;
+      spare_keep <= select_keep;
+      spare_last <= select_last;
+      spare_tid <= select_channel;
     end
   end
 

@@ -1128,13 +1128,17 @@ module etx_slice_data_parser
       qp_code <= code_plus_one;
   end
 
-  // Sub-macroblock types
+  // Sub-macroblock types. Each partition has its own compare, because
+  // the SystemVerilog reader that sign-off uses for mutants gets a
+  // part-select write at a variable offset wrong.
   always_ff @(posedge clk) begin
     if (step) begin
       if (state == S_MB_DISPATCH)
         sub_types <= 8'd0;
       else if (state == S_SUB_TYPE)
-        sub_types[2 * index[1:0] +: 2] <= small_code[1:0];
+        for (int partition = 0; partition < 4; partition++)
+          if (index[1:0] == 2'(partition))
+            sub_types[2 * partition +: 2] <= small_code[1:0];
     end
   end
 

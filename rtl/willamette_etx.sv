@@ -395,33 +395,26 @@ module willamette_etx #(
 
   // Assertions
 
+  // Each check is a plain expression that waits for rst to be a known 0, so
+  // that a four-state run stays quiet before the reset synchronizer has
+  // filled and synthesis front ends without SVA support still read it.
+
   // The input FIFO macro stays disabled while the link and every lane are
   // idle and nothing is waiting in the FIFO.
-  property fifo_quiet_when_idle;
-    @(posedge clk) disable iff (rst)
-      (!s_axis_tvalid && !dispatcher_busy && (lane_busy == '0) && fifo_empty) |-> !fifo_ram_enable;
-  endproperty
-
-  assert property (fifo_quiet_when_idle);
+  fifo_quiet_when_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || !(!s_axis_tvalid && !dispatcher_busy && (lane_busy == '0) && fifo_empty) || !fifo_ram_enable);
 
   // Output beats hold still while the sink stalls them
-  property output_stable;
-    @(posedge clk) disable iff (rst)
-      (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid
-                                            && $stable(m_axis_tdata)
-                                            && $stable(m_axis_tkeep)
-                                            && $stable(m_axis_tlast)
-                                            && $stable(m_axis_tid));
-  endproperty
-
-  assert property (output_stable);
+  output_stable: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || !($past(m_axis_tvalid) && !$past(m_axis_tready))
+    || (m_axis_tvalid
+        && (m_axis_tdata === $past(m_axis_tdata))
+        && (m_axis_tkeep === $past(m_axis_tkeep))
+        && (m_axis_tlast === $past(m_axis_tlast))
+        && (m_axis_tid === $past(m_axis_tid))));
 
   // The parameter memory is only touched for a lane that holds a NAL
-  property parameter_memory_in_use;
-    @(posedge clk) disable iff (rst)
-      param_ram_enable |-> (lane_busy != '0);
-  endproperty
-
-  assert property (parameter_memory_in_use);
+  parameter_memory_in_use: assert property (@(posedge clk)
+    (rst !== 1'b0) || !param_ram_enable || (lane_busy != '0));
 
 endmodule

@@ -351,6 +351,8 @@ module willamette_etx_tb;
   // Stream source
 
   bit source_live = 1'b0;
+  bit overrun = 1'b0;
+  bit ready_excused = 1'b0;
   int source_slot = 0;
   int source_beat = 0;
   int last_slot = SLOTS - 1;
@@ -371,7 +373,7 @@ module willamette_etx_tb;
       return 1'b0;
     if (slot == BAD_SLOT)
       return 1'b1;
-    if (sent_since[slot] >= CREDIT_BEATS)
+    if (sent_since[slot] >= CREDIT_BEATS && !overrun)
       return 1'b0;
     beat = slot_head[slot];
     if (!beat_first[beat])
@@ -471,7 +473,9 @@ module willamette_etx_tb;
   int sink_hold = 0;
 
   always @(posedge clk) begin : sink
-    if (!backpressure) begin
+    if (overrun) begin
+      m_axis_tready <= 1'b0;
+    end else if (!backpressure) begin
       m_axis_tready <= 1'b1;
     end else begin
       random_sink = step_random(random_sink);
@@ -593,7 +597,7 @@ module willamette_etx_tb;
     if (core_released && !near) begin
       if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
         fail("m_axis_tvalid is unknown");
-      if (core_pin_high_run >= 3 + READY_GRACE && s_axis_tready !== 1'b1)
+      if (core_pin_high_run >= 3 + READY_GRACE && s_axis_tready !== 1'b1 && !ready_excused)
         fail("s_axis_tready fell outside reset while the source kept the lane credit");
       for (int l = 0; l < lanes; l++)
         if (s_axis_lane_ready[l] !== 1'b0 && s_axis_lane_ready[l] !== 1'b1)
@@ -607,6 +611,18 @@ module willamette_etx_tb;
                  || m_axis_tlast !== previous_tlast || m_axis_tid !== previous_tid)
           fail("m_axis beat changed while tvalid was high and tready low");
       end
+    end
+
+    // After an overrun tready may fall again until the source is back
+    // within the credit of every lane.
+    if (ready_excused && !overrun) begin
+      bit kept;
+      kept = 1'b1;
+      for (int l = 0; l < lanes; l++)
+        if (sent_since[l] > CREDIT_BEATS)
+          kept = 1'b0;
+      if (kept)
+        ready_excused = 1'b0;
     end
 
     moved_out = m_axis_tvalid === 1'b1 && m_axis_tready;
@@ -897,9 +913,35 @@ module willamette_etx_tb;
 
   // Runs
 
+  // Credit overrun. With the sink stalled, the source ignores the lane
+  // credit until s_axis_tready has stayed low for a while, so a FIFO region
+  // is full and the link stage holds its beats. Every byte must still come
+  // out right, and s_axis_tready must rise again once the region has room.
+  task automatic overrun_credit();
+    int waited;
+    int low_run;
+    while (beats_left > beat_total - 32)
+      @(posedge clk);
+    overrun = 1'b1;
+    ready_excused = 1'b1;
+    waited = 0;
+    low_run = 0;
+    while (low_run < 64 && waited < 8000 && beats_left > 0) begin
+      @(posedge clk);
+      waited++;
+      low_run = (s_axis_tready === 1'b0) ? low_run + 1 : 0;
+    end
+    overrun = 1'b0;
+    if (low_run < 64)
+      fail($sformatf("the credit overrun left s_axis_tready high (%0d cycles, %0d beats left)", waited, beats_left));
+    $display("credit overrun: s_axis_tready low after %0d cycles, %0d beats left", waited - low_run, beats_left);
+  endtask
+
   task automatic run_stream();
     start_up();
     start_stream(case_name);
+    if (backpressure)
+      overrun_credit();
     finish_stream();
   endtask
 
@@ -920,6 +962,14 @@ module willamette_etx_tb;
     end
     $display("FIGURE lane_bin_rate %0.4f", lowest);
     print_window();
+  endtask
+
+  task automatic run_errors();
+    start_up();
+    start_stream(case_name);
+    finish_stream();
+    start_directed_units();
+    finish_stream();
   endtask
 
   task automatic run_one_lane();
@@ -1022,6 +1072,80 @@ module willamette_etx_tb;
     foreach (delimiter[i])
       symbol_memory[i] = {1'b0, delimiter[i]};
     index_case("link errors");
+    reset_source();
+    reset_sink();
+    source_live = 1'b1;
+  endtask
+
+  // Directed units after the errors case. One channel on each lane gets an
+  // SPS whose POC offsets take 28 and 31 leading zeros (the longest
+  // Exp-Golomb codes), a PPS that must come out patched, and an IDR slice
+  // whose first luma AC block claims sixteen coefficients, where the lane
+  // must end the slice as a data error. The expected bytes, bins and
+  // macroblocks are those of the reference model for these units.
+  function automatic logic [7:0] hex_byte(input string text, input int index);
+    int value;
+    void'($sscanf(text.substr(2 * index, 2 * index + 1), "%h", value));
+    return 8'(value);
+  endfunction
+
+  task automatic add_unit_beats(input string unit, input int channel, input int lane, inout int beat);
+    int length;
+    int position;
+    length = 4 + unit.len() / 2;
+    position = 0;
+    while (position < length) begin
+      logic [63:0] data;
+      logic [7:0] keep;
+      data = '0;
+      keep = '0;
+      for (int b = 0; b < 8 && position < length; b++) begin
+        data[8*b +: 8] = (position < 4) ? ((position == 3) ? 8'h01 : 8'h00) : hex_byte(unit, position - 4);
+        keep[b] = 1'b1;
+        position++;
+      end
+      beat_memory[beat++] = beat_word(data, keep, position == length, channel, lane);
+    end
+  endtask
+
+  task automatic add_unit_symbols(input string unit, input int channel, inout int symbol);
+    symbol_memory[symbol++] = 13'(12'h100 | 12'(channel));
+    for (int b = 0; b < 4; b++)
+      symbol_memory[symbol++] = (b == 3) ? 13'h001 : 13'h000;
+    for (int b = 0; b < unit.len() / 2; b++)
+      symbol_memory[symbol++] = {5'h0, hex_byte(unit, b)};
+    symbol_memory[symbol++] = 13'h200;
+  endtask
+
+  // Units and the model's output for them, from scripts/streams/make_directed_units.py
+  task automatic start_directed_units();
+    string sps_unit = "6764001eaca80000030040000003000003000007fffffff23a79";
+    string pps_in = "68ce3c80";
+    string pps_out = "68ee3c80";
+    string slice_in = "658884f0860a21280011355555a0c3fffc";
+    string slice_out = "658884fffbd2236ac6";
+    int beat;
+    int symbol;
+    source_live = 1'b0;
+    @(posedge clk);
+    beat = 0;
+    symbol = 0;
+    for (int l = 0; l < 2; l++) begin
+      add_unit_beats(sps_unit, 40 + l, l, beat);
+      add_unit_beats(pps_in, 40 + l, l, beat);
+      add_unit_beats(slice_in, 40 + l, l, beat);
+      add_unit_symbols(sps_unit, 40 + l, symbol);
+      add_unit_symbols(pps_out, 40 + l, symbol);
+      add_unit_symbols(slice_out, 40 + l, symbol);
+      expected_count[3 * l] += 33;
+      expected_count[3 * l + 1] += 3;
+      expected_count[3 * l + 2] += 1;
+    end
+    beat_memory[beat] = '1;
+    symbol_memory[symbol] = 13'h300;
+    expected_count[16] += 2;
+    expected_count[18] |= 32'h10;
+    index_case("directed units");
     reset_source();
     reset_sink();
     source_live = 1'b1;
@@ -1407,7 +1531,8 @@ module willamette_etx_tb;
       "workload": run_workload();
       "one_lane": run_one_lane();
       "idle": run_idle();
-      "p_slices", "wide", "errors", "backpressure": run_stream();
+      "p_slices", "wide", "backpressure": run_stream();
+      "errors": run_errors();
       "registers": run_registers();
       "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
