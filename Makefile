@@ -12,13 +12,18 @@ include flow/backend.mk
 include tools/equivalence.mk
 include scripts/checks/checks.mk
 
-.PHONY: all ci signoff signoff-run model-tests
+.PHONY: all ci signoff signoff-run model-tests readme-picture
 
 all: gds views picture check-floorplan
 
 # the test command of the README
 ci:
 	scripts/ci.sh
+
+# the README's picture of the routed layout, half a micron a pixel
+readme-picture: $(PNR_DIR)/10_final.def
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.5 \
+	  $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/readme_picture.log 2>&1 || { tail -30 $(PNR_DIR)/logs/readme_picture.log; exit 1; }
 
 # reference model, and the decode check of every case stream
 model-tests:

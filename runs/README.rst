@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per layout run that decided something. Setup slack is at the slow
+corner (SS, 0.63 V, 100 C) in the functional mode, hold slack the worst of
+SS and FF with scan_en free. Placed figures have ideal clocks, routed ones
+extracted wires. Area is standard-cell area without the macros. Each run's
+record is beside this file.
+
+==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
+run                         stage reached   WNS         TNS          hold worst  overflow      DRC    cell area     commit
+==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
+lane_count (2 to 4 lanes)   synthesis       ..          ..           ..          ..            ..     ..            before 9389b02
+first_placement (3 lanes)   placement       -313.6 ps   -723.0 ns    not read    0.099         ..     ..            before 9389b02
+first_placement (2 lanes)   placement       +41.8 ps    0            +14.9 ps    0.100         ..     ..            9389b02
+first_route                 GDS             +31.8 ps    0            +7.0 ps     2 edges       0      18,609 um2    9389b02
+sram_clock_buffers          GDS             +29.4 ps    0            +6.2 ps     0             0      18,491 um2    9389b02
+eco_stage (forced repair)   ECO             +29.4 ps    0            +13.2 ps    ..            0      ..            9389b02
+rtl_fixes                   GDS             +27.0 ps    0            +8.0 ps     0             0      18,553 um2    8ea0d1e
+==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
+
+Sign-off runs are recorded in ``signoff_*.rst``.
