@@ -6,9 +6,9 @@ EQUIV_BUDGET_S ?= 540
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_JOB = tools/equivalence/placed.yaml
 
-# A netlist with a fault takes most of the budget before eqcheck gives its
-# counterexample (490 to 530 s of 540, 766 s of 900), so the test of the
-# check gets more room than the proof needs.
+# On a netlist with a fault eqcheck spends most of its budget before it
+# gives the counterexample (490 to 770 s in four runs at 540 and 900 s), so
+# the test of the check gets more room than the proof, which takes 70 s.
 EQUIV_TEST_BUDGET_S ?= 900
 
 # Slow-corner libraries, as synthesis reads them
