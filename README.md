@@ -11,28 +11,31 @@ eight SRAM macros in an L-shaped outline.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. RTL freeze has not been declared yet.
-The figures below come from commit 8ea0d1e (RTL fixes) unless a row says
-otherwise; the runs are named in the last column and recorded in
-[runs/](runs/README.rst).
+The design is **not signed off**: no whole sign-off run has finished yet,
+and IR drop on VDD misses its limit. RTL freeze has not been declared. Each
+figure below names the run it comes from; the runs are recorded in
+[runs/](runs/README.rst), and rtl_fixes is the layout of commit 8ea0d1e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 800 MHz, SS, func | slack >= 0 | +27.0 ps routed (flow's own timing, extracted wires) | rtl_fixes |
-| hold, every corner | slack >= 0 | +8.0 ps routed (SS and FF) | rtl_fixes |
-| SLVT share of cells | <= 28% | 2.7% | rtl_fixes (`make check-vt`) |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9549 (`FIGURE lane_bin_rate`) | bench `workload` |
-| idle standard-cell power | <= 15% of full load | 6.7% (estimate) | `make check-power` on the first route |
-| one lane busy (two lanes) | <= 72% of full load | 70.2% (estimate) | `make check-power` on the first route |
+| setup at 800 MHz, SS, func | slack >= 0 | +27.0 ps routed by the flow's timing; +38.5 ps by sign-off on the previous route | rtl_fixes; signoff_first (back end) |
+| hold, every corner | slack >= 0 | +8.0 ps routed by the flow; +7.3 ps by sign-off on the previous route | rtl_fixes; signoff_first (back end) |
+| clock slew, skew, port skew | sign-off limits | 38.2 ps, 20.1 ps, 6.9 ps, all passed | signoff_first (back end) |
+| SLVT share of cells | <= 28% | 2.7% | rtl_fixes |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9549 (`FIGURE lane_bin_rate`) | bench `workload`, commit 8ea0d1e |
+| idle standard-cell power | <= 15% of full load | 6.7% (estimate) | `make check-power` on first_route |
+| one lane busy (two lanes) | <= 72% of full load | 70.2% (estimate) | `make check-power` on first_route |
 | no SRAM enable on an idle lane | none in simulation | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | see sign-off | signoff `ir` |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | **VDD 2.48%**, VSS 1.79% (open) | signoff_first (layout and logic) |
 | starting utilization over the L | 53% | 53.0% | first_placement |
 | above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | bench |
-| planned size | about 50,000 instances | 115,790 synthesized cells at two lanes | lane_count, signoff `size` |
+| planned size | about 50,000 instances | 115,276 synthesized cells at two lanes, 23,201 of them registers (sign-off `size` allows 1.5 times the locked 100,000) | synthesis at commit 8ea0d1e |
+| router violations, LVS | none | 0; LVS passed | signoff_first |
 
 What is closed: the full-size RTL passes all twelve bench runs against the
-reference model, placed and routed timing at the slow corner is met by the
-flow's own timing, and the layout routes without router violations. What
+reference model in the sign-off harness, the placed netlist is proved equal
+to the RTL, placed and routed timing at the slow corner is met, and the
+layout routes without router violations and passes LVS. What
 is open is listed in [signoff/pending](signoff/pending), each row with its
 figure. Power figures rest on the SRAM estimates (1.2 mW for each 256-word
 macro and 0.6 mW for the others at 800 MHz, times their enable duty in the
