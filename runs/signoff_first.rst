@@ -44,9 +44,14 @@ IR drop failed on VDD::
   VSS: Percentage drop : 1.79 %
 
 The worst point is lane 0's context macro in the northwest corner of the
-west arm, the spot farthest from a VDD bump on the 50 um grid. This miss is
-in ``signoff/pending``. The fix belongs in the bump rows and the M8 and M9
-straps over that corner, and was not tried yet.
+west arm. ``flow/pdn.tcl`` put 18 bumps in 6 columns and 4 rows from
+(20.27, 22.33) um, and the checkerboard gives the corner bump at (20, 172)
+to VSS, so the nearest VDD bumps stand 50 um away at (70, 172) and
+(20, 122). VSS, whose corner bump sits on top of the spot, drops 1.79%.
+Two changes are open: start the checkerboard with VDD in that corner (VSS
+then needs a check of its own worst point), or widen the M8 and M9 straps,
+which carry the current sideways from the bumps. Neither was tried yet, and
+the miss stands in ``signoff/pending``.
 
 Whole run
 ---------
