@@ -2,11 +2,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work, by reviewers who had no part in
-it and worked only from the requirements and the plan. Three reviews each
-looked for one kind of failure across the whole design: ordinary operation
-(O), limits, errors and mode changes (E), and the budgets (B). Each finding
-below came with a failing case, and the plan was changed as the fix says.
+The plan was reviewed before any design work, in three independent reviews
+that had only the requirements and the plan. Each looked for one kind of
+failure across the whole design: ordinary operation (O), limits, errors and
+mode changes (E), and the budgets (B). Each finding below came with a failing
+case, and the plan was changed as the fix says.
 
 The last column names the testbench run, check or run record that now covers
 the case, and the part of the test case that does it. Bench runs are chosen
@@ -197,9 +197,10 @@ results of these runs and checks.
        locked, because sign-off needs them for each port with a delay.
      - Sign-off ``sdc`` check in func and shift.
 
-A second review of the plan, also before design work and with nothing run,
-found three more cases. All three held for the plan, and the specification and
-the RTL carry their fixes.
+A second review of the plan, made by reading the plan and the requirements
+with nothing run, found three more cases (S1 to S3). All three held for the
+plan, and the specification, the reference model and the RTL carry their
+fixes.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,9 @@ the RTL carry their fixes.
      - serious
      - Scope is decided per PPS. A slice is transcoded only under a held,
        patched PPS and an unchanged in-scope SPS, and copied otherwise.
-     - ``errors``. Channel 1 sends PPS 0 in CAVLC and PPS 1 already in CABAC,
-       with slices naming each. Channel 6 sends out-of-scope SPS of four
+     - ``errors``. Channel 0 sends PPS 0 to 5 and a seventh, PPS 7, whose
+       slices are copied unchanged. Channel 1 sends PPS 0 in CAVLC and PPS 1
+       already in CABAC, with slices naming each. Channel 6 sends out-of-scope SPS of four
        kinds, then PPS 0 in scope and PPS 1 with two slice groups.
    * - S3
      - A truncated or corrupt slice had no defined end, so its lane never

@@ -10,7 +10,7 @@ it found nothing and passed the database on unchanged::
 
   ECO: setup 31.8 ps, hold 7.0 ps, 0 limit violations
 
-To see the repair path work at all, we ran a scratch copy of the script on
+To see the repair path work at all, a scratch copy of the script ran on
 the routed database of the SRAM clock buffer run with the condition forced
 and the hold margin raised from 5 to 12 ps.
 

@@ -2,10 +2,10 @@ Lane count from the first synthesis
 ===================================
 
 The plan sizes the block by ``LANES``: 2 to 4 lanes are accepted, and the
-count is the one whose synthesized size lies nearest 50,000 instances. We
-synthesized the first RTL that elaborated at each lane count with
+count is the one whose synthesized size lies nearest 50,000 instances. The
+first RTL that elaborated was synthesized at each lane count with
 ``make lane-counts`` (the flow's synthesis script, slow corner, 1250 ps
-clock, registers kept) and counted the cells of each netlist by their
+clock, registers kept), and the cells of each netlist were counted by their
 paths. A cell under ``gen_lane[i]`` belongs to lane i, every other cell is
 shared.
 

@@ -1,7 +1,7 @@
 First sign-off runs
 ===================
 
-We judged the routed layout with the sign-off command in three pieces,
+The routed layout was judged by the sign-off command in three pieces,
 because a whole run at this size takes longer than one layout iteration.
 None of them is a whole run on one layout, so none gives a verdict for the
 block.
