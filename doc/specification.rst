@@ -1095,11 +1095,15 @@ them.
      - 0.544 um, 10.8 um
      - straps
    * - M8, M9
-     - 1.6 um, 6.25 um
+     - 1.96 um, 6.25 um
      - straps under the bumps
 
 The M8 and M9 pitch of 6.25 um divides the bump pitch by eight, so every bump
-pad sees its straps in the same place. The notch obstructions trim every
+pad sees its straps in the same place. M8 and M9 carry no signals, so their
+straps are nearly as wide as the layers allow (2 um at most, with 1 um of
+space beside a wire wider than 1 um). With 1.6 um straps, the drop on VDD at
+sign-off was 2.48% against the 2.4% bar, at the northwest corner, 50 um from
+the nearest VDD bump (run record "First sign-off runs"). The notch obstructions trim every
 strap and rail at the notch edge.
 
 The bump grid is aligned so that each arm holds two rows. The rows lie 50 um

@@ -22,11 +22,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 # M8 and M9 repeat every 6.25 um, which divides the bump pitch, so every
-# bump pad sees its straps in the same place.
+# bump pad sees its straps in the same place. They carry no signals, so
+# their straps are as wide as the layers allow (2 um at most, and 1 um of
+# space beside anything wider than 1 um): 1.96 um leaves 1.165 um between
+# VDD and VSS. With 1.6 um straps the sign-off drop on VDD was 2.48%
+# against 2.4%, in the northwest corner, 50 um from the nearest VDD bump.
 set top_pitch [expr {$bump_pitch / 8}]
-set top_spacing [expr {$top_pitch / 2 - 1.6}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $top_spacing -pitch $top_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $top_spacing -pitch $top_pitch -offset 2.0
+set top_width 1.96
+set top_spacing [expr {$top_pitch / 2 - $top_width}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
