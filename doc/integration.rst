@@ -91,20 +91,20 @@ Outline and pins
 The bounding box has a width to height ratio of 3:2, and its northeast
 corner, 45% of the width by half the height, is the video decoder's. The
 block keeps cells, pins and metal of every layer out of that corner. The
-outline follows the synthesized area until RTL freeze, so its figures move
-by a fraction of a micron between builds. The LEF abstract gives the size
-of each build. The run record "First placement" gives:
+outline is frozen since RTL freeze (run record "Whole sign-off run"):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - First placement
+     - Frozen outline
    * - bounding box
-     - 291.006 x 194.940 um
+     - 290.574 x 194.670 um, 56,566 um²
    * - notch (northeast)
-     - 130.950 x 97.470 um
+     - 130.734 x 97.200 um
+   * - die inside the L
+     - 43,859 um²
    * - core margin
      - 1.08 um on every side
 
@@ -314,8 +314,6 @@ and its figure. Some limits of the views hold whatever that status is:
   with a 10% derate, so every figure on a path through a macro is an
   estimate.
 * SRAM power rests on the estimated figures above.
-* The outline is not frozen until RTL freeze, and each build's size is the
-  one in its LEF abstract.
 * The GDS holds the SRAMs as empty cells.
 * The Liberty views are of func mode only. Shift mode is timed inside the
   block with constraints/shift.sdc.

@@ -761,35 +761,38 @@ macros of three lanes, which gave a 250 x 166 um box. With two lanes the
 macros are two 256x128 line SRAMs (16.72 x 84 um), three 256x64 macros for
 the two output buffers and the input FIFO (16.72 x 42 um), two 64x64 register
 files (8.36 x 28 um) and the 64x256 parameter memory (33.25 x 46.8 um),
-6,940 um² in all. Synthesis gave 15,807 um² of cells, so the box grew by about
-16% each way. The run record "First placement" gives these figures:
+6,940 um² in all. Synthesis of the RTL at freeze gives 15,744 um² of cells,
+so the box grew by about 16% each way. The outline is frozen at these
+figures (run record "Whole sign-off run"):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - First placement
-   * - die
-     - 291.006 x 194.940 um
+     - Frozen outline
+   * - bounding box (die)
+     - 290.574 x 194.670 um (1.493 : 1), 56,566 um²
    * - core (1.08 um margin)
-     - 288.846 x 192.780 um
+     - 288.414 x 192.510 um
    * - notch (northeast)
-     - 130.950 x 97.470 um
+     - 130.734 x 97.200 um
+   * - die inside the L
+     - 43,859 um²
    * - core inside the L
-     - 42,920 um²
+     - 42,815 um²
    * - starting utilization
-     - 53.0%
+     - 53.0% (15,744 um² of cells and 6,940 um² of macros)
    * - placed utilization (scan flops, buffers and taps)
      - 58.3%
 
-The outline follows the synthesized area until RTL freeze, when the derived
-die width is written into flow/settings.tcl (``frozen_die_width``) and stops
-moving. Until then each synthesis can move it by a fraction of a micron.
+The outline followed the synthesized area until RTL freeze. At freeze the
+derived die width, 290.574 um, was written into flow/settings.tcl
+(``frozen_die_width``), and the outline no longer moves with synthesis.
 
-The L has two arms, each 97.47 um tall. The north arm is the upper half of
-the west part, 160.1 x 97.5 um, and the east arm is the lower half of the
-east part, 131.0 x 97.5 um. The corner where they meet is the inside corner.
+The L has two arms. The north arm is the upper half of the west part,
+159.8 x 97.2 um, and the east arm is the lower half of the east part,
+130.7 x 97.5 um. The corner where they meet is the inside corner.
 The macros are found by their paths and placed from the data flow. All stand
 upright, so their pins stay on one vertical M4 edge (R0 puts it west, MY
 east).

@@ -11,8 +11,10 @@ set notch_width_share 0.45
 set notch_height_share 0.5
 set core_margin 1.08
 # Empty until RTL freeze, when the derived die width is written here and
-# the outline stops following the synthesized area
-set frozen_die_width ""
+# the outline stops following the synthesized area. Frozen at RTL freeze:
+# 290.574 x 194.670 um, derived from 15,744 um2 of cells and 6,940 um2 of
+# macros at 53% of the core inside the L.
+set frozen_die_width 290.574
 set row_height 0.27
 set site_width 0.054
 
