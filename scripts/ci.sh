@@ -31,7 +31,7 @@ signoff_step() {
   signoff run signoff/willamette_etx.toml --out "$out" "$@"
 }
 
-step signoff_function signoff_step build/ci/signoff_function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+step signoff_function signoff_step build/ci/signoff_function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step model_tests make model-tests
 step unit_benches make unit-tests
 step flow_to_placement make flow-ci
