@@ -330,6 +330,9 @@ module willamette_etx_tb;
   logic [7:0] core_pin_history = '1;
   int core_pin_high_run = 0;
   bit core_released = 1'b0;
+  // Set once a core reset has acted. Before it the registers hold whatever
+  // they powered up with, so no output beat is judged or counted.
+  bit core_reset_seen = 1'b0;
   longint core_cycles = 0;
 
   logic [7:0] reg_pin_history = '1;
@@ -584,6 +587,7 @@ module willamette_etx_tb;
     near = core_reset_near();
 
     if (deep) begin
+      core_reset_seen = 1'b1;
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready is not low during core reset");
       if (lanes > 0 && (s_axis_lane_ready & lane_mask) !== 4'h0)
@@ -625,7 +629,7 @@ module willamette_etx_tb;
         ready_excused = 1'b0;
     end
 
-    moved_out = m_axis_tvalid === 1'b1 && m_axis_tready;
+    moved_out = core_reset_seen && m_axis_tvalid === 1'b1 && m_axis_tready;
     moved_in = source_live && s_axis_tvalid && s_axis_tready === 1'b1;
     if (moved_out) begin
       check_output_beat();
