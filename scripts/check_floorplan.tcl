@@ -111,14 +111,21 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-# Once the outline is frozen, the die keeps its width whatever the cells.
+# Once the outline is frozen, the die keeps its width whatever the cells,
+# and the starting utilization may drift from the target by two points
+# with later RTL changes before the outline needs a new decision; before
+# the freeze the outline is sized to the target within half a point.
 set start [expr {$start_area / $core_l_area}]
+set start_tolerance 0.005
 if {$frozen_die_width ne ""} {
+  set start_tolerance 0.02
   if {abs($die_width - $frozen_die_width) > $site_width} {
     lappend faults [format "die width %.3f um, frozen at %.3f um" $die_width $frozen_die_width]
   }
-} elseif {abs($start - $target_utilization) > 0.005} {
-  lappend faults [format "starting utilization %.1f%% against %.1f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+}
+if {abs($start - $target_utilization) > $start_tolerance} {
+  lappend faults [format "starting utilization %.1f%% against %.1f%% (within %.1f points)" \
+    [expr {100 * $start}] [expr {100 * $target_utilization}] [expr {100 * $start_tolerance}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
