@@ -68,13 +68,14 @@ module etx_in_fifo #(
   endfunction
 
   // Descriptors: channel, ticket, words not yet read, closed, bytes of the
-  // last word minus one
+  // last word minus one. The arrays are packed, so that synthesis and a
+  // reading of the RTL give their flip-flops the same flat names.
 
-  logic [5:0]            desc_channel [LANES][DESCRIPTORS];
-  logic [7:0]            desc_ticket  [LANES][DESCRIPTORS];
-  logic [COUNT_BITS-1:0] desc_words  [LANES][DESCRIPTORS];
-  logic                  desc_closed [LANES][DESCRIPTORS];
-  logic [2:0]            desc_bytes  [LANES][DESCRIPTORS];
+  logic [LANES-1:0][DESCRIPTORS-1:0][5:0]            desc_channel;
+  logic [LANES-1:0][DESCRIPTORS-1:0][7:0]            desc_ticket;
+  logic [LANES-1:0][DESCRIPTORS-1:0][COUNT_BITS-1:0] desc_words;
+  logic [LANES-1:0][DESCRIPTORS-1:0]                 desc_closed;
+  logic [LANES-1:0][DESCRIPTORS-1:0][2:0]            desc_bytes;
   logic [LANES-1:0][4:0] desc_head;
   logic [LANES-1:0][4:0] desc_tail;
   logic [LANES-1:0][5:0] desc_count;
