@@ -226,11 +226,13 @@ def split_byte_stream(stream):
 def start_code_split(packet):
     """Split an input packet into (ok, nal bytes).
 
-    The packet must be zero or more 0x00 bytes, then 00 00 01, then the NAL.
+    The packet must be zero or more 0x00 bytes, then 00 00 01, then the NAL,
+    of at least one byte: a packet that ends right after its start code is
+    discarded, as the interface's link protocol says.
     """
     index = 0
     while index < len(packet) and packet[index] == 0:
         index += 1
-    if index < 2 or index >= len(packet) or packet[index] != 1:
+    if index < 2 or index + 1 >= len(packet) or packet[index] != 1:
         return False, b""
     return True, bytes(packet[index + 1:])

@@ -85,3 +85,6 @@ def test_byte_stream_split():
     assert start_code_split(b"\x01\x00\x00\x01\x09")[0] is False
     assert start_code_split(b"\x00\x01\x09")[0] is False
     assert start_code_split(b"\x00\x00\x00")[0] is False
+    # a start code with no NAL unit byte after it is a bad start code
+    assert start_code_split(b"\x00\x00\x01")[0] is False
+    assert start_code_split(b"\x00\x00\x00\x01")[0] is False

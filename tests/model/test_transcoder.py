@@ -170,10 +170,12 @@ def test_link_errors():
            (2, 1, b"\x00\x00\x01")]
     result = transcode_packets(bad + good, lanes=3)
     words = result.counts_words()
-    assert words[BAD_LANE] == (len(bad[0][2]) + 7) // 8 and words[BAD_START_CODE] == 2
+    # the packet of a bare start code on lane 2 has no NAL unit byte: it is
+    # a bad start code and no NAL unit of lane 2 (LANE_NALS is word 7)
+    assert words[BAD_LANE] == (len(bad[0][2]) + 7) // 8 and words[BAD_START_CODE] == 3
     assert words[ERROR_FLAGS] == 1 << 0 | 1 << 2
     assert len(result.packets) == 2
-    assert words[7] == 1
+    assert words[7] == 0
 
     beats = packets_to_beats(good)
     switched = beats[:1] + [(beats[1][0], False, 4, 0)] + beats[1:]
