@@ -225,13 +225,16 @@ module etx_in_fifo #(
         queued[l] <= 8'd0;
       end
     end else begin
-      if (push_count != 2'd0) begin
-        queue_lane[queue_tail] <= push_lane;
-        queue_data[queue_tail] <= push_data0;
-      end
-      if (push_count == 2'd2) begin
-        queue_lane[queue_next(queue_tail)] <= push_lane;
-        queue_data[queue_next(queue_tail)] <= push_data1;
+      // Each entry compares its own index, so that an index past the
+      // queue's end writes nothing in synthesis as in the RTL's semantics.
+      for (int q = 0; q < QUEUE; q++) begin
+        if (push_count == 2'd2 && queue_next(queue_tail) == 4'(q)) begin
+          queue_lane[q] <= push_lane;
+          queue_data[q] <= push_data1;
+        end else if (push_count != 2'd0 && queue_tail == 4'(q)) begin
+          queue_lane[q] <= push_lane;
+          queue_data[q] <= push_data0;
+        end
       end
       if (push_count == 2'd1) begin
         queue_tail <= queue_next(queue_tail);
