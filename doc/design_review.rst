@@ -225,7 +225,11 @@ fixes.
        macroblock for every form of an empty coded 8x8 block (alone, beside
        coded 8x8 blocks, with and without chroma), two of them with a nonzero
        mb_qp_delta and nothing else coded. More such blocks appear at random
-       in ``p_slices``, ``wide`` and ``errors``.
+       in ``p_slices``, ``wide`` and ``errors``. Not covered: an inter
+       macroblock whose luma CBP bits 0 to 2 are all set with one of those
+       blocks empty. The stream generator leaves that form out, because the
+       decoder of the picture comparison deblocks it otherwise than the
+       standard does.
    * - S2
      - Passing a whole channel through once any of its parameter sets was out
        of scope left CAVLC slices under a PPS that had already gone out

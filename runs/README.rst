@@ -17,6 +17,9 @@ first_route                 GDS             +31.8 ps    0            +7.0 ps    
 sram_clock_buffers          GDS             +29.4 ps    0            +6.2 ps     0             0      18,491 um2    9389b02
 eco_stage (forced repair)   ECO             +29.4 ps    0            +13.2 ps    ..            0      ..            9389b02
 rtl_fixes                   GDS             +27.0 ps    0            +8.0 ps     0             0      18,553 um2    8ea0d1e
+frozen_outline              GDS             +56.3 ps    0            +5.7 ps     1 edge (M2)   0      18,537 um2    af587f1
+fifo_packed                 GDS             +21.5 ps    0            +6.7 ps     0             0      18,542 um2    42ee5cc
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
-Sign-off runs are recorded in ``signoff_*.rst``.
+Sign-off runs are recorded in ``signoff_*.rst``; the last two rows are the
+layouts of the two whole runs in ``signoff_whole.rst``.

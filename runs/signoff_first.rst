@@ -60,4 +60,6 @@ Started on the layout of commit 8ea0d1e with ``-j 3``. The checks that had
 finished when this record was written all passed: lock, size, design,
 structure, placement, crossings, equiv and lvs. The rest (bench, coverage,
 mutants, gatesim, rtl, routing, power, ir, drc, and the timing group) had
-not finished, so their results on this layout are not known.
+not finished when the machine stopped, which ended the run, so their
+results on this layout are not known. The whole runs that finished are in
+``signoff_whole.rst``.
