@@ -22,4 +22,6 @@ fifo_packed                 GDS             +21.5 ps    0            +6.7 ps    
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the last two rows are the
-layouts of the two whole runs in ``signoff_whole.rst``.
+layouts of the two whole runs in ``signoff_whole.rst``. ``signoff.csv`` is
+generated: the sign-off command writes it with ``--record``, and the one
+committed is that of the latest whole run named in ``signoff_whole.rst``.

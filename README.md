@@ -11,45 +11,92 @@ eight SRAM macros in an L-shaped outline.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**: no whole sign-off run has finished yet,
-and IR drop on VDD misses its limit. RTL freeze has not been declared. Each
-figure below names the run it comes from; the runs are recorded in
-[runs/](runs/README.rst), and rtl_fixes is the layout of commit 8ea0d1e.
+The design is **not signed off**. The last whole sign-off run that ended
+(whole run 2, on the layout that `make` builds at commit 42ee5cc) gave
+SIGNOFF FAIL: 26 checks passed, `rtl` failed on 528 registers of the input
+FIFO's write queue, and `mutants` is open at 25 of 30 (bar 26, listed in
+[signoff/pending](signoff/pending)). Commit a5cd347 changed the write
+queue for the `rtl` finding; the bench passes on it, and the whole run on
+its layout is recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst)
+once it has ended.
+
+**RTL freeze** is declared at commit a5cd347. The outline is frozen at a
+bounding box of 290.574 x 194.670 um (3:2 within 0.5%), 56,566 um² of die
+and 43,859 um² inside the L, derived from 15,744 um² of synthesized cells
+and 6,940 um² of macros at a starting utilization of 53% over the L
+(`frozen_die_width` in flow/settings.tcl). Later RTL changes need a reason
+from a report, a review or a failing test.
+
+Each figure below names the run it comes from; the runs are recorded in
+[runs/](runs/README.rst). "whole run 2" is the second whole sign-off run
+(run record "Whole sign-off runs"), on the layout that `make` builds at
+commit 42ee5cc; the project's own checks ran on the same layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 800 MHz, SS, func | slack >= 0 | +27.0 ps routed by the flow's timing; +38.5 ps by sign-off on the previous route | rtl_fixes; signoff_first (back end) |
-| hold, every corner | slack >= 0 | +8.0 ps routed by the flow; +7.3 ps by sign-off on the previous route | rtl_fixes; signoff_first (back end) |
-| clock slew, skew, port skew | sign-off limits | 38.2 ps, 20.1 ps, 6.9 ps, all passed | signoff_first (back end) |
-| SLVT share of cells | <= 28% | 2.7% | rtl_fixes |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9549 (`FIGURE lane_bin_rate`) | bench `workload`, commit 8ea0d1e |
-| idle standard-cell power | <= 15% of full load | 6.7% (estimate) | `make check-power` on first_route |
-| one lane busy (two lanes) | <= 72% of full load | 70.2% (estimate) | `make check-power` on first_route |
+| setup at 800 MHz, SS | slack >= 0 | func +0.037 ns, shift +0.341 ns | whole run 2 |
+| hold, SS, TT and FF | slack >= 0 | +0.0086 ns worst (FF) | whole run 2 |
+| clock slew, skew, port skew | 60 ps, sign-off limits | clock slew 36.2 ps, skew 19.8 ps, port skew 7.0 ps; all passed | whole run 2 |
+| router violations, DRC, LVS | none | 0 router violations, global route overflow 0; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run 2; final route of commit 42ee5cc |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 2.23%, VSS 1.70%, both at lane 0's context macro in the northwest corner | whole run 2 |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9549 (`FIGURE lane_bin_rate`) | whole run 2, bench `workload` |
+| coverage (lines, branches) | >= 90% | 97.8%, 96.0% | sign-off coverage, commit c9be3d6; passed again in whole run 2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30** (open), 16 of 20 | whole run 2 |
+| RTL against the final netlist | proved | **failed** on 528 write-queue registers (changed at a5cd347, see above); ports, outputs, clocks, resets and SRAM inputs passed | whole run 2 |
+| SLVT share of cells | <= 28% | 3.0% | `make check-vt` on the final layout of commit 42ee5cc |
+| idle standard-cell power | <= 15% of full load | 6.7% (estimate) | `make check-power`, same layout |
+| one lane busy (two lanes) | <= 72% of full load | 70.5% (estimate) | `make check-power`, same layout |
+| total power at full load, TT | recorded | 54.4 mW, SRAMs at their flat estimates | whole run 2 |
 | no SRAM enable on an idle lane | none in simulation | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | **VDD 2.48%**, VSS 1.79% (open) | signoff_first (layout and logic) |
-| starting utilization over the L | 53% | 53.0% | first_placement |
+| starting utilization over the L | 53% | 53.0% at the floorplan, 58.3% placed | `make check-floorplan`, commit 42ee5cc |
 | above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | bench |
-| planned size | about 50,000 instances | 115,276 synthesized cells at two lanes, 23,201 of them registers (sign-off `size` allows 1.5 times the locked 100,000) | synthesis at commit 8ea0d1e |
-| router violations, LVS | none | 0; LVS passed | signoff_first |
+| planned size | about 50,000 instances | **115,276** synthesized cells at two lanes, 23,201 of them registers (sign-off `size` allows 1.5 times the locked 100,000) | synthesis at commit 42ee5cc |
 
 What is closed: the full-size RTL passes all twelve bench runs against the
-reference model in the sign-off harness, the placed netlist is proved equal
-to the RTL, placed and routed timing at the slow corner is met, and the
-layout routes without router violations and passes LVS. What
-is open is listed in [signoff/pending](signoff/pending), each row with its
-figure. Power figures rest on the SRAM estimates (1.2 mW for each 256-word
-macro and 0.6 mW for the others at 800 MHz, times their enable duty in the
-run) and are marked as estimates.
+reference model, and all 24 gate-level runs on the synthesized and final
+netlists; timing at SS, TT and FF in both modes, clocks, electrical rules,
+constraints, placement, routing, DRC (on the sampled windows), LVS, the
+power grid and IR drop pass at sign-off; coverage is 97.8% of lines and
+96.0% of branches. What is open is listed in
+[signoff/pending](signoff/pending), each row with its figure, and under
+"Known weaknesses" below. Power figures rest on the SRAM estimates (1.2 mW
+for each 256-word macro and 0.6 mW for the others at 800 MHz, times their
+enable duty in the run) and are marked as estimates.
 
+### Known weaknesses
+
+* The block is 2.3 times its planned size: 115,276 synthesized cells at two
+  lanes against about 50,000. Each lane's coefficient store (256 positions
+  of 16 bits in flops, about 15,300 cells) is most of it (run record "Lane
+  count from the first synthesis").
+* Five mutants survive the bench (25 of 30 caught against 26); each is
+  described in `signoff/pending`. Four more survive in control logic
+  (16 of 20, above the bar of 14).
+* A slice header longer than 448 bits: the RTL drops the slice as damaged
+  (SLICE_DATA_ERROR), the reference model transcodes it. The specification
+  does not settle it, and no case covers it.
+* No case holds an inter macroblock with luma CBP bits 0 to 2 all set and
+  one of those 8x8 blocks empty (review row S1): the stream generator
+  leaves it out, because the decoder of the picture comparison deblocks it
+  otherwise than the standard.
+* Sign-off's DRC runs on 120 of the die's 600 windows. The window reports
+  also hold markers of rules outside the stock list (575 in whole run 1)
+  that the check did not count, since it counts only markers inside a
+  window and off the SRAM pins; where they lie was not examined.
+* Hold slack is thin: 8.6 ps at FF, on scan-shift paths between flops.
+* The `rtl` check leaves 169 points undecided, which rest on its random
+  runs.
+
+## Building and testing
 ## Building and testing
 
 The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off checks of the function group (lock, design, bench,
-mutants), the reference-model and stream tests, the unit benches, the flow
-through placement with the floorplan check, equivalence of the placed
+It runs the sign-off checks lock, design, bench, coverage and mutants, the
+reference-model and stream tests, the unit benches, the flow through
+placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off on the placed DEF, and prints
 one line `N passed, N failed`.
 
