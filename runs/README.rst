@@ -19,9 +19,10 @@ eco_stage (forced repair)   ECO             +29.4 ps    0            +13.2 ps   
 rtl_fixes                   GDS             +27.0 ps    0            +8.0 ps     0             0      18,553 um2    8ea0d1e
 frozen_outline              GDS             +56.3 ps    0            +5.7 ps     1 edge (M2)   0      18,537 um2    af587f1
 fifo_packed                 GDS             +21.5 ps    0            +6.7 ps     0             0      18,542 um2    42ee5cc
+queue_decoded (RTL freeze)  GDS             +20.9 ps    0            +8.8 ps     1 edge (M2)   0      18,605 um2    a5cd347
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
-Sign-off runs are recorded in ``signoff_*.rst``; the last two rows are the
-layouts of the two whole runs in ``signoff_whole.rst``. ``signoff.csv`` is
+Sign-off runs are recorded in ``signoff_*.rst``; the last three rows are the
+layouts of the three whole runs in ``signoff_whole.rst``. ``signoff.csv`` is
 generated: the sign-off command writes it with ``--record``, and the one
 committed is that of the latest whole run named in ``signoff_whole.rst``.

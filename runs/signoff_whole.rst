@@ -151,3 +151,52 @@ power with bench activity (idle 6.7% and one lane 70.5% of full load,
 SRAMs by estimate), and the clock report (``clk``: 23,144 sinks, insertion
 246.6 to 330.7 ps, mean 299.6 ps; ``reg_clk``: 65 sinks, 79.2 to 93.5 ps).
 All passed.
+
+Third whole run
+---------------
+
+``make all`` at commit a5cd347 (write queue decoded entry by entry, RTL
+freeze) rebuilt the layout from synthesis: 115,329 cells, +20.9 ps setup
+and +8.8 ps hold by the flow's timing, one global-route overflow edge on
+M2 and no router violation. ``signoff run signoff/willamette_etx.toml -j 8
+--record`` ran on it from 16:32 to 17:52, beside a CI run in a clean clone
+and the project's own checks. Verdict::
+
+  SIGNOFF OPEN willamette_etx (not signed off): 27 passed; open: mutants;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Main figures::
+
+  setup_slack_ns 0.030062   hold_slack_ns 0.008286   clock_skew_ns 0.0198
+  port_skew_ns 0.00703      clock_slew_ps 37.9       clock_latency_ns 0.294
+  power_mw 54.80 (TT)       ir_drop VDD 2.193 %, VSS 1.702 % (at most 2.4)
+  drc_violations 0          drc_stock_markers 113917 (120 of 600 windows)
+  router_violations 0       wire_length_um 702,461
+  die_area_um2 56,566       cell_area_um2 18,605      utilisation_pct 46.3
+  synth_cells 115,321       bench_lane_bin_rate 0.9549
+  lines 97.8 %, branches 96.0 %   mutants 25 of 30, control 16 of 20
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+mode   setup SS    hold SS     setup TT    hold TT     setup FF    hold FF
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+func   0.030       0.0185      0.340       0.0144      0.417       0.0083
+shift  0.257       0.0185      0.584       0.0144      0.763       0.0083
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup path at SS runs inside lane 1's parser, from the bit
+reader to the slice-data parser; the worst hold path (FF) is a scan shift
+into the input FIFO's descriptor flops.
+
+The rtl check passed all seven items: every register, output, clock,
+reset and SRAM input of the final netlist agrees with the RTL, 188 of
+70,795 compare points by 20,000 random cycles rather than by proof (the
+coder's context initialization registers among them). The only open item
+is mutants at 25 of 30, listed in ``signoff/pending``. The run rewrote
+``runs/signoff.csv``.
+
+The project's own checks on the same layout (``make checks``) all passed:
+reset (RTL and synthesized netlist), scan shift through 8 chains, SLVT
+2.7% of cells, power (idle 6.5% and one lane 70.6% of full load, SRAMs by
+estimate) and the clock report (``clk``: 23,144 sinks, insertion 263.0 to
+350.1 ps, mean 315.8 ps; ``reg_clk``: 65 sinks, 91.2 to 115.4 ps).
+``make check-floorplan``: starting utilization 53.0%, placed 58.3%.

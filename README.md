@@ -11,14 +11,10 @@ eight SRAM macros in an L-shaped outline.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The last whole sign-off run that ended
-(whole run 2, on the layout that `make` builds at commit 42ee5cc) gave
-SIGNOFF FAIL: 26 checks passed, `rtl` failed on 528 registers of the input
-FIFO's write queue, and `mutants` is open at 25 of 30 (bar 26, listed in
-[signoff/pending](signoff/pending)). Commit a5cd347 changed the write
-queue for the `rtl` finding; the bench passes on it, and the whole run on
-its layout is recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst)
-once it has ended.
+The design is **not signed off**. The latest whole sign-off run (whole run
+3, on the layout that `make` builds at commit a5cd347) gave SIGNOFF OPEN:
+27 checks passed, and only `mutants` is open at 25 of 30 (bar 26), listed
+in [signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit a5cd347. The outline is frozen at a
 bounding box of 290.574 x 194.670 um (3:2 within 0.5%), 56,566 um² of die
@@ -28,36 +24,37 @@ and 6,940 um² of macros at a starting utilization of 53% over the L
 from a report, a review or a failing test.
 
 Each figure below names the run it comes from; the runs are recorded in
-[runs/](runs/README.rst). "whole run 2" is the second whole sign-off run
+[runs/](runs/README.rst). "whole run 3" is the third whole sign-off run
 (run record "Whole sign-off runs"), on the layout that `make` builds at
-commit 42ee5cc; the project's own checks ran on the same layout.
+commit a5cd347; the project's own checks ran on the same layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 800 MHz, SS | slack >= 0 | func +0.037 ns, shift +0.341 ns | whole run 2 |
-| hold, SS, TT and FF | slack >= 0 | +0.0086 ns worst (FF) | whole run 2 |
-| clock slew, skew, port skew | 60 ps, sign-off limits | clock slew 36.2 ps, skew 19.8 ps, port skew 7.0 ps; all passed | whole run 2 |
-| router violations, DRC, LVS | none | 0 router violations, global route overflow 0; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run 2; final route of commit 42ee5cc |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 2.23%, VSS 1.70%, both at lane 0's context macro in the northwest corner | whole run 2 |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9549 (`FIGURE lane_bin_rate`) | whole run 2, bench `workload` |
-| coverage (lines, branches) | >= 90% | 97.8%, 96.0% | sign-off coverage, commit c9be3d6; passed again in whole run 2 |
-| mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30** (open), 16 of 20 | whole run 2 |
-| RTL against the final netlist | proved | **failed** on 528 write-queue registers (changed at a5cd347, see above); ports, outputs, clocks, resets and SRAM inputs passed | whole run 2 |
-| SLVT share of cells | <= 28% | 3.0% | `make check-vt` on the final layout of commit 42ee5cc |
-| idle standard-cell power | <= 15% of full load | 6.7% (estimate) | `make check-power`, same layout |
-| one lane busy (two lanes) | <= 72% of full load | 70.5% (estimate) | `make check-power`, same layout |
-| total power at full load, TT | recorded | 54.4 mW, SRAMs at their flat estimates | whole run 2 |
+| setup at 800 MHz, SS | slack >= 0 | func +0.030 ns, shift +0.257 ns | whole run 3 |
+| hold, SS, TT and FF | slack >= 0 | +0.0083 ns worst (FF) | whole run 3 |
+| clock slew, skew, port skew | 60 ps, sign-off limits | clock slew 37.9 ps, skew 19.8 ps, port skew 7.0 ps; all passed | whole run 3 |
+| router violations, DRC, LVS | none | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run 3 |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 2.19%, VSS 1.70%, both at lane 0's context macro in the northwest corner | whole run 3 |
+| RTL against the final netlist | proved | all seven items passed; 188 of 70,795 points by 20,000 random cycles | whole run 3 |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9549 (`FIGURE lane_bin_rate`) | whole run 3, bench `workload` |
+| gate-level bench runs | all pass | 24 of 24 (synthesized and final netlists) | whole run 3 |
+| coverage (lines, branches) | >= 90% | 97.8%, 96.0% | whole run 3; in CI since commit c9be3d6 |
+| mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30** (open), 16 of 20 | whole run 3 |
+| SLVT share of cells | <= 28% | 2.7% | `make check-vt` on the layout of whole run 3 |
+| idle standard-cell power | <= 15% of full load | 6.5% (estimate) | `make check-power`, same layout |
+| one lane busy (two lanes) | <= 72% of full load | 70.6% (estimate) | `make check-power`, same layout |
+| total power at full load, TT | recorded | 54.8 mW, SRAMs at their flat estimates | whole run 3 |
 | no SRAM enable on an idle lane | none in simulation | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
-| starting utilization over the L | 53% | 53.0% at the floorplan, 58.3% placed | `make check-floorplan`, commit 42ee5cc |
+| starting utilization over the L | 53% | 53.0% at the floorplan, 58.3% placed | `make check-floorplan`, commit a5cd347 |
 | above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | bench |
-| planned size | about 50,000 instances | **115,276** synthesized cells at two lanes, 23,201 of them registers (sign-off `size` allows 1.5 times the locked 100,000) | synthesis at commit 42ee5cc |
+| planned size | about 50,000 instances | **115,329** synthesized cells at two lanes, 23,201 of them registers (sign-off `size` allows 1.5 times the locked 100,000) | synthesis at commit a5cd347 |
 
 What is closed: the full-size RTL passes all twelve bench runs against the
 reference model, and all 24 gate-level runs on the synthesized and final
-netlists; timing at SS, TT and FF in both modes, clocks, electrical rules,
-constraints, placement, routing, DRC (on the sampled windows), LVS, the
-power grid and IR drop pass at sign-off; coverage is 97.8% of lines and
-96.0% of branches. What is open is listed in
+netlists; the final netlist agrees with the RTL; timing at SS, TT and FF
+in both modes, clocks, electrical rules, constraints, placement, routing,
+DRC (on the sampled windows), LVS, the power grid and IR drop pass at
+sign-off; coverage is 97.8% of lines and 96.0% of branches. What is open is listed in
 [signoff/pending](signoff/pending), each row with its figure, and under
 "Known weaknesses" below. Power figures rest on the SRAM estimates (1.2 mW
 for each 256-word macro and 0.6 mW for the others at 800 MHz, times their
@@ -65,7 +62,7 @@ enable duty in the run) and are marked as estimates.
 
 ### Known weaknesses
 
-* The block is 2.3 times its planned size: 115,276 synthesized cells at two
+* The block is 2.3 times its planned size: 115,329 synthesized cells at two
   lanes against about 50,000. Each lane's coefficient store (256 positions
   of 16 bits in flops, about 15,300 cells) is most of it (run record "Lane
   count from the first synthesis").
@@ -83,9 +80,9 @@ enable duty in the run) and are marked as estimates.
   also hold markers of rules outside the stock list (575 in whole run 1)
   that the check did not count, since it counts only markers inside a
   window and off the SRAM pins; where they lie was not examined.
-* Hold slack is thin: 8.6 ps at FF, on scan-shift paths between flops.
-* The `rtl` check leaves 169 points undecided, which rest on its random
-  runs.
+* Hold slack is thin: 8.3 ps at FF, on scan-shift paths between flops.
+* The `rtl` check rests 188 of its 70,795 compare points on 20,000 random
+  cycles instead of a proof.
 
 ## Building and testing
 ## Building and testing
