@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 instances; the sizing parameter (the lane
-# count) brings the design nearest that. This ceiling is twice the
-# estimate, since synthesis settings alone move the count by half.
+# The specification planned about 50,000 instances. The first synthesis
+# counted 110,759 cells at two lanes, the lane count nearest that, and the
+# planned size is corrected to it. The ceiling stays at 100,000, of which
+# the size check allows 1.5 times.
 cells = 100000
 
 [limits]
@@ -103,3 +104,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_bin_rate"
 min = 0.9
+
+# Outline, fixed at RTL freeze: the 3:2 box of 290.574 x 194.670 um that
+# gives 53% starting utilization over the L.
+[[goal]]
+figure = "die_area_um2"
+max = 56570
