@@ -92,9 +92,16 @@ still in scope with the same id. The table lists the outcomes.
      - cut short and sent (see `Slice data errors`_)
      - CNT_SLICE_DATA_ERROR
      - SLICE_DATA_ERROR
-   * - slice other than B, SP or SI under a held, patched PPS, whose header
-       is damaged
-     - dropped, no packet (see `Slice data errors`_)
+   * - slice other than B, SP or SI under a held, patched PPS, whose
+       slice_type is above 9 or whose first_mb_in_slice lies beyond the
+       picture
+     - dropped, no packet (see `Slice header errors`_)
+     - CNT_SLICE_DATA_ERROR
+     - SLICE_DATA_ERROR
+   * - transcoded slice whose header is damaged after
+       pic_parameter_set_id
+     - cut short after the header bits read so far and sent (see
+       `Slice header errors`_)
      - CNT_SLICE_DATA_ERROR
      - SLICE_DATA_ERROR
    * - slice whose first_mb_in_slice, slice_type or pic_parameter_set_id
@@ -229,19 +236,22 @@ in these steps.
 
 1. The bit reader keeps up to eight of the NAL unit's words in a circular
    buffer ahead of the read position and shows the parser a 64-bit window.
-   While the parser reads a header ahead, no word is freed, so a header of
-   up to 448 bits can be read and then read again from the NAL unit's first
-   bit.
+   While the parser reads ahead, no word is freed, so up to 448 bits can be
+   read and then read again from the NAL unit's first bit.
 2. The header parser waits for its channel's ticket turn (see `Link and
    ordering`_), reads the channel's parameter word and then the NAL header.
-   An SPS is read once, checked for scope and stored. A PPS or a slice header
-   is first read ahead without output while the bit reader holds its words,
-   so that the decision (patch, copy, drop or transcode) is known before the
-   NAL unit's first element leaves. The reader then rewinds and the header
-   is read again, with every bit copied out as RAW elements and patched where
-   CABAC needs it (entropy_coding_mode_flag of a PPS, cabac_init_idc of a P
-   slice). Other NAL units are copied, so the lane writes every RBSP byte of
-   the output and the rewriter only frames it.
+   An SPS is read once, checked for scope and stored. A PPS up to
+   transform_8x8_mode_flag, and a slice header up to pic_parameter_set_id,
+   are first read ahead without output while the bit reader holds their
+   words, so that the decision (patch, copy, drop or transcode) is known
+   before the NAL unit's first element leaves. Both parts are short (a
+   slice's three fields take at most 8 + 3 x 63 bits). The reader then
+   rewinds and the header is read again, now whole and whatever its length,
+   with every bit copied out as RAW elements and patched where CABAC needs
+   it (entropy_coding_mode_flag of a PPS, cabac_init_idc of a P slice).
+   Words are freed as they are read, so a slice header of any length
+   streams through. Other NAL units are copied, so the lane writes every
+   RBSP byte of the output and the rewriter only frames it.
 3. The parser decodes slice_data at one element per cycle, and one coefficient
    level per cycle in residual blocks, using nC from the neighbor unit.
    Coefficients go into the coefficient store and block headers into the
@@ -483,15 +493,38 @@ packet is sent, CNT_SLICE_DATA_ERROR counts it, the ticket is released, and
 the rest of the NAL unit is discarded up to its TLAST. Other lanes and channels
 carry on, and the reference model produces the same bytes.
 
-A damaged slice header is found during the read-ahead, before anything of
-the slice has left, so its outcome is decided whole. If first_mb_in_slice,
-slice_type or pic_parameter_set_id cannot be read, the slice is copied
-unchanged and counted in CNT_PASS_THROUGH, like any slice whose PPS is not
-held. If the slice would be transcoded and its slice_type is above 9, its
-first_mb_in_slice lies beyond the picture, or a later header field is
-missing or out of range, the slice is dropped without a packet, counted in
-CNT_SLICE_DATA_ERROR and flagged as SLICE_DATA_ERROR. The reference model
-does the same.
+Slice header errors
+-------------------
+
+The decision on a slice is taken from its first three fields and the stored
+parameter sets. If first_mb_in_slice, slice_type or pic_parameter_set_id
+cannot be read, the slice is copied unchanged and counted in
+CNT_PASS_THROUGH, like any slice whose PPS is not held. If the slice would be
+transcoded and its slice_type is above 9 or its first_mb_in_slice lies
+beyond the picture, it is dropped without a packet, counted in
+CNT_SLICE_DATA_ERROR and flagged as SLICE_DATA_ERROR.
+
+The rest of a transcoded header is read while its packet is already being
+written, so a fault found there cuts the packet short. A fault is a field
+that cannot be read (an Exp-Golomb code with more than 31 leading zeros, or
+a field that would reach the rbsp_stop_one_bit) or a value out of range
+(num_ref_idx_l0_active_minus1 above 31, modification_of_pic_nums_idc above
+3, memory_management_control_operation above 6, SliceQPY outside 0 to 51,
+disable_deblocking_filter_idc above 2). Every field before the fault is
+sent. A field whose value is out of range is sent too, and one that cannot
+be read is not. The cabac_init_idc bit of a P slice is sent once the header
+has reached slice_qp_delta. A bit 1 and then 1 bits up to the next byte
+boundary end the packet, so that it never ends in a zero byte, and no slice
+data follows. CNT_SLICE_DATA_ERROR counts it, SLICE_DATA_ERROR is flagged,
+the ticket is released and the rest of the NAL unit is discarded up to its
+TLAST. A decoder sees a slice whose header ends early and discards it, as
+it would have discarded the input slice. The reference model produces the
+same bytes.
+
+For example, a P slice whose dec_ref_pic_marking holds
+memory_management_control_operation 7 leaves as its header up to and
+including that code, followed by the bits 1 and the ones to the byte
+boundary, with no cabac_init_idc.
 
 
 Lane throughput
@@ -1244,8 +1277,14 @@ must finish within 40 seconds.
      - P slices on up to four references under two PPS on one channel,
        P_8x8ref0, a picture of small CBP-0 macroblocks on reference 1, empty
        coded 8x8 blocks (some with a nonzero mb_qp_delta and nothing else
-       coded), I_PCM, level escapes, a channel alternating between the lanes
-     -
+       coded), I_PCM, level escapes, a channel alternating between the
+       lanes, P slices with headers of 514 to 2,873 bits on both lanes (16
+       references, list modifications, explicit weights over their whole
+       range, adaptive marking), and inter 8x8-transform macroblocks with luma
+       CBP bits 0 to 2 set and one of those blocks empty
+     - the last channel's pictures are compared byte for byte with the model
+       only, since the decoder of the picture comparison deblocks that form
+       otherwise than the standard does
    * - ``wide``
      - a picture 256 macroblocks wide with I_PCM and level escapes, and one
        one macroblock wide
@@ -1255,8 +1294,10 @@ must finish within 40 seconds.
        B slices, PPS ids 0 to 5 and 7, a CABAC PPS beside a CAVLC one,
        out-of-scope SPS and PPS, an SPS 272 macroblocks wide, a picture two
        macroblocks wide, truncated and corrupt slices alternating between the
-       lanes, then on each lane an SPS with the longest Exp-Golomb codes, a
-       PPS and a slice that ends as a data error
+       lanes, slices on both lanes whose header breaks after
+       pic_parameter_set_id in each of twelve ways, then on each lane an SPS
+       with the longest Exp-Golomb codes, a PPS and a slice that ends as a
+       data error
      -
    * - ``registers``
      - the short case, with register accesses during and after it

@@ -128,21 +128,40 @@ class Lane:
             self._drop(channel, ticket)
             return None, events
 
-        try:
-            parse_slice_rest(header, values, sps, pps)
-        except (DataEnd, ValueError, SyntaxFault):
+        if (values["slice_type_raw"] > 9
+                or values["first_mb_in_slice"] >= sps["width_mbs"] * sps["height_mbs"]):
             events.slice_data_error = 1
             self._drop(channel, ticket)
             return None, events
 
+        # The rest of the header is read once, with output. A field that
+        # cannot be read is not sent, an out-of-range one is, and either ends
+        # the packet after a 1 bit and ones to the byte.
+        header_error = False
+        try:
+            parse_slice_rest(header, values, sps, pps)
+        except (DataEnd, ValueError, SyntaxFault):
+            header_error = True
+
         # header copy, with cabac_init_idc = 0 ahead of slice_qp_delta in P slices
         p_slice = values["slice_type"] == SLICE_P
+        cabac_init_index = values.get("qp_field_index") if p_slice else None
         self._emit(Element(NAL_START, channel | (ticket << 8) | (1 << 16)))
         for index, (_, bits) in enumerate(header.fields):
-            if p_slice and index == values["qp_field_index"]:
+            if index == cabac_init_index:
                 self._emit(raw_elements([1])[0])
             for element in raw_elements(bits):
                 self._emit(element)
+        if cabac_init_index == len(header.fields):
+            self._emit(raw_elements([1])[0])
+
+        if header_error:
+            self._emit(raw_elements([1])[0])
+            self._emit(Element(ALIGN_ONES))
+            self._emit(Element(NAL_END))
+            events.slice_data_error = 1
+            return self._last_output(), events
+
         self._emit(Element(ALIGN_ONES))
         self._emit(Element(SLICE_START, values["slice_qp"], 1 if p_slice else 0))
 

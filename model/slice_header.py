@@ -59,16 +59,15 @@ def parse_slice_start(reader):
 def parse_slice_rest(header, values, sps, pps):
     """The rest of an I or P slice header.
 
-    Fills `values` and `header.fields`; raises DataEnd, ValueError or
-    SyntaxFault on a truncated or malformed header.
+    Fills `values` and `header.fields`. A field that cannot be read raises
+    DataEnd or ValueError before it is recorded; a value out of range raises
+    SyntaxFault after its field is recorded.
     """
     nal_unit_type = values["nal_header"] & 0x1F
     nal_ref_idc = (values["nal_header"] >> 5) & 3
     idr = nal_unit_type == 5
     p_slice = values["slice_type"] == SLICE_P
 
-    _check(values["slice_type_raw"] <= 9)
-    _check(values["first_mb_in_slice"] < sps["width_mbs"] * sps["height_mbs"])
     header.u("frame_num", sps["log2_max_frame_num"])
     if idr:
         header.ue("idr_pic_id")

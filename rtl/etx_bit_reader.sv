@@ -6,8 +6,8 @@
 // away from flops. A word crossing only sets a flag that moves the window on
 // by one of those words and steps the registers a cycle later, which keeps
 // the crossing out of the 192 word flops. While hold is high no slot is
-// freed, so the parser can read a whole slice header ahead (up to 448 bits)
-// and then rewind to the NAL's first bit.
+// freed, so the parser can read a PPS or the first fields of a slice header
+// ahead (up to 448 bits) and then rewind to the NAL's first bit.
 module etx_bit_reader (
   input  logic        clk,
   input  logic        rst,

@@ -1,12 +1,13 @@
 // Header parser of the lane: NAL header, SPS, PPS and slice header.
 //
 // A NAL waits for its channel's turn, reads the channel's parameter word and
-// then follows its type. A PPS or a slice header is first read whole without
-// output, with the bit reader holding its words, so that the decision
-// (patch, copy, drop, transcode) is known before NAL_START; the reader then
-// rewinds and the header is read again with every consumed bit copied out as
-// RAW, patched where CABAC needs it. A slice to transcode is handed to the
-// slice data parser after SLICE_START.
+// then follows its type. A PPS, and a slice header up to
+// pic_parameter_set_id, is first read without output while the bit reader
+// holds its words, so that the decision (patch, copy, drop, transcode) is
+// known before NAL_START; the reader then rewinds and the header is read
+// again, whatever its length, with every consumed bit copied out as RAW and
+// patched where CABAC needs it. A slice to transcode is handed to the slice
+// data parser after SLICE_START.
 //
 // Parameter word, one per channel (bits not listed are zero):
 //   [0] SPS held, [1] SPS in scope, [6:2] seq_parameter_set_id,
@@ -174,10 +175,12 @@ module etx_header_parser
     S_MMCO_ARG_2,
     S_CABAC_INIT,
     S_QP_DELTA,
+    S_QP_CHECK,
     S_DEBLOCK_IDC,
     S_DEBLOCK_ALPHA,
     S_DEBLOCK_BETA,
     S_SLICE_DECIDE,
+    S_CUT,
     S_ALIGN,
     S_SLICE_START,
     S_SLICE_DATA,
@@ -275,6 +278,8 @@ module etx_header_parser
   logic        first_mb_ok;
   logic        slice_p;
   logic        slice_bad;
+  logic        cut_pending;
+  logic        header_cut;
   logic        override;
   logic [2:0]  rplm_idc;
   logic [4:0]  weight_index;
@@ -464,7 +469,7 @@ module etx_header_parser
   end
 
   assign crosses = (state == S_COPY) ? passes_word(copy_length, bit_offset) : field_crosses;
-  assign consume = step && (state == S_COPY || field != FIELD_NONE && field_ok);
+  assign consume = step && !cut_pending && (state == S_COPY || field != FIELD_NONE && field_ok);
 
   // Parameter sets in use
   logic sps_held;
@@ -514,7 +519,7 @@ module etx_header_parser
     else if (peeking)
       fault_state = S_SLICE_DECIDE;
     else
-      fault_state = S_COPY;
+      fault_state = S_CUT;
   end
 
   // New SPS and PPS groups
@@ -592,6 +597,12 @@ module etx_header_parser
           elem_aux = 8'd1;
           elem_form = FORM_RAW;
         end
+        S_CUT: begin
+          elem_push = 1'b1;
+          elem_value = 32'h8000_0000;
+          elem_aux = 8'd1;
+          elem_form = FORM_RAW;
+        end
         S_ALIGN: begin
           elem_push = 1'b1;
           elem_kind = ELEM_ALIGN_ONES;
@@ -619,7 +630,7 @@ module etx_header_parser
           elem_form = FORM_RAW;
         end
       endcase
-      elem_push = elem_push && step;
+      elem_push = elem_push && step && !cut_pending;
     end
   end
 
@@ -768,8 +779,7 @@ module etx_header_parser
       S_SLICE_PPS_ID:
         state_next = peeking ? S_SLICE_CHECK : S_FRAME_NUM;
       S_SLICE_CHECK:
-        state_next = (transcodable && !slice_drop_type && slice_type_ok && first_mb_ok)
-                   ? S_FRAME_NUM : S_SLICE_DECIDE;
+        state_next = S_SLICE_DECIDE;
       S_FRAME_NUM:
         state_next = S_IDR_PIC_ID;
       S_IDR_PIC_ID:
@@ -833,21 +843,25 @@ module etx_header_parser
       S_CABAC_INIT:
         state_next = S_QP_DELTA;
       S_QP_DELTA:
+        state_next = S_QP_CHECK;
+      S_QP_CHECK:
         state_next = S_DEBLOCK_IDC;
       S_DEBLOCK_IDC:
         state_next = S_DEBLOCK_ALPHA;
       S_DEBLOCK_ALPHA:
         state_next = S_DEBLOCK_BETA;
       S_DEBLOCK_BETA:
-        state_next = peeking ? S_SLICE_DECIDE : S_ALIGN;
+        state_next = S_ALIGN;
       S_SLICE_DECIDE:
         case (verdict)
           VERDICT_PASS: state_next = S_COPY;
           VERDICT_TRANSCODE: state_next = S_NAL_HDR;
           default: state_next = S_DROP;
         endcase
+      S_CUT:
+        state_next = S_ALIGN;
       S_ALIGN:
-        state_next = S_SLICE_START;
+        state_next = header_cut ? S_NAL_END : S_SLICE_START;
       S_SLICE_START:
         if (nb_ready)
           state_next = S_SLICE_DATA;
@@ -884,36 +898,40 @@ module etx_header_parser
     endcase
   end
 
+  // A range fault of the header after the decision is known a cycle after
+  // its field, and cuts the header before the next one.
+  assign cut_pending = slice_bad && state != S_CUT;
+
   always_ff @(posedge clk) begin
     if (rst)
       state <= S_IDLE;
     else if (waiting)
       state <= state_next;
+    else if (cut_pending)
+      state <= S_CUT;
     else if (step)
       state <= fault ? fault_state : state_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == S_IDLE)
+      header_cut <= 1'b0;
+    else if (state == S_CUT)
+      header_cut <= 1'b1;
   end
 
   assign busy = state != S_IDLE;
   assign slice_active = state == S_SLICE_DATA;
 
-  // Slice verdict: a fault in the first fields copies the slice, a fault in
-  // the rest of a slice that would be transcoded drops it as a data error.
-  logic past_check;
-
-  always_ff @(posedge clk) begin
-    if (state == S_NAL_TYPE)
-      past_check <= 1'b0;
-    else if (step && state == S_SLICE_CHECK)
-      past_check <= 1'b1;
-  end
-
+  // Slice verdict from the first three fields: a fault there copies the
+  // slice. Faults in the rest of a transcoded header cut it (S_CUT).
   always_ff @(posedge clk) begin
     if (step && state != S_SLICE_DECIDE && state_next == S_SLICE_DECIDE || step && fault && fault_state == S_SLICE_DECIDE) begin
-      if (fault && !past_check || state == S_SLICE_CHECK && !transcodable)
+      if (fault || !transcodable)
         verdict <= VERDICT_PASS;
-      else if (state == S_SLICE_CHECK && slice_type_ok && slice_drop_type)
+      else if (slice_type_ok && slice_drop_type)
         verdict <= VERDICT_DROP;
-      else if (fault || slice_bad || state == S_SLICE_CHECK)
+      else if (!slice_type_ok || !first_mb_ok)
         verdict <= VERDICT_FAULT;
       else
         verdict <= VERDICT_TRANSCODE;
@@ -1221,7 +1239,7 @@ module etx_header_parser
   assign slice_qp = qp_sum[5:0];
 
   always_ff @(posedge clk) begin
-    if (step && state == S_NAL_TYPE)
+    if (rst || step && state == S_NAL_TYPE || state == S_CUT)
       slice_bad <= 1'b0;
     else if (step) begin
       case (state)
@@ -1248,11 +1266,12 @@ module etx_header_parser
           if (!code_at_most(zeros, window, 32'd6))
             slice_bad <= 1'b1;
         end
+        S_QP_CHECK:
+          if (qp_delta_wide || $signed(qp_sum) < 9'sd0 || $signed(qp_sum) > 9'sd51)
+            slice_bad <= 1'b1;
         S_DEBLOCK_IDC: begin
           deblock_idc_one <= field != FIELD_NONE && code_is_one;
           if (field != FIELD_NONE && !code_at_most(zeros, window, 32'd2))
-            slice_bad <= 1'b1;
-          if (qp_delta_wide || $signed(qp_sum) < 9'sd0 || $signed(qp_sum) > 9'sd51)
             slice_bad <= 1'b1;
         end
         default: ;
@@ -1320,7 +1339,9 @@ module etx_header_parser
 
   // Slice data hand-over
   assign slice_start = step && state == S_SLICE_START && nb_ready;
-  assign nb_setup = step && state == S_SLICE_DECIDE && verdict == VERDICT_TRANSCODE;
+  // The neighbor unit is set up once the header is known to be whole, since
+  // a cut header starts no slice that would return it to idle.
+  assign nb_setup = step && state == S_ALIGN && !header_cut;
 
   // Events
   always_ff @(posedge clk) begin
@@ -1332,6 +1353,7 @@ module etx_header_parser
     end else begin
       evt_slice_dropped <= step && state == S_SLICE_DECIDE && verdict == VERDICT_DROP;
       evt_slice_error <= step && state == S_SLICE_DECIDE && verdict == VERDICT_FAULT
+                      || step && state == S_CUT
                       || state == S_SLICE_DATA && slice_done && slice_failed;
       evt_pass_through <= step && state == S_SLICE_DECIDE && verdict == VERDICT_PASS;
       evt_out_of_scope <= state == S_SPS_WRITE && prm_wack && !sps_ok

@@ -159,7 +159,7 @@ def test_expected_matches_model(name):
 
 
 WRITER_STREAMS = ["p_references", "wide_stream", "narrow_stream", "pps_slots_stream",
-                  "interlaced_stream", "short_stream", "sps_272_stream"]
+                  "interlaced_stream", "short_stream", "sps_272_stream", "long_headers_stream"]
 
 
 @pytest.mark.parametrize("builder", WRITER_STREAMS)

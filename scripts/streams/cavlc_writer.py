@@ -81,6 +81,8 @@ class SliceHeader:
     deblocking: tuple = (0, 0, 0)
     # slice_type 5..9, stating that every slice of the picture has this type
     uniform_type: bool = True
+    # a header field written with 32 leading zeros, which no decoder reads
+    long_code: str = None
 
 
 def sps_rbsp(sps):
@@ -208,6 +210,15 @@ class SliceWriter:
         self._write_header()
 
     # slice header
+    def _code(self, name, value, signed=False):
+        if name == self.header.long_code:
+            self.bits.u(32, 0)
+            self.bits.u(33, 1 << 32)
+        elif signed:
+            self.bits.se(value)
+        else:
+            self.bits.ue(value)
+
     def _write_header(self):
         bits = self.bits
         header = self.header
@@ -219,7 +230,7 @@ class SliceWriter:
         if not sps.frame_mbs_only:
             bits.u(1, 0)
         if header.idr:
-            bits.ue(header.idr_pic_id)
+            self._code("idr_pic_id", header.idr_pic_id)
         bits.u(sps.log2_max_poc_lsb_minus4 + 4, header.poc_lsb)
 
         if header.slice_type == P_SLICE:
@@ -244,13 +255,15 @@ class SliceWriter:
                         bits.ue(argument)
                 bits.ue(0)
 
-        bits.se(header.qp_delta)
+        qp_start = len(bits)
+        self._code("slice_qp_delta", header.qp_delta, signed=True)
+        self.qp_span = (qp_start, len(bits))
         if self.pps.deblocking_control:
             idc, alpha, beta = header.deblocking
             bits.ue(idc)
             if idc != 1:
-                bits.se(alpha)
-                bits.se(beta)
+                self._code("slice_alpha_c0_offset_div2", alpha, signed=True)
+                self._code("slice_beta_offset_div2", beta, signed=True)
         self.header_bits = len(bits)
 
     def _write_modifications(self):
@@ -261,7 +274,7 @@ class SliceWriter:
         bits.u(1, 1)
         for idc, value in self.header.modifications:
             bits.ue(idc)
-            bits.ue(value)
+            self._code("abs_diff_pic_num_minus1", value)
         bits.ue(3)
 
     def _write_weights(self):

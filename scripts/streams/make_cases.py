@@ -105,8 +105,9 @@ def case_idle(lanes, scratch):
 
 
 def case_p_slices(lanes, scratch):
-    case = Case("p_slices", "P slices on several references, two PPS per channel, "
-                "one channel alternating between two lanes", lanes, 104)
+    case = Case("p_slices", "P slices on up to sixteen references, long slice headers, "
+                "empty 8x8 blocks beside coded ones, channels alternating between lanes",
+                lanes, 104)
     case.add(0, synthetic.p_references(7), [0, 1 % lanes])
     refs = synthetic.x264_stream("x264_refs", "inter_refs", 64, 48, 8, noise=3, seed=21,
                                  scratch=scratch)
@@ -114,6 +115,8 @@ def case_p_slices(lanes, scratch):
     weighted = synthetic.x264_stream("x264_weighted", "inter_weighted", 64, 48, 6,
                                      noise=2, seed=22, scratch=scratch)
     case.add(2, weighted, [2 % lanes])
+    case.add(3, synthetic.long_headers_stream(24), [1 % lanes, 0])
+    case.add(4, synthetic.inter_empty_8x8_stream(25), [0])
     return case
 
 
@@ -127,7 +130,7 @@ def case_wide(lanes, scratch):
 
 def case_errors(lanes, scratch):
     case = Case("errors", "out-of-scope parameter sets, dropped and broken slices, "
-                "link errors", lanes, 106)
+                "slice headers broken late, link errors", lanes, 106)
     slots = synthetic.pps_slots_stream(10)
     case.add(0, slots, [0])
     cabac = case.add(1, synthetic.cabac_pps_stream(12, model_link.transcode_channel),
@@ -142,6 +145,7 @@ def case_errors(lanes, scratch):
     # consecutive units of the broken stream sit on different lanes
     case.add(5, synthetic.broken_stream(15), list(range(lanes)))
     case.add(6, synthetic.parameter_variants_stream(17), [2 % lanes])
+    case.add(7, synthetic.header_errors_stream(26), list(range(lanes)))
 
     # Slices with a bad start code: a nonzero byte before it, or none at all.
     # Slices make a wrongly accepted packet show up as an extra output.

@@ -251,6 +251,152 @@ def p_references(seed):
     return Stream("p_references", sequence.units, notes=sequence.notes(size="64x48", frames=9))
 
 
+def modification_entries(current, targets, max_pic_num, long_forms):
+    """(modification_of_pic_nums_idc, abs_diff_pic_num_minus1) pairs that put
+    the reference frames numbered `targets` first in list 0.
+
+    An entry normally takes the shorter way from the predicted picture
+    number. Where long_forms is true it goes the other way round modulo
+    MaxPicNum, and a picture named twice in a row costs a whole turn
+    (abs_diff_pic_num_minus1 = MaxPicNum - 1), the longest code there is.
+    """
+    entries = []
+    prediction = current
+    for target, long_form in zip(targets, long_forms):
+        back = (prediction - target) % max_pic_num
+        forward = (target - prediction) % max_pic_num
+        if back == 0:
+            entries.append((1, max_pic_num - 1))
+        elif (back <= forward) != bool(long_form):
+            entries.append((0, back - 1))
+        else:
+            entries.append((1, forward - 1))
+        prediction = target
+    return entries
+
+
+def long_headers_stream(seed):
+    """Sixteen reference frames, then P slices on all of them whose headers
+    grow from about 500 bits to near the longest that the SPS and PPS allow."""
+    sps = Sps(3, 2, max_num_ref_frames=16, log2_max_frame_num_minus4=12,
+              log2_max_poc_lsb_minus4=12)
+    weighted = Pps(0, weighted_pred=1, num_ref_idx_default=16, pic_init_qp=26)
+    plain = Pps(1, num_ref_idx_default=1, pic_init_qp=30)
+    sequence = Sequence(seed, sps, [weighted, plain])
+    rng = sequence.rng
+    style = macroblocks.Style(density=0.04, skip=0.4, qp_range=(16, 40), mvd=12)
+    max_pic_num = 1 << (sps.log2_max_frame_num_minus4 + 4)
+
+    sequence.picture(writer.I_SLICE, style, pps_id=1)
+    while sequence.references < sps.max_num_ref_frames:
+        sequence.picture(writer.P_SLICE, style, pps_id=1)
+
+    def weight_table(weighted, low, high):
+        table = [(None, None)] * 16
+        for reference in rng.sample(range(16), weighted):
+            luma = (rng.randint(low, high), rng.randint(low, high))
+            chroma = [(rng.randint(low, high), rng.randint(low, high)) for _ in range(2)]
+            table[reference] = (luma, chroma)
+        return table
+
+    def targets(count):
+        back = [rng.randint(1, 16) for _ in range(count)]
+        return [(sequence.frame_num - distance) % max_pic_num for distance in back]
+
+    lengths = []
+
+    def long_picture(**fields):
+        slice_writer = sequence.picture(writer.P_SLICE, style, pps_id=0, references=16,
+                                        num_ref_idx_active=16, units=False, **fields)[0]
+        sequence.units.append(slice_writer.unit())
+        lengths.append(slice_writer.header_bits)
+
+    long_picture(modifications=modification_entries(sequence.frame_num, targets(4),
+                                                    max_pic_num, [0] * 4),
+                 weights=weight_table(7, -32, 32), luma_log2_denom=5, chroma_log2_denom=4)
+    long_picture(modifications=modification_entries(sequence.frame_num, targets(12),
+                                                    max_pic_num, [0, 1] * 6),
+                 weights=weight_table(8, -128, 127), luma_log2_denom=6,
+                 chroma_log2_denom=6, deblocking=(2, 3, -2), qp_delta=5)
+
+    # both ends of every weight and offset range
+    extremes = [((-128, 127), [(127, -128), (-128, -128)]),
+                ((127, -128), [(-128, 127), (127, 127)])]
+    table = weight_table(16, -32, 31)
+    table[3:5] = extremes
+    long_picture(modifications=modification_entries(sequence.frame_num, targets(16),
+                                                    max_pic_num, [1] * 16),
+                 weights=table, luma_log2_denom=7, chroma_log2_denom=0,
+                 mmco=[(1, 15)], qp_delta=-12)
+
+    # The longest: every modification entry at its longest, every weight and
+    # offset -128, and each reference frame made long-term, then released.
+    current = sequence.frame_num
+    same = [(current - 1) % max_pic_num] * 16
+    operations = [(4, 16)]
+    for distance in range(16, 0, -1):
+        operations += [(3, distance - 1, 15), (2, 15)]
+    operations.append((6, 15))
+    long_picture(modifications=modification_entries(current, same, max_pic_num, [1] * 16),
+                 weights=[((-128, -128), [(-128, -128), (-128, -128)])] * 16,
+                 luma_log2_denom=7, chroma_log2_denom=7, mmco=operations,
+                 qp_delta=-26, deblocking=(2, -6, -6))
+
+    bound, parts = long_header_bound(sps, weighted)
+    notes = sequence.notes(size="48x32", frames=sequence.pictures)
+    notes["long slice header bits"] = lengths
+    notes["slice header bound bits"] = bound
+    notes["slice header bound by field"] = parts
+    notes["slice header bound rule"] = (
+        "Header bits after the NAL header byte. Each field takes the longest "
+        "code its range allows under this SPS and PPS: 16 active references, 16 "
+        "list modification entries with abs_diff_pic_num_minus1 = MaxPicNum - 1, "
+        "every weight and offset -128, and in dec_ref_pic_marking one operation 3 "
+        "(difference_of_pic_nums_minus1 up to MaxPicNum - 2) and one operation 2 for "
+        "each of the 16 reference frames, plus one each of operations 4, 5 and 6. "
+        "The longest header here falls short of the bound mainly in "
+        "difference_of_pic_nums_minus1, whose longest codes name a short-term frame "
+        "more than 32,767 frame numbers older than the current picture.")
+    return Stream("long_headers", sequence.units, notes=notes)
+
+
+def _ue_length(value):
+    return 2 * (value + 1).bit_length() - 1
+
+
+def _se_length(value):
+    return _ue_length(2 * value - 1 if value > 0 else -2 * value)
+
+
+def long_header_bound(sps, pps):
+    """Longest P slice header, in bits after the NAL header byte, that the SPS
+    and PPS allow, with the bits of each part."""
+    max_pic_num = 1 << (sps.log2_max_frame_num_minus4 + 4)
+    references = sps.max_num_ref_frames
+    long_term_index = _ue_length(references - 1)
+    marking_per_frame = (_ue_length(3) + _ue_length(max_pic_num - 2) + long_term_index
+                         + _ue_length(2) + long_term_index)
+    parts = {
+        "first_mb_in_slice": _ue_length(sps.width_mbs * sps.height_mbs - 1),
+        "slice_type": _ue_length(5),
+        "pic_parameter_set_id": _ue_length(pps.pps_id),
+        "frame_num": sps.log2_max_frame_num_minus4 + 4,
+        "pic_order_cnt_lsb": sps.log2_max_poc_lsb_minus4 + 4,
+        "num_ref_idx_active_override": 1 + _ue_length(references - 1),
+        "ref_pic_list_modification": 1 + references * (_ue_length(1) + _ue_length(max_pic_num - 1))
+                                     + _ue_length(3),
+        "pred_weight_table": 2 * _ue_length(7) + references * (2 + 6 * _se_length(-128)),
+        "dec_ref_pic_marking": 1 + references * marking_per_frame
+                               + _ue_length(4) + _ue_length(references)
+                               + _ue_length(5)
+                               + _ue_length(6) + long_term_index
+                               + _ue_length(0),
+        "slice_qp_delta": max(_se_length(-pps.pic_init_qp), _se_length(51 - pps.pic_init_qp)),
+        "deblocking": _ue_length(2) + 2 * _se_length(-6),
+    }
+    return sum(parts.values()), parts
+
+
 def wide_stream(seed):
     """256 macroblocks wide and two rows tall: I_PCM and level escapes in the
     first row, sparse macroblocks and a final I_PCM in the second."""
@@ -368,6 +514,89 @@ def broken_stream(seed):
                   notes=sequence.notes(size="64x48", frames=9,
                                        broken="picture 1 truncated, 3 and 5 invalid codes, "
                                               "7 a level of 40000"))
+
+
+def inter_empty_8x8_stream(seed):
+    """Inter macroblocks with the 8x8 transform whose luma CBP bits 0 to 2 are
+    all set while one of those three 8x8 blocks has no coefficient."""
+    sps = Sps(4, 2, max_num_ref_frames=1)
+    sequence = Sequence(seed, sps, [Pps(0, pic_init_qp=28)])
+    style = macroblocks.Style(density=0.2, skip=0.2, qp_range=(20, 36))
+    sequence.picture(writer.I_SLICE, style)
+    first = [empty_8x8(INTER, 0, 0, other_luma=0b0110),
+             empty_8x8(INTER, 1, 0, other_luma=0b0101),
+             empty_8x8(INTER, 2, 0, other_luma=0b0011),
+             empty_8x8(INTER, 0, 3, other_luma=0b1110),
+             empty_8x8(INTER, 1, -4, other_luma=0b0101, chroma=2),
+             empty_8x8(INTER, 2, 5, other_luma=0b1011, chroma=1)]
+    sequence.picture(writer.P_SLICE, style,
+                     explicit={index + 1: build for index, build in enumerate(first)})
+    second = [empty_8x8(INTER, 2, -2, other_luma=0b1011),
+              empty_8x8(INTER, 0, 0, other_luma=0b0110, chroma=2),
+              empty_8x8(INTER, 1, 2, other_luma=0b1101)]
+    sequence.picture(writer.P_SLICE, style,
+                     explicit={address: build for address, build in zip((0, 3, 6), second)})
+    # Left out of the decode check: ffmpeg's CAVLC deblocking sets bS 2 on
+    # every inner edge of such a macroblock, where the standard looks at the
+    # coefficients, so its pictures of the input are not the standard's.
+    return Stream("inter_empty_8x8", sequence.units, compare=False,
+                  notes=sequence.notes(size="64x32", frames=3,
+                                       unchecked="no decode check, ffmpeg deblocks "
+                                                 "this CAVLC pattern otherwise than the "
+                                                 "standard"))
+
+
+def header_cut_unit(slice_writer, before_qp):
+    """The slice cut to whole bytes so that its last 1 bit, taken as the stop
+    bit, lies before slice_qp_delta or after it inside the header."""
+    rbsp = slice_writer.finish()
+    qp_start, qp_end = slice_writer.qp_span
+    for length in range(len(rbsp) - 1, 0, -1):
+        last = rbsp[length - 1]
+        if not last:
+            continue
+        stop = 8 * length - (last & -last).bit_length()
+        if (stop < qp_start) if before_qp else (qp_end <= stop < slice_writer.header_bits):
+            kind = nal.IDR if slice_writer.header.idr else nal.SLICE
+            return nal.unit(kind, rbsp[:length], slice_writer.header.ref_idc)
+    raise ValueError("no cut inside the header")
+
+
+def header_errors_stream(seed):
+    """Slices whose header fails after the lane has taken them: fields that
+    cannot be read and values out of range, each kind twice in a row so that
+    it reaches both lanes, and a good P slice after each pair."""
+    sps = Sps(3, 2, max_num_ref_frames=2)
+    pps = Pps(0, num_ref_idx_default=2, pic_init_qp=28)
+    sequence = Sequence(seed, sps, [pps])
+    style = macroblocks.Style(density=0.05, skip=0.4, qp_range=(20, 36))
+    sequence.picture(writer.I_SLICE, style)
+
+    faults = [
+        ("cut before slice_qp_delta", dict(modifications=[(0, 0), (0, 0)]), True),
+        ("cut after slice_qp_delta", dict(deblocking=(0, -6, 6)), False),
+        ("32 zeros in abs_diff_pic_num_minus1",
+         dict(modifications=[(0, 0)], long_code="abs_diff_pic_num_minus1"), None),
+        ("32 zeros in slice_qp_delta", dict(long_code="slice_qp_delta"), None),
+        ("32 zeros in slice_alpha_c0_offset_div2",
+         dict(deblocking=(0, 2, 2), long_code="slice_alpha_c0_offset_div2"), None),
+        ("num_ref_idx_l0_active_minus1 32", dict(num_ref_idx_active=33), None),
+        ("modification_of_pic_nums_idc 4", dict(modifications=[(4, 0)]), None),
+        ("memory_management_control_operation 7", dict(mmco=[(1, 0), (7,)]), None),
+        ("SliceQPY 52", dict(qp_delta=52 - pps.pic_init_qp), None),
+        ("SliceQPY -1", dict(qp_delta=-1 - pps.pic_init_qp), None),
+        ("disable_deblocking_filter_idc 3", dict(deblocking=(3, 0, 0)), None),
+        ("I slice cut before slice_qp_delta", dict(), True),
+    ]
+    for name, fields, cut in faults:
+        slice_type = writer.I_SLICE if name.startswith("I slice") else writer.P_SLICE
+        slice_writer = sequence.picture(slice_type, style, units=False, **fields)[0]
+        unit = slice_writer.unit() if cut is None else header_cut_unit(slice_writer, cut)
+        sequence.units += [unit, unit]
+        sequence.picture(writer.P_SLICE, style)
+    return Stream("header_errors", sequence.units, compare=False,
+                  notes=sequence.notes(size="48x32", frames=sequence.pictures,
+                                       faults=[name for name, _, _ in faults]))
 
 
 def short_stream(seed):

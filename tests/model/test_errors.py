@@ -43,11 +43,11 @@ def _truncation_check(parameter_sets, slice_nal, cuts):
             # cut before pic_parameter_set_id: the NAL unit is copied
             assert result.packets[-1][1] == START_CODE + slice_nal[:length]
             continue
-        if not result.packets[len(parameter_sets):]:
-            # header cut: the slice is dropped and counted
+        if el.SLICE_START not in [kind for kind, value, aux in truncated]:
+            # header cut: the fields read so far, a 1 bit and ones to the byte
             assert result.slice_data_error == 1
-            assert [kind for kind, value, aux in truncated] == [el.NAL_START, el.NAL_END]
-            assert not truncated[0][1] >> 16 & 1
+            assert truncated[-3:] == [(el.RAW, 1, 1), (el.ALIGN_ONES, 0, 0), (el.NAL_END, 0, 0)]
+            assert truncated[:-3] == full[:len(truncated) - 3]
             continue
         assert truncated[-2] == (el.END_OF_SLICE, 1, 0) and truncated[-1][0] == el.NAL_END
         assert truncated[:-2] == full[:len(truncated) - 2]
@@ -72,9 +72,12 @@ def test_truncated_pcm_and_8x8():
         for length in range(3, len(slice_nal), 3):
             result = _run(parameter_sets + [slice_nal[:length]])
             truncated = _slice_elements(result)
-            if not result.packets[2:] or result.pass_through:
+            if result.pass_through:
                 continue
             kinds = [kind for kind, value, aux in truncated]
+            if el.SLICE_START not in kinds:
+                assert kinds[-3:] == [el.RAW, el.ALIGN_ONES, el.NAL_END]
+                continue
             assert kinds[-2:] == [el.END_OF_SLICE, el.NAL_END]
             # a cut inside I_PCM samples sends the complete bytes, then restarts the engine
             if el.PCM_RESTART in kinds:
