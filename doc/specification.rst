@@ -493,6 +493,11 @@ packet is sent, CNT_SLICE_DATA_ERROR counts it, the ticket is released, and
 the rest of the NAL unit is discarded up to its TLAST. Other lanes and channels
 carry on, and the reference model produces the same bytes.
 
+The lane does not wait for the rest of the NAL unit before it sends the cut
+packet. Once 32 bytes beyond the faulty code have arrived, the packet leaves
+even if the input then stops, because the input FIFO holds back only a NAL
+unit's newest word and the parser reads through a 64-bit window.
+
 Slice header errors
 -------------------
 

@@ -14,6 +14,7 @@ module willamette_etx_tb;
   localparam int CREDIT_BEATS = 16;
   localparam int READY_GRACE = 8;
   localparam int STALL_LIMIT = 20000;
+  localparam int HOLD_LIMIT = 2000;
   localparam int ACK_LIMIT = 400;
   localparam int IDLE_CYCLES = 4000;
   localparam real REG_HALF_NS = 5.003;
@@ -236,6 +237,7 @@ module willamette_etx_tb;
     for (i = 0; i < beat_total; i++) begin
       int dest;
       int slot;
+      beat_hold[i] = -1;
       dest = int'(beat_memory[i][89:88]);
       slot = (dest < lanes) ? dest : BAD_SLOT;
       beat_next[i] = -1;
@@ -367,12 +369,20 @@ module willamette_etx_tb;
   realtime last_output_time = 0;
   bit first_input_seen = 1'b0;
 
+  // A held beat waits until its channel has sent that many packets and
+  // another lane has closed a packet.
+  int beat_hold [BEAT_LIMIT];
+  int hold_cycles [SLOTS];
+  int hold_closes [SLOTS];
+
   function automatic bit slot_eligible(input int slot);
     int beat;
     int previous;
     if (slot != BAD_SLOT && slot >= lanes)
       return 1'b0;
     if (slot_head[slot] < 0)
+      return 1'b0;
+    if (beat_hold[slot_head[slot]] >= 0)
       return 1'b0;
     if (slot == BAD_SLOT)
       return 1'b1;
@@ -388,6 +398,10 @@ module willamette_etx_tb;
   function automatic void reset_source();
     for (int l = 0; l < LANE_SLOTS; l++)
       sent_since[l] = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      hold_cycles[s] = 0;
+      hold_closes[s] = 0;
+    end
     beats_left = beat_total;
     last_slot = SLOTS - 1;
     gap_run = 0;
@@ -401,8 +415,12 @@ module willamette_etx_tb;
 
     moved = source_live && s_axis_tvalid && s_axis_tready === 1'b1;
     if (moved) begin
-      if (source_slot != BAD_SLOT && beat_memory[source_beat][72])
+      if (source_slot != BAD_SLOT && beat_memory[source_beat][72]) begin
         packet_closed[beat_packet[source_beat]] = 1'b1;
+        for (int s = 0; s < LANE_SLOTS; s++)
+          if (s != source_slot && slot_head[s] >= 0 && beat_hold[slot_head[s]] >= 0)
+            hold_closes[s]++;
+      end
       slot_head[source_slot] = beat_next[source_beat];
       slot_sent[source_slot]++;
       beats_left--;
@@ -634,6 +652,28 @@ module willamette_etx_tb;
     if (moved_out) begin
       check_output_beat();
       last_output_time = $realtime;
+    end
+
+    // Held beats
+    for (int s = 0; s < LANE_SLOTS; s++) begin
+      int beat;
+      int channel;
+      beat = slot_head[s];
+      if (beat >= 0 && beat_hold[beat] >= 0) begin
+        channel = int'(beat_memory[beat][85:80]);
+        hold_cycles[s]++;
+        if (channel_next[channel] >= beat_hold[beat] && hold_closes[s] > 0) begin
+          beat_hold[beat] = -1;
+          hold_cycles[s] = 0;
+          hold_closes[s] = 0;
+        end else if (hold_cycles[s] == HOLD_LIMIT) begin
+          if (channel_next[channel] < beat_hold[beat])
+            fail($sformatf("channel %0d sent %0d of %0d packets in %0d cycles while the source held the rest of its input back",
+                           channel, channel_next[channel], beat_hold[beat], HOLD_LIMIT));
+          fail($sformatf("no other lane closed a packet while lane %0d was held for %0d cycles; the stimulus needs more packets",
+                         s, HOLD_LIMIT));
+        end
+      end
     end
 
     // Progress
@@ -974,6 +1014,10 @@ module willamette_etx_tb;
     finish_stream();
     start_directed_units();
     finish_stream();
+    start_held_tail_units(0, 400);
+    finish_stream();
+    start_held_tail_units(1, 400);
+    finish_stream();
   endtask
 
   task automatic run_one_lane();
@@ -1152,6 +1196,63 @@ module willamette_etx_tb;
     index_case("directed units");
     reset_source();
     reset_sink();
+    source_live = 1'b1;
+  endtask
+
+  // Held tails after the directed units. The held lane gets an SPS, a PPS
+  // and 24 IDR slices, one for each entry of its descriptor queue. The first
+  // luma AC block of each slice claims sixteen coefficients and is followed
+  // by sixteen long level codes. The source sends a slice's first six beats,
+  // 33 bytes past that coeff_token, and holds the rest back until the slice's
+  // packet is out, because a slice data error ends the slice at once. The
+  // other lane meanwhile ends one PPS packet after another, so that packets
+  // close on the link while the held NAL unit is open. The units and the
+  // model's output for them are from scripts/streams/make_held_tail_units.py.
+  task automatic start_held_tail_units(input int held_lane, input int pps_total);
+    string sps_unit = "6764001eacda79";
+    string pps_in = "68ce3c80";
+    string pps_out = "68ee3c80";
+    string slice_in = {"65888403c2182884a000200004e9c000139980004dec000133f80004b1c00011d780",
+                       "00475c00011d78000475c00011d78000475c00011d78000475c00011d78000475c00",
+                       "011d7861fffe"};
+    string slice_out = "65888403fffbd2236ac6";
+    int other_lane;
+    int slice_beat [24];
+    int beat;
+    int symbol;
+    source_live = 1'b0;
+    @(posedge clk);
+    other_lane = 1 - held_lane;
+    beat = 0;
+    symbol = 0;
+    add_unit_beats(sps_unit, 42 + held_lane, held_lane, beat);
+    add_unit_symbols(sps_unit, 42 + held_lane, symbol);
+    add_unit_beats(pps_in, 42 + held_lane, held_lane, beat);
+    add_unit_symbols(pps_out, 42 + held_lane, symbol);
+    for (int k = 0; k < 24; k++) begin
+      slice_beat[k] = beat;
+      add_unit_beats(slice_in, 42 + held_lane, held_lane, beat);
+      add_unit_symbols(slice_out, 42 + held_lane, symbol);
+    end
+    add_unit_beats(sps_unit, 42 + other_lane, other_lane, beat);
+    add_unit_symbols(sps_unit, 42 + other_lane, symbol);
+    for (int k = 0; k < pps_total; k++) begin
+      add_unit_beats(pps_in, 42 + other_lane, other_lane, beat);
+      add_unit_symbols(pps_out, 42 + other_lane, symbol);
+    end
+    beat_memory[beat] = '1;
+    symbol_memory[symbol] = 13'h300;
+    expected_count[3 * held_lane] += 24 * 33;
+    expected_count[3 * held_lane + 1] += 26;
+    expected_count[3 * held_lane + 2] += 24;
+    expected_count[3 * other_lane + 1] += 1 + pps_total;
+    expected_count[16] += 24;
+    expected_count[18] |= 32'h10;
+    index_case("held tails");
+    reset_source();
+    reset_sink();
+    for (int k = 0; k < 24; k++)
+      beat_hold[slice_beat[k] + 6] = 3 + k;
     source_live = 1'b1;
   endtask
 
