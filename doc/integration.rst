@@ -8,65 +8,84 @@ gives them back as CABAC on a second link to the storage DMA, with a
 request and acknowledge register port on its own clock. Inside are two
 transcode lanes and 8 SRAM macros. The outline is an L whose northeast
 corner belongs to the video decoder. What is seen at the ports is in
-"willamette-etx interface", and the design itself in "willamette-etx
-specification".
+"willamette-etx interface", the design itself in "willamette-etx
+specification", and its power in "willamette-etx power".
+
+Unless a figure names another source, it comes from the layout that
+``make`` builds at commit a5cd347 (RTL freeze), which the third whole
+sign-off run judged (run record "Whole sign-off runs"). ``make`` writes the
+views of whatever layout it builds, so the files always match the build,
+while the figures in this document follow that layout until they are
+updated.
 
 
-Deliverables
-============
+Views
+=====
 
-Every view is built by ``make`` from the repository's root, into build/
-(``BUILD`` changes that). ``make all`` builds the GDS, the abstract and
-Liberty views, the layout picture and the floorplan check, and with them
-every stage before.
+Every view is built by ``make`` from the repository's root into build/
+(``BUILD`` changes that). ``make all`` builds the GDS and the views with
+every stage before them, and ``make views`` rewrites the views of an
+existing final layout. The tools that built each view, and their versions,
+are listed in tools/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 14 34
+   :widths: 14 34 12 40
 
    * - View
      - File
      - Target
-     - Notes
+     - Contents and limits
    * - GDS
      - build/pnr/10_final.gds
      - ``make gds``
-     - the final DEF merged with the kit's cell layouts. The kit has no
-       layout for the SRAM macros, so they stay empty cells named after
-       their masters, to be filled by the macros' own GDS at chip level.
+     - top cell ``willamette_etx``, the final DEF merged with the kit's cell
+       layouts. The kit has no layout for the SRAMs, so they are empty
+       cells named after their masters: ``fakeram_256x128`` (2 instances),
+       ``fakeram_256x64`` (3), ``fakeregfile_64x64`` (2) and
+       ``fakeram7_64x256`` (1). The chip fills them with the macros' own
+       GDS.
    * - netlist
      - build/pnr/10_final.v
      - ``make finish``
-     - flat, with the scan chains stitched and the filler cells left out
+     - flat, scan chains stitched, tap cells without connections, no fill
+       cells and no supplies
+   * - netlist for LVS
+     - build/pnr/views/willamette_etx_pg.v
+     - ``make views``
+     - the same netlist with ``VDD`` and ``VSS`` ports and supply pins on
+       every cell and macro, and with the fill and tap cells. The layout
+       has no decap cells.
    * - DEF
      - build/pnr/10_final.def
      - ``make finish``
-     - the final placed and routed layout, fill included
-   * - SPEF
-     - build/pnr/10_final.spef
-     - ``make finish``
-     - extracted from the final routed layout
+     - the placed and routed layout, fill included
    * - LEF abstract
      - build/pnr/views/willamette_etx.lef
      - ``make views``
-     - pins, and obstructions that follow the layout's own shapes, so the
-       notch is open to the video decoder
+     - see `Outline and pins`_
    * - Liberty
      - build/pnr/views/willamette_etx_slow.lib, ``_typical.lib`` and
        ``_fast.lib``
      - ``make views``
-     - timing models of the routed block at SS, TT and FF in func mode, with
-       the SPEF. They are timed from a copy of the func constraints without
-       the drivers of the inputs and clocks (build/pnr/views/sdc/), so that
-       the chip's own drivers are not counted twice.
+     - func mode at SS, TT and FF, each corner written in a session of its
+       own. See `Timing views`_.
+   * - SPEF
+     - build/pnr/views/willamette_etx_slow.spef, ``_typical.spef`` and
+       ``_fast.spef``
+     - ``make views``
+     - extracted from the final layout in each corner's session. The kit's
+       extraction rules hold one model, so the three files agree to
+       rounding, as sign-off's three corners do.
    * - SDC, func mode
-     - constraints/func.sdc with constraints/interfaces.sdc
-     - none, source files
-     - 1.25 ns core clock, ``scan_en`` held at 0
+     - build/pnr/views/willamette_etx_func.sdc
+     - ``make views``
+     - constraints/func.sdc and interfaces.sdc in one file, with the clocks
+       propagated. See `Constraints`_.
    * - SDC, shift mode
-     - constraints/shift.sdc with constraints/interfaces.sdc
-     - none, source files
-     - both clocks at 10 ns, ``scan_en`` held at 1
+     - build/pnr/views/willamette_etx_shift.sdc
+     - ``make views``
+     - the same from constraints/shift.sdc
    * - scan chain order
      - build/pnr/scan_chains.txt
      - ``make place``
@@ -77,96 +96,160 @@ every stage before.
      - the feed points of every bump on the M9 straps, written by the power
        grid stage
 
-The port budgets in interfaces.sdc count from the mean clock arrival at the
-registers, which a procedure of the sign-off installation
-(``at_mean_arrival``) gives. A tool that reads these constraints must supply
-that procedure. Before the clock tree is built it gives the clock edge
-itself. The tools that built each view, and their versions, are listed in
-tools/.
+Constraints
+-----------
+
+The committed constraints (constraints/func.sdc and shift.sdc, each with
+interfaces.sdc) serve the flow and sign-off. They propagate the clocks only
+once the flow has built the tree, and they count each port budget from the
+mean clock arrival at the block's registers through a procedure of the
+sign-off installation (``at_mean_arrival``), which names a register clock
+pin near that mean as ``-reference_pin``. The chip's tools have neither, so
+``make views`` writes a copy of each mode for the chip. The copy has the
+clocks propagated, and names the reference pin itself. It is the pin that
+the procedure picks with the parasitics of all three corners loaded, so
+that one pin serves every corner. In the layout of commit a5cd347 these are
+``gen_lane[0].u_lane.u_parser.u_slice_data.mvd_x_code[28]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_reg_bridge.xfer_req$_DFFE_PP_/CLK`` for ``reg_clk``.
+
+We read the func copy and the committed func constraints in turn on that
+layout at the slow corner. Worst setup and hold slack were the same. On
+six port paths, from ``s_axis_tvalid``, ``m_axis_tready`` and ``reg_req``
+and to ``m_axis_tvalid``, ``s_axis_tready`` and ``reg_ack``, the slack
+differed by 0.25 to 3.5 ps, since the two pick their reference pins with
+different parasitics.
 
 
 Outline and pins
 ================
 
-The bounding box has a width to height ratio of 3:2, and its northeast
-corner, 45% of the width by half the height, is the video decoder's. The
-block keeps cells, pins and metal of every layer out of that corner. The
-outline is frozen since RTL freeze (run record "Whole sign-off run"):
+Coordinates are in um from the block's origin at its southwest corner. The
+bounding box has a width to height ratio of 3:2, and its northeast corner,
+45% of the width by half the height, is the video decoder's. The outline is
+frozen since RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Figure
-     - Frozen outline
+     - Value
    * - bounding box
-     - 290.574 x 194.670 um, 56,566 um²
-   * - notch (northeast)
-     - 130.734 x 97.200 um
+     - (0, 0) to (290.574, 194.670), 56,566 um²
+   * - notch (video decoder)
+     - (159.840, 97.470) to (290.574, 194.670), 130.734 x 97.200 um
+   * - outline of the L
+     - (0, 0), (290.574, 0), (290.574, 97.470), (159.840, 97.470),
+       (159.840, 194.670), (0, 194.670)
    * - die inside the L
      - 43,859 um²
    * - core margin
-     - 1.08 um on every side
+     - 1.08 um on every side of the L
 
-The block has 270 signal pins. Pins on the west edge are on M4 and pins on
-the south edge on M5, at a 48 nm track pitch. No pin lies on the north or
-east edges, nor on the edges of the notch.
+The abstract's ``SIZE`` is the bounding box, because the kit's technology
+LEF defines no overlap layer to describe an L. Its obstructions follow the
+layout's own shapes on M1 to M9, and none of them, and no pin, reaches
+into the notch, so the chip can route and place there once its placer lets
+the decoder overlap the block's box. The abstract also carries obstructions
+on the threshold implant layers, from the cells below them.
+
+The block has 270 signal pins, all on the west and south edges. West pins
+are on M4 and south pins on M5, each 24 nm wide and 84 nm deep, at least
+96 nm apart. No pin lies on the north or east edges or on the edges of the
+notch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 52
+   :widths: 40 10 10 40
 
    * - Interface
      - Pins
-     - Place
-   * - input stream (``s_axis_*``)
-     - 85
-     - west edge, middle third
-   * - output stream (``m_axis_*``)
-     - 81
-     - south edge, middle third
+     - Layer
+     - Span on its edge
    * - register port (``reg_*``), ``reg_clk``, ``reg_rst_n``
      - 85
-     - west edge, from the southwest corner up to 0.2 of the height
+     - M4
+     - west, y = 1.152 to 38.904
    * - scan (``scan_en``, ``scan_in``, ``scan_out``)
      - 17
-     - west edge, from 0.2 to a third of the height
-   * - ``clk``, ``rst_n``
-     - 2
-     - west edge at half the height, ``rst_n`` just above ``clk``
+     - M4
+     - west, y = 39.936 to 63.864
+   * - input stream (``s_axis_*``)
+     - 85
+     - M4
+     - west, y = 90.048 to 117.336
+   * - ``clk``
+     - 1
+     - M4
+     - west, y = 97.344 to 97.368, among the input stream pins
+   * - ``rst_n``
+     - 1
+     - M4
+     - west, y = 98.400 to 98.424
+   * - output stream (``m_axis_*``)
+     - 81
+     - M5
+     - south, x = 109.344 to 151.992
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
-power grid. The abstract obstructs every metal layer from M1 to M9 with the
-layout's own shapes, so a chip-level route over the block must keep to the
-gaps that it leaves. The supply pins are the M9 straps under each bump pad.
+power grid. The supply pins are the M9 straps under the bump pads (see
+`Supply and bumps`_). For the layout of commit a5cd347 we read the abstract
+back and found every signal pin on its stated edge and layer, no pin or
+obstruction in the notch, and 18 M9 rectangles for each of ``VDD`` and
+``VSS``, two under each bump pad of that net.
 
 
 Supply and bumps
 ================
 
-The block has one supply domain, VDD and VSS, at 0.63 V at the slow corner.
-Its grid runs from the cell rails on M1 and M2 through straps on M5, M6 and
-M7 to M8 and M9, whose straps are 1.6 um wide at a pitch of 6.25 um, an eighth
-of the bump pitch. The SRAM macros' supply pins are M4 bars tied to the M5
-straps above them.
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. Its grid runs from the cell rails on M1 and M2 through straps on M5,
+M6 and M7 to M8 and M9, whose straps are 1.96 um wide at a pitch of 6.25 um,
+an eighth of the bump pitch. The SRAM macros' supply pins are M4 bars tied
+to the M5 straps above them.
 
-The block is fed from bumps on the chip's 50 um grid, VDD and VSS
-alternating along rows and columns, with no bump over the notch. The rows
-are centred in the block's height so that each arm of the L holds two, and
-each pad is centred between a VDD and a VSS strap, so that it covers two M9
-straps of its own net. On the outline of the first placement that gives 18
-bumps in 4 rows and 6 columns, the southwest one a VDD bump at about
-(20.3, 22.5) um from the block's origin (run record "First placement"). The
-power grid stage writes the exact feed points for each build into
-build/pnr/power_sources.toml. The chip's bump map must put its bumps on those
-positions, since the block has no other supply entry.
+The block is fed from bumps on the chip's 50 um grid, ``VDD`` and ``VSS``
+alternating along rows and columns, with no bump over the notch. Each 16 um
+pad is centred between two M9 straps of its own net, so a ``VDD`` pad and
+its ``VSS`` neighbour sit 3.125 um off a common column. The chip's bump map
+must put its pads on these centres, since the block has no other supply
+entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Row (y)
+     - Bump centres, west to east (x)
+   * - 22.335
+     - VDD 21.830, VSS 68.705, VDD 121.830, VSS 168.705, VDD 221.830,
+       VSS 268.705
+   * - 72.335
+     - VSS 18.705, VDD 71.830, VSS 118.705, VDD 171.830, VSS 218.705,
+       VDD 271.830
+   * - 122.335
+     - VDD 21.830, VSS 68.705, VDD 121.830
+   * - 172.335
+     - VSS 18.705, VDD 71.830, VSS 118.705
+
+The power grid stage writes the feed points of each build into
+build/pnr/power_sources.toml: four points 4 um apart along each of the two
+M9 straps under a pad, 8 per bump and 72 per rail. Sign-off feeds its IR
+check at these points.
+
+IR budget
+---------
 
 The static IR drop inside the block must stay within 3% per rail at 1.25
-times full-load power, so 2.4% at the full-load workload, counted from the
-feed points under the bump pads down to the cells. The drop in the bumps, the
-package and the board comes on top of it and is the chip's to budget. For
-the IR check every SRAM is counted at its flat estimate, 1.2 mW for each
-256-word macro and 0.6 mW for each other one at 800 MHz, 7.8 mW in all.
+times full-load power, counted from the feed points down to the cells. At
+the full-load workload sign-off measured 2.19% on ``VDD`` and 1.70% on
+``VSS`` of the 0.70 V typical supply, which is 2.74% (19.2 mV) and 2.13%
+(14.9 mV) at 1.25 times full load ("willamette-etx power", section "Static
+IR drop"). The block therefore uses up to 2.74% of the chip's per-rail
+budget, and the drop in the bumps, the package and the board comes on top
+of it. These figures rest on the SRAM estimates, which for the IR check
+count each macro at its flat figure (7.8 mW for the 8 macros) on top of the
+kit's placeholder macro power, so they are estimates that err high.
 
 
 Clocks and resets
@@ -190,12 +273,46 @@ Clocks and resets
      - asynchronous to ``clk``, setup uncertainty 300 ps, hold 8 ps
 
 Both clocks enter on the west edge and have their own trees inside the
-block. The run record "First route to GDS" gives an insertion delay of 316 to
-325 ps for ``clk`` and 75 ps for ``reg_clk`` at the slow corner, by the tree
-builder's count, and 295 ps for ``clk`` as sign-off measured it. The Liberty
-views carry these delays. The port budgets count from the mean clock
-arrival at the block's registers, so the chip's clock tree must balance the
-``clk`` pin of the block against the DMA registers by that insertion delay.
+block. Sign-off measured the mean clock arrival at the registers below,
+with the parasitics of the routed layout. The Liberty views carry the
+insertion delay as clock tree paths, so the chip's tree can balance the
+block's clock pins against the DMA registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 294.2 ps
+     - 222.7 ps
+     - 183.3 ps
+   * - ``reg_clk``
+     - 105.3 ps
+     - 78.8 ps
+     - 64.4 ps
+
+The same run read 19.8 ps of register clock skew, 7.0 ps of skew between
+the port registers and 37.9 ps of worst clock pin slew at TT.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
+active low and asynchronous at the pin. Each goes through a two-flop
+synchronizer without an asynchronous clear, so it acts two clock edges after
+the pin changes, the clock must run during reset, and a reset pulse must
+last at least 4 cycles of its domain's clock. Either reset may be given
+alone. In reset, ``s_axis_tready``, ``s_axis_lane_ready`` and
+``m_axis_tvalid`` are 0 for the core and ``reg_ack`` for the register port.
+What each reset does at the ports, and that no port accepts a transfer
+while the logic behind it is in reset, is in "willamette-etx
+specification", section "Clocks and resets", and "willamette-etx
+interface", section "Register access and resets".
+
+
+Port budgets
+============
 
 .. list-table::
    :header-rows: 1
@@ -223,19 +340,11 @@ arrival at the block's registers, so the chip's clock tree must balance the
      - 5 ns
      - its clock
 
-The budgets hold for setup. For hold each port's outside delay is 0. The
-block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving each input, a
-``BUFx4_ASAP7_75t_R`` driving each clock and 5 fF on each output.
-
-``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
-active low and asynchronous at the pin. Each goes through a two-flop
-synchronizer without an asynchronous clear, so it acts two clock edges after
-the pin changes, the clock must run during reset, and a reset pulse must
-last at least 4 cycles of its domain's clock. Either reset may be given
-alone. What each does at the ports, and that no port accepts a transfer while
-the logic behind it is in reset, is in "willamette-etx specification",
-section "Clocks and resets", and "willamette-etx interface", section
-"Register access and resets".
+The budgets hold for setup and count from the mean clock arrival at the
+block's registers, so the chip must balance its own registers to that
+arrival. For hold each port's outside delay is 0. The block's own timing
+assumes a ``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx4_ASAP7_75t_R``
+driving each clock and 5 fF on each output.
 
 
 Scan
@@ -250,70 +359,81 @@ function.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 16 22 22 40
 
    * - Chain
+     - Ports
      - Clock
-     - Flops (run record "First placement")
+     - Flops
    * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``reg_clk``
      - 65
-   * - 1 to 7
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 3,305 or 3,306 each
+     - 3,306
+   * - 2 to 7
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 3,305 each
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop's inverted
-output drives the next flop's scan input, so a bit is inverted at every flop
-it passes, and a pattern generator must take the order and the inversions
-from build/pnr/scan_chains.txt. The longest chain takes 3,306 shift cycles,
-33.1 us at 100 MHz. ``scan_en`` reaches every scan flop and clock gate, and
-in func mode it has the input stream's budget of 500 ps.
-
-
-Power
-=====
-
-All power figures are estimates. Standard-cell power comes from the routed
-netlist with the layout's parasitics and with the activity of a gate-level
-simulation of the testbench, and SRAM power from the macros' estimated
-figures. ``make check-power`` (scripts/checks) simulates three bench runs on
-the netlist of the layout, takes each net's activity over the run's power
-window, and reports power at TT:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 44 36
-
-   * - Run
-     - Activity
-     - Target
-   * - ``workload``
-     - both lanes on dense I slices, full load
-     -
-   * - ``one_lane``
-     - the same channels on lane 0, lane 1 idle
-     - at most 72% of full load, SRAMs included
-   * - ``idle``
-     - clocks running, streams quiet
-     - standard-cell power at most 15% of full load
-
-In these figures each SRAM's power is its estimate at 800 MHz times the
-share of cycles in which its enable is high in that run, and a register
-file counts its read and write enables for half each. The sign-off power
-check gives the full-load figure that the IR check uses, with each SRAM at
-its flat estimate. The README holds the current figures of both.
+Each flop's inverted output drives the next flop's scan input, so a bit is
+inverted at every flop it passes, and a pattern generator must take the
+order and the inversions from build/pnr/scan_chains.txt. The longest chain
+takes 3,306 shift cycles, 33.1 us at 100 MHz. ``scan_en`` reaches every scan
+flop and clock gate, and in func mode it has the input stream's budget of
+500 ps.
 
 
-What is not signed off
-======================
+Timing views
+============
 
-The README holds the block's current sign-off status, with every open item
-and its figure. Some limits of the views hold whatever that status is:
+Each Liberty view models the routed block in func mode at one corner, with
+the corner's parasitics and propagated clocks. It holds setup and hold
+checks at the inputs, clock-to-output arcs at the outputs, both clocks'
+insertion delay, pin capacitances and limits. The views are timed from a
+copy of the func constraints without their ``set_driving_cell`` lines
+(build/pnr/views/model_sdc/), so that the chip's own drivers are not counted
+twice. Each corner is written in a session of its own, so that the fast
+view does not take the slow corner's clock-to-output. The views do not
+model the following:
 
-* The SRAM macros have typical-only timing views, which serve every corner
-  with a 10% derate, so every figure on a path through a macro is an
-  estimate.
-* SRAM power rests on the estimated figures above.
-* The GDS holds the SRAMs as empty cells.
-* The Liberty views are of func mode only. Shift mode is timed inside the
-  block with constraints/shift.sdc.
+* Shift mode. ``scan_en`` is held at 0, so it has no arc, while the scan
+  inputs keep the setup and hold of the first flop of each chain. Shift is
+  signed off inside the block with constraints/shift.sdc.
+* The register port's crossing. Every path between ``reg_clk`` and ``clk``
+  lies inside the block, on the bridge's handshake and its synchronizers,
+  so no arc of the views covers it. It is bounded and checked inside the
+  block (a 1,250 ps bound without clock latency, and sign-off's crossing
+  check). The views time the ``reg_*`` ports against ``reg_clk`` alone.
+* Asynchronous resets. ``rst_n`` and ``reg_rst_n`` get a setup check
+  against their clock from the 1,250 ps bound and no hold check.
+* Exceptions with ``-through`` or ``-to``, which the model writer leaves
+  out. The block's only such exceptions are the crossing bounds above.
+* SRAM timing at other corners than typical. The macros have one typical
+  view, which serves every corner with a 10% derate, so every figure on a
+  path through a macro is an estimate.
+
+
+What was not checked
+====================
+
+The README holds the block's sign-off status, with every open item and its
+figure. Beyond that, these points of the hand-off were not checked:
+
+* No LVS was run at chip level with the netlist for LVS. Sign-off's LVS
+  compared the block's GDS with its own netlist.
+* The abstract was read back by a script for the points above, not used by
+  a chip-level placer or router.
+* The Liberty views were not compared with flat timing of the block inside
+  a chip, and the shift copy of the constraints was not compared with the
+  committed shift constraints.
+* The views and the flow's own timing use the layout tool's extraction,
+  which gives 121.7 pF of wire capacitance in this layout. Sign-off extracts
+  with its own rules and read 109.8 pF, 10.8% less, so the views are
+  somewhat slower than the layout that sign-off timed. The flow's final
+  figures (+20.9 ps setup, +8.8 ps hold) and sign-off's (+30.1 ps and
+  +8.3 ps) show how far that goes.
+* The SRAMs are empty cells in the GDS, with typical-only timing and
+  estimated power.

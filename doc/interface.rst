@@ -244,9 +244,9 @@ reset all regions are empty, so a count carried across the reset is always
 within the rule.
 
 ``s_axis_tready`` is 1 except during a core reset and except when a DMA has
-broken the credit rule and the region of the beat's lane is full. It then
-stays 0 until that region has room. A slow lane cannot hold the link while
-the DMA keeps the rule.
+broken the credit rule and a word for a full region holds up the FIFO's
+write queue. It then stays 0, for beats to every lane, until that region
+has room. A slow lane cannot hold the link while the DMA keeps the rule.
 
 Interleaving and order
 ----------------------
@@ -409,8 +409,10 @@ Register map
      - RO
      - 0
      - slices ended early for an invalid code or an early end of the NAL
-       unit, and slices dropped for a damaged header ("willamette-etx
-       specification", section "Slice data errors")
+       unit, slices whose header was cut short by a fault after
+       pic_parameter_set_id, and slices dropped for a slice_type above 9 or a
+       first_mb_in_slice beyond the picture ("willamette-etx specification",
+       sections "Slice data errors" and "Slice header errors")
    * - 0x0054
      - CNT_PASS_THROUGH
      - RO
@@ -507,7 +509,8 @@ writing 0 leaves it alone.
      - a B, SP or SI slice dropped under a patched PPS
    * - [4]
      - SLICE_DATA_ERROR
-     - a slice ended early, or dropped for a damaged header
+     - a slice ended early or cut short in its header, or dropped for a
+       damaged first header field
    * - [5]
      - OUT_OF_SCOPE
      - an out-of-scope SPS, or an out-of-scope PPS with an id of 5 or less
@@ -625,6 +628,13 @@ Counters and flags
    * - a read of LANE_BINS and of LANE_BUSY
      - two accesses, not taken at one edge, so a pair read for a ratio should
        be taken while the lane is idle
+   * - a read of ERROR_FLAGS, FLAGGED_LO or FLAGGED_HI and an event that
+       sets one of its bits
+     - the read returns the value at one ``clk`` edge, old or new, and the
+       order is free
+   * - events of several lanes, or of a lane and the link, in one cycle
+     - every one is counted and sets its flag, and each lane's
+       out-of-scope event flags its own channel
    * - a write of 1 to an ERROR_FLAGS bit and the event that sets it
      - the set wins, so no event is lost
    * - a write of 1 to BRIDGE_STATUS.ABORTED and an abort
@@ -665,8 +675,8 @@ Register access and resets
        write leaves no effect.
    * - any access while the register port is in reset
      - ``reg_ack`` stays 0 and the bridge returns to idle. A read in flight is
-       lost, and a write in flight may or may not take effect. Core registers
-       and counters are not touched.
+       lost, and a write in flight may or may not take effect. The register
+       reset itself changes no core register, counter or flag.
    * - access that starts in the first ``reg_clk`` cycle after ``reg_rst_n``
        rises
      - ``reg_ack`` stays 0 for the two edges that the reset synchronizer

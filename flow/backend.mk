@@ -4,6 +4,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 VIEWS_DIR = $(PNR_DIR)/views
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_CORNER_FILES = $(VIEWS_DIR)/willamette_etx_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/willamette_etx_$(corner).lib $(VIEWS_DIR)/willamette_etx_$(corner).spef)
+VIEW_FILES = $(VIEWS_DIR)/willamette_etx.lef $(VIEW_CORNER_FILES) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/willamette_etx_$(mode).sdc)
 BACKEND_COMMON = flow/settings.tcl flow/load_corners.tcl tools/backend_hooks.tcl constraints/func.sdc \
   constraints/interfaces.sdc
 
@@ -13,7 +18,7 @@ route_INPUTS = $(BACKEND_COMMON) flow/route.tcl $(PNR_DIR)/7_cts.odb
 eco_INPUTS = $(BACKEND_COMMON) flow/eco.tcl $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef
 finish_INPUTS = $(BACKEND_COMMON) flow/finish.tcl $(PNR_DIR)/9_eco.odb
 gds_INPUTS = flow/gds.py $(PNR_DIR)/10_final.def
-views_INPUTS = $(BACKEND_COMMON) flow/views.tcl $(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.spef
+views_INPUTS = $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl $(PNR_DIR)/10_final.odb
 
 $(STAMP_DIR)/cts.inputs: $(PNR_DIR)/6_place.odb
 $(STAMP_DIR)/route.inputs: $(PNR_DIR)/7_cts.odb
@@ -29,7 +34,7 @@ route: $(PNR_DIR)/9_route.odb
 eco: $(PNR_DIR)/9_eco.odb
 finish: $(PNR_DIR)/10_final.odb
 gds: $(PNR_DIR)/10_final.gds
-views: $(VIEWS_DIR)/willamette_etx.lef
+views: $(VIEW_FILES)
 
 # Stage script, result
 define backend_stage
@@ -62,11 +67,18 @@ $(PNR_DIR)/10_final.gds: $(STAMP_DIR)/gds.inputs
 	mv $@.part $@
 	@tail -1 $(PNR_DIR)/logs/10_gds.log
 
-# Views: Liberty at each corner, each in a session of its own, and the
-# LEF abstract
+# Views: parasitics and Liberty at each corner, each in a session of its
+# own, with the abstract and the netlist with supplies from the slow one
 $(VIEWS_DIR)/willamette_etx.lef: $(STAMP_DIR)/views.inputs
 	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/views_$$corner.log 2>&1 \
-	    || { tail -30 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \
+	    || { tail -30 $(PNR_DIR)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
+
+$(VIEW_CORNER_FILES): $(VIEWS_DIR)/willamette_etx.lef
+
+# Constraints by mode, on the parasitics of all three corners
+$(VIEWS_DIR)/willamette_etx_%.sdc: $(VIEWS_DIR)/willamette_etx.lef
+	VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/logs/views_$*.log; exit 1; }

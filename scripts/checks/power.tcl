@@ -136,7 +136,13 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} { incr pin_total }
   }
 }
-report_activity_annotation
+with_output_to_variable annotation { report_activity_annotation }
+puts $annotation
+set sources {}
+foreach {- source count} [regexp -all -inline -line {^\s*(\w+)\s+(\d+)\s*$} $annotation] {
+  lappend sources "\"$source\": $count"
+}
+if {![llength $sources]} { error "power: cannot read the activity annotation report" }
 puts "activity of $nets nets on $annotated pins, of $pin_total connected cell pins"
 
 # Power by group
@@ -179,6 +185,7 @@ puts $output "  \"duration_ps\": $duration,"
 puts $output "  \"nets\": $nets,"
 puts $output "  \"pins_annotated\": $annotated,"
 puts $output "  \"pins_connected\": $pin_total,"
+puts $output "  \"annotation\": {[join $sources {, }]},"
 puts $output "  \"lanes\": $lanes,"
 puts $output "  \"groups\": {\n[join $groups ",\n"]\n  },"
 puts $output "  \"macros\": \[\n[join $macros ",\n"]\n  \]"

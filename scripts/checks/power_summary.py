@@ -13,6 +13,8 @@ CLOCK_PERIOD_PS = 1250
 NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 ENABLES = {"fakeregfile_64x64": ("ren_in", "wen_in")}
 DEFAULT_ENABLES = ("ce_in",)
+# Standard-cell power by the timer's groups
+SPLIT = (("clock tree", "Clock"), ("registers", "Sequential"), ("logic", "Combinational"))
 
 
 def fail(message):
@@ -79,6 +81,9 @@ def main():
         cell_mw = 1000.0 * (groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"])
         parts_mw = {part: 1000.0 * (groups["Total"][part] - groups["Macro"][part] - groups["Pad"][part])
                     for part in ("internal", "switching", "leakage")}
+        split_mw = {name: 1000.0 * groups[group]["total"] for name, group in SPLIT}
+        if abs(sum(split_mw.values()) - cell_mw) > 0.001 * max(cell_mw, 1.0):
+            fail(f"{run}: the groups of the power report do not add up to the standard-cell total")
 
         # SRAM estimate times enable duty; unknown enable time counts as high,
         # and each port of the register file carries half of its figure
@@ -94,7 +99,8 @@ def main():
             duties[name] = (master, duty, high_cycles, unknown)
             sram_mw += targets["sram_mw"][master] * duty
 
-        figures[run] = {"report": report, "cell_mw": cell_mw, "parts_mw": parts_mw, "sram_mw": sram_mw,
+        figures[run] = {"report": report, "cell_mw": cell_mw, "parts_mw": parts_mw, "split_mw": split_mw,
+                        "sram_mw": sram_mw, "sram_flat_mw": sum(targets["sram_mw"][master] for master in macros.values()),
                         "cycles": duration / CLOCK_PERIOD_PS, "duties": duties}
 
     layouts = {figures[run]["report"]["layout"] for run in RUNS}
@@ -129,6 +135,28 @@ def main():
               f"{parts['leakage']:9.3f} {entry['cell_mw']:9.3f} {entry['sram_mw']:9.3f} "
               f"{entry['cell_mw'] + entry['sram_mw']:9.3f}")
     print("  SRAM figures are estimates: the macro's estimate times its enable duty.")
+    print(f"  With every enable high they would be {figures['workload']['sram_flat_mw']:.3f} mW, "
+          "the flat figure of the IR check.")
+    print()
+
+    print("Standard-cell power by group (mW)")
+    print(f"  {'run':9s} " + " ".join(f"{name:>11s}" for name, _ in SPLIT) + f" {'cells':>9s}")
+    for run in RUNS:
+        entry = figures[run]
+        print(f"  {run:9s} " + " ".join(f"{entry['split_mw'][name]:11.3f}" for name, _ in SPLIT) +
+              f" {entry['cell_mw']:9.3f}")
+    print("  clock tree: clock buffers and gates with their nets; registers: flip-flops, clock pins included")
+    print()
+
+    print("Activity annotation (cell pins on signal and clock nets)")
+    for run in RUNS:
+        report = figures[run]["report"]
+        line = (f"  {run:9s} {report['pins_annotated']} of {report['pins_connected']} pins from the simulation "
+                f"({100.0 * report['pins_annotated'] / report['pins_connected']:.1f}%)")
+        if "annotation" in report:
+            counts = ", ".join(f"{source} {count}" for source, count in report["annotation"].items())
+            line += f"; the timer's count: {counts}"
+        print(line)
     print()
 
     full_cells = figures["workload"]["cell_mw"]
@@ -144,7 +172,11 @@ def main():
 
     for run in RUNS:
         print(f"FIGURE power_{run}_cells_mw {figures[run]['cell_mw']:.3f}")
+        for name, _ in SPLIT:
+            print(f"FIGURE power_{run}_{name.replace(' ', '_')}_mw {figures[run]['split_mw'][name]:.3f}")
         print(f"FIGURE power_{run}_sram_mw {figures[run]['sram_mw']:.3f}")
+        report = figures[run]["report"]
+        print(f"FIGURE power_{run}_annotated_pct {100.0 * report['pins_annotated'] / report['pins_connected']:.1f}")
     print(f"FIGURE power_idle_share_pct {100.0 * idle_share:.1f}")
     print(f"FIGURE power_one_lane_share_pct {100.0 * one_lane_share:.1f}")
 
