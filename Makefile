@@ -20,10 +20,38 @@ all: gds views picture check-floorplan
 ci:
 	scripts/ci.sh
 
-# the README's picture of the routed layout, half a micron a pixel
+# Pictures in doc/: flow/picture.tcl draws the die from a DEF of this build
+# and flow/picture_labels.py marks the macros by lane and unit, the pin
+# edges and the notch on it. doc/layout.png (the README's) and
+# doc/layout_large.png come from 10_final.def, doc/placement_density.png
+# from 6_place.def and doc/routing_congestion.png from a global route of
+# 10_final.def.
+PICTURE_DIR = $(PNR_DIR)/pictures
+
+# die picture: name, DEF, heat map
+draw_die = PICTURE_DEF=$(abspath $(PNR_DIR)/$(2).def) PICTURE_FILE=$(abspath $(PICTURE_DIR)/$(1).png) \
+  PICTURE_MARKS=$(abspath $(PICTURE_DIR)/$(1).marks) PICTURE_MAP=$(3) PICTURE_WIDTH=1800 \
+  $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/picture_$(1).log 2>&1 || { tail -30 $(PNR_DIR)/logs/picture_$(1).log; exit 1; }
+# labelled copy: name, options
+label_die = $(PYTHON_EXE) flow/picture_labels.py --image $(PICTURE_DIR)/$(1).png --marks $(PICTURE_DIR)/$(1).marks $(2)
+
+.PHONY: doc-pictures layout-maps
+doc-pictures: readme-picture layout-maps
+
 readme-picture: $(PNR_DIR)/10_final.def
-	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.5 \
-	  $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/readme_picture.log 2>&1 || { tail -30 $(PNR_DIR)/logs/readme_picture.log; exit 1; }
+	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
+	$(call draw_die,layout,10_final,none)
+	$(call label_die,layout,--width 600 --text 11 --out doc/layout.png)
+	$(call label_die,layout,--width 1500 --text 14 --out doc/layout_large.png)
+
+layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
+	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
+	$(call draw_die,density,6_place,density)
+	$(call draw_die,congestion,10_final,congestion)
+	$(call label_die,density,--width 1000 --text 12 --dim 0 \
+	  --title "placement density (blue low to red high)" --out doc/placement_density.png)
+	$(call label_die,congestion,--width 1000 --text 12 --dim 0 \
+	  --title "global route congestion (blue low to red high)" --out doc/routing_congestion.png)
 
 # reference model, and the decode check of every case stream
 model-tests:
@@ -32,5 +60,6 @@ model-tests:
 # sign-off rebuilds everything first, then runs the sign-off command and our own checks
 signoff: all checks signoff-run
 
+# SIGNOFF_FLAGS adds options, such as --record or --release
 signoff-run:
-	signoff run signoff/willamette_etx.toml
+	signoff run signoff/willamette_etx.toml $(SIGNOFF_FLAGS)

@@ -254,3 +254,80 @@ fixes.
        and 5 (mb_type 40, coded_block_pattern 48) and a level of 40,000 in
        picture 7. After the case, one slice on each lane claims sixteen
        coefficients in a luma AC block.
+
+At RTL freeze the design was reviewed again against the requirements, the
+specification and the results of the third whole sign-off run (C1 to C5).
+C1 and C3 changed the RTL or the bench; C4 and C5 changed the flow and the
+pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A legal in-scope slice header longer than the bit reader's 448 bits of
+       read-ahead was dropped as damaged while the reference model
+       transcoded it. A P slice with 16 active references, list
+       modifications and chroma weights is well over 1,000 bits.
+     - serious
+     - The lane reads ahead only up to pic_parameter_set_id and decides from
+       those fields and the stored parameter sets. The rest of the header is
+       read once, with output, whatever its length. A fault found there cuts
+       the packet after the header bits read so far ("willamette-etx
+       specification", section "Slice header errors"). The model does the
+       same.
+     - ``p_slices``, channel 3: P slices with headers of 514, 982, 1,603 and
+       2,873 bits on both lanes (the bound for its SPS and PPS is 3,288),
+       byte comparison with the model and the decode comparison. ``errors``,
+       channel 7: twelve kinds of late header fault, each on both lanes. The
+       model's tests build the expected cut packets themselves.
+   * - C2
+     - No case held an inter macroblock with luma CBP bits 0 to 2 set and
+       one of those 8x8 blocks empty, the one form of S1 left out.
+     - serious
+     - A channel of its own carries that form, compared byte for byte with
+       the model. It stays out of the decode comparison only, because the
+       decoder there deblocks that CAVLC form otherwise than the standard
+       (input and output decode alike with the loop filter off).
+     - ``p_slices``, channel 4: nine such macroblocks, each of the three
+       positions, with and without mb_qp_delta and chroma.
+   * - C3
+     - Five mutants survived the bench (25 of 30 against 26).
+     - serious
+     - The errors run holds back the tail of slices that fail at their
+       first coeff_token and requires the packet to leave within 2,000
+       cycles, as the specification now bounds it. That catches
+       slice_data_parser:508. Four survivors change nothing at the ports
+       that a test can reach: out_buffer:292 (a NAL unit that is not sent
+       never holds data), coder_low:218 (needs 16,385 outstanding bytes),
+       lane:87 (only opens the lane's clock gate while idle) and
+       header_parser's cycle_count range (the SPS is out of scope either
+       way, and only the parse length moves).
+     - Sign-off ``mutants``: 26 of 30, 17 of 20 in control logic.
+   * - C4
+     - The DRC window reports held about 575 markers of rules outside the
+       stock list whose places were never examined, and the router left the
+       north arm's VDD M8 straps 0.888 um from the notch, where metal over
+       1 um wide needs 1 um.
+     - minor
+     - scripts/drc_classes.py sorts every marker by place. None of the
+       non-stock ones lies on the block's own wires, vias or cells: they sit
+       on the SRAM abstracts' pins (M4.S.2, some M4.W.5) or where the check
+       cuts its window, and they vanish when the deck runs on a wider cut.
+       The power grid keeps M8 a micron clear of the notch while it is
+       generated and stops on any strap that ends closer.
+     - Run record "Closing run", section "DRC markers by place"; the power
+       grid stage's own check.
+   * - C5
+     - The README's picture did not show where the macros or the pin edges
+       are.
+     - minor
+     - The picture outlines and labels each macro by lane and unit, marks
+       the pin edges and the notch, and has a larger copy with the placement
+       density and routing congestion maps in doc/.
+     - ``make doc-pictures``.

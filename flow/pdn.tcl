@@ -44,7 +44,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# M8 keepout at the notch
+# Left alone, the generator ends the north arm's M8 straps 0.888 um from
+# the notch, where metal over 1 um wide needs 1 um, and the router flags
+# all 15 of them. For its run only, M8 keeps out of a band of that width
+# round the notch, so those straps end at the last M9 strap clear of it.
+set wide_space 1.0
+set notch_box [[lindex [$block getObstructions] 0] getBBox]
+set band [expr {round($wide_space * $dbu)}]
+set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
+  [expr {[$notch_box xMin] - $band}] [expr {[$notch_box yMin] - $band}] [$notch_box xMax] [$notch_box yMax]]
+
 pdngen -dont_add_pins
+odb::dbObstruction_destroy $keepout
+
+# Top straps clear of the notch
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} continue
+      set gap [expr {max([$notch_box xMin] - [$box xMax], [$notch_box yMin] - [$box yMax])}]
+      if {$gap < $band} {
+        error [format "%s strap of %s ends %.3f um from the notch, under %.1f um" \
+          [[$box getTechLayer] getName] $net_name [expr {$gap / double($dbu)}] $wide_space]
+      }
+    }
+  }
+}
 
 # Bumps
 # Rows 50 um apart, centred in the die height, so that each arm (half the

@@ -1,4 +1,4 @@
-# Layout picture from a stage's DEF, for openroad with the offscreen Qt platform
+# Layout picture or heat map from a stage's DEF, for openroad with the offscreen Qt platform
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,8 +18,61 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-set resolution 0.25
-if {[info exists ::env(PICTURE_RESOLUTION)]} {
-  set resolution $::env(PICTURE_RESOLUTION)
+# Heat map
+# The congestion map is the global router's, so this session routes the
+# design again with the layers and derating of the flow's route stage.
+source [file join [file dirname [info script]] settings.tcl]
+set heat_map [expr {[info exists ::env(PICTURE_MAP)] ? $::env(PICTURE_MAP) : "none"}]
+set options [list -display_option [list Misc/Instances/Names false]]
+switch $heat_map {
+  none {}
+  density {
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
+  }
+  congestion {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    global_route -allow_congestion
+    lappend options -display_option [list "Heat Maps/Routing Congestion" true]
+  }
+  default {
+    error "PICTURE_MAP must be none, density or congestion, not $heat_map"
+  }
 }
-save_image -resolution $resolution $::env(PICTURE_FILE)
+
+# The image spans the die exactly, so that flow/picture_labels.py can place
+# its labels by coordinates.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -area $area -width $width {*}$options $::env(PICTURE_FILE)
+
+# Die, notch, macros and pins for the labels, in um
+if {[info exists ::env(PICTURE_MARKS)]} {
+  proc microns {box} {
+    global dbu
+    return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set marks [open $::env(PICTURE_MARKS) w]
+  puts $marks "die [microns $die]"
+  puts $marks "notch [microns [[lindex [$block getObstructions] 0] getBBox]]"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts $marks "macro [$inst getName] [microns [$inst getBBox]]"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      puts $marks "pin [$bterm getName] [microns [$pin getBBox]]"
+    }
+  }
+  close $marks
+}

@@ -19,7 +19,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
-set hold_margin 10
+# From here to sign-off hold at FF lost about 2 ps (10 ps asked, 8.3 ps
+# signed off), mostly on scan paths between neighbouring flops, so the
+# margin is 14 ps to keep sign-off hold near 12 ps.
+set hold_margin 14
 global_route -start_incremental
 repair_setup_and_hold $hold_margin
 detailed_placement
