@@ -78,6 +78,8 @@ CASES = {
     "broken": ("slices cut short and with invalid codes", writer(synthetic.broken_stream, 45)),
     "scope": ("out-of-scope parameter sets", writer(synthetic.parameter_variants_stream, 46)),
     "short": ("a few small NAL units", writer(synthetic.short_stream, 47)),
+    "headers": ("P slices with headers of 500 to 2,900 bits", writer(synthetic.long_headers_stream, 49)),
+    "header_errors": ("slice headers that fail after pic_parameter_set_id", writer(synthetic.header_errors_stream, 50)),
 }
 
 
