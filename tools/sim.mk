@@ -7,7 +7,7 @@ SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS)
 
 LANE_BACK_CASES = random_intra random_inter random_short stream_short stream_narrow stream_p_references stream_wide
 SHARED_BENCHES = tb_dispatch_fifo tb_rewriter tb_registers
-LANE_FRONT_CASES = intra dense refs weighted bframes written narrow pair wide slots broken scope short
+LANE_FRONT_CASES = intra dense refs weighted bframes written narrow pair wide slots broken scope short headers header_errors
 ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # name, file list, top and arguments; every run must end on BENCH PASS
