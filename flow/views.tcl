@@ -118,7 +118,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set handle [open $view_dir/willamette_etx_$mode.sdc w]
   puts $handle "# willamette_etx $mode mode, as the chip applies it to the routed block"
   puts $handle "# Written by flow/views.tcl from constraints/$mode.sdc and interfaces.sdc for"
-  puts $handle "# [file normalize $result_dir/10_final.odb]. The clocks are propagated, and each"
+  puts $handle "# the layout [file tail $result_dir]/10_final.odb. The clocks are propagated, and each"
   puts $handle "# budget counts from the clock pin of the register whose arrival lies nearest"
   puts $handle "# the mean of its clock at the slow, typical and fast corners of that layout."
   puts $handle ""
