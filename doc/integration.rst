@@ -12,8 +12,8 @@ corner belongs to the video decoder. What is seen at the ports is in
 specification", and its power in "willamette-etx power".
 
 Unless a figure names another source, it comes from the layout that
-``make`` builds at commit a5cd347 (RTL freeze), which the third whole
-sign-off run judged (run record "Whole sign-off runs"). ``make`` writes the
+``make`` builds at commit bff34a2 from a clean checkout, which the closing
+whole sign-off run judged (run record "Closing run"). ``make`` writes the
 views of whatever layout it builds, so the files always match the build,
 while the figures in this document follow that layout until they are
 updated.
@@ -108,16 +108,18 @@ pin near that mean as ``-reference_pin``. The chip's tools have neither, so
 ``make views`` writes a copy of each mode for the chip. The copy has the
 clocks propagated, and names the reference pin itself. It is the pin that
 the procedure picks with the parasitics of all three corners loaded, so
-that one pin serves every corner. In the layout of commit a5cd347 these are
-``gen_lane[0].u_lane.u_parser.u_slice_data.mvd_x_code[28]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_reg_bridge.xfer_req$_DFFE_PP_/CLK`` for ``reg_clk``.
+that one pin serves every corner. In the closing layout these are
+``u_in_fifo.desc_channel[142]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_reg_bridge.reg_rdata[27]$_DFFE_PP_/CLK`` for ``reg_clk``.
 
 We read the func copy and the committed func constraints in turn on that
 layout at the slow corner. Worst setup and hold slack were the same. On
 six port paths, from ``s_axis_tvalid``, ``m_axis_tready`` and ``reg_req``
 and to ``m_axis_tvalid``, ``s_axis_tready`` and ``reg_ack``, the slack
-differed by 0.25 to 3.5 ps, since the two pick their reference pins with
-different parasitics.
+differed by 0.1 to 9.8 ps, since the two pick their reference pins with
+different parasitics. On the path to ``m_axis_tvalid`` 7.8 ps of the 9.75 ps
+come from clock reconvergence pessimism removal, because the two pins share
+different lengths of the tree with the launching flop.
 
 
 Outline and pins
@@ -177,7 +179,7 @@ notch.
    * - input stream (``s_axis_*``)
      - 85
      - M4
-     - west, y = 90.048 to 117.336
+     - west, y = 89.472 to 118.776
    * - ``clk``
      - 1
      - M4
@@ -189,12 +191,12 @@ notch.
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 109.344 to 151.992
+     - south, x = 147.456 to 163.224
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 power grid. The supply pins are the M9 straps under the bump pads (see
-`Supply and bumps`_). For the layout of commit a5cd347 we read the abstract
-back and found every signal pin on its stated edge and layer, no pin or
+`Supply and bumps`_). For the closing layout we read the abstract back and
+found every signal pin on its stated edge and layer, no pin or
 obstruction in the notch, and 18 M9 rectangles for each of ``VDD`` and
 ``VSS``, two under each bump pad of that net.
 
@@ -242,14 +244,15 @@ IR budget
 
 The static IR drop inside the block must stay within 3% per rail at 1.25
 times full-load power, counted from the feed points down to the cells. At
-the full-load workload sign-off measured 2.19% on ``VDD`` and 1.70% on
-``VSS`` of the 0.70 V typical supply, which is 2.74% (19.2 mV) and 2.13%
+the full-load workload sign-off measured 2.24% on ``VDD`` and 1.70% on
+``VSS`` of the 0.70 V typical supply, which is 2.80% (19.6 mV) and 2.13%
 (14.9 mV) at 1.25 times full load ("willamette-etx power", section "Static
-IR drop"). The block therefore uses up to 2.74% of the chip's per-rail
-budget, and the drop in the bumps, the package and the board comes on top
-of it. These figures rest on the SRAM estimates, which for the IR check
-count each macro at its flat figure (7.8 mW for the 8 macros) on top of the
-kit's placeholder macro power, so they are estimates that err high.
+IR drop"). The block therefore takes up to 2.80% of the supply at 1.25
+times full load, and the drop in the bumps, the package and the board comes
+on top of it. These
+figures rest on the SRAM estimates, which for the IR check count each macro
+at its flat figure (7.8 mW for the 8 macros) on top of the kit's placeholder
+macro power, so they are estimates that err high.
 
 
 Clocks and resets
@@ -287,16 +290,17 @@ block's clock pins against the DMA registers.
      - TT
      - FF
    * - ``clk``
-     - 294.2 ps
-     - 222.7 ps
-     - 183.3 ps
+     - 307.0 ps
+     - 234.8 ps
+     - 195.4 ps
    * - ``reg_clk``
-     - 105.3 ps
-     - 78.8 ps
-     - 64.4 ps
+     - 92.0 ps
+     - 68.6 ps
+     - 55.4 ps
 
-The same run read 19.8 ps of register clock skew, 7.0 ps of skew between
-the port registers and 37.9 ps of worst clock pin slew at TT.
+The same run read 16.1 ps of register clock skew,
+7.4 ps of skew between the port registers and
+37.4 ps of worst clock pin slew at TT.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
 active low and asynchronous at the pin. Each goes through a two-flop
@@ -369,14 +373,10 @@ function.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``reg_clk``
      - 65
-   * - 1
-     - ``scan_in[1]``, ``scan_out[1]``
-     - ``clk``
-     - 3,306
-   * - 2 to 7
+   * - 1 to 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 3,305 each
+     - 3,306 each
 
 Each flop's inverted output drives the next flop's scan input, so a bit is
 inverted at every flop it passes, and a pattern generator must take the
@@ -430,10 +430,10 @@ figure. Beyond that, these points of the hand-off were not checked:
   a chip, and the shift copy of the constraints was not compared with the
   committed shift constraints.
 * The views and the flow's own timing use the layout tool's extraction,
-  which gives 121.7 pF of wire capacitance in this layout. Sign-off extracts
-  with its own rules and read 109.8 pF, 10.8% less, so the views are
+  which gives 119.6 pF of wire capacitance in this layout. Sign-off extracts
+  with its own rules and read 107.9 pF, 9.8% less, so the views are
   somewhat slower than the layout that sign-off timed. The flow's final
-  figures (+20.9 ps setup, +8.8 ps hold) and sign-off's (+30.1 ps and
-  +8.3 ps) show how far that goes.
+  figures (+44.5 ps setup, +10.2 ps hold) and sign-off's (+56.9 ps and
+  +9.6 ps) show how far that goes.
 * The SRAMs are empty cells in the GDS, with typical-only timing and
   estimated power.

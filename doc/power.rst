@@ -12,11 +12,11 @@ full-load, one-lane and idle runs, and the static IR drop that sign-off
 measured on the same layout.
 
 The figures below come from the layout that ``make`` builds at commit
-a5cd347 (RTL freeze), the layout of the third whole sign-off run (run record
-"Whole sign-off runs", section "Third whole run"). Its final DEF has the
-SHA-256 f3bbdfe7...6e2f, which the power reports name in their
-``inputs`` file. Every power figure that includes the SRAMs is an estimate,
-because the kit has no power model for its SRAM stand-ins.
+bff34a2 from a clean checkout, the layout of the closing run (run record
+"Closing run"). Its final DEF has the SHA-256 daf3689a...c06a, which the
+power reports name in their ``inputs`` file. Every power figure that
+includes the SRAMs is an estimate, because the kit has no power model for
+its SRAM stand-ins.
 
 
 How the figures are made
@@ -56,13 +56,13 @@ unknown enable would count as high (none occurred).
      - Annotated pins
    * - ``workload``
      - three dense intra channels, two on lane 0 and one on lane 1
-     - 200 to 104,255 ns
-     - 83,244
+     - 200 to 104,273 ns
+     - 83,258
      - 100%
    * - ``one_lane``
      - the same channels, all on lane 0
-     - 200 to 170,604 ns
-     - 136,323
+     - 200 to 170,644 ns
+     - 136,355
      - 100%
    * - ``idle``
      - parameter sets of two channels, then quiet streams with the clocks
@@ -71,7 +71,7 @@ unknown enable would count as high (none occurred).
      - 3,999
      - 100%
 
-Every one of the 560,410 cell pins on signal and clock nets gets its
+Every one of the 563,719 cell pins on signal and clock nets gets its
 activity from the simulation. The timer's own count agrees and lists 270
 pins without activity, which are the block's 270 signal ports and carry no
 cell power.
@@ -91,36 +91,36 @@ All figures are in mW at TT.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 8.900
-     - 6.418
-     - 0.617
+     - 8.520
+     - 6.070
+     - 0.585
    * - registers
-     - 18.763
-     - 13.269
-     - 1.207
+     - 18.837
+     - 13.319
+     - 1.211
    * - logic
-     - 1.106
-     - 0.698
-     - 0.054
+     - 1.114
+     - 0.686
+     - 0.060
    * - standard cells
-     - 28.769
-     - 20.385
-     - 1.877
+     - 28.471
+     - 20.075
+     - 1.856
    * - of which leakage
-     - 0.112
-     - 0.116
-     - 0.127
+     - 0.117
+     - 0.121
+     - 0.133
    * - SRAMs by enable duty (estimate)
      - 0.831
-     - 0.508
+     - 0.507
      - 0.000
    * - total (estimate)
-     - 29.600
-     - 20.893
-     - 1.877
+     - 29.302
+     - 20.583
+     - 1.856
 
 The registers take about two thirds of the standard-cell power. The block
-holds 23,201 flops, and each lane's coefficient store alone keeps 256
+holds 23,207 flops, and each lane's coefficient store alone keeps 256
 levels of 16 bits in them. The logic takes under 4%. Its activity comes
 from a simulation without cell delays, so glitches are not counted.
 
@@ -145,8 +145,8 @@ SRAM power
    * - ``gen_lane[0].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 76.95%
-     - 75.87%
+     - 76.93%
+     - 75.85%
      - 0
    * - ``gen_lane[0].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
@@ -163,7 +163,7 @@ SRAM power
    * - ``gen_lane[1].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 47.29%
+     - 47.28%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_out_ram``
@@ -215,16 +215,16 @@ The block has two lanes, so one busy lane may take at most 72% of full load.
      - Limit
      - Result
    * - idle standard-cell power over full-load standard-cell power
-     - 1.877 / 28.769 = 6.5%
+     - 1.856 / 28.471 = 6.5%
      - 15%
      - pass
    * - one lane over full load, SRAMs included (estimate)
-     - 20.893 / 29.600 = 70.6%
+     - 20.583 / 29.302 = 70.2%
      - 72%
      - pass
 
-The one-lane share has 1.4 points of margin. It rests little on the SRAM
-estimates: without them it would read 70.9%.
+The one-lane share has 1.8 points of margin. It rests little on the SRAM
+estimates: without them it would read 70.5%.
 
 
 Static IR drop
@@ -232,36 +232,36 @@ Static IR drop
 
 Sign-off's ``ir`` check solves the grid of each rail from the 72 feed points
 under the bump pads down to every cell, at the power of its own full-load
-run on the same layout. That run gives 54.8 mW at TT: 28.1 mW of standard
-cells (clock tree 8.5, registers 18.5, logic 1.1) and 26.7 mW of macros. The
-macro figure is the kit's placeholder power plus the flat SRAM estimates,
-so it is far above the duty-weighted 0.8 mW above, and the drop is an
-estimate that errs high. Static drop scales with current, so the drop at
-1.25 times full load is 1.25 times the measured one.
+run on the same layout. That run gives 54.53 mW at TT: 27.80 mW of
+standard cells (clock tree 8.12, registers 18.60, logic 1.08) and 26.74 mW
+of macros. The macro figure is the kit's placeholder power plus the flat SRAM
+estimates, so it is far above the duty-weighted 0.8 mW above, and the drop
+is an estimate that errs high. Static drop scales with current, so the drop
+at 1.25 times full load is 1.25 times the measured one.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Rail
-     - At full load (54.8 mW)
+     - At full load (54.53 mW)
      - At 1.25 times full load
      - Limit at 1.25 times
      - Worst point
    * - VDD
-     - 2.19% (15.4 mV of 0.70 V)
-     - 2.74% (19.2 mV)
+     - 2.24% (15.7 mV of 0.70 V)
+     - 2.80% (19.6 mV)
      - 3%
-     - lane 0's context register file, (7.204, 177.312) um
+     - lane 0's context register file, (7.204, 177.312)
    * - VSS
      - 1.70% (11.9 mV)
      - 2.13% (14.9 mV)
      - 3%
-     - the same pin
+     - the same place
 
-The worst point lies in the northwest corner of the north arm, where lane
-0's coder and its register file sit, about 57 um from the centre of the
-nearest VDD bump at (21.830, 122.335) um.
+The worst point lies at lane 0's context register file in the northwest
+corner of the die, about 57 um from the centre of the nearest VDD bump at
+(21.830, 122.335) um.
 The drop counts from the feed points, so the bumps and the package add to
 it at chip level ("willamette-etx integration notes", section "Supply and
 bumps").
@@ -273,8 +273,8 @@ What these figures leave out
 * SRAM power is an estimate, and so is every total that includes it. The
   SRAM timing views are typical only, which does not change these figures.
 * Power is at TT, as sign-off's power check reads it. Leakage grows fast
-  towards SS. A check of the ``idle`` activity at SS gave 2.530 mW of
-  standard cells, 1.104 mW of it leakage against 0.127 mW at TT. The other
+  towards SS. A check of the ``idle`` activity at SS gave 2.549 mW of
+  standard cells, 1.144 mW of it leakage against 0.133 mW at TT. The other
   runs were not read at SS.
 * The activity comes from simulation without cell delays, so glitch power
   is not counted.

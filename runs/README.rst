@@ -20,9 +20,12 @@ rtl_fixes                   GDS             +27.0 ps    0            +8.0 ps    
 frozen_outline              GDS             +56.3 ps    0            +5.7 ps     1 edge (M2)   0      18,537 um2    af587f1
 fifo_packed                 GDS             +21.5 ps    0            +6.7 ps     0             0      18,542 um2    42ee5cc
 queue_decoded (RTL freeze)  GDS             +20.9 ps    0            +8.8 ps     1 edge (M2)   0      18,605 um2    a5cd347
+closing (headers, hold 14)  GDS             +44.5 ps    0            +10.2 ps    2 tracks      0      18,675 um2    bff34a2
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
-Sign-off runs are recorded in ``signoff_*.rst``; the last three rows are the
-layouts of the three whole runs in ``signoff_whole.rst``. ``signoff.csv`` is
-generated: the sign-off command writes it with ``--record``, and the one
-committed is that of the latest whole run named in ``signoff_whole.rst``.
+Sign-off runs are recorded in ``signoff_*.rst``; the three rows before the
+last are the layouts of the three whole runs in ``signoff_whole.rst``, and
+the last is the closing layout of ``closing_run.rst``, which also holds its
+whole run and the release run. ``signoff.csv`` is generated: the sign-off
+command writes it with ``--record``, and the one committed is that of the
+closing whole run.
