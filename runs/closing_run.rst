@@ -167,3 +167,21 @@ again none on our own shapes), and 74 markers of stock rules at the notch,
 of which 58 on the M7 to M8 vias at the strap ends; this layout has 16 at
 the notch and none of those. Windows are drawn from the layout, so the two
 runs sampled different windows.
+
+Release run
+-----------
+
+``signoff run signoff/willamette_etx.toml --release -j 8`` in the same clone,
+moved on to commit 752eeed (which adds the records above and this run's
+``signoff.csv``; RTL, bench, constraints and sign-off configuration are
+those of bff34a2), on the same layout, 21:48 to 23:07. Verdict::
+
+  SIGNOFF PASS willamette_etx: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+``record`` passed (19 of 19 figures within 2% of ``signoff.csv``), and the
+main figures equal those of the closing run::
+
+  setup_slack_ns=0.056887 hold_slack_ns=0.009595 power_mw=54.533
+  synth_cells=1.1529e+05 cell_area_um2=18675 die_area_um2=56566
+  bench_lane_bin_rate=0.9549 bench_cycles=85737

@@ -11,10 +11,12 @@ eight SRAM macros in an L-shaped outline.
 
 ![Routed layout: macros by lane and unit, pin edges and the notch](doc/layout.png)
 
-The block is **signed off**: `make signoff` from a clean checkout of commit
-bff34a2 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable), and the project's own checks
-passed in the same run. A larger picture and the placement
+**Release 1.0.** The block is **signed off**: `make signoff` from a clean
+checkout of commit bff34a2 gave SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), and the
+project's own checks passed in the same run. The release run,
+`signoff run --release` on the same layout at commit 752eeed, gave SIGNOFF
+PASS with 29 checks passed (record included). A larger picture and the placement
 density and routing congestion maps are in doc/ (`make doc-pictures`).
 
 **RTL freeze** was declared at commit a5cd347, with the outline frozen at a
@@ -26,7 +28,7 @@ RTL change followed, for review row C1 (slice headers of any length, commit
 Each figure below names the run it comes from; the runs are recorded in
 [runs/](runs/README.rst). "Closing run" is that `make signoff` (run record
 "Closing run"), on the layout that `make` builds at commit bff34a2, and its
-own checks ran on the same layout. Figures that rest on the SRAM estimates
+own checks ran on the same layout. The release run gave the same figures. Figures that rest on the SRAM estimates
 (1.2 mW for each 256-word macro and 0.6 mW for the others at 800 MHz, times
 their enable duty in the run) are estimates.
 
