@@ -69,7 +69,12 @@ Power, IR drop and the hand-off views are described in
   run"); the other 480 windows were not checked.
 * The `rtl` check rests 173 of its 70,813 compare points on 20,000 random
   cycles instead of a proof.
-* Hold slack is 9.6 ps at FF, on short paths between neighbouring flops.
+* Hold slack is 9.6 ps at FF, on short paths between flops of one unit and
+  on scan paths.
+* Of the hand-off views, the netlist with supplies was not run through a
+  chip-level LVS, the Liberty models were not compared with flat timing in
+  a chip, and the generated shift constraints were not compared with the
+  committed ones (doc/integration.rst).
 * The IR figures count each SRAM at the kit's placeholder power plus the
   flat estimate, so they err high, and all power figures with SRAMs in them
   are estimates.
