@@ -76,9 +76,12 @@ results of these runs and checks.
      - serious
      - The DMA names the lane in ``s_axis_tdest`` and follows the per-lane
        credit ``s_axis_lane_ready``.
-     - ``workload``. Lane 0 carries a dense channel (QP 3) and a light one
-       (QP 18), lane 1 a medium one (QP 10), and the bench keeps the credit of
-       each lane. ``lane_bin_rate`` is the slower lane's figure.
+     - ``workload``. Each lane carries two dense channels (QP 3) whose
+       beats the DMA interleaves, and the bench keeps the credit of each
+       lane; ``lane_bin_rate`` is the slower lane's figure. The channels'
+       input rates lie close together (0.66 to 0.69 bits per bin), so the
+       0.7 against 0.5 bits per bin of the finding is not reproduced; the
+       ``backpressure`` runs stall the sink with both lanes loaded.
    * - E1
      - A shared header engine waited for channel A's header bytes while
        channel B's beats filled lane 1's region, and ``s_axis_tready`` then

@@ -1032,6 +1032,17 @@ runs on the layout's netlist, takes each net's activity over the run's power
 window and reports power with the layout's parasitics at TT. The README gives
 the current figures.
 
+Full load means every lane busy. The ``workload`` run's power window is the
+stretch in which all lanes are busy, so start-up and the tail of the last
+slice are left out: while the stream flows, the bench reads each lane's
+LANE_BUSY counter every 1,000 cycles, and the window runs from the first
+read in which every lane's count has moved to the last read after which every
+lane's count still moves. The run fails if a lane is busy in less than 95% of
+the window's cycles, or if the window spans less than 95% of the stretch from
+the first lane's start to the last lane's end. ``one_lane`` takes its window
+the same way for lane 0, and ``idle`` takes the 4,000 quiet cycles. Sign-off's
+power and IR checks read the ``workload`` run over the same window.
+
 
 Clock tree
 ==========
@@ -1269,13 +1280,15 @@ must finish within 40 seconds.
      - Stimulus
      - Checks beyond the bytes and counters
    * - ``workload``
-     - three dense intra channels of unequal density (QP 3, 10 and 18), two
-       on lane 0 and one on lane 1, I_16x16 and I_NxN mixed
+     - four dense intra channels (QP 3, one picture each) of 40,538 to
+       43,179 bins, two on each lane, I_16x16 and I_NxN mixed
      - ``FIGURE lane_bin_rate``, at least 0.9 by the sign-off goal, and the
-       power window for full load
+       power window for full load: every lane busy in at least 95% of it,
+       and the window at least 95% of the stretch in which any lane is loaded
    * - ``one_lane``
      - the same channels, all on lane 0
-     - exactly one lane busy, and the power window for one lane
+     - exactly one lane busy, and the power window for one lane, with lane 0
+       busy in at least 95% of it
    * - ``idle``
      - parameter sets of two channels, then 4,000 quiet cycles
      - credit and ``s_axis_tready`` high, no output, LANE_BUSY still, and the

@@ -38,6 +38,9 @@ model = ["rtl/macro_models/fakeram7_64x256.v"]
 
 [power]
 workload = "test=workload"
+# the stretch in which every lane is busy, as the workload run prints it
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # Feed points under the bump pads on the M9 straps, as flow/pdn.tcl
 # writes them to build/pnr/power_sources.toml for this outline.
 sources.VDD = [

@@ -365,9 +365,6 @@ module willamette_etx_tb;
   int beats_left = 0;
   int gap_run = 0;
   int stall_cycles = 0;
-  realtime first_input_time = 0;
-  realtime last_output_time = 0;
-  bit first_input_seen = 1'b0;
 
   // A held beat waits until its channel has sent that many packets and
   // another lane has closed a packet.
@@ -406,7 +403,6 @@ module willamette_etx_tb;
     last_slot = SLOTS - 1;
     gap_run = 0;
     stall_cycles = 0;
-    first_input_seen = 1'b0;
   endfunction
 
   always @(posedge clk) begin : source
@@ -424,10 +420,6 @@ module willamette_etx_tb;
       slot_head[source_slot] = beat_next[source_beat];
       slot_sent[source_slot]++;
       beats_left--;
-      if (!first_input_seen) begin
-        first_input_seen = 1'b1;
-        first_input_time = $realtime;
-      end
     end
 
     // Credit: a beat in the same cycle as a high credit counts against it.
@@ -649,10 +641,8 @@ module willamette_etx_tb;
 
     moved_out = core_reset_seen && m_axis_tvalid === 1'b1 && m_axis_tready;
     moved_in = source_live && s_axis_tvalid && s_axis_tready === 1'b1;
-    if (moved_out) begin
+    if (moved_out)
       check_output_beat();
-      last_output_time = $realtime;
-    end
 
     // Held beats
     for (int s = 0; s < LANE_SLOTS; s++) begin
@@ -950,9 +940,128 @@ module willamette_etx_tb;
     check_counts();
   endtask
 
-  task automatic print_window();
-    $display("FIGURE window_start_ns %0.1f", first_input_time);
-    $display("FIGURE window_end_ns %0.1f", last_output_time);
+  // Power window of the workload and one_lane runs. While the stream
+  // flows, the bench reads the LANE_BUSY counter of each loaded lane every
+  // WINDOW_GAP core cycles. The window runs from the first round in which
+  // every loaded lane's counter has moved to the last round after which
+  // every loaded lane's counter still moves, which is the stretch in which
+  // all of them are busy: start-up and the tail of the last slice are left
+  // out. The run fails unless each loaded lane is busy in at least
+  // WINDOW_BUSY_PCT of the window's cycles, and the window spans at least
+  // WINDOW_SPAN_PCT of the stretch from the first lane's first busy round
+  // to the last lane's last, so that a case whose lanes finish far apart
+  // cannot pass on a short window. A read samples the counter a few
+  // register cycles after the round's time stamp, the same at both ends of
+  // the window, so a share is off by no more than about 16 cycles.
+  localparam int WINDOW_ROUNDS = 4096;
+  localparam int WINDOW_GAP = 1000;
+  localparam real WINDOW_BUSY_PCT = 95.0;
+  localparam real WINDOW_SPAN_PCT = 95.0;
+
+  realtime round_time [WINDOW_ROUNDS][LANE_SLOTS];
+  logic [31:0] round_busy [WINDOW_ROUNDS][LANE_SLOTS];
+  int round_total = 0;
+  realtime window_start = 0;
+  realtime window_end = 0;
+
+  task automatic sample_lanes(input logic [3:0] loaded);
+    round_total = 0;
+    while (beats_left > 0 || packets_left > 0) begin
+      if (round_total == WINDOW_ROUNDS)
+        fail($sformatf("the stream outlasts %0d rounds of LANE_BUSY reads", WINDOW_ROUNDS));
+      for (int l = 0; l < lanes; l++)
+        if (loaded[l]) begin
+          round_time[round_total][l] = $realtime;
+          reg_read(ADDR_LANES + 16'(32 * l + 4), round_busy[round_total][l]);
+        end
+      round_total++;
+      repeat (WINDOW_GAP) @(posedge clk);
+    end
+  endtask
+
+  // After finish_stream: lane_busy holds each lane's final count.
+  task automatic judge_window(input logic [3:0] loaded);
+    int first;
+    int last;
+    int started;
+    int stopped;
+    real lowest;
+    real span_pct;
+    realtime load_start;
+    realtime load_end;
+    first = -1;
+    last = -1;
+    started = -1;
+    stopped = -1;
+    for (int k = 0; k < round_total; k++) begin
+      bit all_moved;
+      bit any_moved;
+      bit all_left;
+      bit any_left;
+      all_moved = 1'b1;
+      any_moved = 1'b0;
+      all_left = 1'b1;
+      any_left = 1'b0;
+      for (int l = 0; l < lanes; l++)
+        if (loaded[l]) begin
+          if (round_busy[k][l] > round_busy[0][l])
+            any_moved = 1'b1;
+          else
+            all_moved = 1'b0;
+          if (round_busy[k][l] < lane_busy[l])
+            any_left = 1'b1;
+          else
+            all_left = 1'b0;
+        end
+      if (started < 0 && any_moved)
+        started = k;
+      if (first < 0 && all_moved)
+        first = k;
+      if (all_left)
+        last = k;
+      if (any_left)
+        stopped = k;
+    end
+    if (first < 0 || last < 0 || last <= first + 1)
+      fail($sformatf("no stretch of %0d LANE_BUSY rounds has every loaded lane busy (first %0d, last %0d of %0d)",
+                     WINDOW_GAP, first, last, round_total));
+
+    window_start = 0;
+    window_end = 0;
+    load_start = 0;
+    load_end = 0;
+    lowest = 100.0;
+    for (int l = 0; l < lanes; l++)
+      if (loaded[l]) begin
+        real cycles;
+        real share;
+        if (window_start == 0 || round_time[first][l] < window_start)
+          window_start = round_time[first][l];
+        if (round_time[last][l] > window_end)
+          window_end = round_time[last][l];
+        if (load_start == 0 || round_time[started][l] < load_start)
+          load_start = round_time[started][l];
+        if (round_time[stopped][l] > load_end)
+          load_end = round_time[stopped][l];
+        cycles = (round_time[last][l] - round_time[first][l]) / core_period_ns;
+        share = 100.0 * real'(round_busy[last][l] - round_busy[first][l]) / cycles;
+        $display("lane %0d: busy in %0d of the window's %0.0f cycles (%0.2f%%)", l,
+                 round_busy[last][l] - round_busy[first][l], cycles, share);
+        if (share < lowest)
+          lowest = share;
+        if (share < WINDOW_BUSY_PCT)
+          fail($sformatf("lane %0d is busy in %0.2f%% of the power window, below %0.0f%%",
+                         l, share, WINDOW_BUSY_PCT));
+      end
+    span_pct = 100.0 * (window_end - window_start) / (load_end - load_start);
+    $display("power window: %0.1f to %0.1f ns, %0.2f%% of the loaded stretch %0.1f to %0.1f ns",
+             window_start, window_end, span_pct, load_start, load_end);
+    if (span_pct < WINDOW_SPAN_PCT)
+      fail($sformatf("the power window spans %0.2f%% of the stretch in which lanes are loaded, below %0.0f%%",
+                     span_pct, WINDOW_SPAN_PCT));
+    $display("FIGURE window_busy_pct %0.2f", lowest);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", window_end);
   endtask
 
   // Runs
@@ -993,6 +1102,7 @@ module willamette_etx_tb;
     real lowest;
     start_up();
     start_stream(case_name);
+    sample_lanes(lane_mask);
     finish_stream();
 
     lowest = 2.0;
@@ -1005,7 +1115,7 @@ module willamette_etx_tb;
         lowest = rate;
     end
     $display("FIGURE lane_bin_rate %0.4f", lowest);
-    print_window();
+    judge_window(lane_mask);
   endtask
 
   task automatic run_errors();
@@ -1024,6 +1134,7 @@ module willamette_etx_tb;
     int active;
     start_up();
     start_stream(case_name);
+    sample_lanes(4'b0001);
     finish_stream();
     active = 0;
     for (int l = 0; l < lanes; l++)
@@ -1031,7 +1142,7 @@ module willamette_etx_tb;
         active++;
     if (active != 1)
       fail($sformatf("%0d lanes were busy, expected one", active));
-    print_window();
+    judge_window(4'b0001);
   endtask
 
   task automatic check_quiet_registers();

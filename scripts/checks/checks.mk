@@ -37,7 +37,7 @@ power_of = POWER_LAYOUT=$(abspath $(POWER_LAYOUT)) POWER_SPEF=$(if $(POWER_SPEF)
   POWER_SAIF=$(abspath $(1)) POWER_CORNER=$(POWER_CORNER) POWER_RESULT=$(abspath $(2)) \
   $(PNR_RUN) $(CHECK_SCRIPTS)/power.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
-.PHONY: checks check-reset check-reset-rtl check-reset-gates check-scan check-vt report-clock check-power \
+.PHONY: checks check-bench-rtl check-reset check-reset-rtl check-reset-gates check-scan check-vt report-clock check-power \
   power-summary power-activity checks-netlist FORCE
 
 checks: check-reset check-scan check-vt report-clock check-power
@@ -58,6 +58,25 @@ check-reset-gates: $(RESET_NETLIST)
 	  --bench tb/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/gates.f
 	$(CHECK_SCRIPTS)/run_logged.sh "reset ($(RESET_NETLIST))" $(CHECKS_DIR)/reset/gates.log \
 	  $(call sim_run,reset_check_tb,$(CHECKS_DIR)/reset/gates.f,$(SIM_NETLIST))
+
+# One run of the top-level bench on the RTL, for the tests of the bench's
+# own checks: BENCH_RUN holds its plusargs, BENCH_SWAP a damaged copy of an
+# RTL file. It passes on exit 0 with BENCH PASS as the last line.
+BENCH_RUN ?= +test=workload
+BENCH_SWAP ?=
+
+check-bench-rtl:
+	@mkdir -p $(CHECKS_DIR)/bench
+	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl $(if $(BENCH_SWAP),--swap $(BENCH_SWAP)) \
+	  --bench tb/willamette_etx_tb.sv --out $(CHECKS_DIR)/bench/rtl.f
+	@$(call sim_run,willamette_etx_tb,$(CHECKS_DIR)/bench/rtl.f,$(BENCH_RUN) +period_ns=1.25) \
+	  > $(CHECKS_DIR)/bench/rtl.log 2>&1; status=$$?; \
+	  errors=$$(grep -c -E '^(ERROR|BENCH FAIL)' $(CHECKS_DIR)/bench/rtl.log); \
+	  grep -m 6 -E '^(ERROR|BENCH FAIL)' $(CHECKS_DIR)/bench/rtl.log; \
+	  grep -E '^(FIGURE|power window|lane [0-9]: busy)' $(CHECKS_DIR)/bench/rtl.log; \
+	  if [ $$status -ne 0 ] || [ $$errors -ne 0 ] || [ "$$(tail -1 $(CHECKS_DIR)/bench/rtl.log)" != "BENCH PASS" ]; then \
+	    echo "CHECK FAIL bench ($(BENCH_RUN)): exit status $$status, $$errors failed assertions or BENCH FAIL lines (log $(CHECKS_DIR)/bench/rtl.log)"; exit 1; fi; \
+	  echo "CHECK PASS bench ($(BENCH_RUN))"
 
 # Scan shift through every chain of the stitched layout
 SCAN_DIR = $(CHECKS_DIR)/scan

@@ -15,6 +15,23 @@ ENABLES = {"fakeregfile_64x64": ("ren_in", "wen_in")}
 DEFAULT_ENABLES = ("ce_in",)
 # Standard-cell power by the timer's groups
 SPLIT = (("clock tree", "Clock"), ("registers", "Sequential"), ("logic", "Combinational"))
+# The bench's busy share of each loaded lane over the power window
+BUSY = re.compile(r"^lane (\d+): busy in (\d+) of the window's (\d+) cycles \(([0-9.]+)%\)$")
+BUSY_RUNS = ("workload", "one_lane")
+
+
+def read_busy(path):
+    """Busy cycles, window cycles and share of each loaded lane, from a bench log."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    shares = {}
+    for line in path.read_text().splitlines():
+        match = BUSY.match(line.strip())
+        if match:
+            shares[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), float(match.group(4)))
+    if not shares:
+        fail(f"{path} gives no lane's busy share of the power window")
+    return shares
 
 
 def fail(message):
@@ -99,7 +116,8 @@ def main():
             duties[name] = (master, duty, high_cycles, unknown)
             sram_mw += targets["sram_mw"][master] * duty
 
-        figures[run] = {"report": report, "cell_mw": cell_mw, "parts_mw": parts_mw, "split_mw": split_mw,
+        busy = read_busy(folder / f"{run}.bench.log") if run in BUSY_RUNS else {}
+        figures[run] = {"busy": busy, "report": report, "cell_mw": cell_mw, "parts_mw": parts_mw, "split_mw": split_mw,
                         "sram_mw": sram_mw, "sram_flat_mw": sum(targets["sram_mw"][master] for master in macros.values()),
                         "cycles": duration / CLOCK_PERIOD_PS, "duties": duties}
 
@@ -148,6 +166,14 @@ def main():
     print("  clock tree: clock buffers and gates with their nets; registers: flip-flops, clock pins included")
     print()
 
+    print("Busy share of each loaded lane over the power window (gate-level bench run)")
+    for run in BUSY_RUNS:
+        for lane, (busy, cycles, share) in sorted(figures[run]["busy"].items()):
+            print(f"  {run:9s} lane {lane}: busy in {busy} of {cycles} cycles ({share:.2f}%)")
+    if sorted(figures["workload"]["busy"]) != list(range(lanes)):
+        fail(f"the workload run loads lanes {sorted(figures['workload']['busy'])}, not all {lanes}")
+    print()
+
     print("Activity annotation (cell pins on signal and clock nets)")
     for run in RUNS:
         report = figures[run]["report"]
@@ -170,6 +196,9 @@ def main():
         fail(f"no one-lane target for {lanes} lanes")
     one_lane_limit = targets["one_lane_share_max"][str(lanes)]
 
+    for run in BUSY_RUNS:
+        for lane, (_, _, share) in sorted(figures[run]["busy"].items()):
+            print(f"FIGURE power_{run}_lane{lane}_busy_pct {share:.2f}")
     for run in RUNS:
         print(f"FIGURE power_{run}_cells_mw {figures[run]['cell_mw']:.3f}")
         for name, _ in SPLIT:

@@ -69,10 +69,39 @@ class Case:
 
 # case definitions
 
-def workload_streams(scratch):
-    """Dense intra streams of unequal density, one per lane."""
-    settings = [("intra_dense", 6, 1), ("intra_medium", 3, 2), ("intra_light", 0, 4),
-                ("intra_medium", 10, 1)]
+# Four dense intra pictures of about equal bin counts (41,824, 40,538,
+# 42,392 and 43,179 bins), two for each lane at LANES = 2, so that every
+# lane stays busy through the power window.
+WORKLOAD_SEEDS = [11, 12, 21, 22, 31, 32, 41, 42]
+
+
+def workload_streams(count, scratch):
+    """Dense intra streams, one picture each."""
+    streams = []
+    for index in range(count):
+        stream = synthetic.x264_stream(f"intra_dense_{index}", "intra_dense", 64, 48, 1,
+                                       noise=4, seed=WORKLOAD_SEEDS[index], scratch=scratch)
+        streams.append(stream)
+    return streams
+
+
+def case_workload(lanes, scratch):
+    case = Case("workload", "every lane on two dense I slices of about equal bin counts", lanes, 101)
+    for channel, stream in enumerate(workload_streams(2 * lanes, scratch)):
+        case.add(channel, stream, [channel % lanes])
+    return case
+
+
+def case_one_lane(lanes, scratch):
+    case = Case("one_lane", "the workload's channels on lane 0 only", lanes, 101)
+    for channel, stream in enumerate(workload_streams(2 * lanes, scratch)):
+        case.add(channel, stream, [0])
+    return case
+
+
+def unbalanced_streams(scratch):
+    """Release 1.0's workload: dense intra streams of unequal density."""
+    settings = [("intra_dense", 6, 1), ("intra_medium", 3, 2), ("intra_light", 0, 4)]
     streams = []
     for index, (setting, noise, frames) in enumerate(settings):
         stream = synthetic.x264_stream(f"{setting}_{index}", setting, 64, 48, frames,
@@ -81,19 +110,13 @@ def workload_streams(scratch):
     return streams
 
 
-def case_workload(lanes, scratch):
-    case = Case("workload", "every lane on dense I slices of unequal density", lanes, 101)
-    streams = workload_streams(scratch)
-    for channel in range(max(3, lanes)):
-        case.add(channel, streams[channel], [channel % lanes])
-    return case
-
-
-def case_one_lane(lanes, scratch):
-    case = Case("one_lane", "the workload's channels on lane 0 only", lanes, 101)
-    streams = workload_streams(scratch)
-    for channel in range(max(3, lanes)):
-        case.add(channel, streams[channel], [0])
+def case_workload_unbalanced(lanes, scratch):
+    """A bad input for the bench's power-window check: release 1.0's
+    workload, whose lane 1 finishes at about 64% of the run."""
+    case = Case("workload_unbalanced", "release 1.0's workload: lane 0 on two channels, "
+                "lane 1 on one, of unequal bin counts", lanes, 101)
+    for channel, stream in enumerate(unbalanced_streams(scratch)):
+        case.add(channel, stream, [channel % lanes])
     return case
 
 
@@ -182,6 +205,21 @@ CASES = {
     "short": case_short,
 }
 
+# The bench's busy shares of the workload cases, for the README only
+WORKLOAD_BUSY = {
+    "source": "the sign-off bench runs of the RTL at release 1.0.1",
+    "lines": [
+        "``workload``: lane 0 and lane 1 each busy in 84,529 of the window's 84,563 cycles "
+        "(99.96%); the window spans 98.70% of the stretch in which a lane is loaded",
+        "``one_lane``: lane 0 busy in 171,838 of the window's 171,975 cycles (99.92%)",
+    ],
+}
+
+# Bad inputs for the bench's own checks, written to tests/cases/checks
+CHECK_CASES = {
+    "workload_unbalanced": case_workload_unbalanced,
+}
+
 
 # output
 
@@ -261,6 +299,28 @@ def write_readme(out, manifests, lanes):
         if index == 0:
             lines.append(rule)
     lines.append(rule)
+    lines += [
+        "",
+        "Full load",
+        "---------",
+        "",
+        "``workload`` gives each lane two dense I slices of about equal bin",
+        "counts (the table above), so that every lane stays busy through the",
+        "power window. The busy shares below are not made by this generator:",
+        "the bench measures them from each lane's LANE_BUSY counter and prints",
+        "them in its ``workload`` and ``one_lane`` runs, and fails a run in",
+        "which a loaded lane is busy in less than 95% of the window. They are",
+        f"copied here from {WORKLOAD_BUSY['source']}.",
+        "",
+    ]
+    for line in WORKLOAD_BUSY["lines"]:
+        lines.append(f"* {line}")
+    lines += [
+        "",
+        "The bad input of that check, release 1.0's workload (lane 0 on two",
+        "channels of 80,382 bins, lane 1 on one of 50,733), is",
+        "``checks/workload_unbalanced``, built by the same command.",
+    ]
     with open(os.path.join(out, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -272,14 +332,20 @@ def main():
     parser.add_argument("--out", default="tests/cases", help="folder of the case folders")
     parser.add_argument("--scratch", default="build/streams",
                         help="folder for the encoder's temporary files")
+    parser.add_argument("--checks-out", default="tests/cases/checks",
+                        help="folder of the bad-input case folders")
     parser.add_argument("cases", nargs="*", help="cases to build (all by default)")
     args = parser.parse_args()
 
     os.makedirs(args.scratch, exist_ok=True)
-    names = args.cases or list(CASES)
+    names = args.cases or list(CASES) + list(CHECK_CASES)
     manifests = []
     for name in names:
         started = time.time()
+        if name in CHECK_CASES:
+            build(CHECK_CASES[name](args.lanes, args.scratch), args.checks_out)
+            print(f"{name}: written to {args.checks_out}, {time.time() - started:.1f} s")
+            continue
         case = CASES[name](args.lanes, args.scratch)
         manifest = build(case, args.out)
         manifests.append(manifest)
