@@ -995,6 +995,16 @@ clock early, while a unit's own flops get theirs late, so an enable computed
 inside the unit would lose the whole insertion delay from its cycle. A unit
 whose gate is closed keeps its ready outputs at 0.
 
+A gate is open only while its domain has work. A lane's gate and its four
+unit gates are open only while the lane is busy (its LANE_BUSY count moves),
+or in the cycle after a reset or counter-clear cycle. The FIFO's gate is open
+only in the cycle after one in which a beat was offered, the link stage was
+busy, the FIFO held data or a lane was busy; the rewriter's only while a lane
+is busy or the output is not idle, in that cycle or the one before; the
+register block's only in the cycle after an access, an arriving event or a
+pending clear. Assertions in the RTL hold every gate enable to these rules in
+every bench run.
+
 The power targets compare runs of the routed design with simulation activity:
 full load (``workload``, all lanes on dense I slices), one lane (``one_lane``)
 and idle (``idle``, clocks running and streams quiet). If S is the power that

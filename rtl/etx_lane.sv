@@ -443,4 +443,29 @@ module etx_lane
     (rst !== 1'b0) || lane_busy || !line_ram_enable)
     else $error("lane %0d: line SRAM enabled while the lane is idle", LANE);
 
+  // Clock gates (specification, section "Clock gating and power"): the
+  // lane gate and each unit gate are open only while the lane is busy, or
+  // in the cycle after a reset or counter-clear cycle, which hold them
+  // open. Each enable is registered from the same cycle's clock requests as
+  // lane_busy, so no later cycle is allowed.
+  lane_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || $past(counter_clear) || lane_busy || !lane_enable)
+    else $error("lane %0d: lane clock gate open while the lane is idle", LANE);
+
+  parser_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || $past(counter_clear) || lane_busy || !parser_enable)
+    else $error("lane %0d: parser clock gate open while the lane is idle", LANE);
+
+  neighbor_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || $past(counter_clear) || lane_busy || !neighbor_enable)
+    else $error("lane %0d: neighbor unit clock gate open while the lane is idle", LANE);
+
+  binarizer_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || $past(counter_clear) || lane_busy || !binarizer_enable)
+    else $error("lane %0d: binarizer clock gate open while the lane is idle", LANE);
+
+  coder_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || $past(counter_clear) || lane_busy || !coder_enable)
+    else $error("lane %0d: coder clock gate open while the lane is idle", LANE);
+
 endmodule

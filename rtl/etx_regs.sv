@@ -181,4 +181,12 @@ module etx_regs #(
                 || event_arriving;
   end
 
+  // The gate is open only in the cycle after reset, an access, an arriving
+  // event or a pending clear (specification, section "Clock gating and
+  // power"), as the enable above computes it one cycle ahead.
+  regs_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || !gate_enable
+    || $past(request || core_ack || clear_start || counter_clear || (error_clear != 6'd0) || event_arriving))
+    else $error("register block clock gate open with no access, event or clear");
+
 endmodule

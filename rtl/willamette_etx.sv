@@ -417,4 +417,19 @@ module willamette_etx #(
   parameter_memory_in_use: assert property (@(posedge clk)
     (rst !== 1'b0) || !param_ram_enable || (lane_busy != '0));
 
+  // Clock gates (specification, section "Clock gating and power"): the
+  // FIFO's gate is open only in the cycle after reset or after a cycle in
+  // which a beat was offered, the link stage was busy, the FIFO held data or
+  // a lane was busy; the rewriter's only while a lane is busy or the output
+  // is not idle, in that cycle or the one before.
+  fifo_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || !fifo_enable
+    || $past(s_axis_tvalid || dispatcher_busy || !fifo_empty || (lane_busy != '0)) || (lane_busy != '0))
+    else $error("FIFO clock gate open while the link, the FIFO and every lane are idle");
+
+  rewriter_gate_idle: assert property (@(posedge clk)
+    (rst !== 1'b0) || ($past(rst) !== 1'b0) || !rewriter_enable
+    || $past((lane_busy != '0) || !output_idle) || (lane_busy != '0) || !output_idle)
+    else $error("rewriter clock gate open while every lane and the output are idle");
+
 endmodule
