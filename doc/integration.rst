@@ -208,7 +208,8 @@ The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner. Its grid runs from the cell rails on M1 and M2 through straps on M5,
 M6 and M7 to M8 and M9, whose straps are 1.96 um wide at a pitch of 6.25 um,
 an eighth of the bump pitch. The SRAM macros' supply pins are M4 bars tied
-to the M5 straps above them.
+to the M5 straps above them, which stand every 1.8 um over the two context
+register files and every 5.4 um elsewhere.
 
 The block is fed from bumps on the chip's 50 um grid, ``VDD`` and ``VSS``
 alternating along rows and columns, with no bump over the notch. Each 16 um

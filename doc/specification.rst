@@ -1137,7 +1137,12 @@ Power grid
 M1 and M2 carry the rails, straps run up through M7, and M8 and M9 carry power
 from bumps on a 50 um grid, VDD and VSS alternating, with none over the notch.
 The macros' supply pins are M4 bars, which connect to the M5 straps above
-them.
+them. Over the two context register files, which draw the most current of
+the eight macros (the coder reads and writes a context for almost every
+bin), M5 straps stand every 1.8 um instead of 5.4 um, on the core grid's
+positions, and join the bars to the M6 straps. With the core grid alone,
+the full-load drop at lane 0's context register file was 2.30% on VDD
+against the 2.4% bar (run record "Full load and release 1.0.1").
 
 .. list-table::
    :header-rows: 1

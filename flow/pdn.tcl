@@ -41,6 +41,29 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids: the macros' supply pins are M4 bars under the M5 straps.
+# The context register files draw the most current of the eight (the coder
+# reads and writes a context for almost every bin), and sign-off put the
+# worst drop of both rails at lane 0's, whose bars reach the grid through
+# two VDD and one VSS M5 strap. Each gets M5 straps every 1.8 um over it,
+# on the core grid's positions (VDD centres at 4.08 + 5.4 k um, VSS 2.7 um
+# further), joined to its bars and to the M6 straps above.
+set core_m5_vdd 4.08
+set context_pitch 1.8
+set context_grids 0
+foreach inst [$block getInsts] {
+  if {![string match {*u_ctx_ram.u_macro} [$inst getName]]} continue
+  set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set first [expr {$core_m5_vdd + $context_pitch * ceil(($left + 0.3 - $core_m5_vdd) / $context_pitch)}]
+  set name context_[incr context_grids]
+  # -instances takes regular expressions: the name, with its specials escaped
+  set pattern "^[regsub -all {[][\\.]} [$inst getName] {\\&}]\$"
+  define_pdn_grid -name $name -macro -instances [list $pattern] -grid_over_pg_pins -voltage_domains CORE -halo 2.0
+  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing [expr {$context_pitch / 2 - 0.12}] \
+    -pitch $context_pitch -offset [expr {$first - $left}] -starts_with POWER
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
+if {$context_grids == 0} { error "no context register file found for its grid" }
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 
@@ -70,6 +93,31 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+}
+
+# Context straps on the core grid's M5 positions: a strap of either net
+# off them would stand too close to a core strap of the other.
+set off_grid {}
+foreach net_name {VDD VSS} phase {0.0 2.7} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      # full straps only: the generator leaves minimum-width pieces at a
+      # macro's halo by the core's edge
+      if {[$box xMax] - [$box xMin] != round(0.12 * $dbu)} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set step [expr {($centre - $core_m5_vdd - $phase) / $context_pitch}]
+      if {abs($step - round($step)) > 0.01} {
+        lappend off_grid [format "%s M5 strap at x = %.3f um (%.3f to %.3f, y %.3f to %.3f)" $net_name $centre \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+if {[llength $off_grid]} {
+  puts [join $off_grid "\n"]
+  error "[llength $off_grid] M5 straps are off the grid of $context_pitch um"
 }
 
 # Bumps
