@@ -46,6 +46,13 @@ def main():
                 net("ren_in", context_duty), net("wen_in", context_duty), net("rclk", 0.5), ")", ")",
                 ")", ")", ")"]
         (folder / f"{run}.saif").write_text("\n".join(saif) + "\n")
+        # the bench's busy shares of the loaded lanes, as its log prints them
+        loaded = {"workload": range(report["lanes"]), "one_lane": range(1)}.get(run, ())
+        cycles = DURATION // 1250
+        lines = [f"lane {lane}: busy in {cycles - 1} of the window's {cycles} cycles "
+                 f"({100.0 * (cycles - 1) / cycles:.2f}%)" for lane in loaded]
+        if lines:
+            (folder / f"{run}.bench.log").write_text("\n".join(lines + ["BENCH PASS"]) + "\n")
 
 
 if __name__ == "__main__":
