@@ -334,3 +334,35 @@ pictures.
        the pin edges and the notch, and has a larger copy with the placement
        density and routing congestion maps in doc/.
      - ``make doc-pictures``.
+   * - R1
+     - The full-load runs did not keep the block at full load: the
+       ``workload`` case put two channels on lane 0 and one on lane 1, so
+       lane 1 was busy in 64% of the power window, and sign-off's power and
+       IR checks read the whole run, start-up and tail included. Full-load
+       power read 54.5 mW instead of about 63.5 mW, and the shares and the
+       IR drop were taken against it.
+     - serious
+     - ``workload`` gives each lane two dense I slices of about equal bin
+       counts, and the bench prints the window in which every lane is busy,
+       fails a run with a lane busy in less than 95% of it or a window under
+       95% of the loaded stretch, and sign-off reads the same window. The
+       full-load drop then reached 2.30% on VDD against 2.4%, at lane 0's
+       context register file; denser M5 straps over both context register
+       files brought it to 1.78%.
+     - ``workload`` and ``one_lane`` (busy shares printed and judged),
+       ``make check-power`` (shares against full load), sign-off ``power``
+       and ``ir``; the check case ``power_window_unbalanced`` runs release
+       1.0's workload and fails. Run record "Full load and release 1.0.1".
+   * - R2
+     - The mutant at lane:87 opens a lane's clock gate while the lane is
+       idle, which no port shows, and no check held the gate enables to the
+       specification's rule.
+     - minor
+     - Assertions beside every gate hold its enable to the rule of the
+       specification, section "Clock gating and power", in every bench run.
+       Sign-off's mutant runs simulate the design without its assertions, so
+       lane:87 stays a survivor in that count (26 of 30).
+     - Every bench run (the assertions fail a run); the check cases
+       ``gate_lane_open_idle`` (that mutant's change), ``gate_coder_open_idle``,
+       ``gate_fifo_open_idle``, ``gate_rewriter_open_idle`` and
+       ``gate_regs_open_idle``, each failing with its assertion, in CI.

@@ -12,8 +12,11 @@ corner belongs to the video decoder. What is seen at the ports is in
 specification", and its power in "willamette-etx power".
 
 Unless a figure names another source, it comes from the layout that
-``make`` builds at commit bff34a2 from a clean checkout, which the closing
-whole sign-off run judged (run record "Closing run"). ``make`` writes the
+``make`` builds at commit 815f91a from a clean checkout, which release
+1.0.1's whole sign-off run judged (run record "Full load and release
+1.0.1"). The read-backs of the views (reference pins, the constraint
+comparison, the abstract and the Liberty clock-to-output figures) were made
+on release 1.0's layout of commit bff34a2 and were not repeated. ``make`` writes the
 views of whatever layout it builds, so the files always match the build,
 while the figures in this document follow that layout until they are
 updated.
@@ -108,7 +111,7 @@ pin near that mean as ``-reference_pin``. The chip's tools have neither, so
 ``make views`` writes a copy of each mode for the chip. The copy has the
 clocks propagated, and names the reference pin itself. It is the pin that
 the procedure picks with the parasitics of all three corners loaded, so
-that one pin serves every corner. In the closing layout these are
+that one pin serves every corner. In release 1.0's layout these were
 ``u_in_fifo.desc_channel[142]$_DFFE_PP_/CLK`` for ``clk`` and
 ``u_reg_bridge.reg_rdata[27]$_DFFE_PP_/CLK`` for ``reg_clk``.
 
@@ -195,7 +198,7 @@ notch.
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 power grid. The supply pins are the M9 straps under the bump pads (see
-`Supply and bumps`_). For the closing layout we read the abstract back and
+`Supply and bumps`_). For release 1.0's layout we read the abstract back and
 found every signal pin on its stated edge and layer, no pin or
 obstruction in the notch, and 18 M9 rectangles for each of ``VDD`` and
 ``VSS``, two under each bump pad of that net.
@@ -245,15 +248,15 @@ IR budget
 
 The static IR drop inside the block must stay within 3% per rail at 1.25
 times full-load power, counted from the feed points down to the cells. At
-the full-load workload sign-off measured 2.24% on ``VDD`` and 1.70% on
-``VSS`` of the 0.70 V typical supply, which is 2.80% (19.6 mV) and 2.13%
-(14.9 mV) at 1.25 times full load ("willamette-etx power", section "Static
-IR drop"). The block therefore takes up to 2.80% of the supply at 1.25
-times full load, and the drop in the bumps, the package and the board comes
-on top of it. These
+the full-load workload, with both lanes busy (63.8 mW at TT), sign-off
+measured 1.78% on ``VDD`` and 1.41% on ``VSS`` of the 0.70 V typical
+supply, which is 2.23% (15.6 mV) and 1.76% (12.3 mV) at 1.25 times full
+load ("willamette-etx power", section "Static IR drop"). The block
+therefore takes up to 2.23% of the supply at 1.25 times full load, and the
+drop in the bumps, the package and the board comes on top of it. These
 figures rest on the SRAM estimates, which for the IR check count each macro
 at its flat figure (7.8 mW for the 8 macros) on top of the kit's placeholder
-macro power, so they are estimates that err high.
+macro power (22.6 mW), so they are estimates that err high.
 
 
 Clocks and resets
@@ -291,17 +294,17 @@ block's clock pins against the DMA registers.
      - TT
      - FF
    * - ``clk``
-     - 307.0 ps
-     - 234.8 ps
-     - 195.4 ps
+     - 302.0 ps
+     - 230.5 ps
+     - 191.0 ps
    * - ``reg_clk``
-     - 92.0 ps
-     - 68.6 ps
-     - 55.4 ps
+     - 92.7 ps
+     - 69.2 ps
+     - 55.9 ps
 
-The same run read 16.1 ps of register clock skew,
-7.4 ps of skew between the port registers and
-37.4 ps of worst clock pin slew at TT.
+The same run read 17.1 ps of register clock skew,
+10.8 ps of skew between the port registers and
+39.2 ps of worst clock pin slew at TT.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
 active low and asynchronous at the pin. Each goes through a two-flop

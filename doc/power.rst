@@ -12,11 +12,12 @@ full-load, one-lane and idle runs, and the static IR drop that sign-off
 measured on the same layout.
 
 The figures below come from the layout that ``make`` builds at commit
-bff34a2 from a clean checkout, the layout of the closing run (run record
-"Closing run"). Its final DEF has the SHA-256 daf3689a...c06a, which the
-power reports name in their ``inputs`` file. Every power figure that
-includes the SRAMs is an estimate, because the kit has no power model for
-its SRAM stand-ins.
+815f91a, the layout of release 1.0.1 (run record "Full load and release
+1.0.1"). Its final DEF has the SHA-256 0225b203...; the power reports name
+it in their ``inputs`` file. Every power figure that includes the SRAMs is
+an estimate, because the kit has no power model for its SRAM stand-ins.
+Release 1.0's figures, whose full load left lane 1 idle for a third of the
+run, are in that run record beside the new ones.
 
 
 How the figures are made
@@ -55,14 +56,15 @@ unknown enable would count as high (none occurred).
      - Core cycles
      - Annotated pins
    * - ``workload``
-     - three dense intra channels, two on lane 0 and one on lane 1
-     - 200 to 104,273 ns
-     - 83,258
+     - four dense intra channels of 40,538 to 43,179 bins, two on each
+       lane (84,216 and 83,717 bins)
+     - 1,607 to 107,371 ns
+     - 84,611
      - 100%
    * - ``one_lane``
      - the same channels, all on lane 0
-     - 200 to 170,644 ns
-     - 136,355
+     - 1,527 to 216,495 ns
+     - 171,974
      - 100%
    * - ``idle``
      - parameter sets of two channels, then quiet streams with the clocks
@@ -71,7 +73,18 @@ unknown enable would count as high (none occurred).
      - 3,999
      - 100%
 
-Every one of the 563,719 cell pins on signal and clock nets gets its
+The window of ``workload`` is the stretch in which both lanes are busy
+("willamette-etx specification", section "Clock gating and power"): the
+bench reads each lane's LANE_BUSY counter every 1,000 cycles, starts the
+window once both counters move and ends it at the last read after which
+both still move. In the gate-level runs of this layout each lane is busy
+in 84,529 of the window's 84,563 cycles (99.96%), and the window spans
+98.70% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
+is busy in 171,838 of 171,975 cycles (99.92%). The bench fails a run below
+95% on either count; release 1.0's workload, kept as a bad input, fails it
+with a window of 64.41% of its loaded stretch.
+
+Every one of the 564,483 cell pins on signal and clock nets gets its
 activity from the simulation. The timer's own count agrees and lists 270
 pins without activity, which are the block's 270 signal ports and carry no
 cell power.
@@ -91,43 +104,41 @@ All figures are in mW at TT.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 8.520
-     - 6.070
-     - 0.585
+     - 10.213
+     - 6.128
+     - 0.624
    * - registers
-     - 18.837
-     - 13.319
-     - 1.211
+     - 21.870
+     - 13.344
+     - 1.218
    * - logic
-     - 1.114
-     - 0.686
-     - 0.060
+     - 1.271
+     - 0.650
+     - 0.065
    * - standard cells
-     - 28.471
-     - 20.075
-     - 1.856
+     - 33.354
+     - 20.121
+     - 1.906
    * - of which leakage
-     - 0.117
-     - 0.121
-     - 0.133
+     - 0.120
+     - 0.125
+     - 0.138
    * - SRAMs by enable duty (estimate)
-     - 0.831
-     - 0.507
+     - 0.986
+     - 0.494
      - 0.000
    * - total (estimate)
-     - 29.302
-     - 20.583
-     - 1.856
+     - 34.340
+     - 20.615
+     - 1.906
 
 The registers take about two thirds of the standard-cell power. The block
 holds 23,207 flops, and each lane's coefficient store alone keeps 256
 levels of 16 bits in them. The logic takes under 4%. Its activity comes
-from a simulation without cell delays, so glitches are not counted.
-
-In ``workload`` lane 0 is busy in 99% of the window and lane 1 in 64%,
-since lane 1 carries one of the three channels. A run with both lanes busy
-throughout would most likely give a higher full-load figure, and with it
-lower shares than those below.
+from a simulation without cell delays, so glitches are not counted. With
+both lanes busy throughout, full load is 1.66 times one lane's standard-cell
+power: the second lane adds 13.2 mW to the 20.1 mW of one lane with the
+shared units.
 
 SRAM power
 ----------
@@ -145,31 +156,31 @@ SRAM power
    * - ``gen_lane[0].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 76.93%
-     - 75.85%
+     - 74.99%
+     - 74.41%
      - 0
    * - ``gen_lane[0].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 1.90%
-     - 2.02%
+     - 1.97%
+     - 1.96%
      - 0
    * - ``gen_lane[0].u_lane.u_neighbor.u_line_ram``
      - fakeram_256x128
      - 1.2
-     - 0.15%
-     - 0.13%
+     - 0.06%
+     - 0.06%
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 47.28%
+     - 73.69%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 1.42%
+     - 1.93%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_neighbor.u_line_ram``
@@ -181,14 +192,14 @@ SRAM power
    * - ``u_in_fifo.u_ram``
      - fakeram_256x64
      - 1.2
-     - 3.60%
-     - 2.20%
+     - 3.78%
+     - 1.96%
      - 0
    * - ``u_rewriter.u_param_ram``
      - fakeram7_64x256
      - 0.6
-     - 0.04%
-     - 0.03%
+     - 0.00%
+     - 0.00%
      - 0
 
 With every enable high the eight macros would take 7.8 mW, the flat figure
@@ -215,16 +226,17 @@ The block has two lanes, so one busy lane may take at most 72% of full load.
      - Limit
      - Result
    * - idle standard-cell power over full-load standard-cell power
-     - 1.856 / 28.471 = 6.5%
+     - 1.906 / 33.354 = 5.7%
      - 15%
      - pass
    * - one lane over full load, SRAMs included (estimate)
-     - 20.583 / 29.302 = 70.2%
+     - 20.615 / 34.340 = 60.0%
      - 72%
      - pass
 
-The one-lane share has 1.8 points of margin. It rests little on the SRAM
-estimates: without them it would read 70.5%.
+With both lanes busy the one-lane share fell from 70.2% to 60.0% and the
+idle share from 6.5% to 5.7%. The one-lane share rests little on the SRAM
+estimates: without them it would read 60.3%.
 
 
 Static IR drop
@@ -232,39 +244,48 @@ Static IR drop
 
 Sign-off's ``ir`` check solves the grid of each rail from the 72 feed points
 under the bump pads down to every cell, at the power of its own full-load
-run on the same layout. That run gives 54.53 mW at TT: 27.80 mW of
-standard cells (clock tree 8.12, registers 18.60, logic 1.08) and 26.74 mW
-of macros. The macro figure is the kit's placeholder power plus the flat SRAM
-estimates, so it is far above the duty-weighted 0.8 mW above, and the drop
-is an estimate that errs high. Static drop scales with current, so the drop
-at 1.25 times full load is 1.25 times the measured one.
+run on the same layout, read over the same window as above. That run gives
+63.82 mW at TT: 33.42 mW of standard cells (clock tree 9.99, registers
+22.15, logic 1.27) and 30.40 mW of macros. The macro figure is the kit's
+placeholder power, 22.60 mW (35.4% of the total), which the instance list
+gives, plus the specification's flat estimates, 7.80 mW (12.2%), which the
+limits file adds to each macro. So it is far above the duty-weighted
+0.99 mW above, and the drop is an estimate that errs high. Static drop
+scales with current, so the drop at 1.25 times full load is 1.25 times the
+measured one.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Rail
-     - At full load (54.53 mW)
+     - At full load (63.82 mW)
      - At 1.25 times full load
      - Limit at 1.25 times
      - Worst point
    * - VDD
-     - 2.24% (15.7 mV of 0.70 V)
-     - 2.80% (19.6 mV)
+     - 1.78% (12.5 mV of 0.70 V)
+     - 2.23% (15.6 mV)
      - 3%
      - lane 0's context register file, (7.204, 177.312)
    * - VSS
-     - 1.70% (11.9 mV)
-     - 2.13% (14.9 mV)
+     - 1.41% (9.9 mV)
+     - 1.76% (12.3 mV)
      - 3%
-     - the same place
+     - lane 1's context register file, (282.820, 48.096)
 
-The worst point lies at lane 0's context register file in the northwest
-corner of the die, about 57 um from the centre of the nearest VDD bump at
-(21.830, 122.335) um.
-The drop counts from the feed points, so the bumps and the package add to
-it at chip level ("willamette-etx integration notes", section "Supply and
-bumps").
+The worst points are the context register files, the macros that draw the
+most current (5.05 mW each, of which 4.45 mW is the kit's placeholder
+figure). The standard cells around them read at most 9.0 mV on VDD and
+7.9 mV on VSS, and most of the die 2 to 6 mV (``scripts/ir_map.py`` on the
+run's maps; the run record "Full load and release 1.0.1" has the map by
+tile). Lane 0's lies in the northwest corner of the die, about 57 um from the
+centre of the nearest VDD bump at (21.830, 122.335) um. Over both context
+register files the M5 straps stand every 1.8 um instead of 5.4 um: on the
+same workload with the core grid alone, the drop read 2.30% on VDD and
+1.82% on VSS. The drop counts from the feed points, so the bumps and the
+package add to it at chip level ("willamette-etx integration notes",
+section "Supply and bumps").
 
 
 What these figures leave out
@@ -278,7 +299,10 @@ What these figures leave out
   runs were not read at SS.
 * The activity comes from simulation without cell delays, so glitch power
   is not counted.
-* The workload loads lane 1 less than lane 0, as noted above.
+* The register port is read every 1,000 cycles during ``workload`` and
+  ``one_lane`` (the busy counters that set the window), which keeps the
+  register block's clock gate open for part of those windows; ``idle`` reads
+  nothing in its window.
 
 
 Rebuilding the figures

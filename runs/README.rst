@@ -21,11 +21,14 @@ frozen_outline              GDS             +56.3 ps    0            +5.7 ps    
 fifo_packed                 GDS             +21.5 ps    0            +6.7 ps     0             0      18,542 um2    42ee5cc
 queue_decoded (RTL freeze)  GDS             +20.9 ps    0            +8.8 ps     1 edge (M2)   0      18,605 um2    a5cd347
 closing (headers, hold 14)  GDS             +44.5 ps    0            +10.2 ps    2 tracks      0      18,675 um2    bff34a2
+context_grid (full load)    GDS             +35.1 ps    0            +8.7 ps     6 tracks      0      18,709 um2    815f91a
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
-Sign-off runs are recorded in ``signoff_*.rst``; the three rows before the
-last are the layouts of the three whole runs in ``signoff_whole.rst``, and
-the last is the closing layout of ``closing_run.rst``, which also holds its
-whole run and the release run. ``signoff.csv`` is generated: the sign-off
-command writes it with ``--record``, and the one committed is that of the
-closing whole run.
+Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
+queue_decoded and the one before them are the layouts of the three whole
+runs in ``signoff_whole.rst``, closing is the layout of release 1.0 in
+``closing_run.rst``, which also holds its whole run and release run, and
+context_grid is the layout of release 1.0.1 in ``full_load_run.rst``, with
+its whole run and release run. ``signoff.csv`` is generated: the sign-off
+command writes it with ``--record``, and the one committed is that of
+release 1.0.1's whole run.
