@@ -292,6 +292,10 @@ window proper)::
 
 As in release 1.0's run, M4.S.2 and some M4.W.5 lie on the SRAM abstracts'
 own pins and the rest at the window's cut edge. New against that run are
-482 GATE.S.1 markers on cells in the windows' margins, none in a window
-proper, which the check therefore does not count; their places were not
-examined further in this run (listed in the README's known weaknesses).
+GATE.S.1 markers, all in the windows' margins and none in a window proper,
+so the check does not count them. They stand in columns of poly-spacing
+markers 27 nm apart that start at a window's cut edge: each of the 482
+classed "cell" lies in the same column as a marker on the cut edge, within
+0.122 um of it (``--rules GATE.S.1 --places 5000``). We take them for the
+cut's effect on the poly lines it crosses, as with the other cut-edge
+classes; the flow's deck was not run again on a wider cut to confirm it.

@@ -84,9 +84,10 @@ Power, IR drop and the hand-off views are described in
   windows were not checked. In release 1.0's run the markers of non-stock
   rules in its windows lay on the SRAM abstracts' pins or at the window's
   cut edge (run record "Closing run"). This run's windows hold the same
-  classes and 482 GATE.S.1 markers on cells in the windows' margins (none
-  inside a window, so not counted), whose places were not examined (run
-  record "Full load and release 1.0.1").
+  classes, and GATE.S.1 markers in the windows' margins only (none inside
+  a window, so not counted), in columns that start at the cut edge; the
+  deck was not rerun on a wider cut to confirm that they are the cut's
+  (run record "Full load and release 1.0.1").
 * The `rtl` check rests 162 of 70,813 compare points on 20,000 random cycles instead of a
   proof.
 * Hold slack is 7.4 ps at FF (9.6 ps in release 1.0), on a neighbor unit
