@@ -299,3 +299,24 @@ classed "cell" lies in the same column as a marker on the cut edge, within
 0.122 um of it (``--rules GATE.S.1 --places 5000``). We take them for the
 cut's effect on the poly lines it crosses, as with the other cut-edge
 classes; the flow's deck was not run again on a wider cut to confirm it.
+
+Release run
+-----------
+
+``signoff run signoff/willamette_etx.toml --release -j 8`` in the same clone,
+moved on to commit 1d4bb90 (which adds the records above and this run's
+``signoff.csv``; RTL, bench, constraints, flow and sign-off configuration
+are those of 815f91a), on the same layout, 04:28 to 05:47. Verdict::
+
+  SIGNOFF PASS willamette_etx: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+``record`` passed (20 of 20 items within 2% of ``signoff.csv``), and the
+main figures equal those of the whole run::
+
+  setup_slack_ns=0.046074 hold_slack_ns=0.007375 power_mw=63.817
+  synth_cells=1.1529e+05 cell_area_um2=18709 die_area_um2=56566
+  bench_lane_bin_rate=0.9634 bench_window_busy_pct=99.96 bench_cycles=90388
+
+CI, ``.ci/run`` in a clean clone of 1d4bb90 with an empty HOME, passed 7 of
+7 steps; the commits after it change only documents.

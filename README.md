@@ -15,8 +15,10 @@ eight SRAM macros in an L-shaped outline.
 the specification defines it, every lane busy through the power window:
 `make signoff` from a clean checkout of commit 815f91a gave SIGNOFF PASS
 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed in the same run. The
-release run, `signoff run --release` on the same layout, follows at the
-commit that records this run. Release 1.0.1
+release run, `signoff run --release` on the same layout at commit
+1d4bb90, which records the whole run, gave SIGNOFF PASS (29 checks passed,
+record included; frozen, antenna, rebuilt, levels and faults not
+applicable) with the same figures. Release 1.0.1
 changes the full-load case and its window, adds a check on every clock gate
 enable, and puts denser M5 straps over the two context register files, which
 the new full load called for (run record "Full load and release 1.0.1";
@@ -38,7 +40,8 @@ synthesized netlist unchanged; the outline did not move.
 Each figure below names the run it comes from; the runs are recorded in
 [runs/](runs/README.rst). "Whole run" is that `make signoff` (run record
 "Full load and release 1.0.1"), on the layout that `make` builds at commit
-815f91a, and its own checks ran on the same layout. Figures that rest on the SRAM estimates (1.2 mW for each
+815f91a, and its own checks ran on the same layout; the release run gave
+the same figures. Figures that rest on the SRAM estimates (1.2 mW for each
 256-word macro and 0.6 mW for the others at 800 MHz, times their enable duty
 in the run; in sign-off's power and IR checks the kit's placeholder power
 plus those flat figures) are estimates.
