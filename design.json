@@ -33,6 +33,7 @@
   "rtl/etx_regfile_64x64.sv",
   "rtl/etx_regs.sv",
   "rtl/etx_reset_sync.sv",
+  "rtl/etx_revision.sv",
   "rtl/etx_rewriter.sv",
   "rtl/etx_run_before_table.sv",
   "rtl/etx_sig8x8_table.sv",

@@ -351,8 +351,10 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4554_5801
-     - block identifier
+     - 0x4554_5811
+     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x11 in
+       release 1.1 ("willamette-etx specification", section "ID and
+       revision")
    * - 0x0004
      - CONFIG
      - RO

@@ -777,6 +777,26 @@ four counters per lane, and the bridge's status. All of it, with access
 types, reset values and the counter rules, is in "willamette-etx interface",
 section "Register port".
 
+ID and revision
+---------------
+
+The ID register (0x0000) holds two fields. ID_NAME, bits [31:8], is 0x455458,
+the letters "ETX" in ASCII. REVISION, bits [7:0], tells software which masks
+the part was made from. Its high nibble counts the sets of base layers and its
+low nibble the metal revisions on that set, starting at 1. Release 1.1 brings
+the second set of base layers and reads 0x11, so ID reads 0x4554_5811.
+Releases 1.0 and 1.0.1 share the first set and read 0x01.
+
+REVISION can be changed in metal alone. Each bit has a tie-high cell
+(``u_bitN_hi``) and a tie-low cell (``u_bitN_lo``) side by side in
+``etx_revision`` (``u_regs.u_revision``). The bit's net is on one of them and
+the other's output is left open. A metal revision moves the net of every bit
+that changes to the other cell of its pair, and no base layer changes. For
+example, the first metal revision of release 1.1 reads 0x12, which moves bit 0
+to its tie-low cell and bit 1 to its tie-high cell. A new set of base layers
+starts the next high nibble (0x21). Synthesis and layout keep all sixteen
+cells under these names, the open ones included.
+
 
 Floorplan
 =========

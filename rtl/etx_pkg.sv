@@ -6,7 +6,9 @@ package etx_pkg;
   localparam int MAX_WIDTH_MBS = 256;
 
   // Register map
-  localparam logic [31:0] ID_VALUE = 32'h4554_5801;
+  // ID: the letters ETX, then the revision field, which etx_revision drives
+  localparam logic [23:0] ID_NAME = 24'h45_5458;
+  localparam logic [7:0] REVISION = 8'h11;
   localparam logic [13:0] REG_ID = 14'h0000;
   localparam logic [13:0] REG_CONFIG = 14'h0001;
   localparam logic [13:0] REG_CONTROL = 14'h0002;

@@ -66,6 +66,13 @@ module etx_regs #(
     core_reset_pending <= rst || (core_reset_pending && !reset_seen);
   end
 
+  // Revision field
+  logic [7:0] revision;
+
+  etx_revision #(.VALUE(REVISION)) u_revision (
+    .revision (revision)
+  );
+
   // Read mux
   logic [31:0] read_value;
   logic [13:0] lane_offset;
@@ -75,7 +82,7 @@ module etx_regs #(
   always_comb begin
     read_value = 32'd0;
     case (xfer_addr)
-      REG_ID: read_value = ID_VALUE;
+      REG_ID: read_value = {ID_NAME, revision};
       REG_CONFIG: read_value = {16'(MAX_WIDTH_MBS), 8'(CHANNELS), 4'd0, 4'(LANES)};
       REG_STATUS: read_value = {22'd0, output_idle, fifo_empty, 8'(lane_busy)};
       REG_ERROR_FLAGS: read_value = {26'd0, error_flags};

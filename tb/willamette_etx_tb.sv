@@ -31,7 +31,9 @@ module willamette_etx_tb;
   localparam logic [15:0] ADDR_LANES = 16'h0100;
   localparam logic [15:0] ADDR_BRIDGE_STATUS = 16'hFFFC;
 
-  localparam logic [31:0] ID_VALUE = 32'h4554_5801;
+  localparam logic [23:0] ID_NAME = 24'h45_5458;
+  localparam logic [7:0] ID_REVISION = 8'h11;
+  localparam logic [31:0] ID_VALUE = {ID_NAME, ID_REVISION};
   localparam logic [31:0] ABORT_VALUE = 32'hFFFF_FFFF;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0300;
 

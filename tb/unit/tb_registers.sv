@@ -4,7 +4,9 @@
 module tb_registers;
 
   localparam int LANES = 3;
-  localparam logic [31:0] ID_VALUE = 32'h4554_5801;
+  localparam logic [23:0] ID_NAME = 24'h45_5458;
+  localparam logic [7:0] ID_REVISION = 8'h11;
+  localparam logic [31:0] ID_VALUE = {ID_NAME, ID_REVISION};
   localparam logic [31:0] ABORT_VALUE = 32'hFFFF_FFFF;
 
   logic clk = 1'b0;
