@@ -21,14 +21,14 @@ UNIT_RUNS = $(foreach b,$(SHARED_BENCHES),$(b)@tb/unit/$(b).f@$(b)@--seed=1) \
 .PHONY: unit-tests
 
 unit-tests:
-	@mkdir -p build/unit
+	@mkdir -p $(BUILD)/unit
 	@failed=0; passed=0; \
 	for run in $(UNIT_RUNS); do \
 	  name=$${run%%@*}; rest=$${run#*@}; list=$${rest%%@*}; rest=$${rest#*@}; top=$${rest%%@*}; args=$$(echo $${rest#*@} | tr ',' ' '); \
-	  if $(SIM_RUN) -f $$list --top $$top $$args > build/unit/$$name.log 2>&1 && [ "$$(tail -1 build/unit/$$name.log)" = "BENCH PASS" ]; then \
+	  if $(SIM_RUN) -f $$list --top $$top $$args > $(BUILD)/unit/$$name.log 2>&1 && [ "$$(tail -1 $(BUILD)/unit/$$name.log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "unit $$name: pass"; \
 	  else \
-	    failed=$$((failed + 1)); echo "unit $$name: FAIL (build/unit/$$name.log)"; tail -5 build/unit/$$name.log; \
+	    failed=$$((failed + 1)); echo "unit $$name: FAIL ($(BUILD)/unit/$$name.log)"; tail -5 $(BUILD)/unit/$$name.log; \
 	  fi; \
 	done; \
 	echo "unit benches: $$passed passed, $$failed failed"; \

@@ -55,6 +55,10 @@ set_timing_derate -late 1.10 -cell_delay
 # Instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The revision field's tie cells stay, the open one of each pair too, so a
+# metal change can move a bit from one to the other
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
