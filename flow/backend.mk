@@ -9,7 +9,7 @@ VIEW_CORNER_FILES = $(VIEWS_DIR)/willamette_etx_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/willamette_etx_$(corner).lib $(VIEWS_DIR)/willamette_etx_$(corner).spef)
 VIEW_FILES = $(VIEWS_DIR)/willamette_etx.lef $(VIEW_CORNER_FILES) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/willamette_etx_$(mode).sdc)
-BACKEND_COMMON = flow/settings.tcl flow/load_corners.tcl tools/backend_hooks.tcl constraints/func.sdc \
+BACKEND_COMMON = flow/settings.tcl flow/spare_list.tcl flow/load_corners.tcl tools/backend_hooks.tcl constraints/func.sdc \
   constraints/interfaces.sdc
 
 # Inputs of each stage

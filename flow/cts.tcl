@@ -152,6 +152,14 @@ repair_setup_and_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Spare flops
+# The tree builder stops on a flop that is kept from change, so the spare
+# flops are kept only now that their branches are built.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+check_spare_list $result_dir/spares.txt
+
 save_stage 7_cts
 
 # Reports

@@ -57,6 +57,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
   check_antennas
 }
 
+check_spare_list $result_dir/spares.txt
 save_stage 9_eco
 
 annotate_parasitics $result_dir/9_eco.spef

@@ -19,6 +19,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+check_spare_list $result_dir/spares.txt
 save_stage 10_final
 write_verilog -remove_cells $fillers $result_dir/10_final.v
 

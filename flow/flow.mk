@@ -8,7 +8,7 @@ STAMP_DIR = $(BUILD)/stamps
 
 # The RTL as the design description lists it
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_COMMON = flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+FLOW_COMMON = flow/settings.tcl flow/spare_list.tcl flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
 
 export FLOW_RESULTS = $(abspath $(PNR_DIR))
 export FLOW_REPORTS = $(abspath $(PNR_DIR))/reports
@@ -21,7 +21,8 @@ scan_swap_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb
 pdn_INPUTS = $(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 global_place_INPUTS = $(FLOW_COMMON) flow/global_place.tcl $(PNR_DIR)/3_pdn.odb
 scan_stitch_INPUTS = $(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/4_global_place.odb
-place_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/check_place.tcl $(PNR_DIR)/5_scan_stitch.odb
+spares_INPUTS = $(FLOW_COMMON) flow/spares.tcl $(PNR_DIR)/5_scan_stitch.odb
+place_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/check_place.tcl $(PNR_DIR)/5_spares.odb
 picture_INPUTS = flow/picture.tcl $(PNR_DIR)/6_place.def
 check_floorplan_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.def \
   $(PNR_DIR)/6_place.def $(PNR_DIR)/scan_chains.txt
@@ -52,7 +53,8 @@ $(STAMP_DIR)/scan_swap.inputs: $(PNR_DIR)/1_floorplan.odb
 $(STAMP_DIR)/pdn.inputs: $(PNR_DIR)/2_scan.odb
 $(STAMP_DIR)/global_place.inputs: $(PNR_DIR)/3_pdn.odb
 $(STAMP_DIR)/scan_stitch.inputs: $(PNR_DIR)/4_global_place.odb
-$(STAMP_DIR)/place.inputs: $(PNR_DIR)/5_scan_stitch.odb
+$(STAMP_DIR)/spares.inputs: $(PNR_DIR)/5_scan_stitch.odb
+$(STAMP_DIR)/place.inputs: $(PNR_DIR)/5_spares.odb
 $(STAMP_DIR)/picture.inputs: $(PNR_DIR)/6_place.odb
 $(STAMP_DIR)/check_floorplan.inputs: $(PNR_DIR)/6_place.odb
 
@@ -74,6 +76,7 @@ $(eval $(call pnr_stage,scan_swap,2_scan))
 $(eval $(call pnr_stage,pdn,3_pdn))
 $(eval $(call pnr_stage,global_place,4_global_place))
 $(eval $(call pnr_stage,scan_stitch,5_scan_stitch))
+$(eval $(call pnr_stage,spares,5_spares))
 
 $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/5_scan_stitch.odb

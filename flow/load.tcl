@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/spare_list.tcl
 set_thread_count $threads
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

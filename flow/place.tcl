@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set result_dir $::env(FLOW_RESULTS)
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
-load_stage $result_dir/5_scan_stitch.odb
+load_stage $result_dir/5_spares.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
@@ -26,6 +26,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+check_spare_list $result_dir/spares.txt
 save_stage 6_place
 write_verilog $result_dir/6_place.v
 

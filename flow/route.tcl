@@ -28,6 +28,7 @@ repair_setup_and_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repaired.rpt
 
+check_spare_list $result_dir/spares.txt
 save_stage 8_groute
 
 estimate_parasitics -global_routing
@@ -50,6 +51,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # repair; the check stays so that a rule deck with them is seen.
 check_antennas
 
+check_spare_list $result_dir/spares.txt
 save_stage 9_route
 
 annotate_parasitics $result_dir/9_route.spef

@@ -44,3 +44,34 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+
+# Spares
+# Islands of spare cells for metal-only fixes. Islands stand on a staggered
+# lattice, every 2 x spare_lattice along a row of islands and spare_lattice
+# between rows, which puts every point within spare_lattice (Manhattan) of
+# a lattice point. The lattice is 4 um tighter than spare_reach, so an
+# island moved off a macro or keep-out still covers its share. Islands
+# stay spare_pin_keepout clear of every pin, where the port buffers sit.
+set spare_reach 30.0
+set spare_lattice 26.0
+set spare_shift_most 10.0
+set spare_pin_keepout 8.0
+set spare_island_rows 4
+# Kind, cell and count per island: for a fix of a few gates and one or two
+# registers, at the drive and thresholds of the design's own logic (RVT x1)
+# and registers (LVT scan flops). AO22 with an inverter is the 2:1 mux,
+# since the library has no mux cell.
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R    6
+  buf   BUFx2_ASAP7_75t_R    2
+  nand2 NAND2x1_ASAP7_75t_R  4
+  nor2  NOR2x1_ASAP7_75t_R   4
+  xor2  XOR2x2_ASAP7_75t_R   2
+  xnor2 XNOR2x2_ASAP7_75t_R  2
+  ao22  AO22x1_ASAP7_75t_R   3
+  aoi21 AOI21x1_ASAP7_75t_R  3
+  oai21 OAI21x1_ASAP7_75t_R  3
+  flop  SDFHx1_ASAP7_75t_L   4
+  tiehi TIEHIx1_ASAP7_75t_R  1
+  tielo TIELOx1_ASAP7_75t_R  1
+}

@@ -131,8 +131,13 @@ set placed_area 0.0
 foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
 }
-verdict utilization $faults [format "starting %.1f%%, placed %.1f%% of the %.0f um2 core inside the L" \
-  [expr {100 * $start}] [expr {100 * $placed_area / $core_l_area}] $core_l_area]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}] }
+}
+verdict utilization $faults [format "starting %.1f%%, placed %.1f%% of the %.0f um2 core inside the L (%.1f%% without the spares)" \
+  [expr {100 * $start}] [expr {100 * $placed_area / $core_l_area}] $core_l_area \
+  [expr {100 * ($placed_area - $spare_area) / $core_l_area}]]
 
 # Keep-outs: nothing of ours in the notch, no cell in a macro's halo
 set faults {}
@@ -279,6 +284,142 @@ foreach macro $macros {
 }
 verdict "macro orientation" $faults "[llength $macros] macros upright, on M4 tracks, pins facing open channels"
 
+# Spares
+# Each island holds the whole mix, fixed, clear of the macro halos, the
+# notch and the pins, with every input on its own tie-low cell but the
+# flops' clocks, which take a gated clock, and every output open. Every
+# standard cell lies within spare_reach (Manhattan) of an island's centre.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+set faults {}
+set mix {}
+foreach {kind cell count} $spare_mix { dict set mix $kind [list $cell $count] }
+set islands {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> island kind]} continue
+  dict lappend islands $island [list $kind $inst]
+}
+set pin_boxes {}
+set pin_keep_out [expr {round($spare_pin_keepout * $dbu)}]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      lassign [box $shape] left bottom right top
+      lappend pin_boxes [list [expr {$left - $pin_keep_out}] [expr {$bottom - $pin_keep_out}] \
+                           [expr {$right + $pin_keep_out}] [expr {$top + $pin_keep_out}]]
+    }
+  }
+}
+set centres {}
+dict for {island members} $islands {
+  set found {}
+  set low ""
+  set left inf; set bottom inf; set right -inf; set top -inf
+  foreach member $members {
+    lassign $member kind inst
+    dict incr found $kind
+    if {$kind eq "tielo"} { set low [[$inst findITerm L] getNet] }
+    lassign [box [$inst getBBox]] x0 y0 x1 y1
+    set left [expr {min($left, $x0)}]; set bottom [expr {min($bottom, $y0)}]
+    set right [expr {max($right, $x1)}]; set top [expr {max($top, $y1)}]
+  }
+  lappend centres [list $island [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+  dict for {kind entry} $mix {
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    if {$have != [lindex $entry 1]} { lappend faults "island $island holds $have $kind, the mix [lindex $entry 1]" }
+  }
+  foreach member $members {
+    lassign $member kind inst
+    set name [$inst getName]
+    if {![dict exists $mix $kind] || [[$inst getMaster] getName] ne [lindex [dict get $mix $kind] 0]} {
+      lappend faults "$name is a [[$inst getMaster] getName], not in the mix"
+    }
+    if {![$inst isFixed]} { lappend faults "$name is not fixed" }
+    set shape [box [$inst getBBox]]
+    if {[overlaps $shape $keep_out]} { lappend faults "$name lies in the notch" }
+    foreach pin_box $pin_boxes {
+      if {[overlaps $shape $pin_box]} { lappend faults "$name lies within $spare_pin_keepout um of a pin"; break }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {$kind ne "tielo" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+          lappend faults "$name/[[$iterm getMTerm] getName] drives a net"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$kind eq "flop" && $pin eq "CLK"} {
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+        while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          lappend faults "$name/CLK is not on a gated clock"
+        }
+      } elseif {$low eq "" || $low eq "NULL" || [$iterm getNet] ne $low} {
+        lappend faults "$name/$pin is not on its island's tie-low cell"
+      }
+    }
+  }
+}
+if {![dict size $islands]} { lappend faults "no spare island" }
+set worst 0
+set worst_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]] || [string match TAPCELL* [$master getName]]} continue
+  lassign [box [$inst getBBox]] left bottom right top
+  set x [expr {($left + $right) / 2}]
+  set y [expr {($bottom + $top) / 2}]
+  set nearest inf
+  foreach centre $centres {
+    set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+    if {$distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [plain [$inst getName]]
+  }
+}
+if {$worst > $spare_reach * $dbu} {
+  lappend faults [format "%s lies %.1f um from the nearest island, over %.0f um" $worst_cell [um $worst] $spare_reach]
+}
+set spare_cells 0
+dict for {island members} $islands { incr spare_cells [llength $members] }
+verdict spares $faults [format "%d islands of %d cells, the whole mix in each; farthest cell %.1f um from an island (%s), reach %.0f um" \
+  [dict size $islands] [expr {[dict size $islands] ? $spare_cells / [dict size $islands] : 0}] [um $worst] $worst_cell $spare_reach]
+
+# Revision cells
+# Each bit of the ID register's revision field has a tie-high and a
+# tie-low cell side by side, with exactly one of them driving the bit.
+set faults {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [$block findInst u_regs.u_revision.u_bit${bit}_hi]
+  set low [$block findInst u_regs.u_revision.u_bit${bit}_lo]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    lappend faults "bit $bit lacks its tie-high or tie-low cell"
+    continue
+  }
+  lassign [box [$high getBBox]] high_left high_bottom high_right
+  lassign [box [$low getBBox]] low_left low_bottom low_right
+  if {$high_bottom != $low_bottom || ($high_right != $low_left && $low_right != $high_left)} {
+    lappend faults "bit $bit: its tie cells do not abut"
+  }
+  set used 0
+  foreach {inst pin} [list $high H $low L] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { incr used }
+  }
+  if {$used != 1} { lappend faults "bit $bit is driven by $used of its two tie cells" }
+}
+verdict "revision cells" $faults "8 tie-cell pairs side by side, one cell of each pair on its bit"
+
 # Scan chains
 proc driver {net} {
   foreach bterm [$net getBTerms] {
@@ -379,7 +520,7 @@ dict for {index chain} $chains {
 }
 set flops 0
 foreach inst [$block getInsts] {
-  if {![is_flop $inst]} continue
+  if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
   incr flops
   if {![string match SDF* [[$inst getMaster] getName]]} { lappend faults "[plain [$inst getName]] is no scan flop" }
   if {![dict exists $in_chain $inst]} { lappend faults "[plain [$inst getName]] is in no chain" }
