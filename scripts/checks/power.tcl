@@ -165,6 +165,26 @@ foreach group {Sequential Combinational Clock Macro Total} {
   if {![string match "*\"$group\":*" [join $groups]]} { error "power: the power report has no $group group" }
 }
 
+# Spare cells, apart
+# Their own power, and for the spare flops the switching of their clock
+# pins, which the report books to the clock buffers that drive them
+set spare_cells [get_cells -quiet spare_*]
+set spare_power 0.0
+foreach cell $spare_cells {
+  foreach {internal switching leakage total} [sta::instance_power $cell [sta::cmd_scene]] {}
+  set spare_power [expr {$spare_power + $total}]
+}
+set spare_clock_pins 0.0
+set voltage [dict get {TT 0.70 SS 0.63 FF 0.77} $corner]
+foreach pin [get_pins -quiet spare_*_flop_*/CLK] {
+  set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+  set capacitance [get_property [lindex [get_lib_pins */[$master getName]/CLK] 0] capacitance]
+  set transitions [lindex [get_property $pin activity] 0]
+  set spare_clock_pins [expr {$spare_clock_pins + $capacitance * 1e-15 * $voltage * $voltage * $transitions / 2}]
+}
+puts [format "Spare cells: %d, own power %.4f mW, spare flop clock pins %.4f mW" \
+  [llength $spare_cells] [expr {$spare_power * 1e3}] [expr {$spare_clock_pins * 1e3}]]
+
 # Macros and lanes, for the SRAM figures
 set macros {}
 foreach inst [$block getInsts] {
@@ -188,6 +208,7 @@ puts $output "  \"pins_connected\": $pin_total,"
 puts $output "  \"annotation\": {[join $sources {, }]},"
 puts $output "  \"lanes\": $lanes,"
 puts $output "  \"groups\": {\n[join $groups ",\n"]\n  },"
+puts $output "  \"spares\": {\"cells\": [llength $spare_cells], \"power_w\": $spare_power, \"flop_clock_pins_w\": $spare_clock_pins},"
 puts $output "  \"macros\": \[\n[join $macros ",\n"]\n  \]"
 puts $output "}"
 close $output

@@ -166,6 +166,16 @@ def main():
     print("  clock tree: clock buffers and gates with their nets; registers: flip-flops, clock pins included")
     print()
 
+    print("Spare cells (mW, inside the figures above)")
+    for run in RUNS:
+        spares = figures[run]["report"].get("spares")
+        if spares is None:
+            print(f"  {run:9s} not in the power report (a layout measured before the spare islands)")
+            continue
+        print(f"  {run:9s} {spares['cells']} cells, own power {1000.0 * spares['power_w']:.4f}, "
+              f"spare flop clock pins on the clock nets {1000.0 * spares['flop_clock_pins_w']:.4f}")
+    print()
+
     print("Busy share of each loaded lane over the power window (gate-level bench run)")
     for run in BUSY_RUNS:
         for lane, (busy, cycles, share) in sorted(figures[run]["busy"].items()):
@@ -204,6 +214,9 @@ def main():
         for name, _ in SPLIT:
             print(f"FIGURE power_{run}_{name.replace(' ', '_')}_mw {figures[run]['split_mw'][name]:.3f}")
         print(f"FIGURE power_{run}_sram_mw {figures[run]['sram_mw']:.3f}")
+        spares = figures[run]["report"].get("spares")
+        if spares is not None:
+            print(f"FIGURE power_{run}_spares_mw {1000.0 * (spares['power_w'] + spares['flop_clock_pins_w']):.4f}")
         report = figures[run]["report"]
         print(f"FIGURE power_{run}_annotated_pct {100.0 * report['pins_annotated'] / report['pins_connected']:.1f}")
     print(f"FIGURE power_idle_share_pct {100.0 * idle_share:.1f}")
