@@ -1,5 +1,6 @@
 # The project's own checks beside sign-off: four-state reset, scan shift,
-# SLVT share, clock tree figures and power by bench run. Simulator commands
+# SLVT share, clock tree figures, power by bench run and the read-back of
+# the hand-off views. Simulator commands
 # come from tools/checks.mk, layout commands from tools/tools.mk.
 
 CHECKS_DIR = $(BUILD)/checks
@@ -153,6 +154,40 @@ $(POWER_DIR)/%.json: $(POWER_DIR)/%.saif
 power-activity: $(POWER_LAYOUT)
 	@mkdir -p $(CHECKS_DIR)
 	$(call power_of,$(POWER_ACTIVITY),$(CHECKS_DIR)/power_activity.json)
+
+# Hand-off views read back against the layout they were written from. Any
+# folder with 10_final.odb, 10_final.def and views/ as make writes them can
+# be given as VIEWS_LAYOUT.
+VIEWS_LAYOUT ?= $(PNR_DIR)
+VIEWS_INPUT ?= $(if $(filter $(PNR_DIR),$(VIEWS_LAYOUT)),$(VIEWS_DIR),$(VIEWS_LAYOUT)/views)
+VIEWS_SLOW_LIB ?= $(VIEWS_INPUT)/willamette_etx_slow.lib
+VIEWS_TYPICAL_LIB ?= $(VIEWS_INPUT)/willamette_etx_typical.lib
+VIEWS_FAST_LIB ?= $(VIEWS_INPUT)/willamette_etx_fast.lib
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+
+# One layout session of the read-back: settings, result name. A session
+# that fails leaves no result, and the report fails its items.
+views_session = VIEWS_LAYOUT=$(abspath $(VIEWS_LAYOUT)) VIEWS_INPUT=$(abspath $(VIEWS_INPUT)) $(1) \
+  VIEWS_RESULT=$(abspath $(VIEWS_CHECK_DIR))/$(2) $(PNR_RUN) $(CHECK_SCRIPTS)/views_readback.tcl \
+  > $(VIEWS_CHECK_DIR)/$(2).log 2>&1 || echo "views: the $(2) session failed (log $(VIEWS_CHECK_DIR)/$(2).log)"
+
+.PHONY: check-views check-views-test
+
+check-views:
+	@rm -rf $(VIEWS_CHECK_DIR)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in $(VIEW_CORNERS); do $(call views_session,VIEWS_CORNER=$$corner,timing_$$corner); done
+	$(call views_session,VIEWS_SDC=$(abspath $(VIEWS_INPUT))/willamette_etx_func.sdc,func)
+	$(call views_session,VIEWS_SDC=$(abspath $(VIEWS_INPUT))/willamette_etx_shift.sdc,shift)
+	$(call views_session,VIEWS_SDC=$(abspath constraints/shift.sdc),shift_committed)
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/views_readback.py --layout $(VIEWS_LAYOUT) --views $(VIEWS_INPUT) \
+	  --liberty $(VIEWS_SLOW_LIB) $(VIEWS_TYPICAL_LIB) $(VIEWS_FAST_LIB) --sessions $(VIEWS_CHECK_DIR) \
+	  --committed constraints/shift.sdc --out $(VIEWS_CHECK_DIR)/readback.txt
+
+# check-views must fail on each damaged view of tests/cases/views
+check-views-test:
+	python3 tests/checks/run_cases.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
+	  --work $(CHECKS_DIR)/views_tests $(wildcard tests/cases/views/*.case)
 
 # Netlist of the layout, and the value of a setting, for the tests
 checks-netlist: $(LAYOUT_DEF)
