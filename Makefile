@@ -23,7 +23,8 @@ ci:
 # Pictures in doc/: flow/picture.tcl draws the die from a DEF of this build
 # and flow/picture_labels.py marks the macros by lane and unit, the pin
 # edges and the notch on it. doc/layout.png (the README's) and
-# doc/layout_large.png come from 10_final.def, doc/placement_density.png
+# doc/layout_large.png and doc/spare_islands.png come from 10_final.def,
+# doc/placement_density.png
 # from 6_place.def and doc/routing_congestion.png from a global route of
 # 10_final.def.
 PICTURE_DIR = $(PNR_DIR)/pictures
@@ -43,6 +44,8 @@ readme-picture: $(PNR_DIR)/10_final.def
 	$(call draw_die,layout,10_final,none)
 	$(call label_die,layout,--width 600 --text 11 --out doc/layout.png)
 	$(call label_die,layout,--width 1500 --text 14 --out doc/layout_large.png)
+	$(call label_die,layout,--width 1000 --text 12 --dim 0.8 --spares 30 \
+	  --title "spare islands (green) and 30 um round each" --out doc/spare_islands.png)
 
 layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs

@@ -366,3 +366,28 @@ pictures.
        ``gate_lane_open_idle`` (that mutant's change), ``gate_coder_open_idle``,
        ``gate_fifo_open_idle``, ``gate_rewriter_open_idle`` and
        ``gate_regs_open_idle``, each failing with its assertion, in CI.
+   * - R3
+     - The layout held no spare cells, and synthesis folded the ID
+       register's value into the read mux, so any fix after tape-out, one
+       gate or a revision bump, needed every base layer again, and software
+       could not tell a metal revision from the original.
+     - serious
+     - 46 islands of 35 spare cells (gates, a mux, four flops on a unit's
+       gated clock, tie cells) stand over the whole core, every cell within
+       30 um of one, fixed and kept through every stage. ID bits [7:0] come
+       from eight tie-high and tie-low pairs that a metal change can flip
+       (specification, sections "Spare cells" and "ID and revision").
+     - The floorplan check's spare and revision rules with their three broken
+       copies, the stage check on the spare list at every later stage, the
+       registers bench run and the check case ``revision_wrong``, and the
+       trial metal-only change checked by sign-off's ``frozen`` (run record
+       "Spare cells and release 1.1").
+   * - R4
+     - The read-backs of the hand-off views in doc/integration.rst were made
+       on release 1.0's layout, and release 1.0.1 changed the grid and the
+       timing.
+     - minor
+     - The read-backs are a script now, ``make check-views``, and were
+       repeated on release 1.1's layout.
+     - ``make check-views`` and its broken copies; doc/integration.rst
+       names the run.

@@ -843,8 +843,8 @@ figures (run record "Whole sign-off run"):
      - 42,815 um²
    * - starting utilization
      - 53.0% (15,744 um² of cells and 6,940 um² of macros)
-   * - placed utilization (scan flops, buffers and taps)
-     - 58.3%
+   * - placed utilization (scan flops, buffers, taps and spares)
+     - 58.6% in release 1.1 (58.2% without the spare cells)
 
 The outline followed the synthesized area until RTL freeze. At freeze the
 derived die width, 290.574 um, was written into flow/settings.tcl
@@ -908,6 +908,93 @@ Pins sit on M4 on the west edge and on M5 on the south edge, at a 48 nm track
 pitch, so the register port, the most crowded, gets about nine tracks per pin.
 Signals route on M2 to M7, and the clock tree on M4 to M7.
 
+
+
+Spare cells
+===========
+
+A fix found after the masks are made should cost metal masks only, so the
+core carries islands of spare cells that a metal change can wire into the
+logic. The islands are placed by flow/spares.tcl after the first global
+placement and before the clock tree, and they stay where they are through
+every later stage.
+
+Every standard cell lies within 30 um (Manhattan) of an island's centre, so
+a fix's new wires stay about as long as a local net of the design. The
+islands stand on a staggered lattice, 52 um apart along a row of islands and
+26 um between rows, with alternate rows offset by 26 um, which puts every
+point within 26 um of a lattice point. The 4 um left over covers an island
+that has to move off a macro's 2.16 um halo, the notch or the 8 um square
+round each pin (where the port buffers sit). An island moves at most 10 um;
+a lattice point with no room that near is dropped, and islands are then
+added where some row point is still more than 29 um from every island. The
+lattice is tried at nine offsets and the one with the fewest islands is
+kept. On release 1.1's layout that gives 46 islands, 35 of them on the
+lattice, with every placed cell within 28.9 um of one.
+
+Each island holds the cells of a fix of a few gates and one or two
+registers, twice over for the registers, at the drive and thresholds of the
+design's own cells. Most of the logic is RVT at x1 and every register an LVT
+``SDFHx1`` scan flop, so the spares are too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 8 54
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 6
+     - polarity, and the select of a mux
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - a split load or a hold delay
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - 4 each
+     - any small function
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2`` (RVT)
+     - 2 each
+     - compares and counter bits (x2 is the library's smallest)
+   * - AO22
+     - ``AO22x1_ASAP7_75t_R``
+     - 3
+     - a 2:1 mux with an inverter, since the library has no mux cell
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1`` (RVT)
+     - 3 each
+     - enable and clear terms ahead of a register
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - the design's own register
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+     - 1 each
+     - the tie-low holds every spare input, the tie-high gives a one
+
+An island is 35 cells in four rows, 4.10 um wide and 1.08 um tall. Every
+input is on the island's tie-low net (``spare_NN_low``) and every output is
+open. The cells are fixed and kept from repair. The spare flops take the
+gated clock of the unit nearest them, so they draw no clock power while that
+unit is idle and the tree builder balances them with its registers. A flop
+kept from change stops the tree builder, so the flops are kept only once the
+tree is built. A fix that needs a flop on another clock moves its ``CLK`` pin
+by metal and then has an unbalanced branch of one flop. The spare flops are
+scan flops but are not on the chains. Their ``D``, ``SE`` and ``SI`` are tied
+low, so a chain through them would shift a constant and test nothing, and
+leaving them off keeps the chains, the stitch and the shift constraints as
+they are. A fix that uses one can put it on a chain by metal, ``SI`` from a
+flop of its band and ``SE`` on ``scan_en``, for one more shift cycle.
+
+The revision field's sixteen tie cells (section "ID and revision") stand as
+eight pairs in two rows at the register block's centroid, placed by the same
+script, fixed and kept from repair.
 
 Timing budgets
 ==============

@@ -68,6 +68,22 @@ if {[info exists ::env(PICTURE_MARKS)]} {
       puts $marks "macro [$inst getName] [microns [$inst getBBox]]"
     }
   }
+  set islands {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} {
+      set box [$inst getBBox]
+      if {[dict exists $islands $island]} {
+        lassign [dict get $islands $island] left bottom right top
+        dict set islands $island [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+          [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+      } else {
+        dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict for {island box} $islands {
+    puts $marks "spare $island [join [lmap value $box { format %.3f [expr {$value / double($dbu)}] }]]"
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {

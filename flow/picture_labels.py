@@ -20,14 +20,14 @@ SHARED_COLOR = 0xFFFFFF
 
 
 def read_marks(path):
-    marks = {"macro": [], "pin": []}
+    marks = {"macro": [], "pin": [], "spare": []}
     with open(path) as lines:
         for line in lines:
             kind, *fields = line.split()
             box = db.DBox(*(float(value) for value in fields[-4:]))
             if kind in ("die", "notch"):
                 marks[kind] = box
-            elif kind in ("macro", "pin"):
+            elif kind in ("macro", "pin", "spare"):
                 marks[kind].append((fields[0], box))
             else:
                 sys.exit(f"picture_labels: unknown mark '{kind}' in {path}")
@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--text", type=float, default=11, help="cap height of the labels in pixels")
     parser.add_argument("--title", default="", help="line under the notch's label")
     parser.add_argument("--dim", type=float, default=0.35, help="brightness taken off the picture, 0 to 1")
+    parser.add_argument("--spares", type=float, default=0,
+                        help="marks each spare island and the square of this reach in um round it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -179,6 +181,19 @@ def main():
             bar.insert(text(label, db.DPoint(span.center().x, die.bottom - 2.2 * cap), cap))
         else:
             bar.insert(text(label, span.center(), cap))
+
+    # Spare islands, each with the square of points within its reach
+    if args.spares:
+        if not marks["spare"]:
+            sys.exit(f"picture_labels: no spare island in {args.marks}")
+        reach = layer("reach", 0x3CB371, width=1)
+        islands = layer("islands", 0x7CFC00, fill=True)
+        for name, box in marks["spare"]:
+            centre = box.center()
+            diamond = db.DPolygon([centre + db.DVector(args.spares, 0), centre + db.DVector(0, args.spares),
+                                   centre - db.DVector(args.spares, 0), centre - db.DVector(0, args.spares)])
+            reach.insert(diamond)
+            islands.insert(db.DBox(centre.x - cap, centre.y - cap, centre.x + cap, centre.y + cap))
 
     if args.title:
         # A part in parentheses goes on a second line.

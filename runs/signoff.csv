@@ -4,16 +4,16 @@ willamette_etx,bench_lane_bin_rate,0.9634
 willamette_etx,bench_window_busy_pct,99.96
 willamette_etx,bench_window_end_ns,107372
 willamette_etx,bench_window_start_ns,1606.9
-willamette_etx,cell_area_um2,18708.9
+willamette_etx,cell_area_um2,18910.6
 willamette_etx,core_area_um2,55522.6
 willamette_etx,die_area_um2,56566
 willamette_etx,excepted_endpoints,312
 willamette_etx,exceptions,8
-willamette_etx,hold_slack_ns,0.007375
+willamette_etx,hold_slack_ns,0.008999
 willamette_etx,max_delays_ns,1.25
 willamette_etx,period_ns,1.25
-willamette_etx,power_mw,63.8165
-willamette_etx,setup_slack_ns,0.046074
-willamette_etx,synth_cells,115286
+willamette_etx,power_mw,63.9064
+willamette_etx,setup_slack_ns,0.049147
+willamette_etx,synth_cells,114780
 willamette_etx,timed_endpoints,95162
-willamette_etx,wire_length_um,691291
+willamette_etx,wire_length_um,685742
