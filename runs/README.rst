@@ -22,6 +22,7 @@ fifo_packed                 GDS             +21.5 ps    0            +6.7 ps    
 queue_decoded (RTL freeze)  GDS             +20.9 ps    0            +8.8 ps     1 edge (M2)   0      18,605 um2    a5cd347
 closing (headers, hold 14)  GDS             +44.5 ps    0            +10.2 ps    2 tracks      0      18,675 um2    bff34a2
 context_grid (full load)    GDS             +35.1 ps    0            +8.7 ps     6 tracks      0      18,709 um2    815f91a
+spares_release_1_1          GDS             +36.8 ps    0            +8.9 ps     0             0      18,911 um2    25a3615
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -29,6 +30,8 @@ queue_decoded and the one before them are the layouts of the three whole
 runs in ``signoff_whole.rst``, closing is the layout of release 1.0 in
 ``closing_run.rst``, which also holds its whole run and release run, and
 context_grid is the layout of release 1.0.1 in ``full_load_run.rst``, with
-its whole run and release run. ``signoff.csv`` is generated: the sign-off
-command writes it with ``--record``, and the one committed is that of
-release 1.0.1's whole run.
+its whole run and release run, and spares_release_1_1 that of release 1.1
+in ``spares_release_1_1.rst``, with its whole run, release run and the
+trial metal-only change (sign-off +49.1 ps setup and +9.0 ps hold).
+``signoff.csv`` is generated: the sign-off command writes it with
+``--record``, and the one committed is that of release 1.1's whole run.
