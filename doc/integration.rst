@@ -12,14 +12,13 @@ corner belongs to the video decoder. What is seen at the ports is in
 specification", and its power in "willamette-etx power".
 
 Unless a figure names another source, it comes from the layout that
-``make`` builds at commit 815f91a from a clean checkout, which release
-1.0.1's whole sign-off run judged (run record "Full load and release
-1.0.1"). The read-backs of the views (reference pins, the constraint
-comparison, the abstract and the Liberty clock-to-output figures) were made
-on release 1.0's layout of commit bff34a2 and were not repeated. ``make`` writes the
-views of whatever layout it builds, so the files always match the build,
-while the figures in this document follow that layout until they are
-updated.
+``make`` builds at commit 25b0d30 from a clean checkout (the layout of
+commit 25a3615), which release 1.1's whole sign-off run judged (run record
+"Spare cells and release 1.1"). The read-backs of the views come from
+``make check-views`` on that build, at commit 28f43eb, and its report is
+kept as runs/views_readback_1_1.txt. ``make`` writes the views of whatever
+layout it builds, so the files always match the build, while the figures in
+this document follow that layout until they are updated.
 
 
 Views
@@ -111,12 +110,17 @@ pin near that mean as ``-reference_pin``. The chip's tools have neither, so
 ``make views`` writes a copy of each mode for the chip. The copy has the
 clocks propagated, and names the reference pin itself. It is the pin that
 the procedure picks with the parasitics of all three corners loaded, so
-that one pin serves every corner. In release 1.0's layout these were
-``u_in_fifo.desc_channel[142]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_reg_bridge.reg_rdata[27]$_DFFE_PP_/CLK`` for ``reg_clk``.
+that one pin serves every corner. In release 1.1's layout these are
+``gen_lane[1].u_lane.u_parser.u_bit_reader.slot_word[5][28]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_reg_bridge.reg_rdata[14]$_DFFE_PP_/CLK`` for
+``reg_clk``. ``make check-views`` reads both copies with the three SPEFs:
+the func copy reads with no warning and both reference pins exist, and the
+shift copy holds the same 846 constraints as the committed shift
+constraints, with no difference beyond the reference pins.
 
-We read the func copy and the committed func constraints in turn on that
-layout at the slow corner. Worst setup and hold slack were the same. On
+On release 1.0's layout we also read the func copy and the committed func
+constraints in turn at the slow corner; this was not repeated on release
+1.1's layout. Worst setup and hold slack were the same. On
 six port paths, from ``s_axis_tvalid``, ``m_axis_tready`` and ``reg_req``
 and to ``m_axis_tvalid``, ``s_axis_tready`` and ``reg_ack``, the slack
 differed by 0.1 to 9.8 ps, since the two pick their reference pins with
@@ -198,10 +202,13 @@ notch.
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 power grid. The supply pins are the M9 straps under the bump pads (see
-`Supply and bumps`_). For release 1.0's layout we read the abstract back and
-found every signal pin on its stated edge and layer, no pin or
-obstruction in the notch, and 18 M9 rectangles for each of ``VDD`` and
-``VSS``, two under each bump pad of that net.
+`Supply and bumps`_). ``make check-views`` compares the abstract with the
+DEF. On release 1.1's layout all 270 signal pins match within 1 nm (81 on
+M5 south, 189 on M4 west), each of ``VDD`` and ``VSS`` has 18 M9
+rectangles, two under each bump pad of that net, all 18 of the DEF's
+matched, no obstruction or pin shape lies in the notch, and every one of
+the layout's 4.99 million wire points on M1 to M9 lies inside an
+obstruction of its layer.
 
 
 Supply and bumps
@@ -248,11 +255,11 @@ IR budget
 
 The static IR drop inside the block must stay within 3% per rail at 1.25
 times full-load power, counted from the feed points down to the cells. At
-the full-load workload, with both lanes busy (63.8 mW at TT), sign-off
-measured 1.78% on ``VDD`` and 1.41% on ``VSS`` of the 0.70 V typical
-supply, which is 2.23% (15.6 mV) and 1.76% (12.3 mV) at 1.25 times full
+the full-load workload, with both lanes busy (63.9 mW at TT), sign-off
+measured 1.77% on ``VDD`` and 1.41% on ``VSS`` of the 0.70 V typical
+supply, which is 2.22% (15.5 mV) and 1.76% (12.3 mV) at 1.25 times full
 load ("willamette-etx power", section "Static IR drop"). The block
-therefore takes up to 2.23% of the supply at 1.25 times full load, and the
+therefore takes up to 2.22% of the supply at 1.25 times full load, and the
 drop in the bumps, the package and the board comes on top of it. These
 figures rest on the SRAM estimates, which for the IR check count each macro
 at its flat figure (7.8 mW for the 8 macros) on top of the kit's placeholder
@@ -302,9 +309,8 @@ block's clock pins against the DMA registers.
      - 69.2 ps
      - 55.9 ps
 
-The same run read 17.1 ps of register clock skew,
-10.8 ps of skew between the port registers and
-39.2 ps of worst clock pin slew at TT.
+The same run read 16.5 ps of register clock skew, 6.4 ps of skew between
+the port registers and 37.4 ps of worst clock pin slew at TT.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
 active low and asynchronous at the pin. Each goes through a two-flop
@@ -420,24 +426,62 @@ model the following:
   path through a macro is an estimate.
 
 
+Read-back
+---------
+
+``make check-views`` times each corner's 20 port arcs of the Liberty view
+against the block's own timing of the same paths, from the final database
+with that corner's SPEF and the constraints the view was written from. An
+arc passes within 2% of the block's own figure or 5 ps, whichever is
+larger. That is wide enough for the table interpolation, about a
+picosecond, and far below a lost derate (about 30 ps at SS) or a view from
+the wrong corner (over 100 ps). On release 1.1's layout all 60 arcs pass.
+The largest difference is 0.73 ps, on the slow view's ``clk`` to
+``m_axis_tvalid`` late fall (562.98 ps against 562.25 ps), and the 14
+clock-to-output and insertion delays are ordered slow, typical, fast at
+every arc. Every one of the 130,967 routed signal nets has parasitics in
+each corner's SPEF, 118.48 pF of wire capacitance in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc, late rise, Liberty view
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``m_axis_tvalid``
+     - 554.04 ps
+     - 406.03 ps
+     - 321.26 ps
+   * - ``clk`` to ``s_axis_tready``
+     - 418.19 ps
+     - 306.96 ps
+     - 243.84 ps
+   * - ``reg_clk`` to ``reg_ack``
+     - 247.79 ps
+     - 176.06 ps
+     - 135.15 ps
+
+
 What was not checked
 ====================
 
 The README holds the block's sign-off status, with every open item and its
 figure. Beyond that, these points of the hand-off were not checked:
 
-* No LVS was run at chip level with the netlist for LVS. Sign-off's LVS
-  compared the block's GDS with its own netlist.
+* No LVS was run at chip level with the netlist for LVS, since there is no
+  chip netlist here. Sign-off's LVS compared the block's GDS with its own
+  netlist.
 * The abstract was read back by a script for the points above, not used by
   a chip-level placer or router.
-* The Liberty views were not compared with flat timing of the block inside
-  a chip, and the shift copy of the constraints was not compared with the
-  committed shift constraints.
+* The Liberty views were compared with the block's own timing of the same
+  arcs, not with flat timing of the block inside a chip.
 * The views and the flow's own timing use the layout tool's extraction,
-  which gives 119.6 pF of wire capacitance in this layout. Sign-off extracts
-  with its own rules and read 107.9 pF, 9.8% less, so the views are
+  which gives 118.5 pF of wire capacitance in this layout. Sign-off extracts
+  with its own rules and read 106.8 pF, 9.9% less, so the views are
   somewhat slower than the layout that sign-off timed. The flow's final
-  figures (+44.5 ps setup, +10.2 ps hold) and sign-off's (+56.9 ps and
-  +9.6 ps) show how far that goes.
+  figures (+36.8 ps setup, +8.9 ps hold) and sign-off's (+49.1 ps and
+  +9.0 ps) show how far that goes.
 * The SRAMs are empty cells in the GDS, with typical-only timing and
   estimated power.

@@ -12,12 +12,14 @@ full-load, one-lane and idle runs, and the static IR drop that sign-off
 measured on the same layout.
 
 The figures below come from the layout that ``make`` builds at commit
-815f91a, the layout of release 1.0.1 (run record "Full load and release
-1.0.1"). Its final DEF has the SHA-256 0225b203...; the power reports name
-it in their ``inputs`` file. Every power figure that includes the SRAMs is
+25b0d30, the layout of release 1.1, in the own checks and sign-off of its
+whole run (run record "Spare cells and release 1.1"). Its final DEF has the
+SHA-256 f9de489c1eeabdeb...; the power reports name it in their ``inputs``
+file. Every power figure that includes the SRAMs is
 an estimate, because the kit has no power model for its SRAM stand-ins.
-Release 1.0's figures, whose full load left lane 1 idle for a third of the
-run, are in that run record beside the new ones.
+Release 1.0.1's figures are in that run record beside the new ones, and
+release 1.0's, whose full load left lane 1 idle for a third of the run, in
+the run record "Full load and release 1.0.1".
 
 
 How the figures are made
@@ -84,7 +86,7 @@ is busy in 171,838 of 171,975 cycles (99.92%). The bench fails a run below
 95% on either count; release 1.0's workload, kept as a bad input, fails it
 with a window of 64.41% of its loaded stretch.
 
-Every one of the 564,483 cell pins on signal and clock nets gets its
+Every one of the 566,200 cell pins on signal and clock nets gets its
 activity from the simulation. The timer's own count agrees and lists 270
 pins without activity, which are the block's 270 signal ports and carry no
 cell power.
@@ -104,41 +106,47 @@ All figures are in mW at TT.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 10.213
-     - 6.128
-     - 0.624
+     - 10.205
+     - 6.132
+     - 0.652
    * - registers
-     - 21.870
-     - 13.344
-     - 1.218
+     - 22.036
+     - 13.444
+     - 1.206
    * - logic
-     - 1.271
-     - 0.650
-     - 0.065
+     - 1.226
+     - 0.634
+     - 0.052
    * - standard cells
-     - 33.354
-     - 20.121
-     - 1.906
+     - 33.466
+     - 20.210
+     - 1.910
    * - of which leakage
-     - 0.120
-     - 0.125
-     - 0.138
+     - 0.111
+     - 0.115
+     - 0.126
    * - SRAMs by enable duty (estimate)
      - 0.986
      - 0.494
      - 0.000
    * - total (estimate)
-     - 34.340
-     - 20.615
-     - 1.906
+     - 34.452
+     - 20.704
+     - 1.910
 
 The registers take about two thirds of the standard-cell power. The block
 holds 23,207 flops, and each lane's coefficient store alone keeps 256
 levels of 16 bits in them. The logic takes under 4%. Its activity comes
 from a simulation without cell delays, so glitches are not counted. With
 both lanes busy throughout, full load is 1.66 times one lane's standard-cell
-power: the second lane adds 13.2 mW to the 20.1 mW of one lane with the
+power: the second lane adds 13.3 mW to the 20.2 mW of one lane with the
 shared units.
+
+The 1,610 spare cells are inside these figures. With their inputs tied they
+draw leakage and, in their flops' clock pins, part of the gated clocks'
+power: 0.217 mW at full load (0.182 mW in the spares themselves and 0.035
+mW in the spare flops' clock pins), 0.65% of the standard cells, 0.116 mW
+with one lane busy and 0.0006 mW idle, when their gated clocks stop.
 
 SRAM power
 ----------
@@ -226,17 +234,18 @@ The block has two lanes, so one busy lane may take at most 72% of full load.
      - Limit
      - Result
    * - idle standard-cell power over full-load standard-cell power
-     - 1.906 / 33.354 = 5.7%
+     - 1.910 / 33.466 = 5.7%
      - 15%
      - pass
    * - one lane over full load, SRAMs included (estimate)
-     - 20.615 / 34.340 = 60.0%
+     - 20.704 / 34.452 = 60.1%
      - 72%
      - pass
 
-With both lanes busy the one-lane share fell from 70.2% to 60.0% and the
-idle share from 6.5% to 5.7%. The one-lane share rests little on the SRAM
-estimates: without them it would read 60.3%.
+Since release 1.0.1 measured full load with both lanes busy, the one-lane
+share has stood near 60% (70.2% in release 1.0) and the idle share near
+5.7% (6.5%). The one-lane share rests little on the SRAM estimates: without
+them it would read 60.4%.
 
 
 Static IR drop
@@ -245,9 +254,9 @@ Static IR drop
 Sign-off's ``ir`` check solves the grid of each rail from the 72 feed points
 under the bump pads down to every cell, at the power of its own full-load
 run on the same layout, read over the same window as above. That run gives
-63.82 mW at TT: 33.42 mW of standard cells (clock tree 9.99, registers
-22.15, logic 1.27) and 30.40 mW of macros. The macro figure is the kit's
-placeholder power, 22.60 mW (35.4% of the total), which the instance list
+63.91 mW at TT: 33.53 mW of standard cells (clock tree 9.99, registers
+22.31, logic 1.23) and 30.38 mW of macros. The macro figure is the kit's
+placeholder power, 22.58 mW (35.3% of the total), which the instance list
 gives, plus the specification's flat estimates, 7.80 mW (12.2%), which the
 limits file adds to each macro. So it is far above the duty-weighted
 0.99 mW above, and the drop is an estimate that errs high. Static drop
@@ -259,17 +268,17 @@ measured one.
    :widths: 12 22 22 22 22
 
    * - Rail
-     - At full load (63.82 mW)
+     - At full load (63.91 mW)
      - At 1.25 times full load
      - Limit at 1.25 times
      - Worst point
    * - VDD
-     - 1.78% (12.5 mV of 0.70 V)
-     - 2.23% (15.6 mV)
+     - 1.77% (12.4 mV of 0.70 V)
+     - 2.22% (15.5 mV)
      - 3%
      - lane 0's context register file, (7.204, 177.312)
    * - VSS
-     - 1.41% (9.9 mV)
+     - 1.41% (9.8 mV)
      - 1.76% (12.3 mV)
      - 3%
      - lane 1's context register file, (282.820, 48.096)

@@ -173,7 +173,22 @@ Hand-off views read back (R4)
 The read-backs of doc/integration.rst are a script now, ``make
 check-views`` (scripts/checks/README.rst, section "Views"), and CI's
 ``make check-views-test`` shows it failing on a fast Liberty made from the
-slow one. Its figures on 1.1's layout are in doc/integration.rst.
+slow one. ``make check-views`` on the whole run's build below, at commit
+28f43eb (2 minutes), passed all five items; its report is kept as
+runs/views_readback_1_1.txt, and its figures are in doc/integration.rst::
+
+  PASS abstract: 270 signal pins and VDD, VSS as in the DEF, obstructions over every wire, none in the notch
+  PASS liberty: 60 arcs within limits at 3 corners, ordered
+  PASS spef: every routed signal net has parasitics at 3 corners
+  PASS integration sdc: reads clean, 2 reference pins found
+  PASS shift sdc: 846 constraints the same as the committed ones
+  CHECK PASS views: all 5 items
+
+The largest Liberty difference is 0.73 ps against a limit of 11.25 ps (slow
+``clk`` to ``m_axis_tvalid``, late fall). The same check on the working
+tree's build of the same layout at commit 1317b47 gave the same report. Not
+run: a chip-level LVS of the netlist with supplies, since there is no chip
+netlist here.
 
 Layout figures
 --------------
