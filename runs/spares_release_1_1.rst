@@ -123,8 +123,10 @@ Trial metal-only change (not released)
 --------------------------------------
 
 ``make trial-eco-frozen`` (flow/trial_eco.tcl, signoff/trial_eco.toml) on
-the layout of commit 25a3615, built in the working tree at commit b3119a8,
-which changes neither the layout nor its inputs. The stage starts from a
+the layout of commit 25a3615, first on the working tree's build at commit
+b3119a8 and again on the whole run's build below at commit b7faff5 (11
+minutes), with the same result; excerpts of the second are kept as
+runs/trial_eco_1_1.txt. The stage starts from a
 copy of 10_final, edits connections only, and routes the touched nets
 incrementally:
 
@@ -141,8 +143,8 @@ incrementally:
 ==================================  ==========================================
 figure                              value
 ==================================  ==========================================
-cells connected                     4 (one revision cell, 3 spares), the old
-                                    tie cell left open
+cells whose pins moved              5: both cells of revision bit 1, which
+                                    swap their nets, and 3 spares
 cells added, removed, resized,      0, 0, 0, 0 (sign-off's ``frozen``)
 moved
 nets touched / routed               9 / 8 (one left without a load)
