@@ -310,6 +310,20 @@ clone of 25b0d30 with an empty HOME, passed 7 of 7 steps (14:11 to 14:32).
 Release run
 -----------
 
-``signoff run signoff/willamette_etx.toml --release -j 8`` on the same
-layout, in the same clone moved on to the commit that adds this record.
-Its verdict is added here once it has run.
+``signoff run signoff/willamette_etx.toml --release -j 8`` in the same
+clone, moved on to commit 28f43eb (which adds this record's first part and
+changes only documents and records), on the same layout, 17:02 to 18:21.
+Verdict::
+
+  SIGNOFF PASS willamette_etx: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+``record`` passed (20 of 20 items within 2% of ``signoff.csv``), and the
+main figures equal those of the whole run::
+
+  setup_slack_ns=0.049147 hold_slack_ns=0.008999 power_mw=63.906
+  synth_cells=1.1478e+05 cell_area_um2=18911 die_area_um2=56566
+  bench_lane_bin_rate=0.9634 bench_window_busy_pct=99.96 bench_cycles=90388
+
+The views read-back and the trial change's rerun ran beside it on the same
+build, in folders of their own.

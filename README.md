@@ -17,8 +17,10 @@ costs metal masks only: `make signoff` from a clean checkout of commit
 25b0d30 (layout equal to that of commit 25a3615, which changed the flow
 last) gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable), and the project's own checks passed in
-the same run. The release run, `signoff run --release` on the same layout, is recorded
-in the run record once it has run. Release 1.1 adds 46 islands of 35 spare
+the same run. The release run, `signoff run --release` on the same layout at commit
+28f43eb, which records the whole run, gave SIGNOFF PASS (29 checks passed,
+record included; frozen, antenna, rebuilt, levels and faults not
+applicable) with the same figures. Release 1.1 adds 46 islands of 35 spare
 cells over the whole core, every standard cell within 28.9 um of one, and
 drives the ID register's revision field (ID 0x4554_5811) from tie-cell
 pairs that a metal change can flip; a trial metal-only change on the routed
