@@ -33,3 +33,20 @@ unit-tests:
 	done; \
 	echo "unit benches: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The benches that the metal revision's patch changes, on its patched copy
+# (eco/eco.mk); they run inside the copy, whose file lists name rtl/ and tb/
+.PHONY: eco-unit-tests
+
+eco-unit-tests: eco-src
+	@mkdir -p $(ECO_DIR)/unit
+	@failed=0; \
+	for bench in $(SHARED_BENCHES); do \
+	  if (cd $(ECO_SRC) && $(SIM_RUN) -f tb/unit/$$bench.f --top $$bench --seed=1) > $(ECO_DIR)/unit/$$bench.log 2>&1 \
+	     && [ "$$(tail -1 $(ECO_DIR)/unit/$$bench.log)" = "BENCH PASS" ]; then \
+	    echo "unit $$bench (patched): pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "unit $$bench (patched): FAIL ($(ECO_DIR)/unit/$$bench.log)"; tail -5 $(ECO_DIR)/unit/$$bench.log; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]

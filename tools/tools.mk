@@ -11,3 +11,5 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit
 # pictures need the GUI build of OpenROAD, drawn offscreen
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit
+# design-rule check of the metal revision's boxes (see README.rst)
+DRC_RUN = $(VIEWER_TOOL) -exit
