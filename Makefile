@@ -11,10 +11,11 @@ include flow/flow.mk
 include flow/backend.mk
 include tools/equivalence.mk
 include scripts/checks/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci signoff signoff-run model-tests readme-picture
 
-all: gds views picture check-floorplan
+all: gds views picture check-floorplan eco
 
 # the test command of the README
 ci:
@@ -60,8 +61,9 @@ layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 model-tests:
 	python3 -m pytest -q tests/model tests/test_streams.py
 
-# sign-off rebuilds everything first, then runs the sign-off command and our own checks
-signoff: all checks signoff-run
+# Sign-off rebuilds everything first, then runs the sign-off command and
+# our own checks on release 1.1's layout and on the metal revision's
+signoff: all checks signoff-run eco-checks eco-check-views eco-signoff-run
 
 # SIGNOFF_FLAGS adds options, such as --record or --release
 signoff-run:

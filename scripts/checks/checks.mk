@@ -17,6 +17,8 @@ LAYOUT_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 LAYOUT_SPEF ?= $(if $(filter $(FINAL_DEF),$(LAYOUT_DEF)),$(wildcard $(FINAL_SPEF)))
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SCAN_NETLIST ?=
+CHECK_DESIGN ?= design.json
+CHECK_TB ?= tb
 VT_LAYOUT ?= $(LAYOUT_DEF)
 CLOCK_DEF ?= $(FINAL_DEF)
 CLOCK_SPEF ?= $(wildcard $(FINAL_SPEF))
@@ -48,15 +50,15 @@ check-reset: check-reset-rtl check-reset-gates
 
 check-reset-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset
-	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl $(if $(RESET_SWAP),--swap $(RESET_SWAP)) \
-	  --bench tb/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/rtl.f
+	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl --design $(CHECK_DESIGN) $(if $(RESET_SWAP),--swap $(RESET_SWAP)) \
+	  --bench $(CHECK_TB)/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/rtl.f
 	$(CHECK_SCRIPTS)/run_logged.sh "reset (RTL)" $(CHECKS_DIR)/reset/rtl.log \
 	  $(call sim_run,reset_check_tb,$(CHECKS_DIR)/reset/rtl.f,)
 
 check-reset-gates: $(RESET_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/reset
-	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(RESET_NETLIST) --cells $(CHECK_CELLS) \
-	  --bench tb/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/gates.f
+	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(RESET_NETLIST) --design $(CHECK_DESIGN) --cells $(CHECK_CELLS) \
+	  --bench $(CHECK_TB)/checks/reset_check_tb.sv --out $(CHECKS_DIR)/reset/gates.f
 	$(CHECK_SCRIPTS)/run_logged.sh "reset ($(RESET_NETLIST))" $(CHECKS_DIR)/reset/gates.log \
 	  $(call sim_run,reset_check_tb,$(CHECKS_DIR)/reset/gates.f,$(SIM_NETLIST))
 
@@ -68,8 +70,8 @@ BENCH_SWAP ?=
 
 check-bench-rtl:
 	@mkdir -p $(CHECKS_DIR)/bench
-	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl $(if $(BENCH_SWAP),--swap $(BENCH_SWAP)) \
-	  --bench tb/willamette_etx_tb.sv --out $(CHECKS_DIR)/bench/rtl.f
+	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl --design $(CHECK_DESIGN) $(if $(BENCH_SWAP),--swap $(BENCH_SWAP)) \
+	  --bench $(CHECK_TB)/willamette_etx_tb.sv --out $(CHECKS_DIR)/bench/rtl.f
 	@$(call sim_run,willamette_etx_tb,$(CHECKS_DIR)/bench/rtl.f,$(BENCH_RUN) +period_ns=1.25) \
 	  > $(CHECKS_DIR)/bench/rtl.log 2>&1; status=$$?; \
 	  errors=$$(grep -c -E '^(ERROR|BENCH FAIL)' $(CHECKS_DIR)/bench/rtl.log); \
@@ -89,8 +91,8 @@ check-scan: $(or $(SCAN_NETLIST),$(LAYOUT_DEF)) $(SCAN_CHAINS)
 	$(if $(SCAN_NETLIST),,$(call netlist_of,$(LAYOUT_DEF),$(SCAN_GATES)))
 	python3 $(CHECK_SCRIPTS)/scan_plan.py --chains $(SCAN_CHAINS) --netlist $(SCAN_GATES) \
 	  --out $(SCAN_DIR)/chains.args
-	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(SCAN_GATES) --cells $(CHECK_CELLS) \
-	  --bench tb/checks/scan_shift_tb.sv --out $(SCAN_DIR)/files.f
+	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(SCAN_GATES) --design $(CHECK_DESIGN) --cells $(CHECK_CELLS) \
+	  --bench $(CHECK_TB)/checks/scan_shift_tb.sv --out $(SCAN_DIR)/files.f
 	$(CHECK_SCRIPTS)/run_logged.sh "scan ($(or $(SCAN_NETLIST),$(LAYOUT_DEF)))" $(SCAN_DIR)/shift.log \
 	  $(call sim_run,scan_shift_tb,$(SCAN_DIR)/files.f,$(SIM_NETLIST) $(call sim_arguments,$(SCAN_DIR)/chains.args))
 
@@ -113,7 +115,7 @@ report-clock: $(CLOCK_DEF)
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_NETLIST = $(if $(filter %.def,$(POWER_LAYOUT)),$(POWER_DIR)/netlist.v,$(POWER_LAYOUT))
 POWER_CASES = $(foreach run,$(POWER_RUNS),$(wildcard tests/cases/$(run)/*.hex))
-POWER_SOURCES = tb/willamette_etx_tb.sv $(POWER_CASES) $(wildcard rtl/macro_models/*.v) \
+POWER_SOURCES = $(CHECK_TB)/willamette_etx_tb.sv $(POWER_CASES) $(wildcard rtl/macro_models/*.v) \
   $(CHECK_SCRIPTS)/power.tcl $(CHECK_SCRIPTS)/sim_files.py $(CHECK_SCRIPTS)/bench_window.py tools/checks.mk
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
@@ -132,8 +134,8 @@ $(POWER_DIR)/netlist.v: $(POWER_DIR)/inputs
 	$(call netlist_of,$(POWER_LAYOUT),$@)
 
 $(POWER_DIR)/files.f: $(POWER_DIR)/inputs $(POWER_NETLIST)
-	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(POWER_NETLIST) --cells $(CHECK_CELLS) \
-	  --bench tb/willamette_etx_tb.sv --out $@
+	python3 $(CHECK_SCRIPTS)/sim_files.py --netlist $(POWER_NETLIST) --design $(CHECK_DESIGN) --cells $(CHECK_CELLS) \
+	  --bench $(CHECK_TB)/willamette_etx_tb.sv --out $@
 
 $(POWER_DIR)/%.window: $(POWER_DIR)/files.f
 	$(call sim_run,willamette_etx_tb,$<,$(SIM_NETLIST) +test=$* +period_ns=1.25) > $(POWER_DIR)/$*.bench.log 2>&1 \

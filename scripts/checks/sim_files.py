@@ -74,10 +74,11 @@ def main():
                         help="an RTL file and the copy that takes its place")
     parser.add_argument("--cells", help="folder for the LVT and SLVT model copies of a netlist run")
     parser.add_argument("--bench", nargs="+", required=True, help="bench files, last")
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / options.design).read_text())
     folder = kit_cell_dir()
 
     swaps = {}
