@@ -82,37 +82,3 @@ $(VIEW_CORNER_FILES): $(VIEWS_DIR)/willamette_etx.lef
 $(VIEWS_DIR)/willamette_etx_%.sdc: $(VIEWS_DIR)/willamette_etx.lef
 	VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/logs/views_$*.log; exit 1; }
-
-# Trial metal-only change on the final layout. TRIAL_ECO_START and
-# TRIAL_ECO_DIR point the stage at a saved copy of a layout instead.
-TRIAL_ECO_START ?= $(PNR_DIR)/10_final.odb
-TRIAL_ECO_DIR ?= $(BUILD)/trial_eco
-trial_eco_INPUTS = $(BACKEND_COMMON) flow/trial_eco.tcl $(TRIAL_ECO_START)
-trial_eco_gds_INPUTS = flow/gds.py $(TRIAL_ECO_DIR)/10_final.def
-$(STAMP_DIR)/trial_eco.inputs: $(TRIAL_ECO_START)
-$(STAMP_DIR)/trial_eco_gds.inputs: $(TRIAL_ECO_DIR)/10_final.def
-
-.PHONY: trial-eco
-trial-eco: $(TRIAL_ECO_DIR)/10_final.gds
-
-$(TRIAL_ECO_DIR)/10_final.odb: $(STAMP_DIR)/trial_eco.inputs
-	@mkdir -p $(TRIAL_ECO_DIR)/logs
-	ECO_START=$(abspath $(TRIAL_ECO_START)) ECO_RESULTS=$(abspath $(TRIAL_ECO_DIR)) $(PNR_RUN) flow/trial_eco.tcl \
-	  > $(TRIAL_ECO_DIR)/logs/11_trial_eco.log 2>&1 || { tail -30 $(TRIAL_ECO_DIR)/logs/11_trial_eco.log; exit 1; }
-	@grep '^ECO:' $(TRIAL_ECO_DIR)/logs/11_trial_eco.log
-	@cat $(TRIAL_ECO_DIR)/reports/eco_figures.rpt
-
-$(TRIAL_ECO_DIR)/10_final.def $(TRIAL_ECO_DIR)/10_final.v $(TRIAL_ECO_DIR)/10_final.spef: $(TRIAL_ECO_DIR)/10_final.odb
-
-$(TRIAL_ECO_DIR)/10_final.gds: $(STAMP_DIR)/trial_eco_gds.inputs
-	$(PYTHON_EXE) flow/gds.py --def $(TRIAL_ECO_DIR)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --allow-empty 'fake.*' \
-	  --out $@.part > $(TRIAL_ECO_DIR)/logs/11_trial_gds.log 2>&1 || { tail -30 $(TRIAL_ECO_DIR)/logs/11_trial_gds.log; exit 1; }
-	mv $@.part $@
-	@tail -1 $(TRIAL_ECO_DIR)/logs/11_trial_gds.log
-
-# The trial against the layout it starts from, by sign-off's frozen check
-# with the base layers, pins and outline held (signoff/trial_eco.toml)
-.PHONY: trial-eco-frozen
-trial-eco-frozen: $(TRIAL_ECO_DIR)/10_final.gds
-	signoff run signoff/trial_eco.toml --only frozen -D layout=$(TRIAL_ECO_DIR) --out $(TRIAL_ECO_DIR)/signoff
