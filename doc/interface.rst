@@ -339,6 +339,9 @@ BRIDGE_STATUS by the register reset only.
 Register map
 ------------
 
+The map below is that of release 1.2. Release 1.1 differs from it only in
+REVISION and CONTROL[1].
+
 .. list-table::
    :header-rows: 1
    :widths: 16 22 12 16 34
@@ -351,10 +354,10 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4554_5811
-     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x11 in
-       release 1.1 ("willamette-etx specification", section "ID and
-       revision")
+     - 0x4554_5812
+     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x12 in
+       release 1.2 and 0x11 in release 1.1 ("willamette-etx
+       specification", section "ID and revision")
    * - 0x0004
      - CONFIG
      - RO
@@ -364,7 +367,7 @@ Register map
      - CONTROL
      - WO, reads 0
      - 0
-     - [0] COUNTER_CLEAR, writing 1 clears all counters
+     - see below
    * - 0x000C
      - STATUS
      - RO
@@ -469,6 +472,38 @@ CONFIG fields:
    * - [31:16]
      - largest picture width in macroblocks, 256
 
+CONTROL fields. Writing 1 to a bit starts its clear, and writing 0 does
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Bit
+     - Name
+     - Writing 1
+   * - [0]
+     - COUNTER_CLEAR
+     - clears every error counter and lane counter
+   * - [1]
+     - ERROR_COUNTER_CLEAR
+     - clears the six error counters, CNT_BAD_LANE to CNT_PASS_THROUGH, and
+       no lane counter
+   * - [31:2]
+     -
+     - must be written as 0. The block ignores them.
+
+Release 1.1 ignores CONTROL[1]. On a part whose REVISION (ID[7:0]) reads
+0x11, a write of 2 therefore does nothing, and the only clear is
+COUNTER_CLEAR, which also clears the lane counters. Software reads REVISION
+before it uses ERROR_COUNTER_CLEAR.
+
+A driver written for release 1.1 may have written ones to CONTROL[31:1]
+without effect. On release 1.2 such a write clears the error counters
+whenever bit 1 is set. For example, 0xFFFF_FFFE does nothing on release 1.1
+but clears the six error counters on release 1.2, while 0xFFFF_FFFC does
+nothing on either.
+
 STATUS fields:
 
 .. list-table::
@@ -572,9 +607,14 @@ lane counters are defined here.
        cut short by a slice data error counts if its mb_type was coded.
 
 Writing 1 to CONTROL.COUNTER_CLEAR clears all error counters and lane
-counters. It clears no flag. A read that starts after the write's ``reg_ack``
-has risen returns the cleared value plus whatever was counted since. The core
-reset also clears all counters, and the register reset clears none.
+counters. Writing 1 to CONTROL.ERROR_COUNTER_CLEAR clears only the six error
+counters, so a performance monitor can keep LANE_BINS and LANE_BUSY running
+while the error handler clears its counts. Neither bit clears a flag. The
+clear takes two ``clk`` cycles for COUNTER_CLEAR and one for
+ERROR_COUNTER_CLEAR, and it ends before the write's ``reg_ack`` rises. A read
+that starts after the write's ``reg_ack`` has risen therefore returns the
+cleared value plus whatever was counted since. The core reset also clears all
+counters, and the register reset clears none.
 
 The testbench's figure ``lane_bin_rate`` is the lowest over the lanes of
 LANE_BINS divided by LANE_BUSY, printed as ``FIGURE lane_bin_rate`` in the
@@ -622,11 +662,27 @@ Counters and flags
    * - a counter read and an increment of that counter
      - the read returns the value at one ``clk`` edge, old or new, and the
        order is free
-   * - a counter clear and an increment
+   * - a clear by either CONTROL bit and an increment of a counter that it
+       clears
      - the clear wins, and that increment is lost
-   * - a counter read and a clear
+   * - a clear by either CONTROL bit and an event that sets a flag
+     - the flag is set, also when the event's increment is lost to the clear
+   * - a clear by ERROR_COUNTER_CLEAR and an increment of a lane counter
+     - the lane counter counts it, since the clear does not touch it
+   * - a write of 3 to CONTROL
+     - the same outcome as a write of 1 on both revisions, every counter
+       cleared and no flag. On release 1.2 the error counters are held at 0
+       for three ``clk`` cycles, the one of ERROR_COUNTER_CLEAR followed by
+       the two of COUNTER_CLEAR, and an error counter increment in any of
+       them is lost.
+   * - a counter read or an ERROR_FLAGS write and a clear by either CONTROL
+       bit
      - cannot meet, since the port carries one access at a time and a clear
-       ends long before the next access reaches the core
+       ends before the write's ``reg_ack`` rises
+   * - access that starts in the first ``reg_clk`` cycle after a CONTROL
+       write's ``reg_ack`` falls
+     - runs normally. A counter read returns the cleared value plus whatever
+       was counted since, and another CONTROL write clears again.
    * - a read of LANE_BINS and of LANE_BUSY
      - two accesses, not taken at one edge, so a pair read for a ratio should
        be taken while the lane is idle
@@ -675,10 +731,22 @@ Register access and resets
        execute an aborted access after the reset. If it had executed a write
        before the reset, the reset has cleared what it changed, so an aborted
        write leaves no effect.
+   * - core reset during a CONTROL write
+     - the access ends as in the row above. The reset clears every counter
+       and flag, so the outcome is the same whether or not the core had
+       executed the write. An aborted write is not executed later, so events
+       counted after the reset are kept.
    * - any access while the register port is in reset
      - ``reg_ack`` stays 0 and the bridge returns to idle. A read in flight is
        lost, and a write in flight may or may not take effect. The register
        reset itself changes no core register, counter or flag.
+   * - register reset during a CONTROL write
+     - the clear may or may not take place, as for any write in flight. A
+       write of 2 leaves the lane counters and the flags unchanged either
+       way. Software that needs the clear writes CONTROL again once the port
+       is out of reset, which loses only the counts made in between. A
+       master that holds ``reg_req`` through the reset has its write run
+       again, so the clear then takes place, possibly twice.
    * - access that starts in the first ``reg_clk`` cycle after ``reg_rst_n``
        rises
      - ``reg_ack`` stays 0 for the two edges that the reset synchronizer

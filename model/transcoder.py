@@ -8,6 +8,13 @@ CHANNELS = 64
 START_CODE = b"\x00\x00\x00\x01"
 WORD_MASK = 0xFFFFFFFF
 
+# ID register and the CONTROL bits that each revision acts on
+ID_NAME = 0x455458
+COUNTER_CLEAR = 0
+ERROR_COUNTER_CLEAR = 1
+CONTROL_BITS = {0x11: 1 << COUNTER_CLEAR,
+                0x12: 1 << COUNTER_CLEAR | 1 << ERROR_COUNTER_CLEAR}
+
 # ERROR_FLAGS bits
 BAD_LANE = 0
 CHANNEL_SWITCH = 1
@@ -31,6 +38,34 @@ class TranscodeResult:
         self.pass_through = 0
         self.error_flags = 0
         self.flagged = 0
+
+    def clear_error_counters(self):
+        self.bad_lane = 0
+        self.channel_switch = 0
+        self.bad_start_code = 0
+        self.slice_dropped = 0
+        self.slice_data_error = 0
+        self.pass_through = 0
+
+    def clear_lane_counters(self):
+        # LANE_BUSY is not modelled
+        for lane in self.lanes:
+            lane.back.bin_count = 0
+            lane.back.mb_count = 0
+            lane.nal_count = 0
+
+    def write_control(self, value, revision):
+        """Apply a write of `value` to CONTROL on a part of `revision`.
+
+        Bits that the revision does not act on are ignored, and no write
+        touches ERROR_FLAGS or the flagged channels.
+        """
+        value &= _control_bits(revision)
+        if value >> COUNTER_CLEAR & 1:
+            self.clear_error_counters()
+            self.clear_lane_counters()
+        elif value >> ERROR_COUNTER_CLEAR & 1:
+            self.clear_error_counters()
 
     def per_channel(self):
         """{channel: [packet bytes, ...]} in each channel's order."""
@@ -69,6 +104,18 @@ class TranscodeResult:
             words.append(0x200)
         words.append(0x300)
         return words
+
+
+def _control_bits(revision):
+    if revision not in CONTROL_BITS:
+        raise ValueError(f"unknown revision {revision:#04x}")
+    return CONTROL_BITS[revision]
+
+
+def id_word(revision):
+    """The value that ID reads on a part of `revision`."""
+    _control_bits(revision)
+    return ID_NAME << 8 | revision
 
 
 def transcode_packets(packets, lanes=3):
