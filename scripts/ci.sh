@@ -34,7 +34,11 @@ signoff_step() {
 step signoff_function signoff_step build/ci/signoff_function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step model_tests make model-tests
 step unit_benches make unit-tests
-step bench_check_cases make checks-test CHECK_CASES="$(ls tests/cases/checks/gate_*.case tests/cases/checks/power_window_*.case tests/cases/checks/revision_*.case | tr '\n' ' ')"
+step revision_patch make eco-src
+step revision_bench make check-bench-rtl BENCH_RUN="+test=error_clear" CHECK_DESIGN=build/eco/src/design.json \
+  CHECK_TB=build/eco/src/tb CHECKS_DIR=build/ci/revision_bench
+step revision_unit_benches make eco-unit-tests
+step bench_check_cases make checks-test CHECK_CASES="$(ls tests/cases/checks/gate_*.case tests/cases/checks/power_window_*.case tests/cases/checks/revision_*.case tests/cases/checks/error_clear_*.case | tr '\n' ' ')"
 step flow_to_placement make flow-ci
 step equivalence make equivalence
 step signoff_early signoff_step build/ci/signoff_early --early build/pnr/6_place.def
