@@ -62,8 +62,9 @@ model-tests:
 	python3 -m pytest -q tests/model tests/test_streams.py
 
 # Sign-off rebuilds everything first, then runs the sign-off command and
-# our own checks on release 1.1's layout and on the metal revision's
-signoff: all checks signoff-run eco-checks eco-check-views eco-signoff-run
+# our own checks on release 1.1's layout and on the metal revision's, one
+# sign-off run at a time
+signoff: all checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-signoff-run
 
 # SIGNOFF_FLAGS adds options, such as --record or --release
 signoff-run:
