@@ -1,10 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -105,6 +105,7 @@
+@@ -104,7 +104,7 @@
+    "+test=p_slices",
     "+test=wide",
     "+test=errors",
-    "+test=registers",
-+   "+test=error_clear",
+-   "+test=registers",
++   "+test=registers +then=error_clear",
     "+test=backpressure +seed=1",
     "+test=backpressure +seed=2 +case=wide",
     "+test=backpressure +seed=3 +case=errors",
@@ -159,17 +160,27 @@
  
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -86,6 +86,9 @@
+@@ -39,6 +39,9 @@
+ looked up in tests/cases/, a path containing a slash is taken as it is), and
+ ``+period_ns=T`` sets the core clock (1.25 ns by default). The register clock
+ runs at 10.006 ns, so that its edges drift across the core clock's phases.
++``+then=error_clear`` runs the ``error_clear`` run after the chosen one, from
++a new reset of both ports; sign-off's list of runs has room for 12, so the
++list below runs it after ``registers``.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -86,6 +89,9 @@
         are ignored, STATUS polled during traffic, the bench's own link errors
         (bad lane, bad start code, channel switch), COUNTER_CLEAR, and
         ERROR_FLAGS cleared one bit at a time
-+   * - ``+test=error_clear``
++   * - ``+test=error_clear``, or ``+then=error_clear`` after ``registers``
 +     - errors
 +     - see below
     * - ``+test=backpressure +seed=1``
       - p_slices
       - random gaps on the input, random and long stalls of ``m_axis_tready``,
-@@ -128,6 +131,41 @@
+@@ -128,6 +134,41 @@
     each followed by a read in the first cycle after the reset ends. The
     second case's counters must come out untouched.
  
@@ -211,7 +222,7 @@
  Figures
  -------
  
-@@ -136,6 +174,10 @@
+@@ -136,6 +177,10 @@
  ``idle`` runs print ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``,
  the stretch of the run whose activity gives that run's power: from the first
  input beat to the last output beat, and for ``idle`` the quiet cycles.
@@ -222,7 +233,7 @@
  
  Case files
  ----------
-@@ -157,7 +199,8 @@
+@@ -157,7 +202,8 @@
        --top-module willamette_etx_tb -o tb FILES
      obj_dir/tb +test=workload +period_ns=1.25
  
@@ -801,7 +812,7 @@
        default: case_name = "";
      endcase
      second_case_name = "p_slices";
-@@ -1753,6 +2160,7 @@
+@@ -1753,9 +2160,23 @@
        "errors": run_errors();
        "registers": run_registers();
        "resets": run_resets();
@@ -809,3 +820,19 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
++    // A second run after the first, from a new reset of both ports, so
++    // that the bench's list of runs stays within its limit
++    if ($value$plusargs("then=%s", test_name)) begin
++      $display("then test %s", test_name);
++      case (test_name)
++        "error_clear": begin
++          case_name = "errors";
++          run_error_clear();
++        end
++        default: fail($sformatf("unknown second test %s", test_name));
++      endcase
++    end
++
+     $display("%0d output bytes", output_bytes);
+     $display("FIGURE cycles %0d", longint'($realtime / core_period_ns));
+     $display("BENCH PASS");
