@@ -391,3 +391,64 @@ pictures.
        repeated on release 1.1's layout.
      - ``make check-views`` and its broken copies; doc/integration.rst
        names the run.
+
+The plan of the metal revision 0x12 (CONTROL[1] clears the error counters,
+made in metal on release 1.1's base layers) was reviewed before the change
+was made, in the same way. Its four findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Release 1.1's ``registers`` run writes 0xFFFF_FFFE to CONTROL and
+       expects the error counts unchanged, and several runs expect revision
+       0x11, so on 0x12 they fail. A release 1.1 driver that writes ones to
+       CONTROL[31:1] loses its error counts on 0x12.
+     - serious
+     - The patch in eco/ changes the runs that 1.1's behaviour fixed:
+       ``registers``, ``resets`` and the ``tb_registers`` unit bench expect
+       revision 0x12, and the write that shows CONTROL's other bits doing
+       nothing is 0xFFFF_FFFC. The interface marks CONTROL[31:2] write-0 and
+       says what a 1.1 driver sees (interface, section "Register map").
+     - The patched ``registers`` and ``resets`` runs and ``tb_registers``,
+       in CI and in the revision's sign-off bench and gate-level runs.
+   * - M2
+     - Rebuilding the cones of every register whose next state changes
+       touches all 192 error counter bits, whose incrementers need more XOR
+       cells than the die's spares hold.
+     - serious
+     - The change is cut at nets. The old clear's tree reaches one gate that
+       feeds the error counters alone (the NOR of the clear and the core
+       reset), and only that gate's clear input moves to the new clear, so
+       no counter bit's logic changes.
+     - ``make metal-eco`` (the stage finds the pin by query and stops if a
+       gate mixes error counters with other loads), sign-off ``equiv``
+       against the patched netlist, and the run record's count of moved
+       loads (run record "Metal revision 0x12 and release 1.2").
+   * - M3
+     - A spare flop with its scan enable tied low takes its D input during
+       shift from register-port flops that shift too: a crossing without a
+       synchronizer in shift mode, and a register outside full scan.
+     - serious
+     - The spare flop is spliced by the same metal change into a core-clock
+       chain between two neighbours on the register block's gated clock,
+       with its scan enable on the scan enable net, never into the register
+       clock's chain.
+     - Sign-off ``crossings`` in both modes and the scan shift simulation
+       on the revision's netlist (``make eco-checks``), with the revision's
+       scan description.
+   * - M4
+     - A gate-enable term and a second pulse flop would serve no function:
+       the register block's gate is already open while ``core_ack`` is high.
+     - minor
+     - One flop and no enable term. An assertion in the patch holds the
+       register block's gate open in every cycle in which the error clear
+       pulse is high.
+     - Sign-off ``equiv``, the assertion ``error_clear_gate_open`` in every
+       bench run, and the ``error_clear`` run's write with the units idle.

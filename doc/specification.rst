@@ -771,7 +771,7 @@ Registers
 
 The register port is a four-phase request and acknowledge port with a 16-bit
 byte address and 32-bit data. The map holds an ID, a configuration word
-(``LANES``, 64 channels, 256 macroblocks of width), a counter clear, status,
+(``LANES``, 64 channels, 256 macroblocks of width), the counter clears, status,
 six sticky error flags, six event counters, per-channel out-of-scope flags,
 four counters per lane, and the bridge's status. All of it, with access
 types, reset values and the counter rules, is in "willamette-etx interface",
@@ -785,7 +785,9 @@ the letters "ETX" in ASCII. REVISION, bits [7:0], tells software which masks
 the part was made from. Its high nibble counts the sets of base layers and its
 low nibble the metal revisions on that set, starting at 1. Release 1.1 brings
 the second set of base layers and reads 0x11, so ID reads 0x4554_5811.
-Releases 1.0 and 1.0.1 share the first set and read 0x01.
+Release 1.2 is the first metal revision on that set and reads 0x12 (section
+"Metal revisions"). Releases 1.0 and 1.0.1 share the first set and read
+0x01.
 
 REVISION can be changed in metal alone. Each bit has a tie-high cell
 (``u_bitN_hi``) and a tie-low cell (``u_bitN_lo``) side by side in
@@ -995,6 +997,96 @@ flop of its band and ``SE`` on ``scan_en``, for one more shift cycle.
 The revision field's sixteen tie cells (section "ID and revision") stand as
 eight pairs in two rows at the register block's centroid, placed by the same
 script, fixed and kept from repair.
+
+Metal revisions
+===============
+
+Once the base layers are made, a change of function is made on the last
+released layout with signal metal and vias only. Release 1.2 is the first:
+CONTROL[1] (ERROR_COUNTER_CLEAR) clears the six error counters and leaves the
+lane counters and the flags alone ("willamette-etx interface", section
+"Register map"), and REVISION reads 0x12.
+
+How 0x12 is built
+-----------------
+
+In the RTL the change is one flop beside ``clear_start`` in the register
+block, ``error_clear_start``, which takes a CONTROL write's data bit 1 as
+``clear_start`` takes bit 0. Its one-cycle pulse is ORed with the old
+two-cycle ``counter_clear`` once, in the register block, and that OR clears
+the dispatcher's three error counters and the event counters' three. The
+lane counters and the lane gates keep ``counter_clear``. The event counters
+run on the register block's gated clock, whose gate is open in the pulse's
+cycle because ``core_ack`` is high then, so the change needs no enable term
+(an assertion in the patch holds this).
+
+In release 1.1's netlist the same change is cut at nets, not at registers.
+The old clear's tree (the flop's QN, a buffer and an inverter, eight pins in
+all) reaches the error counters through a single NOR2 that merges the clear
+with the core reset, and everything behind that gate feeds error counters
+alone. Only that gate's clear input moves to the new clear, so none of the
+192 counter bits' logic changes. The new logic takes eleven spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Spares
+     - Island
+     - Function
+   * - 1 ``SDFHx1`` flop
+     - spare_07
+     - ``error_clear_start``, moved by its ``CLK`` pin from lane 0's gated
+       clock to the leaf net of ``clear_start`` under the register block's
+       gate
+   * - 3 NAND2, 2 NOR2, 1 AOI21, 1 inverter
+     - spare_07
+     - its D input: the AND of the six terms of ``clear_start``'s input
+       (write, address decode, answer, armed, upper address bits zero, not in
+       reset) with data bit 1. The AOI21 serves as a NAND2 with its B input
+       left on the tie-low net.
+   * - 1 NAND2
+     - spare_21
+     - the OR of the two clears, from the two flops' QN outputs, beside the
+       NOR2 that it feeds
+
+No tie-high cell is used: a spare whose only pin is open counts as an added
+cell at sign-off once it is connected. The new flop joins a core-clock scan
+chain between two neighbours on the same leaf clock (``core_ack`` and
+``error_clear[5]``), with its scan enable on the neighbour's scan enable
+net, so it is in full scan and no crossing appears in shift mode. Revision
+bits 0 and 1 move to their other tie cells.
+
+How a metal revision is made
+----------------------------
+
+#. Write the change as a patch in eco/ against release 1.1's RTL and benches,
+   including every bench run whose expectation the change moves, and a bench
+   case of the new behaviour that fails on the released RTL (run in CI).
+   ``make eco-src`` applies it to a copy under build/eco/src, and
+   ``make eco-synth`` synthesizes the copy by the same script; that netlist
+   is the reference for equivalence.
+#. Extend flow/metal_eco.tcl, the stage that starts from the released final
+   database. It finds the nets to cut by query in the released netlist,
+   takes each spare nearest the cell that it drives, edits connections only,
+   moves the revision bits, and routes the touched nets incrementally to no
+   router violation. It stops if any cell was added, removed, moved or
+   resized, or if the revision does not read back.
+#. ``make eco`` streams the GDS and writes the hand-off views from the
+   revision's layout; ``make eco-timing`` times both layouts in both modes
+   at every corner, one session each; ``make eco-drc`` runs the router's
+   design-rule check on a box round every touched net and compares it with
+   the same boxes on the released layout.
+#. signoff/willamette_etx_eco.toml includes the block's limits unchanged
+   and holds a ``[frozen]`` table: ports, pins, pin order, outline and base
+   layers kept, and the layers above M7 held, so the change may use M1 to
+   M7 only. Its goals keep ``cells_added``, ``cells_removed``,
+   ``cells_resized`` and ``cells_moved`` at 0. ``make signoff`` builds the
+   released layout first, then the revision, and runs sign-off and the own
+   checks on both.
+
+A later revision on the same base layers starts from the last metal
+revision's database in the same way, and reads 0x13.
 
 Timing budgets
 ==============
