@@ -69,7 +69,8 @@ $(ECO_PNR_DIR)/10_final.gds: $(STAMP_DIR)/metal_eco_gds.inputs
 	@tail -1 $(ECO_PNR_DIR)/logs/11_gds.log
 
 # Timing of release 1.1's layout and of the revision's, by mode and corner,
-# each in a session of its own, with the twin flop's leaf net
+# each in a session of its own, with the twin flop's leaf net; the three
+# corners of one layout and mode run side by side
 ECO_TIMING_DIR = $(ECO_DIR)/timing
 ECO_TIMING_CORNERS = slow typical fast
 
@@ -85,8 +86,9 @@ eco-timing: $(ECO_PNR_DIR)/10_final.odb
 	        TIMING_LEAF=$$(cat $(ECO_PNR_DIR)/reports/eco_leaf.txt) TIMING_OUT=$(abspath $(ECO_TIMING_DIR))/$$name.txt \
 	        $(PNR_RUN) flow/eco_timing.tcl > $(ECO_TIMING_DIR)/$$name.log 2>&1 & \
 	    done; \
+	    wait; \
 	  done; \
-	done; wait
+	done
 	@for file in $(ECO_TIMING_DIR)/*.txt; do head -1 $$file; done
 	@test $$(ls $(ECO_TIMING_DIR)/*.txt | wc -l) -eq 12 || { echo "eco-timing: a session failed (logs in $(ECO_TIMING_DIR))"; exit 1; }
 
@@ -163,3 +165,20 @@ eco-drc-test: $(ECO_DRC_DIR)/summary.rpt
 	    echo "eco_drc fails $$case as expected: $$(grep -m1 -o '[0-9]* new markers' $$out/start.log)"; \
 	  fi; \
 	done
+
+# Pictures of the revision's nets over its layout, whole and zoomed to the
+# nets with 10 um round them. draw_die and label_die work in PNR_DIR, which
+# this target alone sets to the revision's.
+ECO_PICTURE_TITLE = metal revision 0x12: new nets (magenta) and rerouted nets (yellow)
+eco_picture_nets = PICTURE_NETS=$(abspath $(ECO_PNR_DIR)/reports/eco_nets.txt)
+
+.PHONY: eco-picture
+eco-picture: private PNR_DIR = $(ECO_PNR_DIR)
+eco-picture: $(ECO_PNR_DIR)/10_final.def
+	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
+	$(eco_picture_nets) $(call draw_die,metal_revision,10_final,none)
+	$(eco_picture_nets) PICTURE_ZOOM=10 $(call draw_die,metal_revision_zoom,10_final,none)
+	$(call label_die,metal_revision,--width 1000 --text 12 --dim 0.75 --islands --wires \
+	  --title "$(ECO_PICTURE_TITLE)" --out doc/metal_revision.png)
+	$(call label_die,metal_revision_zoom,--width 900 --text 12 --dim 0.9 --islands --wires \
+	  --title "$(ECO_PICTURE_TITLE)" --out doc/metal_revision_zoom.png)

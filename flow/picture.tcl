@@ -40,13 +40,62 @@ switch $heat_map {
   }
 }
 
-# The image spans the die exactly, so that flow/picture_labels.py can place
-# its labels by coordinates.
+# The image spans the die exactly, or the zoomed view that the marks give,
+# so that flow/picture_labels.py can place its labels by coordinates.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# Wires of the listed nets, one segment a line in um
+# The decoder gives 0 to 3 at the start of a path, 4 or 5 for a point and
+# 12 at the end. A via changes the layer, so it is read at every point.
+set wires {}
+if {[info exists ::env(PICTURE_NETS)]} {
+  set handle [open $::env(PICTURE_NETS)]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "picture: no net $name" }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set code [$decoder next]] != 12} {
+      if {$code <= 3} {
+        set last {}
+      } elseif {$code == 4 || $code == 5} {
+        set point [lmap value [$decoder getPoint] { expr {$value / double($dbu)} }]
+        if {[llength $last] && $point ne $last} {
+          lappend wires [list $name [[$decoder getLayer] getName] {*}$last {*}$point]
+        }
+        set last $point
+      }
+    }
+  }
+}
+
+# Zoomed view: the wires' bounding box and PICTURE_ZOOM um round it
+if {[info exists ::env(PICTURE_ZOOM)]} {
+  if {![llength $wires]} { error "picture: PICTURE_ZOOM needs the wires of PICTURE_NETS" }
+  set margin $::env(PICTURE_ZOOM)
+  set xs {}
+  set ys {}
+  foreach segment $wires {
+    lassign $segment name layer x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  lassign $area die_left die_bottom die_right die_top
+  set area [list [expr {max($die_left, [::tcl::mathfunc::min {*}$xs] - $margin)}] \
+    [expr {max($die_bottom, [::tcl::mathfunc::min {*}$ys] - $margin)}] \
+    [expr {min($die_right, [::tcl::mathfunc::max {*}$xs] + $margin)}] \
+    [expr {min($die_top, [::tcl::mathfunc::max {*}$ys] + $margin)}]]
+}
+
 set width 1200
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
@@ -89,6 +138,14 @@ if {[info exists ::env(PICTURE_MARKS)]} {
     foreach pin [$bterm getBPins] {
       puts $marks "pin [$bterm getName] [microns [$pin getBBox]]"
     }
+  }
+
+  if {[info exists ::env(PICTURE_ZOOM)]} {
+    puts $marks "view [join [lmap value $area { format %.3f $value }]]"
+  }
+  foreach segment $wires {
+    lassign $segment name layer x1 y1 x2 y2
+    puts $marks "wire $name $layer [format {%.3f %.3f %.3f %.3f} $x1 $y1 $x2 $y2]"
   }
   close $marks
 }

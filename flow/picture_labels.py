@@ -17,15 +17,22 @@ UNITS = {"coder": "coder", "neighbor": "neighbor", "rewriter": "rewriter", "in_f
 MEMORIES = {"ctx_ram": "contexts", "out_ram": "output", "line_ram": "line RAM", "param_ram": "parameters"}
 LANE_COLORS = (0x00E5FF, 0xFF5CFF, 0xFF6B6B, 0x9DFF9D)
 SHARED_COLOR = 0xFFFFFF
+# Wires of a metal revision: nets that it adds (eco_ names) and nets that it rerouted
+NEW_NET_PREFIX = "eco_"
+NEW_NET_COLOR = 0xFF00FF
+REROUTED_NET_COLOR = 0xFFFF00
 
 
 def read_marks(path):
-    marks = {"macro": [], "pin": [], "spare": []}
+    marks = {"macro": [], "pin": [], "spare": [], "wire": []}
     with open(path) as lines:
         for line in lines:
             kind, *fields = line.split()
+            if kind == "wire":
+                marks["wire"].append((fields[0], db.DEdge(*(float(value) for value in fields[-4:]))))
+                continue
             box = db.DBox(*(float(value) for value in fields[-4:]))
-            if kind in ("die", "notch"):
+            if kind in ("die", "notch", "view"):
                 marks[kind] = box
             elif kind in ("macro", "pin", "spare"):
                 marks[kind].append((fields[0], box))
@@ -57,6 +64,77 @@ def text(string, anchor, height, vertical=False):
     return region
 
 
+def tall(box, cap):
+    """A tall macro takes its label along its length."""
+    return box.height() > 1.5 * box.width() and box.height() > 12 * cap
+
+
+def macro_text(lines, centre, cap, vertical):
+    """The label's lines centred on centre, in two lines when vertical."""
+    if vertical and len(lines) > 2:
+        lines = [" ".join(lines[:-1]), lines[-1]]
+    step = 1.5 * cap
+    label = db.Region()
+    for number, line in enumerate(lines):
+        offset = (len(lines) - 1) / 2 * step - number * step
+        anchor = centre + (db.DVector(-offset, 0) if vertical else db.DVector(0, offset))
+        label += text(line, anchor, cap, vertical)
+    return label
+
+
+def plate_of(label, cap):
+    return label.bbox().to_dtype(0.001).enlarged(0.3 * cap, 0.3 * cap)
+
+
+def clear_of_wires(lines, box, cap, wires):
+    """The label where its plate covers the least wire length within box, turned only where that helps."""
+    best = None
+    for turned in (False, True):
+        label = macro_text(lines, box.center(), cap, tall(box, cap) != turned)
+        plate = plate_of(label, cap)
+        spans = []
+        for low, high, size in ((box.left, box.right, plate.width()), (box.bottom, box.top, plate.height())):
+            count = int((high - low - size) / cap)
+            if count > 0:
+                spans.append([(low + high) / 2] + [low + size / 2 + index * (high - low - size) / count
+                                                   for index in range(count + 1)])
+            else:
+                spans.append([(low + high) / 2])
+        for x in spans[0]:
+            for y in spans[1]:
+                shift = db.DVector(x, y) - db.DVector(box.center())
+                moved = plate.moved(shift)
+                covered = sum(piece.length() for piece in (wire.clipped(moved) for wire in wires) if piece)
+                key = (round(covered, 3), turned, shift.length())
+                if best is None or key < best[0]:
+                    best = (key, label.moved(round(shift.x * 1000), round(shift.y * 1000)))
+    return best[1]
+
+
+def text_width(string, cap):
+    return text(string, db.DPoint(0, 0), cap).bbox().width() / 1000
+
+
+def title_layout(title, room, cap):
+    """The title split after a colon, or else before a part in parentheses, and any line wider than room um
+    split again at the space nearest its middle."""
+    head, colon, tail = title.partition(": ")
+    if colon:
+        lines = [f"{head}:", tail]
+    else:
+        head, _, tail = title.partition(" (")
+        lines = [head] + ([f"({tail}"] if tail else [])
+    wrapped = []
+    for line in lines:
+        spaces = [index for index, char in enumerate(line) if char == " "]
+        if text_width(line, cap) > room and spaces:
+            middle = min(spaces, key=lambda index: abs(index - len(line) / 2))
+            wrapped += [line[:middle], line[middle + 1:]]
+        else:
+            wrapped.append(line)
+    return wrapped
+
+
 def nudge(box, inside, taken, gap):
     """The shift that moves box into inside and then clear of the boxes taken, sideways first."""
     shift = db.DVector(max(inside.left - box.left, 0) + min(inside.right - box.right, 0),
@@ -81,15 +159,31 @@ def main():
     parser.add_argument("--dim", type=float, default=0.35, help="brightness taken off the picture, 0 to 1")
     parser.add_argument("--spares", type=float, default=0,
                         help="marks each spare island and the square of this reach in um round it")
+    parser.add_argument("--wires", action="store_true",
+                        help=f"draws the wires in the marks, nets named {NEW_NET_PREFIX}* apart from the others")
+    parser.add_argument("--islands", action="store_true", help="outlines each spare island")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     marks = read_marks(args.marks)
     die = marks["die"]
-    # West and south margins of four cap heights hold the port labels.
-    um_per_px = 1.02 * die.width() / (args.width - 4 * args.text)
-    cap = args.text * um_per_px
-    scene = db.DBox(die.left - 4 * cap, die.bottom - 4 * cap, die.right + 0.02 * die.width(), die.top + 0.02 * die.height())
+    zoom = marks.get("view")
+    if zoom:
+        # The picture is the zoomed view, with a strip above it for the title.
+        um_per_px = zoom.width() / args.width
+        cap = args.text * um_per_px
+        room = zoom.width() - 2 * cap
+        title_lines = [args.title] if text_width(args.title, cap) <= room else title_layout(args.title, room, cap)
+        title_lines = [line for line in title_lines if line]
+        strip = (1.5 * len(title_lines) + 1) * cap if title_lines else 0
+        scene = db.DBox(zoom.left, zoom.bottom, zoom.right, zoom.top + strip)
+        shown = zoom
+    else:
+        # West and south margins of four cap heights hold the port labels.
+        um_per_px = 1.02 * die.width() / (args.width - 4 * args.text)
+        cap = args.text * um_per_px
+        scene = db.DBox(die.left - 4 * cap, die.bottom - 4 * cap, die.right + 0.02 * die.width(), die.top + 0.02 * die.height())
+        shown = die
     height_px = round(args.width * scene.height() / scene.width())
 
     view = lay.LayoutView()
@@ -118,7 +212,7 @@ def main():
     image = lay.Image(args.image)
     if not image.width():
         sys.exit(f"picture_labels: {args.image} holds no picture")
-    image.trans = db.DCplxTrans(die.width() / image.width(), 0, False, db.DVector(die.left, die.bottom))
+    image.trans = db.DCplxTrans(shown.width() / image.width(), 0, False, db.DVector(shown.left, shown.bottom))
     mapping = image.data_mapping
     mapping.brightness = -args.dim
     image.data_mapping = mapping
@@ -135,22 +229,19 @@ def main():
     plates = layer("plates", 0x000000, fill=True)
     taken = []
     for name, box in marks["macro"]:
+        if not box.overlaps(shown):
+            continue
         lines = macro_label(name)
         lane = re.search(r"gen_lane\\?\[(\d+)", name)
         color = LANE_COLORS[int(lane.group(1)) % len(LANE_COLORS)] if lane else SHARED_COLOR
         layer(f"macro {color}", color, width=2).insert(box)
-        # A tall macro takes its label along its length, in two lines.
-        vertical = box.height() > 1.5 * box.width() and box.height() > 12 * cap
-        if vertical and len(lines) > 2:
-            lines = [" ".join(lines[:-1]), lines[-1]]
-        step = 1.5 * cap
-        label = db.Region()
-        for number, line in enumerate(lines):
-            offset = (len(lines) - 1) / 2 * step - number * step
-            anchor = box.center() + (db.DVector(-offset, 0) if vertical else db.DVector(0, offset))
-            label += text(line, anchor, cap, vertical)
-        plate = label.bbox().to_dtype(0.001).enlarged(0.3 * cap, 0.3 * cap)
-        shift = nudge(plate, die.enlarged(-0.5 * cap, -0.5 * cap), taken, 0.3 * cap)
+        box = box & shown
+        if args.wires:
+            label = clear_of_wires(lines, box, cap, [edge for name, edge in marks["wire"]])
+        else:
+            label = macro_text(lines, box.center(), cap, tall(box, cap))
+        plate = plate_of(label, cap)
+        shift = nudge(plate, shown.enlarged(-0.5 * cap, -0.5 * cap), taken, 0.3 * cap)
         label.move(round(shift.x * 1000), round(shift.y * 1000))
         taken.append(plate.moved(shift))
         plates.insert(plate.moved(shift))
@@ -195,10 +286,29 @@ def main():
             reach.insert(diamond)
             islands.insert(db.DBox(centre.x - cap, centre.y - cap, centre.x + cap, centre.y + cap))
 
-    if args.title:
-        # A part in parentheses goes on a second line.
-        head, _, tail = args.title.partition(" (")
-        for number, line in enumerate([head] + ([f"({tail}"] if tail else [])):
+    # Spare islands as outlines at least two cap heights across, so that wires inside them stay visible
+    if args.islands:
+        if not marks["spare"]:
+            sys.exit(f"picture_labels: no spare island in {args.marks}")
+        outlines = layer("island outlines", 0x7CFC00, width=2)
+        for name, box in marks["spare"]:
+            outlines.insert(box.enlarged(max(cap - box.width() / 2, 0), max(cap - box.height() / 2, 0)))
+
+    # Wires, new nets over rerouted ones
+    if args.wires:
+        if not marks["wire"]:
+            sys.exit(f"picture_labels: no wire in {args.marks}")
+        rerouted = layer("rerouted nets", REROUTED_NET_COLOR, width=3)
+        new = layer("new nets", NEW_NET_COLOR, width=3)
+        for name, edge in marks["wire"]:
+            (new if name.startswith(NEW_NET_PREFIX) else rerouted).insert(edge)
+
+    if zoom:
+        for number, line in enumerate(title_lines):
+            anchor = db.DPoint(scene.center().x, scene.top - (1 + 1.5 * number) * cap)
+            layer("title", 0xDDDDDD, fill=True).insert(text(line, anchor, cap))
+    elif args.title:
+        for number, line in enumerate(title_layout(args.title, notch.width() - 2 * cap, cap)):
             anchor = notch.center() - db.DVector(0, (5 + 1.5 * number) * cap)
             layer("title", 0xDDDDDD, fill=True).insert(text(line, anchor, cap))
 
