@@ -464,6 +464,40 @@ each corner's SPEF, 118.48 pF of wire capacitance in each.
      - 135.15 ps
 
 
+Release 1.2: metal revision 0x12
+================================
+
+Release 1.2 is release 1.1's layout with one change in signal metal and
+vias (M1 to M7): CONTROL[1], ERROR_COUNTER_CLEAR, clears the six error
+counters and leaves the lane counters and the flags alone, and REVISION
+reads 0x12 (ID 0x4554_5812). The base layers, the power grid on M8 and M9,
+the pins and the outline are release 1.1's, so the chip's floorplan, bumps
+and supply connection stay as they are.
+
+Software tells the revisions apart by ID[7:0]: 0x11 ignores CONTROL[1], so a
+driver writes 2 only where it reads 0x12, and writes 1 to clear every
+counter on either. A driver written for release 1.1 that wrote ones to
+CONTROL[31:1] must write 0 there now, since on 0x12 such a write clears the
+error counts ("willamette-etx interface", section "Register map").
+
+``make`` builds release 1.1's layout first and then the revision's, whose
+views it writes to build/eco/pnr/views/ under the same names. Beside the
+function, the revision changes these points of the hand-off:
+
+* Scan chain 2 holds 3,307 flops instead of 3,306, with the new register
+  spliced in behind ``u_regs.core_ack``, and its output is inverted with
+  respect to its input. The revision's scan description is
+  build/eco/pnr/scan_chains.txt, and the longest chain now takes 3,307
+  shift cycles.
+* The abstract's 272 pins are release 1.1's. Its obstructions follow the
+  routed wires, so about 220 of their 120,700 rectangles, on M3 to M7 near
+  the register block, differ from release 1.1's.
+* The Liberty views are written from the revision's layout by the same
+  script and hold the same 264 tables. The largest difference from release
+  1.1's is 0.71 ps, in the output transition of ``scan_out[2]`` at the slow
+  corner, whose chain gained the flop (scripts/eco_liberty_diff.py, run by
+  ``make eco-check-views``).
+
 What was not checked
 ====================
 

@@ -128,6 +128,10 @@ eco-checks: eco
 
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory check-views $(ECO_CHECK_SETTINGS)
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/eco_liberty_diff.py $(VIEWS_DIR)/willamette_etx_$$corner.lib \
+	    $(ECO_VIEWS_DIR)/willamette_etx_$$corner.lib || exit 1; \
+	done
 
 # Sign-off of the revision under its own configuration
 eco-signoff-run:
