@@ -186,3 +186,17 @@ eco-picture: $(ECO_PNR_DIR)/10_final.def
 	  --title "$(ECO_PICTURE_TITLE)" --out doc/metal_revision.png)
 	$(call label_die,metal_revision_zoom,--width 900 --text 12 --dim 0.9 --islands --wires \
 	  --title "$(ECO_PICTURE_TITLE)" --out doc/metal_revision_zoom.png)
+
+# What the revision changed: registers and their sources in the two
+# synthesized and the two final netlists (scan pins left out of the
+# latter), and the layers whose shapes differ between the final DEFs
+.PHONY: eco-compare
+
+eco-compare: $(ECO_PNR_DIR)/10_final.odb $(ECO_SYNTH_DIR)/willamette_etx.v
+	{ echo "## synthesized netlists, release 1.1 and patched"; \
+	  python3 scripts/eco_netlist_diff.py $(SYNTH_DIR)/willamette_etx.v $(ECO_SYNTH_DIR)/willamette_etx.v; \
+	  echo "## final netlists, release 1.1 and revision, without SI and SE"; \
+	  python3 scripts/eco_netlist_diff.py --skip-pins SI,SE $(PNR_DIR)/10_final.v $(ECO_PNR_DIR)/10_final.v; \
+	  echo "## routing shapes of the final DEFs"; \
+	  python3 scripts/eco_layers.py $(PNR_DIR)/10_final.def $(ECO_PNR_DIR)/10_final.def; } > $(ECO_DIR)/compare.txt
+	cut -c1-200 $(ECO_DIR)/compare.txt
