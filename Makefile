@@ -64,7 +64,7 @@ model-tests:
 # Sign-off rebuilds everything first, then runs the sign-off command and
 # our own checks on release 1.1's layout and on the metal revision's, one
 # sign-off run at a time
-signoff: all checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare eco-signoff-run
+signoff: all checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare eco-signoff-run eco-drc-windows
 
 # SIGNOFF_FLAGS adds options, such as --record or --release
 signoff-run:

@@ -200,3 +200,11 @@ eco-compare: $(ECO_PNR_DIR)/10_final.odb $(ECO_SYNTH_DIR)/willamette_etx.v
 	  echo "## routing shapes of the final DEFs"; \
 	  python3 scripts/eco_layers.py $(PNR_DIR)/10_final.def $(ECO_PNR_DIR)/10_final.def; } > $(ECO_DIR)/compare.txt
 	cut -c1-200 $(ECO_DIR)/compare.txt
+
+# Which of sign-off's DRC windows hold the revision's wires, read from the
+# last sign-off run of the revision's configuration
+.PHONY: eco-drc-windows
+
+eco-drc-windows:
+	$(PYTHON_EXE) scripts/eco_drc_windows.py --windows $(BUILD)/signoff/willamette_etx_eco/drc \
+	  --def $(ECO_PNR_DIR)/10_final.def --nets $(ECO_PNR_DIR)/reports/eco_nets.txt | tee $(ECO_DIR)/drc_windows.txt
