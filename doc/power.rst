@@ -21,6 +21,15 @@ Release 1.0.1's figures are in that run record beside the new ones, and
 release 1.0's, whose full load left lane 1 idle for a third of the run, in
 the run record "Full load and release 1.0.1".
 
+Release 1.2, the metal revision 0x12 on release 1.1's layout, measures the
+same to the third digit: 33.466 mW of standard cells at full load, idle and
+one-lane shares of 5.7% and 60.1%, ``power_mw`` 63.91 and an IR drop of
+1.77% on VDD and 1.41% on VSS, at the same points (own checks in a clean
+checkout of commit ddc2c7b and the revision's whole sign-off run, run
+record "Metal revision 0x12 and release 1.2"). Its new flop and gates
+switch only on a CONTROL write, and the spare cells' share at full load is
+0.216 mW against 0.217 mW.
+
 
 How the figures are made
 ========================

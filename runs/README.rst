@@ -23,6 +23,7 @@ queue_decoded (RTL freeze)  GDS             +20.9 ps    0            +8.8 ps    
 closing (headers, hold 14)  GDS             +44.5 ps    0            +10.2 ps    2 tracks      0      18,675 um2    bff34a2
 context_grid (full load)    GDS             +35.1 ps    0            +8.7 ps     6 tracks      0      18,709 um2    815f91a
 spares_release_1_1          GDS             +36.8 ps    0            +8.9 ps     0             0      18,911 um2    25a3615
+metal_revision_1_2          metal ECO, GDS  +36.8 ps    0            +8.9 ps     ..            0      18,911 um2    92c9859
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -33,5 +34,13 @@ context_grid is the layout of release 1.0.1 in ``full_load_run.rst``, with
 its whole run and release run, and spares_release_1_1 that of release 1.1
 in ``spares_release_1_1.rst``, with its whole run, release run and the
 trial metal-only change (sign-off +49.1 ps setup and +9.0 ps hold).
-``signoff.csv`` is generated: the sign-off command writes it with
-``--record``, and the one committed is that of release 1.1's whole run.
+metal_revision_1_2 is release 1.1's layout with the metal revision 0x12
+(release 1.2), made by flow/metal_eco.tcl of commit 92c9859 and unchanged
+since; its record ``metal_revision_1_2.rst`` holds the stage, its checks,
+the revision's whole and release sign-off runs and the two releases side by
+side. Its figures are the flow's own timing on the layout tool's
+extraction; the stage routes only the touched nets, so there is no global
+route overflow to report. ``signoff.csv`` is generated: the sign-off
+command writes it with ``--record``. The rows of ``willamette_etx`` are
+those of release 1.1's whole run, and the rows of ``willamette_etx_eco``
+those of the revision's whole run.

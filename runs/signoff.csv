@@ -17,3 +17,22 @@ willamette_etx,setup_slack_ns,0.049147
 willamette_etx,synth_cells,114780
 willamette_etx,timed_endpoints,95162
 willamette_etx,wire_length_um,685742
+willamette_etx_eco,bench_cycles,90388
+willamette_etx_eco,bench_error_clear_gap_cycles,1
+willamette_etx_eco,bench_lane_bin_rate,0.9634
+willamette_etx_eco,bench_window_busy_pct,99.96
+willamette_etx_eco,bench_window_end_ns,107372
+willamette_etx_eco,bench_window_start_ns,1606.9
+willamette_etx_eco,cell_area_um2,18910.6
+willamette_etx_eco,core_area_um2,55522.6
+willamette_etx_eco,die_area_um2,56566
+willamette_etx_eco,excepted_endpoints,316
+willamette_etx_eco,exceptions,8
+willamette_etx_eco,hold_slack_ns,0.009071
+willamette_etx_eco,max_delays_ns,1.25
+willamette_etx_eco,period_ns,1.25
+willamette_etx_eco,power_mw,63.9055
+willamette_etx_eco,setup_slack_ns,0.049147
+willamette_etx_eco,synth_cells,114300
+willamette_etx_eco,timed_endpoints,95166
+willamette_etx_eco,wire_length_um,686049
