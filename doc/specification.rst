@@ -1025,7 +1025,7 @@ The old clear's tree (the flop's QN, a buffer and an inverter, eight pins in
 all) reaches the error counters through a single NOR2 that merges the clear
 with the core reset, and everything behind that gate feeds error counters
 alone. Only that gate's clear input moves to the new clear, so none of the
-192 counter bits' logic changes. The new logic takes eleven spares:
+192 counter bits' logic changes. The new logic takes nine spares:
 
 .. list-table::
    :header-rows: 1

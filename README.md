@@ -11,24 +11,39 @@ eight SRAM macros in an L-shaped outline.
 
 ![Routed layout: macros by lane and unit, pin edges and the notch](doc/layout.png)
 
-**Release 1.1.** The block is **signed off** with spare cells and a
-metal-programmable revision field, so that a fix after the masks are made
-costs metal masks only: `make signoff` from a clean checkout of commit
-25b0d30 (layout equal to that of commit 25a3615, which changed the flow
-last) gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable), and the project's own checks passed in
-the same run. The release run, `signoff run --release` on the same layout at commit
-28f43eb, which records the whole run, gave SIGNOFF PASS (29 checks passed,
-record included; frozen, antenna, rebuilt, levels and faults not
-applicable) with the same figures. Release 1.1 adds 46 islands of 35 spare
-cells over the whole core, every standard cell within 28.9 um of one, and
-drives the ID register's revision field (ID 0x4554_5811) from tie-cell
-pairs that a metal change can flip; a trial metal-only change on the routed
-layout passed sign-off's `frozen` check and ships nothing. The hand-off
-views were rebuilt and read back on this layout by `make check-views` (run
-record "Spare cells and release 1.1"; design review rows R3 and R4). A
-larger picture, the spare islands and the placement density and routing
-congestion maps are in doc/ (`make doc-pictures`).
+**Release 1.2** is release 1.1's layout with a change made in signal metal
+and vias only, as it would be once the base layers are made: CONTROL[1]
+(ERROR_COUNTER_CLEAR) clears the six error counters and leaves the lane
+counters and the flags alone, and ID reads 0x4554_5812. The change is a
+patch in eco/ applied to a copy of the RTL and benches, built by a stage on
+release 1.1's final database from nine spare cells (flow/metal_eco.tcl),
+and signed off under its own configuration, signoff/willamette_etx_eco.toml,
+which holds the same limits and a `[frozen]` table. Its whole run gave
+**SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels, faults and
+record not applicable) with no cell added, removed, moved or resized and
+V7, M8, V8 and M9 unchanged, on the layout that `make` builds at commit
+ddc2c7b. `make signoff` from a clean checkout of commit 307b1d9 with
+build/ empty then built both layouts again, byte for byte, passed the own
+checks on both, and gave SIGNOFF PASS on both configurations: 28 checks
+passed for release 1.1 and 29 for the revision, `record` among them with
+every figure within 2% of the whole runs. The release run on the
+revision's configuration, `signoff run --release`, gave SIGNOFF PASS with
+30 checks passed, `record` among them, on the same layout. The revision
+changed 13 masks (M1 to M7, V1 to V6). Run record "Metal revision 0x12 and
+release 1.2"; design review rows M1 to M4; the revision's nets are drawn in
+[doc/metal_revision.png](doc/metal_revision.png).
+
+**Release 1.1** (commit 27955f6, tag v1.1) stays signed off and buildable
+with its layout unchanged: `make` builds it first, and its final DEF is byte
+for byte that of its whole run (SHA-256 f9de489c1eeabdeb...). That whole
+run, `make signoff` from a clean checkout of commit 25b0d30, and its release
+run at commit 28f43eb gave SIGNOFF PASS (28 and 29 checks passed). Release
+1.1 added 46 islands of 35 spare cells over the whole core, every standard
+cell within 28.9 um of one, and the ID register's revision field from
+tie-cell pairs that a metal change can flip (run record "Spare cells and
+release 1.1"; design review rows R3 and R4). A larger picture, the spare
+islands and the placement density and routing congestion maps are in doc/
+(`make doc-pictures`).
 
 Release 1.0.1 (commit e12fb4f, layout of commit 815f91a) measured full load
 as the specification defines it, and release 1.0 (commit 19f35f8, layout of
@@ -44,41 +59,49 @@ RTL change followed, for review row C1 (slice headers of any length, commit
 8ff4670), release 1.0.1 added assertions only, which leave the
 synthesized netlist unchanged, and release 1.1 added the revision field's
 tie-cell wrapper (review row R3, commit 2626bf4); the outline did not move.
+Release 1.2's RTL change lives in eco/ as a patch, and rtl/ is release
+1.1's.
 
 Each figure below names the run it comes from; the runs are recorded in
-[runs/](runs/README.rst). "Whole run" is that `make signoff` (run record
-"Spare cells and release 1.1"), on the layout that `make` builds at commit
-25b0d30, and its own checks ran on the same layout; the release run gave
+[runs/](runs/README.rst). For release 1.2, "whole run" is the revision's
+whole sign-off run on the layout that `make` builds at commit ddc2c7b, and
+its own checks ran on the same layout in a clean checkout of that commit
+(run record "Metal revision 0x12 and release 1.2"). For release 1.1 it is
+release 1.1's `make signoff` on the layout that `make` builds at commit
+25b0d30 (run record "Spare cells and release 1.1"); the release runs gave
 the same figures. Figures that rest on the SRAM estimates (1.2 mW for each
 256-word macro and 0.6 mW for the others at 800 MHz, times their enable duty
 in the run; in sign-off's power and IR checks the kit's placeholder power
 plus those flat figures) are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at 800 MHz, SS | slack >= 0 | func +0.0491 ns, shift +0.3092 ns | whole run |
-| hold, SS, TT and FF | slack >= 0 | +0.0090 ns worst (FF); +0.0286 ns SS, +0.0150 ns TT | whole run |
-| clock slew, skew, port skew | 60 ps, sign-off limits | clock slew 37.4 ps, skew 16.5 ps, port skew 6.4 ps; all passed | whole run |
-| router violations, DRC, LVS | none | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.77%, VSS 1.41% (2.22% and 1.76% at 1.25x), at the context register files of lane 0 and lane 1 (estimate) | whole run |
-| RTL against the final netlist | proved | all seven items passed; 173 of 70,813 compare points by 20,000 random cycles | whole run |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9634 (`FIGURE lane_bin_rate`) | whole run, bench `workload` |
-| every lane busy at full load | >= 95% of the power window | 99.96% on each lane; window 98.70% of the loaded stretch | whole run, bench `workload` |
-| gate-level bench runs | all pass | 24 of 24 (synthesized and final netlists) | whole run |
-| coverage (lines, branches) | >= 90% | 98.1%, 96.3% | whole run |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | whole run |
-| SLVT share of cells | <= 28% | 2.3% | whole run, `make check-vt` |
-| idle standard-cell power | <= 15% of full load | 5.7% | whole run, `make check-power` |
-| one lane busy (two lanes) | <= 72% of full load | 60.1% (estimate) | whole run, `make check-power` |
-| total power at full load, TT | recorded | 63.9 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | whole run |
-| no SRAM enable on an idle lane | none in simulation | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
-| clock gates closed on idle units | as the specification's rule | RTL assertions on all 13 gates in every run; five check cases fail as expected | bench, CI |
-| starting utilization over the L | 53% | 52.9% at the floorplan, 58.6% placed (58.2% without the spare cells) | whole run, `make check-floorplan` |
-| die area | <= 56,570 um² (frozen outline) | 56,566 um² | whole run, `goals` |
-| above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | bench |
-| planned size | about 111,000 cells (corrected from the first synthesis; ceiling 100,000, size check 1.5 times) | 114,780 synthesized cells at two lanes, 23,207 of them registers | whole run, `size` |
-| spare cells | about 1% of standard-cell area, every cell within about 30 um of an island | 1,610 spare cells in 46 islands of 35 (201.9 um², 1.12% of the placed cell area), beside 129,079 placed design cells and 5,866 tap cells; farthest cell 28.9 um from an island. They are there so that a fix after tape-out needs metal masks only | whole run, `make check-floorplan` |
-| revision field | changeable by metal alone | ID 0x4554_5811; a trial metal change to 0x13 passed sign-off's `frozen` check (not released) | bench `registers`, trial change |
+| target | limit | release 1.2 | release 1.1 | run |
+|---|---|---|---|---|
+| setup at 800 MHz, SS | slack >= 0 | func +0.0491 ns, shift +0.2965 ns | func +0.0491 ns, shift +0.3092 ns | whole run |
+| hold, SS, TT and FF | slack >= 0 | +0.0091 ns worst (FF); +0.0287 ns SS, +0.0151 ns TT | +0.0090 ns worst (FF); +0.0286 ns SS, +0.0150 ns TT | whole run |
+| clock slew, skew, port skew | 60 ps, sign-off limits | 37.4 ps, 16.5 ps, 6.4 ps; all passed | 37.4 ps, 16.5 ps, 6.4 ps; all passed | whole run |
+| router violations, DRC, LVS | none | 0 router violations (6, 3, 2, 1, 0, 0 by pass in the metal stage); DRC 0 judged markers on 120 of 600 windows, and 0 new markers in boxes round all 28 touched nets; LVS passed | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run, `make eco-drc` |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.77%, VSS 1.41% (2.22% and 1.76% at 1.25x) (estimate) | the same (estimate) | whole run |
+| RTL against the final netlist | proved | all seven items passed; 184 of 70,816 compare points by 20,000 random cycles | all seven items passed; 173 of 70,813 points by random cycles | whole run |
+| final netlist against the synthesized one | proved | equal to the patched RTL's netlist | equal to release 1.1's | whole run, `equiv` |
+| metal-only change | no cell added, removed, resized or moved; power grid, pins and outline kept | 0, 0, 0, 0; ports, pins, pin order, outline, base layers and V7 to M9 unchanged; 26 nets rerouted | .. | whole run, `frozen`, `goals` |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9634 (`FIGURE lane_bin_rate`) | 0.9634 | whole run, bench `workload` |
+| every lane busy at full load | >= 95% of the power window | 99.96% on each lane | 99.96% on each lane; window 98.70% of the loaded stretch | whole run, bench `workload` |
+| gate-level bench runs | all pass | 24 of 24 (synthesized and final netlists), `error_clear` among them | 24 of 24 | whole run |
+| coverage (lines, branches) | >= 90% | 98.1%, 96.3% | 98.1%, 96.3% | whole run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | whole run |
+| SLVT share of cells | <= 28% | 2.3% | 2.3% | `make check-vt` |
+| idle standard-cell power | <= 15% of full load | 5.7% | 5.7% | `make check-power` |
+| one lane busy (two lanes) | <= 72% of full load | 60.1% (estimate) | 60.1% (estimate) | `make check-power` |
+| total power at full load, TT | recorded | 63.9 mW (estimate) | 63.9 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | whole run |
+| no SRAM enable on an idle lane | none in simulation | 0% duty in `idle` | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
+| clock gates closed on idle units | as the specification's rule | the same assertions, and one more holding the register block's gate open for the error clear | RTL assertions on all 13 gates in every run; five check cases fail as expected | bench, CI |
+| starting utilization over the L | 53% | release 1.1's placement | 52.9% at the floorplan, 58.6% placed (58.2% without the spare cells) | `make check-floorplan` |
+| die area | <= 56,570 um² (frozen outline) | 56,566 um² | 56,566 um² | whole run, `goals` |
+| above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | the same | bench |
+| planned size | about 111,000 cells (corrected from the first synthesis; ceiling 100,000, size check 1.5 times) | 114,300 cells in the patched netlist; the layout's cells are release 1.1's | 114,780 synthesized cells at two lanes, 23,207 of them registers | whole run, `size` |
+| spare cells | about 1% of standard-cell area, every cell within about 30 um of an island | 1,601 left free; 9 used (1 flop, 4 NAND2, 2 NOR2, 1 AOI21, 1 inverter), 8 of them in island spare_07 | 1,610 in 46 islands of 35 (201.9 um², 1.12% of the placed cell area); farthest cell 28.9 um from an island | `make metal-eco`, `make check-floorplan` |
+| revision field | changeable by metal alone | ID 0x4554_5812; bits 0 and 1 moved to their other tie cells | ID 0x4554_5811 | bench `registers`, `make metal-eco` |
+| error counter clear (CONTROL[1]) | as the interface specifies | `error_clear` passes on the patched RTL and both netlists, and fails on release 1.1's RTL as required | bit ignored | bench, CI |
 
 Power, IR drop and the hand-off views are described in
 [doc/power.rst](doc/power.rst) and [doc/integration.rst](doc/integration.rst).
@@ -100,10 +123,14 @@ Power, IR drop and the hand-off views are described in
   GATE.S.1 markers in the windows' margins only, in columns that start at
   the cut edge; the deck was not rerun on a wider cut to confirm that they
   are the cut's (run record "Full load and release 1.0.1").
-  Release 1.1's markers were not classed by place.
+  Release 1.1's markers were not classed by place, nor were release 1.2's,
+  whose stock markers number 3 more (115,841). Of release 1.2's 28 touched
+  nets, 16 have wires in a checked window; all 28 were checked by the
+  router's own check in a box round each, against the same boxes of
+  release 1.1.
 * The `rtl` check rests 173 of 70,813 compare points on 20,000 random
   cycles instead of a proof.
-* Hold slack is 9.0 ps at FF (7.4 ps in release 1.0.1), on a scan path between two counters (`u_dispatcher` into
+* Hold slack is 9.1 ps at FF (9.0 ps in release 1.1, 7.4 ps in release 1.0.1), on a scan path between two counters (`u_dispatcher` into
   `u_event_counters`); in release 1.0.1 it was a neighbor unit flop into
   lane 1's line SRAM, whose input needs 50 ps of hold. No ECO
   was run for it.
@@ -123,13 +150,29 @@ Power, IR drop and the hand-off views are described in
   chip-level LVS, since there is no chip netlist here, and the Liberty
   models were not compared with flat timing of the block inside a chip
   (doc/integration.rst).
-* The trial metal-only change was checked by sign-off's `frozen` check and
-  the flow's own timing only: its layout had no DRC run (the layout tool's
-  whole-die DRC ran out of memory) and its netlist was not simulated. The
-  spare mix has been used for one buffer, one flop and one inverter only.
-* The spare flops are off the scan chains (their inputs are tied), so a
-  fix that uses one leaves it untested by scan unless the same metal change
-  hooks it onto a chain (specification, section "Spare cells").
+* In a fresh clone, `signoff`'s `lock` item has no locked limits to
+  compare and is not applicable; `signoff lock` passes in the project's
+  checkout.
+* The `rtl` check of release 1.2 rested 184 of 70,816 compare points on
+  random cycles in the whole run and 198 of 70,899 in the clean
+  checkout's run of the same layout; the difference was not traced.
+* The box DRC of release 1.2 runs in the second layout tool (OpenROAD),
+  since the first one's check gave no marker on a copy with a deliberate
+  short (tools/README.rst); that check also marks the cells' own M1 shapes,
+  so it is judged against the same boxes of release 1.1.
+* The `error_clear` run does not show from the pins that the clear wins
+  over an increment in its own cycle (an increment winning would move the
+  boundary by one cycle), times increments beside the clear on the
+  dispatcher's counters only, and runs no register reset during a CONTROL
+  write and no two CONTROL writes back to back.
+* Between the two synthesized netlists, 106 registers besides the 192
+  error counter bits have other structural sources, since synthesis
+  restructured the changed RTL; they were not traced one by one, and
+  `equiv` proves the revision's netlist equal to the patched one.
+* The spare flops are off the scan chains (their inputs are tied), except
+  the one that release 1.2 spliced into chain 2, so a fix that uses another
+  leaves it untested by scan unless the same metal change hooks it onto a
+  chain (specification, section "Spare cells").
 
 ## Building and testing
 
@@ -138,15 +181,21 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off checks lock, design, bench, coverage and mutants, the
-reference-model and stream tests, the unit benches, the bad-input cases of
-the bench's own checks (clock gates, power window), the flow through
+reference-model and stream tests, the unit benches, the metal revision's
+patch, its `error_clear` run and changed unit benches on the patched copy,
+the bad-input cases of the bench's own checks (clock gates, power window,
+revision, and `error_clear` on release 1.1's RTL, which must fail), the flow through
 placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off on the placed DEF, and prints
 one line `N passed, N failed`.
 
 `make` rebuilds everything from the committed files to GDS and the hand-off
-views, and `make signoff` then runs the sign-off command and the project's
-own checks (`make checks`). Build outputs go to `build/`, which may be a
+views, release 1.1's layout first and then the metal revision's (`make
+eco`, into build/eco/), and `make signoff` then runs the sign-off command
+and the project's own checks on both: `make checks` and `signoff-run` for
+release 1.1, and `make eco-checks`, `eco-check-views`, `eco-drc`,
+`eco-timing`, `eco-compare`, `eco-signoff-run` and `eco-drc-windows` for
+the revision. Build outputs go to `build/`, which may be a
 link to a cache folder.
 
 The project needs the machine's `signoff` command, which is the project's
@@ -161,6 +210,7 @@ packages.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review table, integration notes |
+| `eco/` | the metal revision's patch of the RTL and benches, and its make rules |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds our SRAM models |
 | `model/` | Python reference model |
 | `tb/` | top-level testbench, unit benches, benches of our own checks |
@@ -168,6 +218,6 @@ packages.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | stream generators, table generators, our own checks, CI steps |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 and of the metal revision, locked limits and the pending list |
 | `tools/` | everything that names a tool, and their versions |
 | `runs/` | run table and run records |
