@@ -327,11 +327,53 @@ The revision's whole run, ``signoff run signoff/willamette_etx_eco.toml
   SIGNOFF PASS willamette_etx_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The release run, ``signoff run signoff/willamette_etx_eco.toml --release
--j 8 --out build/signoff/eco_release``, judged the same layout from 01:08
-to 02:35, in the working tree of commit 0583e65 with the whole run's record
-in runs/signoff.csv (committed unchanged in b973a60; no build input changed
-after): SIGNOFF PASS willamette_etx_eco, 30 checks passed, ``record``
-among them with 21 of 21 figures within 2% of the whole run's; antenna,
+-j 8 --out build/signoff/eco_release``, judged the clean clone's layout
+right after its ``make signoff`` (23 December, 05:20 to 06:13, same clone
+at commit 307b1d9, whose runs/signoff.csv holds the whole run's record).
+Its verdict lines, without the notes and times (the lock line's note is
+shortened)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         nothing was compared
+  PASS  size         2 of 2 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  design       14 of 14 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       9 of 9 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  power        4 of 4 items passed
+  PASS  macros       19 of 19 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  rtl          7 of 7 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS willamette_etx_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable for the reason given in the table above. An
+earlier release run on the working build's copy of the same layout (01:08
+to 02:35, working tree of commit 0583e65 with the whole run's record, then
+committed unchanged in b973a60) gave SIGNOFF PASS willamette_etx_eco with
+30 checks passed, ``lock`` and ``record`` (21 of 21) among them; antenna,
 rebuilt, levels and faults not applicable.
 
 Release 1.1 and release 1.2 side by side (sign-off figures from the two

@@ -27,8 +27,10 @@ build/ empty then built both layouts again, byte for byte, passed the own
 checks on both, and gave SIGNOFF PASS on both configurations: 28 checks
 passed for release 1.1 and 29 for the revision, `record` among them with
 every figure within 2% of the whole runs. The release run on the
-revision's configuration, `signoff run --release`, gave SIGNOFF PASS with
-30 checks passed, `record` among them, on the same layout. The revision
+revision's configuration, `signoff run --release` on that clean
+checkout's layout, gave SIGNOFF PASS (29 checks passed, `record` among
+them; `lock` not applicable in a fresh clone), as did an earlier release
+run on the working build's copy of the same layout (30 passed). The revision
 changed 13 masks (M1 to M7, V1 to V6). Run record "Metal revision 0x12 and
 release 1.2"; design review rows M1 to M4; the revision's nets are drawn in
 [doc/metal_revision.png](doc/metal_revision.png).
