@@ -208,3 +208,22 @@ eco-compare: $(ECO_PNR_DIR)/10_final.odb $(ECO_SYNTH_DIR)/willamette_etx.v
 eco-drc-windows:
 	$(PYTHON_EXE) scripts/eco_drc_windows.py --windows $(BUILD)/signoff/willamette_etx_eco/drc \
 	  --def $(ECO_PNR_DIR)/10_final.def --nets $(ECO_PNR_DIR)/reports/eco_nets.txt | tee $(ECO_DIR)/drc_windows.txt
+
+# Other draws of sign-off's DRC windows (--seed), a review of the revision's
+# wires beyond the default draw; not part of make signoff. Each draw runs
+# the deck alone, about 20 minutes on 4 cores; make -j runs them side by side.
+ECO_DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+ECO_DRC_SEED_FLAGS ?= -j 4
+ECO_DRC_SEED_RUNS = $(addprefix eco-drc-seed-,$(ECO_DRC_SEEDS))
+
+.PHONY: eco-drc-seeds $(ECO_DRC_SEED_RUNS)
+
+$(ECO_DRC_SEED_RUNS): eco-drc-seed-%:
+	signoff run signoff/willamette_etx_eco.toml --only drc --seed $* $(ECO_DRC_SEED_FLAGS) \
+	  --out $(BUILD)/signoff/eco_drc_seed$* > $(ECO_DIR)/drc_seed$*.log 2>&1 || { tail -20 $(ECO_DIR)/drc_seed$*.log; exit 1; }
+	@grep -E '^(PASS|FAIL) +drc' $(ECO_DIR)/drc_seed$*.log
+
+eco-drc-seeds: $(ECO_DRC_SEED_RUNS)
+	$(PYTHON_EXE) scripts/eco_drc_windows.py --windows $(BUILD)/signoff/willamette_etx_eco/drc \
+	  $(foreach seed,$(ECO_DRC_SEEDS),--windows $(BUILD)/signoff/eco_drc_seed$(seed)/drc) \
+	  --def $(ECO_PNR_DIR)/10_final.def --nets $(ECO_PNR_DIR)/reports/eco_nets.txt | tee $(ECO_DIR)/drc_windows_seeds.txt

@@ -210,6 +210,36 @@ So the sample covered parts of 16 nets, and the new gates' own nets at
 island spare_07, the new clear and the revision nets lay in no checked
 window.
 
+``make eco-drc-seeds`` runs sign-off's DRC alone (``--only drc``, which is
+no sign-off) on ten other draws of 120 windows (``--seed 1`` to ``10``) and
+reads which of the 28 nets each draw reaches (build/eco/drc_windows_seeds.txt).
+The draws were run on the clean clone's layout of section "Sign-off" (23
+December, 06:14 to 07:41, three at a time on 4 cores each, about 21
+minutes a draw), by the make rule's command, the first four into other
+folders that were then renamed to the rule's:
+
+=============  ======================  ==============  ==============  =======
+draw           windows with its wires  nets reached    stock markers   judged
+=============  ======================  ==============  ==============  =======
+sign-off's     6                       16              115,841         0
+seed 1         4                       8               114,382         0
+seed 2         5                       8               114,398         0
+seed 3         7                       19              114,331         0
+seed 4         9                       17              112,370         0
+seed 5         3                       12              113,667         0
+seed 6         11                      24              117,019         0
+seed 7         8                       12              115,267         0
+seed 8         6                       13              110,014         0
+seed 9         1                       2               112,299         0
+seed 10        7                       14              113,508         0
+=============  ======================  ==============  ==============  =======
+
+Over the eleven draws, 26 of the 28 nets have wires in a checked window,
+the island's new nets and the new clear among them (seed 6 reaches 24),
+and no draw judged a marker. The two revision nets
+``u_regs.u_revision._01_`` and ``_08_``, short tie-cell nets, lay in no
+checked window of any draw; the box check below covers them.
+
 ``make eco-drc`` runs the router's design-rule check on a box round each of
 the 28 touched nets (its wires and pins, 2 um wider each way), on the
 revision's layout and then on the same boxes of release 1.1's, since the
@@ -419,8 +449,10 @@ the changed RTL (section "The cut"); the layout's cells are release 1.1's.
 Not run or open
 ---------------
 
-* Sign-off's DRC checks a sample of the die's windows; outside it the
-  revision's wires were checked only by the router's box check above.
+* Sign-off's DRC checks a sample of the die's windows. Over its draw and
+  ten others of the deck alone, 26 of the 28 touched nets have wires in a
+  checked window; the two revision nets were checked only by the router's
+  box check above, and no draw checks a net's whole wire.
 * The chip-level LVS of the netlist with supplies was not run, as for
   release 1.1.
 * The bench does not show from the pins that the clear wins over an

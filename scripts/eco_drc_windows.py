@@ -70,16 +70,9 @@ def net_points(def_path, names):
     return points
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--windows", required=True, help="sign-off's drc folder")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--nets", required=True, help="file with one net name a line")
-    options = parser.parse_args()
-
-    boxes = window_boxes(options.windows)
-    names = [line.strip() for line in Path(options.nets).read_text().splitlines() if line.strip()]
-    points = net_points(options.def_path, names)
+def coverage(boxes, names, points):
+    """{window: [net, ...]} of the windows that hold each net's wires, and
+    the nets that lie in none."""
     covered = {}
     missed = []
     for name in names:
@@ -90,12 +83,37 @@ def main():
                 covered.setdefault(index, []).append(name)
         else:
             missed.append(name)
-    print(f"windows checked: {len(boxes)}; windows holding revision wires: {len(covered)}")
-    for index in sorted(covered):
-        x1, y1, x2, y2 = boxes[index]
-        print(f"  window {index} ({x1:.1f} {y1:.1f} {x2:.1f} {y2:.1f}): {len(covered[index])} nets")
-    print(f"nets with a wire point in a checked window: {len(names) - len(missed)} of {len(names)}")
-    print(f"nets with none: {', '.join(missed) if missed else 'none'}")
+    return covered, missed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--windows", required=True, action="append",
+                        help="sign-off's drc folder; repeat it for the draws of several seeds")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--nets", required=True, help="file with one net name a line")
+    options = parser.parse_args()
+
+    names = [line.strip() for line in Path(options.nets).read_text().splitlines() if line.strip()]
+    points = net_points(options.def_path, names)
+    reached = set()
+    for folder in options.windows:
+        boxes = window_boxes(folder)
+        covered, missed = coverage(boxes, names, points)
+        if len(options.windows) > 1:
+            print(f"## {folder}")
+        print(f"windows checked: {len(boxes)}; windows holding revision wires: {len(covered)}")
+        for index in sorted(covered):
+            x1, y1, x2, y2 = boxes[index]
+            print(f"  window {index} ({x1:.1f} {y1:.1f} {x2:.1f} {y2:.1f}): {len(covered[index])} nets")
+        print(f"nets with a wire point in a checked window: {len(names) - len(missed)} of {len(names)}")
+        print(f"nets with none: {', '.join(missed) if missed else 'none'}")
+        reached |= set(names) - set(missed)
+    if len(options.windows) > 1:
+        left = [name for name in names if name not in reached]
+        print(f"## all {len(options.windows)} draws")
+        print(f"nets with a wire point in a checked window of some draw: {len(reached)} of {len(names)}")
+        print(f"nets in none: {', '.join(left) if left else 'none'}")
 
 
 if __name__ == "__main__":

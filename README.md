@@ -127,9 +127,11 @@ Power, IR drop and the hand-off views are described in
   are the cut's (run record "Full load and release 1.0.1").
   Release 1.1's markers were not classed by place, nor were release 1.2's,
   whose stock markers number 3 more (115,841). Of release 1.2's 28 touched
-  nets, 16 have wires in a checked window; all 28 were checked by the
-  router's own check in a box round each, against the same boxes of
-  release 1.1.
+  nets, 16 have wires in a checked window of sign-off's draw, and 26 over
+  that draw and ten others of the deck alone (`make eco-drc-seeds`, no
+  judged marker in any); the two revision tie-cell nets lie in none. All
+  28 were checked by the router's own check in a box round each, against
+  the same boxes of release 1.1.
 * The `rtl` check rests 173 of 70,813 compare points on 20,000 random
   cycles instead of a proof.
 * Hold slack is 9.1 ps at FF (9.0 ps in release 1.1, 7.4 ps in release 1.0.1), on a scan path between two counters (`u_dispatcher` into
@@ -197,7 +199,9 @@ eco`, into build/eco/), and `make signoff` then runs the sign-off command
 and the project's own checks on both: `make checks` and `signoff-run` for
 release 1.1, and `make eco-checks`, `eco-check-views`, `eco-drc`,
 `eco-timing`, `eco-compare`, `eco-signoff-run` and `eco-drc-windows` for
-the revision. Build outputs go to `build/`, which may be a
+the revision. `make eco-drc-seeds` (not part of `make signoff`) runs
+sign-off's DRC alone on ten other draws of windows and reports which of
+the revision's nets they reach. Build outputs go to `build/`, which may be a
 link to a cache folder.
 
 The project needs the machine's `signoff` command, which is the project's
