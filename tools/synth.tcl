@@ -46,7 +46,13 @@ set_design_rules -same_polarity
 # Lanes and units stay apart as modules, so each cell keeps its path
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+# SYNTH_SDC names a build variant's functional constraints
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set func_sdc [file normalize $::env(SYNTH_SDC)]
+} else {
+  set func_sdc $root/constraints/func.sdc
+}
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Synthesis aims at a late derate 5% over layout's, for what the clock
 # tree, the scan flops and routing will take.
