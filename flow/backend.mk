@@ -9,8 +9,8 @@ VIEW_CORNER_FILES = $(VIEWS_DIR)/willamette_etx_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/willamette_etx_$(corner).lib $(VIEWS_DIR)/willamette_etx_$(corner).spef)
 VIEW_FILES = $(VIEWS_DIR)/willamette_etx.lef $(VIEW_CORNER_FILES) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/willamette_etx_$(mode).sdc)
-BACKEND_COMMON = flow/settings.tcl flow/spare_list.tcl flow/load_corners.tcl tools/backend_hooks.tcl constraints/func.sdc \
-  constraints/interfaces.sdc
+BACKEND_COMMON = flow/settings.tcl flow/spare_list.tcl flow/load_corners.tcl tools/backend_hooks.tcl $(FUNC_SDC) \
+  constraints/interfaces.sdc $(FLOW_VARIANT_FILE)
 
 # Inputs of each stage
 cts_INPUTS = $(BACKEND_COMMON) flow/cts.tcl $(PNR_DIR)/6_place.odb

@@ -6,16 +6,24 @@ SYNTH_DIR = $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr
 STAMP_DIR = $(BUILD)/stamps
 
+# A build variant names its own design description, functional
+# constraints and layout settings (see g900/g900.mk)
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+FLOW_VARIANT_FILE ?=
+export FLOW_VARIANT := $(if $(FLOW_VARIANT_FILE),$(abspath $(FLOW_VARIANT_FILE)))
+export SYNTH_SDC := $(abspath $(FUNC_SDC))
+
 # The RTL as the design description lists it
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_COMMON = flow/settings.tcl flow/spare_list.tcl flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+RTL_FILES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+FLOW_COMMON = flow/settings.tcl flow/spare_list.tcl flow/load.tcl $(FUNC_SDC) constraints/interfaces.sdc $(FLOW_VARIANT_FILE)
 
 export FLOW_RESULTS = $(abspath $(PNR_DIR))
 export FLOW_REPORTS = $(abspath $(PNR_DIR))/reports
 export FLOW_NETLIST = $(abspath $(SYNTH_DIR))/willamette_etx.v
 
 # Inputs of each stage
-synth_INPUTS = design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interfaces.sdc
+synth_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/interfaces.sdc
 floorplan_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/willamette_etx.v
 scan_swap_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb
 pdn_INPUTS = $(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/2_scan.odb

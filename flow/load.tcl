@@ -28,15 +28,15 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256}
 # Cells barred as in synthesis: no flop without a scan twin, and every flop
 # in LVT, so that repair keeps the scan flops LVT too
 proc bar_cells {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
-                DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+  global barred_cells
+  set_dont_use $barred_cells
 }
 
 # Reads the functional SDC and stops on a constraint that names nothing
 proc read_constraints {} {
-  global flow_dir
+  global mode_sdc
   utl::teeStringBegin
-  read_sdc $flow_dir/../constraints/func.sdc
+  read_sdc [dict get $mode_sdc func]
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing).*$} $messages]
   if {[llength $unmatched]} {

@@ -38,8 +38,7 @@ foreach corner $corners {
   }
 }
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
-              DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+set_dont_use $barred_cells
 
 # Options that only some routers take, here none; PNR_HOOKS names a file
 # that gives them for the router in use.
@@ -50,9 +49,9 @@ if {[info exists ::env(PNR_HOOKS)]} {
 
 # Reads the functional SDC and stops on a constraint that names nothing
 proc read_constraints {} {
-  global flow_dir
+  global mode_sdc
   utl::teeStringBegin
-  read_sdc $flow_dir/../constraints/func.sdc
+  read_sdc [dict get $mode_sdc func]
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing).*$} $messages]
   if {[llength $unmatched]} {

@@ -75,3 +75,15 @@ set spare_mix {
   tiehi TIEHIx1_ASAP7_75t_R  1
   tielo TIELOx1_ASAP7_75t_R  1
 }
+
+# Constraints and barred cells
+# Flops come from LVT alone, and only those with a scan twin.
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+set mode_sdc [dict create func $constraints_dir/func.sdc shift $constraints_dir/shift.sdc]
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
+                  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+
+# A build variant's own settings, such as the 900 MHz grade's, come last
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
+}

@@ -43,8 +43,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # The views are timed from a copy of the constraints without
   # set_driving_cell.
   file mkdir $view_dir/model_sdc
-  foreach name {func.sdc interfaces.sdc} {
-    set source [open $flow_dir/../constraints/$name]
+  foreach {name file} [list func.sdc [dict get $mode_sdc func] interfaces.sdc $constraints_dir/interfaces.sdc] {
+    set source [open $file]
     set copy [open $view_dir/model_sdc/$name w]
     foreach line [split [read $source] \n] {
       if {![string match "set_driving_cell *" [string trim $line]]} { puts $copy $line }
@@ -69,8 +69,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
     $view_dir/willamette_etx_$corner.lib
 } else {
   set mode $::env(VIEW_MODE)
-  set constraints $flow_dir/../constraints
-  read_sdc $constraints/$mode.sdc
+  set mode_file [dict get $mode_sdc $mode]
+  set mode_name constraints/[file tail $mode_file]
+  read_sdc $mode_file
   source $platform_dir/setRC.tcl
   foreach corner $corners {
     read_spef -corner $corner $view_dir/willamette_etx_$corner.spef
@@ -93,10 +94,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
 
   # Constraints in one file, clocks propagated
-  set handle [open $constraints/$mode.sdc]
+  set handle [open $mode_file]
   set text [read $handle]
   close $handle
-  set handle [open $constraints/interfaces.sdc]
+  set handle [open $constraints_dir/interfaces.sdc]
   set interfaces [read $handle]
   close $handle
   set rules [list \
@@ -108,7 +109,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     {}]
   foreach {pattern replacement} $rules {
     if {![regsub $pattern $text $replacement text]} {
-      error "views: constraints/$mode.sdc or interfaces.sdc no longer has the line that '$pattern' matches"
+      error "views: $mode_name or interfaces.sdc no longer has the line that '$pattern' matches"
     }
   }
   set text [string map $references $text]
@@ -117,7 +118,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   set handle [open $view_dir/willamette_etx_$mode.sdc w]
   puts $handle "# willamette_etx $mode mode, as the chip applies it to the routed block"
-  puts $handle "# Written by flow/views.tcl from constraints/$mode.sdc and interfaces.sdc for"
+  puts $handle "# Written by flow/views.tcl from $mode_name and interfaces.sdc for"
   puts $handle "# the layout [file tail $result_dir]/10_final.odb. The clocks are propagated, and each"
   puts $handle "# budget counts from the clock pin of the register whose arrival lies nearest"
   puts $handle "# the mean of its clock at the slow, typical and fast corners of that layout."

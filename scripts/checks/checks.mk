@@ -18,6 +18,9 @@ LAYOUT_SPEF ?= $(if $(filter $(FINAL_DEF),$(LAYOUT_DEF)),$(wildcard $(FINAL_SPEF
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SCAN_NETLIST ?=
 CHECK_DESIGN ?= design.json
+CHECK_TARGETS ?= $(CHECK_SCRIPTS)/targets.toml
+# core clock period of the design description, for the bench runs
+CHECK_PERIOD_NS = $(shell python3 -c "import json, sys; print(*[c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'clk'])" $(CHECK_DESIGN))
 CHECK_TB ?= tb
 VT_LAYOUT ?= $(LAYOUT_DEF)
 CLOCK_DEF ?= $(FINAL_DEF)
@@ -28,7 +31,7 @@ POWER_CORNER ?= TT
 POWER_RUNS = workload one_lane idle
 
 # Figures and verdict of the three runs in POWER_DIR
-power_summary = python3 $(CHECK_SCRIPTS)/power_summary.py $(POWER_DIR) > $(CHECKS_DIR)/power_summary.txt; \
+power_summary = python3 $(CHECK_SCRIPTS)/power_summary.py $(POWER_DIR) --design $(CHECK_DESIGN) --targets $(CHECK_TARGETS) > $(CHECKS_DIR)/power_summary.txt; \
   status=$$?; cat $(CHECKS_DIR)/power_summary.txt; exit $$status
 
 # Gate netlist of a DEF, for simulation: $(call netlist_of,DEF,OUT)
@@ -72,7 +75,7 @@ check-bench-rtl:
 	@mkdir -p $(CHECKS_DIR)/bench
 	python3 $(CHECK_SCRIPTS)/sim_files.py --rtl --design $(CHECK_DESIGN) $(if $(BENCH_SWAP),--swap $(BENCH_SWAP)) \
 	  --bench $(CHECK_TB)/willamette_etx_tb.sv --out $(CHECKS_DIR)/bench/rtl.f
-	@$(call sim_run,willamette_etx_tb,$(CHECKS_DIR)/bench/rtl.f,$(BENCH_RUN) +period_ns=1.25) \
+	@$(call sim_run,willamette_etx_tb,$(CHECKS_DIR)/bench/rtl.f,$(BENCH_RUN) +period_ns=$(CHECK_PERIOD_NS)) \
 	  > $(CHECKS_DIR)/bench/rtl.log 2>&1; status=$$?; \
 	  errors=$$(grep -c -E '^(ERROR|BENCH FAIL)' $(CHECKS_DIR)/bench/rtl.log); \
 	  grep -m 6 -E '^(ERROR|BENCH FAIL)' $(CHECKS_DIR)/bench/rtl.log; \
@@ -98,7 +101,7 @@ check-scan: $(or $(SCAN_NETLIST),$(LAYOUT_DEF)) $(SCAN_CHAINS)
 
 # SLVT share of the standard cells
 check-vt: $(VT_LAYOUT)
-	python3 $(CHECK_SCRIPTS)/vt_share.py $(VT_LAYOUT)
+	python3 $(CHECK_SCRIPTS)/vt_share.py $(VT_LAYOUT) --targets $(CHECK_TARGETS)
 
 # Insertion delay and skew once the clock tree is built
 report-clock: $(CLOCK_DEF)
@@ -138,12 +141,12 @@ $(POWER_DIR)/files.f: $(POWER_DIR)/inputs $(POWER_NETLIST)
 	  --bench $(CHECK_TB)/willamette_etx_tb.sv --out $@
 
 $(POWER_DIR)/%.window: $(POWER_DIR)/files.f
-	$(call sim_run,willamette_etx_tb,$<,$(SIM_NETLIST) +test=$* +period_ns=1.25) > $(POWER_DIR)/$*.bench.log 2>&1 \
+	$(call sim_run,willamette_etx_tb,$<,$(SIM_NETLIST) +test=$* +period_ns=$(CHECK_PERIOD_NS)) > $(POWER_DIR)/$*.bench.log 2>&1 \
 	  || { tail -12 $(POWER_DIR)/$*.bench.log; echo "CHECK FAIL power: the $* run fails on $(POWER_NETLIST)"; exit 1; }
 	python3 $(CHECK_SCRIPTS)/bench_window.py $(POWER_DIR)/$*.bench.log --out $@
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.window
-	$(call sim_window,willamette_etx_tb,$(POWER_DIR)/files.f,$(SIM_NETLIST) +test=$* +period_ns=1.25,$@,\
+	$(call sim_window,willamette_etx_tb,$(POWER_DIR)/files.f,$(SIM_NETLIST) +test=$* +period_ns=$(CHECK_PERIOD_NS),$@,\
 	  willamette_etx_tb.dut,$(word 1,$(file <$<)),$(word 2,$(file <$<))) > $(POWER_DIR)/$*.activity.log 2>&1 \
 	  || { rm -f $@; tail -12 $(POWER_DIR)/$*.activity.log; echo "CHECK FAIL power: the $* run stops early"; exit 1; }
 	@if grep -q '^BENCH FAIL' $(POWER_DIR)/$*.activity.log; then \

@@ -63,7 +63,7 @@ set block [ord::get_db_block]
 # Clocks
 # A layout whose clock port no longer drives the registers itself has a
 # tree, whose delays and slews count once the clocks are propagated.
-read_sdc $root/constraints/func.sdc
+read_sdc [dict get $mode_sdc func]
 set root_sinks [llength [get_pins -quiet -of_objects [get_nets clk] -filter "is_register_clock == 1"]]
 set clock_tree_built [expr {$root_sinks <= 10}]
 if {$clock_tree_built} {

@@ -9,7 +9,6 @@ import tomllib
 from pathlib import Path
 
 RUNS = ("workload", "one_lane", "idle")
-CLOCK_PERIOD_PS = 1250
 NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 ENABLES = {"fakeregfile_64x64": ("ren_in", "wen_in")}
 DEFAULT_ENABLES = ("ce_in",)
@@ -32,6 +31,16 @@ def read_busy(path):
     if not shares:
         fail(f"{path} gives no lane's busy share of the power window")
     return shares
+
+
+def core_period_ps(path):
+    """Period of clk in the design description, in ps."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    periods = [clock["period_ns"] for clock in json.loads(path.read_text())["clocks"] if clock["port"] == "clk"]
+    if len(periods) != 1:
+        fail(f"{path} gives clk no single period")
+    return round(1000.0 * periods[0])
 
 
 def fail(message):
@@ -73,9 +82,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("results", help="folder with RUN.json, RUN.saif and RUN.window of each run")
     parser.add_argument("--targets", default=str(Path(__file__).with_name("targets.toml")))
+    parser.add_argument("--design", default="design.json", help="design description, for the core clock's period")
     options = parser.parse_args()
     folder = Path(options.results)
     targets = tomllib.loads(Path(options.targets).read_text())["power"]
+    period_ps = core_period_ps(Path(options.design))
 
     figures = {}
     for run in RUNS:
@@ -89,7 +100,7 @@ def main():
             fail(f"the layout of {run} has no SRAM")
         duration, enables = read_enables(folder / f"{run}.saif", macros)
         # The simulator ends the run at its last event before the window's end
-        if not 0 <= end - start - duration < CLOCK_PERIOD_PS or report["duration_ps"] != duration:
+        if not 0 <= end - start - duration < period_ps or report["duration_ps"] != duration:
             fail(f"{run}: activity covers {duration} ps, the bench window {end - start} ps")
         if report["pins_annotated"] < report["pins_connected"]:
             fail(f"{run}: activity on {report['pins_annotated']} of {report['pins_connected']} cell pins")
@@ -111,7 +122,7 @@ def main():
                 fail(f"no SRAM estimate for {master}")
             pins = enables[name]
             duty = sum((high + unknown) / duration for high, unknown in pins.values()) / len(pins)
-            high_cycles = sum(high for high, _ in pins.values()) / len(pins) / CLOCK_PERIOD_PS
+            high_cycles = sum(high for high, _ in pins.values()) / len(pins) / period_ps
             unknown = sum(unknown for _, unknown in pins.values())
             duties[name] = (master, duty, high_cycles, unknown)
             sram_mw += targets["sram_mw"][master] * duty
@@ -119,7 +130,7 @@ def main():
         busy = read_busy(folder / f"{run}.bench.log") if run in BUSY_RUNS else {}
         figures[run] = {"busy": busy, "report": report, "cell_mw": cell_mw, "parts_mw": parts_mw, "split_mw": split_mw,
                         "sram_mw": sram_mw, "sram_flat_mw": sum(targets["sram_mw"][master] for master in macros.values()),
-                        "cycles": duration / CLOCK_PERIOD_PS, "duties": duties}
+                        "cycles": duration / period_ps, "duties": duties}
 
     layouts = {figures[run]["report"]["layout"] for run in RUNS}
     lanes = {figures[run]["report"]["lanes"] for run in RUNS}
