@@ -18,21 +18,23 @@ UNIT_RUNS = $(foreach b,$(SHARED_BENCHES),$(b)@tb/unit/$(b).f@$(b)@--seed=1) \
   lane_front_gaps@tb/unit/tb_lane_front.f@tb_lane_front@$(ICG_MODEL),+case=tests/cases/lane/refs,+seed=5,+input_gaps=80,+output_stalls=50 \
   lane_back_stall@tb/unit/etx_lane_back_tb.f@etx_lane_back_tb@+case=tests/cases/lane_back/stream_wide,+stall=40
 
-.PHONY: unit-tests
-
-unit-tests:
-	@mkdir -p $(BUILD)/unit
-	@failed=0; passed=0; \
-	for run in $(UNIT_RUNS); do \
-	  name=$${run%%@*}; rest=$${run#*@}; list=$${rest%%@*}; rest=$${rest#*@}; top=$${rest%%@*}; args=$$(echo $${rest#*@} | tr ',' ' '); \
-	  if $(SIM_RUN) -f $$list --top $$top $$args > $(BUILD)/unit/$$name.log 2>&1 && [ "$$(tail -1 $(BUILD)/unit/$$name.log)" = "BENCH PASS" ]; then \
+# Runs each name@list@top@arguments of $(1) from folder $(2), logs in $(3)
+unit_runs = mkdir -p $(3); failed=0; passed=0; \
+	for run in $(1); do \
+	  name=$${run%%@*}; rest=$${run\#*@}; list=$${rest%%@*}; rest=$${rest\#*@}; top=$${rest%%@*}; args=$$(echo $${rest\#*@} | tr ',' ' '); \
+	  if (cd $(2) && $(SIM_RUN) -f $$list --top $$top $$args) > $(3)/$$name.log 2>&1 && [ "$$(tail -1 $(3)/$$name.log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "unit $$name: pass"; \
 	  else \
-	    failed=$$((failed + 1)); echo "unit $$name: FAIL ($(BUILD)/unit/$$name.log)"; tail -5 $(BUILD)/unit/$$name.log; \
+	    failed=$$((failed + 1)); echo "unit $$name: FAIL ($(3)/$$name.log)"; tail -5 $(3)/$$name.log; \
 	  fi; \
 	done; \
 	echo "unit benches: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+.PHONY: unit-tests
+
+unit-tests:
+	@$(call unit_runs,$(UNIT_RUNS),.,$(abspath $(BUILD)/unit))
 
 # The benches that the metal revision's patch changes, on its patched copy
 # (eco/eco.mk); they run inside the copy, whose file lists name rtl/ and tb/
@@ -50,3 +52,16 @@ eco-unit-tests: eco-src
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The 900 MHz grade's unit benches on its patched copy (g900/g900.mk): every
+# unit run above, and the arithmetic coder's directed context hazard cases,
+# plain and with input gaps and long output stalls
+CODER_CASES = same_context distance_two same_word mixed
+G900_UNIT_RUNS = $(subst +case=tests/,+case=$(abspath tests)/,$(UNIT_RUNS)) \
+  $(foreach c,$(CODER_CASES),coder_$(c)@tb/unit/tb_coder_bypass.f@tb_coder_bypass@+case=$(abspath tests/cases/coder_bypass/$(c)) \
+    coder_$(c)_stall@tb/unit/tb_coder_bypass.f@tb_coder_bypass@+case=$(abspath tests/cases/coder_bypass/$(c)),+gaps,+stall=500,+seed=2)
+
+.PHONY: g900-unit-tests
+
+g900-unit-tests: g900-src
+	@$(call unit_runs,$(G900_UNIT_RUNS),$(G900_SRC),$(abspath $(G900_DIR)/unit))
