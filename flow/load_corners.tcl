@@ -86,10 +86,15 @@ proc annotate_parasitics {spef} {
 # scan_en free, so that the shift paths and the enable's own buffer tree
 # are repaired too
 proc repair_setup_and_hold {hold_margin} {
+  global setup_margin
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup
+  if {$setup_margin > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  } else {
+    repair_timing -setup
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]

@@ -39,6 +39,11 @@ set bump_pad 16.0
 # Taps
 set tap_distance 25
 
+# Repair
+# Setup repair after the tree and on global routes aims at this much slack
+# (ps) beyond the clock.
+set setup_margin 0
+
 # Placement
 set place_density 0.62
 set min_routing_layer M2
