@@ -12,6 +12,7 @@ include flow/backend.mk
 include tools/equivalence.mk
 include scripts/checks/checks.mk
 include eco/eco.mk
+include g900/g900.mk
 
 .PHONY: all ci signoff signoff-run model-tests readme-picture
 

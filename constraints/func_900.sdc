@@ -1,0 +1,33 @@
+# willamette_etx functional mode, 900 MHz grade
+
+# Clocks
+# The core period is the grade's; uncertainty and the port budgets stay the
+# same in picoseconds as at 800 MHz.
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan enable low: the scan flops capture D and every clock gate follows ENA.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port budgets (ps)
+set input_stream_budget 500
+set output_stream_budget 560
+set register_port_budget 5000
+set scan_budget 500
+
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# Crossings and reset pins
+# interfaces.sdc bounds them by the 800 MHz period; they take one period of
+# the grade instead. Each later set_max_delay replaces the one on the same
+# points.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

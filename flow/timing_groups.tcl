@@ -1,0 +1,62 @@
+# Worst setup paths at the slow corner by group: context loop, context
+# initialization, slice-data parser, ports and the rest. A placed database
+# is timed on placement estimates with ideal clocks, a routed one with its
+# SPEF and the tree propagated.
+
+set corners {slow}
+source [file join [file dirname [info script]] load_corners.tcl]
+set database $::env(GROUPS_DB)
+set spef [expr {[info exists ::env(GROUPS_SPEF)] ? $::env(GROUPS_SPEF) : ""}]
+set out [open $::env(GROUPS_OUT) w]
+
+if {$spef ne ""} { set ::clock_tree_built 1 }
+read_db $database
+read_constraints
+source $platform_dir/setRC.tcl
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  estimate_parasitics -placement
+}
+
+# Group of a path by its end and start points
+proc path_group {from to} {
+  if {[string first . $from] < 0 || [string first . $to] < 0} { return ports }
+  if {[string match "*u_coder.init_*" $to] || [string match "*u_coder.init_*" $from]} { return initialization }
+  if {[string match "*u_coder.*" $to] || [string match "*u_coder.u_ctx_ram*" $from]} { return context_loop }
+  if {[string match "*u_parser.*" $to]} { return parser }
+  return others
+}
+
+set groups {context_loop initialization parser ports others}
+foreach group $groups {
+  dict set worst $group ""
+  dict set count $group 0
+  dict set short $group 0
+}
+set period [get_property [get_clocks clk] period]
+set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack -slack_max 100]
+foreach path $paths {
+  set from [get_full_name [$path startpoint]]
+  set to [get_full_name [$path endpoint]]
+  set slack [sta::time_sta_ui [$path slack]]
+  set group [path_group $from $to]
+  dict incr count $group
+  if {$slack < 0} { dict incr short $group }
+  if {[dict get $worst $group] eq ""} { dict set worst $group [list $slack $from $to] }
+}
+
+puts $out [format "timing groups of %s (%s), clk %.0f ps, endpoints with under 100 ps of slack" \
+  [file tail $database] [expr {$spef eq "" ? "placement estimate, ideal clocks" : "routed, propagated clocks"}] $period]
+puts $out [format "%-15s %9s %7s %9s  %s" group worst_ps short "under100" "worst path"]
+foreach group $groups {
+  set entry [dict get $worst $group]
+  if {$entry eq ""} {
+    puts $out [format "%-15s %9s %7d %9d  %s" $group - 0 0 "none under 100 ps"]
+    continue
+  }
+  lassign $entry slack from to
+  puts $out [format "%-15s %9.1f %7d %9d  %s -> %s" $group $slack [dict get $short $group] [dict get $count $group] $from $to]
+}
+close $out

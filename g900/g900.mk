@@ -1,0 +1,46 @@
+# 900 MHz grade (release 1.3): release 1.2's function on new base layers,
+# laid out again for clk at 1.111 ns in release 1.2's outline and pins
+
+G900_DIR = $(BUILD)/g900
+G900_SRC = $(G900_DIR)/src
+G900_PATCH ?= g900/speed_grade.patch
+
+# The grade is a build of its own: the same stage scripts and rules in
+# build/g900 with the grade's design description, constraints, layout
+# settings and check targets
+G900_SETTINGS = BUILD=$(G900_DIR) DESIGN_JSON=$(G900_SRC)/design.json FUNC_SDC=constraints/func_900.sdc \
+  FLOW_VARIANT_FILE=flow/settings_900.tcl CHECK_DESIGN=$(G900_SRC)/design.json CHECK_TB=$(G900_SRC)/tb \
+  CHECK_TARGETS=scripts/checks/targets_900.toml
+G900_MAKE = $(MAKE) --no-print-directory $(G900_SETTINGS)
+
+# Patched copy
+# Release 1.2's copy of rtl/, tb/ and design.json, then the grade's patch
+# (revision 0x21, the clock, the RTL changes for speed and their unit
+# benches). The copy's design.json names its files from the project's root.
+g900_src_INPUTS = $(ECO_PATCH) $(G900_PATCH) $(ECO_COPIED) eco/design_copy.py
+
+.PHONY: g900-src
+g900-src: $(G900_SRC)/design.json
+
+$(G900_SRC)/design.json: $(STAMP_DIR)/g900_src.inputs
+	rm -rf $(G900_SRC)
+	mkdir -p $(G900_SRC)
+	cp -r --parents $(ECO_COPIED) $(G900_SRC)/
+	patch -d $(G900_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	patch -d $(G900_SRC) -p1 --no-backup-if-mismatch -s < $(G900_PATCH)
+	python3 eco/design_copy.py --copy $(G900_SRC) --out $@
+
+# Stages and checks of the grade, by the block's own targets
+G900_GOALS = synth place check-floorplan cts route eco finish gds views picture checks check-views
+G900_TARGETS = $(addprefix g900-,$(G900_GOALS))
+
+.PHONY: g900 $(G900_TARGETS) g900-signoff-run
+
+g900: g900-gds g900-views g900-picture g900-check-floorplan
+
+$(G900_TARGETS): g900-%: $(G900_SRC)/design.json
+	$(G900_MAKE) $*
+
+# Sign-off of the grade under its own configuration
+g900-signoff-run:
+	signoff run signoff/willamette_etx_900.toml $(SIGNOFF_FLAGS)
