@@ -65,3 +65,24 @@ G900_UNIT_RUNS = $(subst +case=tests/,+case=$(abspath tests)/,$(UNIT_RUNS)) \
 
 g900-unit-tests: g900-src
 	@$(call unit_runs,$(G900_UNIT_RUNS),$(G900_SRC),$(abspath $(G900_DIR)/unit))
+
+# One run of the coder's unit bench on the grade's copy, for the tests of the
+# bench's own checks: CODER_CASE names the case, CODER_RUN holds more
+# plusargs and CODER_SWAP a damaged copy of the coder. It passes on exit 0
+# with BENCH PASS as the last line.
+CODER_CASE ?= mixed
+CODER_RUN ?=
+CODER_SWAP ?=
+CODER_BENCH_DIR = $(CHECKS_DIR)/coder_bench
+
+.PHONY: g900-coder-bench
+g900-coder-bench: g900-src
+	@mkdir -p $(CODER_BENCH_DIR)
+	@sed 's|^rtl/etx_arith_coder.sv$$|$(or $(abspath $(CODER_SWAP)),rtl/etx_arith_coder.sv)|' \
+	  $(G900_SRC)/tb/unit/tb_coder_bypass.f > $(abspath $(CODER_BENCH_DIR))/files.f
+	@(cd $(G900_SRC) && $(SIM_RUN) -f $(abspath $(CODER_BENCH_DIR))/files.f --top tb_coder_bypass \
+	  +case=$(abspath tests/cases/coder_bypass/$(CODER_CASE)) $(CODER_RUN)) \
+	  > $(CODER_BENCH_DIR)/run.log 2>&1; status=$$?; grep -m 6 '^BENCH FAIL' $(CODER_BENCH_DIR)/run.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $(CODER_BENCH_DIR)/run.log)" != "BENCH PASS" ]; then \
+	    echo "CHECK FAIL coder bench ($(CODER_CASE) $(CODER_RUN)): exit status $$status (log $(CODER_BENCH_DIR)/run.log)"; exit 1; fi; \
+	  echo "CHECK PASS coder bench ($(CODER_CASE) $(CODER_RUN))"
