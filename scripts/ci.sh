@@ -39,9 +39,18 @@ step revision_bench make check-bench-rtl BENCH_RUN="+test=error_clear" CHECK_DES
   CHECK_TB=build/eco/src/tb CHECKS_DIR=build/ci/revision_bench
 step revision_unit_benches make eco-unit-tests
 step bench_check_cases make checks-test CHECK_CASES="$(ls tests/cases/checks/gate_*.case tests/cases/checks/power_window_*.case tests/cases/checks/revision_*.case tests/cases/checks/error_clear_*.case | tr '\n' ' ')"
+step grade_patch make g900-src
+step grade_unit_benches make g900-unit-tests
+step grade_revision_bench make check-bench-rtl BENCH_RUN="+test=registers +then=error_clear" CHECK_DESIGN=build/g900/src/design.json \
+  CHECK_TB=build/g900/src/tb CHECKS_DIR=build/ci/grade_revision_bench
+step grade_coder_check_cases make checks-test CHECK_CASES="$(ls tests/cases/checks/coder_*.case | tr '\n' ' ')"
+step grade_signoff_function signoff run signoff/willamette_etx_900.toml --out build/ci/signoff_900_function \
+  --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step flow_to_placement make flow-ci
 step equivalence make equivalence
 step signoff_early signoff_step build/ci/signoff_early --early build/pnr/6_place.def
+step grade_placement make g900-place g900-check-floorplan
+step grade_signoff_early signoff run signoff/willamette_etx_900.toml --out build/ci/signoff_900_early --early build/g900/pnr/6_place.def
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
