@@ -16,7 +16,7 @@ include g900/g900.mk
 
 .PHONY: all ci signoff signoff-run model-tests readme-picture
 
-all: gds views picture check-floorplan eco
+all: gds views picture check-floorplan eco g900
 
 # the test command of the README
 ci:
@@ -62,10 +62,17 @@ layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 model-tests:
 	python3 -m pytest -q tests/model tests/test_streams.py
 
-# Sign-off rebuilds everything first, then runs the sign-off command and
-# our own checks on release 1.1's layout and on the metal revision's, one
-# sign-off run at a time
-signoff: all checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare eco-signoff-run eco-drc-windows
+# Sign-off rebuilds everything first and checks that releases 1.1 and 1.2
+# keep their final DEFs, then runs the sign-off command and our own checks
+# on release 1.1's layout, the metal revision's and the 900 MHz grade's,
+# one sign-off run at a time
+signoff: all g900 release-defs checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
+  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-unit-tests g900-signoff-run
+
+# Final DEFs of releases 1.1 and 1.2, as released
+.PHONY: release-defs
+release-defs: $(PNR_DIR)/10_final.def $(ECO_PNR_DIR)/10_final.def
+	sha256sum --check --strict runs/release_defs.sha256
 
 # SIGNOFF_FLAGS adds options, such as --record or --release
 signoff-run:
