@@ -224,22 +224,62 @@ proc ports {pattern} {
 }
 proc micron {value} { format %.3f $value }
 
-set third_x [expr {$die_width / 3}]
-set third_y [expr {$die_height / 3}]
-set clock_y [expr {$die_height / 2}]
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports {^rst_n$}] \
-  -region left:[micron [expr {$clock_y + 1}]]-[micron [expr {$clock_y + 3}]]
-set_io_pin_constraint -pin_names [ports {^s_axis_}] \
-  -region left:[micron $third_y]-[micron [expr {2 * $third_y}]]
-set_io_pin_constraint -pin_names [ports {^m_axis_}] \
-  -region bottom:[micron $third_x]-[micron [expr {2 * $third_x}]]
-set register_top [expr {0.6 * $third_y}]
-set_io_pin_constraint -pin_names [ports {^reg_}] -region left:[micron $core_margin]-[micron $register_top]
-set_io_pin_constraint -pin_names [ports {^scan_}] \
-  -region left:[micron [expr {$register_top + 1}]]-[micron [expr {$third_y - 1}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude top:[micron $notch_x]-[micron $die_width] -exclude right:[micron $notch_y]-[micron $die_height]
+# A build variant that must fit another layout's slot copies that layout's
+# pins from its DEF: shape, layer, place and status.
+proc copy_pins {def} {
+  global block dbu
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != $dbu} {
+    error "floorplan: $def is not in the database's units"
+  }
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: $def has no pins"
+  }
+  set copied 0
+  foreach entry [regexp -all -inline -- {- \S+ \+ NET [^;]*;} $section] {
+    regexp {^- (\S+) } $entry -> name
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y]} {
+      error "floorplan: cannot read the pin $name in $def"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: $def has a pin $name, which the design lacks" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # The database calls DEF's FIXED FIRM.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "floorplan: $def gives $copied pins for [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $copied pins copied from $def"
+}
+
+if {$pin_source ne ""} {
+  copy_pins $pin_source
+} else {
+  set third_x [expr {$die_width / 3}]
+  set third_y [expr {$die_height / 3}]
+  set clock_y [expr {$die_height / 2}]
+  place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [ports {^rst_n$}] \
+    -region left:[micron [expr {$clock_y + 1}]]-[micron [expr {$clock_y + 3}]]
+  set_io_pin_constraint -pin_names [ports {^s_axis_}] \
+    -region left:[micron $third_y]-[micron [expr {2 * $third_y}]]
+  set_io_pin_constraint -pin_names [ports {^m_axis_}] \
+    -region bottom:[micron $third_x]-[micron [expr {2 * $third_x}]]
+  set register_top [expr {0.6 * $third_y}]
+  set_io_pin_constraint -pin_names [ports {^reg_}] -region left:[micron $core_margin]-[micron $register_top]
+  set_io_pin_constraint -pin_names [ports {^scan_}] \
+    -region left:[micron [expr {$register_top + 1}]]-[micron [expr {$third_y - 1}]]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude top:[micron $notch_x]-[micron $die_width] -exclude right:[micron $notch_y]-[micron $die_height]
+
+}
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -13,6 +13,8 @@ FUNC_SDC ?= constraints/func.sdc
 FLOW_VARIANT_FILE ?=
 export FLOW_VARIANT := $(if $(FLOW_VARIANT_FILE),$(abspath $(FLOW_VARIANT_FILE)))
 export SYNTH_SDC := $(abspath $(FUNC_SDC))
+PIN_SOURCE ?=
+export FLOW_PIN_SOURCE := $(if $(PIN_SOURCE),$(abspath $(PIN_SOURCE)))
 
 # The RTL as the design description lists it
 RTL_FILES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
@@ -24,7 +26,7 @@ export FLOW_NETLIST = $(abspath $(SYNTH_DIR))/willamette_etx.v
 
 # Inputs of each stage
 synth_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/interfaces.sdc
-floorplan_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/willamette_etx.v
+floorplan_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/willamette_etx.v $(PIN_SOURCE)
 scan_swap_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb
 pdn_INPUTS = $(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 global_place_INPUTS = $(FLOW_COMMON) flow/global_place.tcl $(PNR_DIR)/3_pdn.odb

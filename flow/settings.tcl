@@ -31,6 +31,8 @@ set pin_channel_least 10.0
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# FLOW_PIN_SOURCE names a DEF whose pins a build variant copies
+set pin_source [expr {[info exists ::env(FLOW_PIN_SOURCE)] ? $::env(FLOW_PIN_SOURCE) : ""}]
 
 # Power grid
 set bump_pitch 50.0

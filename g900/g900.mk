@@ -10,8 +10,13 @@ G900_PATCH ?= g900/speed_grade.patch
 # settings and check targets
 G900_SETTINGS = BUILD=$(G900_DIR) DESIGN_JSON=$(G900_SRC)/design.json FUNC_SDC=constraints/func_900.sdc \
   FLOW_VARIANT_FILE=flow/settings_900.tcl CHECK_DESIGN=$(G900_SRC)/design.json CHECK_TB=$(G900_SRC)/tb \
-  CHECK_TARGETS=scripts/checks/targets_900.toml
+  CHECK_TARGETS=scripts/checks/targets_900.toml PIN_SOURCE=$(G900_PIN_SOURCE)
 G900_MAKE = $(MAKE) --no-print-directory $(G900_SETTINGS)
+
+# The pins are release 1.2's, which are release 1.1's floorplan pins: the
+# metal revision kept them, and sign-off's frozen check holds the grade to
+# release 1.2's final DEF.
+G900_PIN_SOURCE = $(PNR_DIR)/1_floorplan.def
 
 # Patched copy
 # Release 1.2's copy of rtl/, tb/ and design.json, then the grade's patch
@@ -38,7 +43,7 @@ G900_TARGETS = $(addprefix g900-,$(G900_GOALS))
 
 g900: g900-gds g900-views g900-picture g900-check-floorplan
 
-$(G900_TARGETS): g900-%: $(G900_SRC)/design.json
+$(G900_TARGETS): g900-%: $(G900_SRC)/design.json $(G900_PIN_SOURCE)
 	$(G900_MAKE) $*
 
 # Sign-off of the grade under its own configuration
