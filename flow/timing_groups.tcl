@@ -1,5 +1,6 @@
-# Worst setup paths at the slow corner by group: context loop, context
-# initialization, slice-data parser, ports and the rest. A placed database
+# Worst setup paths at the slow corner by group: the context macro's read,
+# the rest of the context loop, context initialization, slice-data parser,
+# ports and the rest. A placed database
 # is timed on placement estimates with ideal clocks, a routed one with its
 # SPEF and the tree propagated.
 
@@ -24,12 +25,13 @@ if {$spef ne ""} {
 proc path_group {from to} {
   if {[string first . $from] < 0 || [string first . $to] < 0} { return ports }
   if {[string match "*u_coder.init_*" $to] || [string match "*u_coder.init_*" $from]} { return initialization }
-  if {[string match "*u_coder.*" $to] || [string match "*u_coder.u_ctx_ram*" $from]} { return context_loop }
+  if {[string match "*u_coder.u_ctx_ram*" $from]} { return context_read }
+  if {[string match "*u_coder.*" $to]} { return context_loop }
   if {[string match "*u_parser.*" $to]} { return parser }
   return others
 }
 
-set groups {context_loop initialization parser ports others}
+set groups {context_read context_loop initialization parser ports others}
 foreach group $groups {
   dict set worst $group ""
   dict set count $group 0
