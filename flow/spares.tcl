@@ -112,14 +112,15 @@ proc fit_island {x y} {
   set places {}
   set right 0
   foreach entry $layout {
-    lassign $entry kind n master width r
+    lassign $entry kind n master width r clear
+    if {$clear eq ""} { set clear $width }
     set row_y [lindex $row_ys [expr {$first + $r}]]
     set left [lindex $cursors $r]
     set moved 1
     while {$moved} {
       set moved 0
       foreach span [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}] {
-        if {$left < [lindex $span 1] && [lindex $span 0] < $left + $width} {
+        if {$left < [lindex $span 1] && [lindex $span 0] < $left + $clear} {
           set left [expr {[lindex $span 1]}]
           set moved 1
         }
@@ -356,10 +357,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
     lappend pairs $inst
   }
 }
+# A tie-high cell keeps room for its pair behind it, so that a tap never
+# comes between the two.
 set layout {}
 foreach inst $pairs {
-  set row [expr {[lsearch $pairs $inst] / 8}]
-  lappend layout [list [$inst getName] 0 [$inst getMaster] [[$inst getMaster] getWidth] $row]
+  set index [lsearch $pairs $inst]
+  set width [[$inst getMaster] getWidth]
+  set clear [expr {$index % 2 ? $width : $width + [[[lindex $pairs [expr {$index + 1}]] getMaster] getWidth]}]
+  lappend layout [list [$inst getName] 0 [$inst getMaster] $width [expr {$index / 8}] $clear]
 }
 set saved_rows $spare_island_rows
 set spare_island_rows 2
