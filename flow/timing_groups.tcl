@@ -21,12 +21,16 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
-# Group of a path by its end and start points
+# Group of a path by its end and start points. The context loop ends in the
+# range, the state and bypass registers, the low stage's operation or the
+# context macro's write pins.
 proc path_group {from to} {
   if {[string first . $from] < 0 || [string first . $to] < 0} { return ports }
   if {[string match "*u_coder.init_*" $to] || [string match "*u_coder.init_*" $from]} { return initialization }
   if {[string match "*u_coder.u_ctx_ram*" $from]} { return context_read }
-  if {[string match "*u_coder.*" $to]} { return context_loop }
+  foreach end {range* stage_state* bypass_* low_* u_ctx_ram*} {
+    if {[string match "*u_coder.$end" $to]} { return context_loop }
+  }
   if {[string match "*u_parser.*" $to]} { return parser }
   return others
 }
@@ -60,5 +64,31 @@ foreach group $groups {
   }
   lassign $entry slack from to
   puts $out [format "%-15s %9.1f %7d %9d  %s -> %s" $group $slack [dict get $short $group] [dict get $count $group] $from $to]
+}
+
+# Ports by interface and direction, whatever their slack
+puts $out ""
+puts $out [format "%-22s %9s  %s" "interface" worst_ps "worst path"]
+foreach {interface direction names} {
+  input_stream in {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tid* s_axis_tdest*}
+  input_stream out {s_axis_tready s_axis_lane_ready*}
+  output_stream in {m_axis_tready}
+  output_stream out {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tid*}
+  register_port in {reg_req reg_write reg_addr* reg_wdata*}
+  register_port out {reg_ack reg_rdata*}
+  scan in {scan_en scan_in*}
+  scan out {scan_out*}
+} {
+  set ports [get_ports $names]
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
+               {*}[expr {$direction eq "in" ? [list -from $ports] : [list -to $ports]}]]
+  set label "$interface $direction"
+  if {![llength $paths]} {
+    puts $out [format "%-22s %9s  %s" $label - "no constrained path"]
+    continue
+  }
+  set path [lindex $paths 0]
+  puts $out [format "%-22s %9.1f  %s -> %s" $label [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 close $out

@@ -49,3 +49,17 @@ $(G900_TARGETS): g900-%: $(G900_SRC)/design.json $(G900_PIN_SOURCE)
 # Sign-off of the grade under its own configuration
 g900-signoff-run:
 	signoff run signoff/willamette_etx_900.toml $(SIGNOFF_FLAGS)
+
+# Worst paths by group (flow/timing_groups.tcl) of the grade's placed and
+# final layouts, and of release 1.1's final layout at the grade's clock
+G900_GROUPS_DIR = $(G900_DIR)/pnr/reports
+timing_groups = FLOW_VARIANT=$(abspath flow/settings_900.tcl) GROUPS_DB=$(abspath $(1)).odb \
+  $(if $(2),GROUPS_SPEF=$(abspath $(1)).spef) GROUPS_OUT=$(abspath $(3)) $(PNR_RUN) flow/timing_groups.tcl \
+  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+.PHONY: g900-timing-groups
+g900-timing-groups: g900-finish
+	$(call timing_groups,$(G900_DIR)/pnr/6_place,,$(G900_GROUPS_DIR)/groups_place.txt)
+	$(call timing_groups,$(G900_DIR)/pnr/10_final,spef,$(G900_GROUPS_DIR)/groups_final.txt)
+	$(call timing_groups,$(PNR_DIR)/10_final,spef,$(G900_GROUPS_DIR)/groups_release_1_1.txt)
+	@cat $(G900_GROUPS_DIR)/groups_place.txt $(G900_GROUPS_DIR)/groups_final.txt $(G900_GROUPS_DIR)/groups_release_1_1.txt
