@@ -49,6 +49,14 @@ readme-picture: $(PNR_DIR)/10_final.def
 	$(call label_die,layout,--width 1000 --text 12 --dim 0.8 --spares 30 \
 	  --title "spare islands (green) and 30 um round each" --out doc/spare_islands.png)
 
+# The 900 MHz grade's final layout, to stand beside doc/layout.png
+.PHONY: g900-doc-picture
+g900-doc-picture: private PNR_DIR = $(G900_DIR)/pnr
+g900-doc-picture: $(G900_DIR)/pnr/10_final.def
+	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
+	$(call draw_die,layout,10_final,none)
+	$(call label_die,layout,--width 600 --text 11 --title "900 MHz grade (release 1.3)" --out doc/layout_900.png)
+
 layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
 	$(call draw_die,density,6_place,density)
