@@ -75,7 +75,7 @@ model-tests:
 # on release 1.1's layout, the metal revision's and the 900 MHz grade's,
 # one sign-off run at a time
 signoff: all g900 release-defs checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
-  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-unit-tests g900-signoff-run
+  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run
 
 # Final DEFs of releases 1.1 and 1.2, as released
 .PHONY: release-defs
