@@ -452,3 +452,79 @@ was made, in the same way. Its four findings follow.
        pulse is high.
      - Sign-off ``equiv``, the assertion ``error_clear_gate_open`` in every
        bench run, and the ``error_clear`` run's write with the units idle.
+
+The plan of the 900 MHz grade (release 1.2's function on new base layers,
+closed at 1.111 ns at SS in the same outline and pins) was reviewed before
+the work began, in the same way. Its four findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan compared the Liberty arc from ``clk`` to ``m_axis_tvalid``
+       (554 ps, insertion delay included) with the 516 ps that the output
+       budget leaves, and proposed an early clock branch for the output
+       registers. The budgets count from the mean clock arrival, so the
+       output stream keeps its margin, and the early branch would cost the
+       rewriter's paths and the pins' hold. The limits that had no budget
+       are inside: the context loop (about -80 ps) and context
+       initialization (about -90 ps).
+     - serious
+     - The port registers stay on the balanced tree. The grade started with
+       a trial at placement and route at the grade's clock, with the paths
+       reported by group. Release 1.1's layout timed at 1.111 ns misses by
+       77 to 102 ps in the context read, the context loop, initialization,
+       the parser and the input FIFO, and synthesis, SLVT flops and repair
+       at the grade's clock closed every group with no RTL change (+23.4 ps
+       routed). The plan's two coder changes were still made, because the
+       two coder groups were the routed limit: the fetch stage takes the
+       context macro's read out of the loop, with a forward and a bypass,
+       and initialization gains a register after its multiply.
+     - ``make g900-timing-groups`` on the grade's placed and final layouts
+       and on release 1.1's at the grade's clock, the trial table in the
+       run record "900 MHz grade and release 1.3", sign-off ``slack`` of
+       the grade, and the locked bench on the grade's RTL (sign-off
+       ``bench``) and netlists (``gatesim``); the bypass by the coder's
+       unit bench ``tb_coder_bypass`` on four hazard cases and by the
+       check cases ``coder_forward_off`` and ``coder_bypass_off``.
+   * - G2
+     - Run with ``+period_ns=1.111`` only, the grade's bench, gate-level
+       runs, power and IR would run at 800 MHz activity (sign-off applies
+       the design description's period last), and the own checks hold
+       1.25 ns, a 1,250 ps power period and the 800 MHz SRAM figures. IR
+       would read about 12% low.
+     - serious
+     - The grade's patch gives its design description ``clk`` at 1.111 ns.
+       The own checks take the bench period and the power period from the
+       design description they are given, and the SRAM estimates from
+       scripts/checks/targets_900.toml, so releases 1.1 and 1.2 keep
+       theirs.
+     - Sign-off ``design``, ``power`` and ``ir`` of the grade, the grade's
+       ``make g900-checks``, and ``make release-defs`` with releases 1.1's
+       and 1.2's final DEFs unchanged.
+   * - G3
+     - Keeping ID 0x4554_5812 on new base layers breaks the specification's
+       rule that a new set of base layers starts the next high nibble: two
+       mask sets would read one ID, and the first metal fix on either would
+       read 0x13.
+     - serious
+     - The grade reads 0x21 through the same tie-cell pairs. Its patch
+       changes the benches only where the revision is expected.
+     - Sign-off ``bench`` (``registers`` and ``resets`` on the grade), the
+       CI run ``grade_revision_bench``, ``tb_registers`` on the grade's
+       copy, and the bench diff in the run record.
+   * - G4
+     - The kit's SRAM placeholder power is clock-pin energy and scales with
+       the clock, so the macros draw about 34 mW at 900 MHz, not 31 mW,
+       and full load is about 72 mW. The worst point's drop is about 2.0%.
+     - minor
+     - Estimates corrected in the plan and in the grade's limits and check
+       targets (1.35 mW for each 256-word macro, 0.675 mW for the others).
+       The bar is unchanged.
+     - Sign-off ``ir`` and ``power`` of the grade.

@@ -498,6 +498,39 @@ function, the revision changes these points of the hand-off:
   corner, whose chain gained the flop (scripts/eco_liberty_diff.py, run by
   ``make eco-check-views``).
 
+Release 1.3: the 900 MHz grade
+==============================
+
+The grade is release 1.2's function laid out again on base layers of its
+own for ``clk`` at 1.111 ns ("willamette-etx specification", section
+"Speed grade 900 MHz"). It is a drop-in for release 1.2: the outline and
+notch, the 272 abstract pins with their shapes, layers and order, the bump
+grid and the supply pins are release 1.2's. Sign-off's ``frozen`` check
+holds the grade's final DEF to release 1.2's for ports, pin shapes, pin
+order and outline, and ``make g900-compare-abstracts`` compares the two
+abstracts pin by pin. The SoC's top level can therefore take either layout
+in the same slot, with the same wiring to the pins.
+
+What differs for the chip:
+
+* The core clock is 900 MHz. ``reg_clk`` stays at 100 MHz and scan shift
+  at 100 MHz. The port budgets are the same in picoseconds (500 ps input
+  stream, 560 ps output stream, 5 ns register port) and count from the
+  block's mean clock arrival, so the SoC's wires and the DMA's paths see
+  the same budgets at both grades.
+* REVISION reads 0x21 (ID 0x4554_5821). The driver is release 1.2's, and
+  software tells the grades apart by REVISION's high nibble ("willamette-etx
+  interface", section "Register map").
+* The views are written by the same script to build/g900/pnr/views/ under
+  the same names. The Liberty views and the two mode constraints carry the
+  grade's clock, and its abstract's obstructions follow its own wires.
+* Scan has eight chains of 65 (``reg_clk``), 3,360 (six of them) and 3,359
+  flops, build/g900/pnr/scan_chains.txt, so the longest chain takes 3,360
+  shift cycles.
+* Full-load power is higher with the clock. The power figures and the
+  drop per rail are in the run record "900 MHz grade and release 1.3".
+
+
 What was not checked
 ====================
 

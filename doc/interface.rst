@@ -339,7 +339,8 @@ BRIDGE_STATUS by the register reset only.
 Register map
 ------------
 
-The map below is that of release 1.2. Release 1.1 differs from it only in
+The map below is that of release 1.2 and of the 900 MHz grade, release 1.3,
+which has release 1.2's function. Release 1.1 differs from it only in
 REVISION and CONTROL[1].
 
 .. list-table::
@@ -354,10 +355,10 @@ REVISION and CONTROL[1].
    * - 0x0000
      - ID
      - RO
-     - 0x4554_5812
-     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x12 in
-       release 1.2 and 0x11 in release 1.1 ("willamette-etx
-       specification", section "ID and revision")
+     - 0x4554_5812 (release 1.2), 0x4554_5821 (release 1.3)
+     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x21 in
+       release 1.3, 0x12 in release 1.2 and 0x11 in release 1.1
+       ("willamette-etx specification", section "ID and revision")
    * - 0x0004
      - CONFIG
      - RO
@@ -497,6 +498,15 @@ Release 1.1 ignores CONTROL[1]. On a part whose REVISION (ID[7:0]) reads
 0x11, a write of 2 therefore does nothing, and the only clear is
 COUNTER_CLEAR, which also clears the lane counters. Software reads REVISION
 before it uses ERROR_COUNTER_CLEAR.
+
+The 900 MHz grade (release 1.3) is a new set of base layers with release
+1.2's function, so it reads 0x21 and has ERROR_COUNTER_CLEAR. The high
+nibble of REVISION tells the parts apart: 1 for the 800 MHz parts (0x11,
+0x12 and later metal revisions 0x13 and up) and 2 for the 900 MHz grade
+(0x21, and 0x22 and up for its metal revisions). ERROR_COUNTER_CLEAR is
+present on every part whose REVISION is 0x12 or more. The driver is the
+same for both grades, and only the core clock that the SoC gives the block
+differs.
 
 A driver written for release 1.1 may have written ones to CONTROL[31:1]
 without effect. On release 1.2 such a write clears the error counters

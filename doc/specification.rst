@@ -1088,6 +1088,108 @@ How a metal revision is made
 A later revision on the same base layers starts from the last metal
 revision's database in the same way, and reads 0x13.
 
+Speed grade 900 MHz
+===================
+
+Release 1.3 is a second grade of the block for a recorder SoC that wants
+more cameras per chip in the same slot of its floorplan. It has release
+1.2's function and registers on base layers of its own, closed at 900 MHz
+at SS (0.63 V, 100 C). The outline (the L in the 290.574 x 194.670 um box),
+the notch, every pin with its edge, layer, place and order, the bump grid
+and the supply pins are release 1.2's, so the SoC's top level can take
+either layout. So are the eight macros, full scan with eight chains, the
+clock gates, the spare islands and the revision's tie-cell pairs, and every
+other target of this specification holds for the grade unchanged.
+
+The grade is a new set of base layers, so by the rule of `ID and
+revision`_ its REVISION reads 0x21 (ID 0x4554_5821). A later metal fix on
+the grade counts 0x22, 0x23 and so on, apart from release 1.2's 0x13.
+
+``clk`` has a period of 1.111 ns in func mode, with the same 35 ps of setup
+and 8 ps of hold uncertainty, since jitter and margin do not shrink with the
+period. ``reg_clk`` stays at 10 ns and scan shift at 100 MHz. The port
+budgets are the SoC's wires and the DMA's own paths, so they stay the same
+in picoseconds and still count from the mean clock arrival at the
+registers. The reset pins' bound and the register port's crossing bound
+become one core period of the grade, 1.111 ns. The SRAM power estimates
+scale with the clock, to 1.35 mW for each 256-word macro and 0.675 mW for
+the others.
+
+Coder pipeline of the grade
+---------------------------
+
+In the grade a bin spends one cycle in a fetch stage ahead of the context
+stage. The fetch stage reads the bin's context word at the edge that takes
+the bin, and reads it again at every edge while it waits. At the edge where
+the bin moves into the context stage, its 7-bit state is registered from
+the first of these that applies:
+
+#. the next state of the regular bin that commits at that edge, if it is on
+   the same ctxIdx (two bins in a row on one context),
+#. the bypass register, if it holds the state written one edge earlier on
+   the same ctxIdx (a bin that reuses the context written two cycles
+   before, whose read met that write and is unknown in the register file),
+#. the bin's own slot of the read data.
+
+A bin on another slot of the same word takes its slot from the read data,
+because the masked write leaves it alone. The context stage then computes
+the new state, range and low-stage operation from the state register, range
+and the tables alone, and writes the state back through the mask as before.
+The macro's clock-to-output so leaves the loop. Initialization takes four
+steps a word (ROM, multiply, add and clip, write), one cycle more per slice
+than release 1.2, and no bin is fetched while a slice start or its
+initialization is in the pipe. Throughput stays one bin a cycle
+(``lane_bin_rate`` 0.9634 on the grade's RTL, as on release 1.2's).
+
+Timing budget of the grade
+--------------------------
+
+At SS with the flow's extraction on the grade's final layout (``make
+g900-timing-groups``, run record "900 MHz grade and release 1.3"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Release 1.1's layout at 1.111 ns (ps)
+     - Grade, routed (ps)
+     - Logic in the grade's worst path (ps)
+   * - context read (macro to the state register in the grade, to range
+       in release 1.1)
+     - -76.8
+     - more than +100
+     - (macro 240 as planned)
+   * - context loop (state and range registers to range, state and write
+       data)
+     - -100.1
+     - +66.6
+     - 969
+   * - context initialization (``init_qp`` to the products in the grade,
+       to ``init_pre_states`` in release 1.1)
+     - -102.2
+     - +64.5
+     - 989
+   * - slice-data parser
+     - -90.3
+     - +61.1
+     -
+   * - input stream, into the block
+     - +4.4
+     - +135.3
+     -
+   * - output stream, out of the block
+     - +179.5
+     - +195.2
+     -
+
+The port figures count from the mean clock arrival, as sign-off counts
+them: the plan's estimates of about +126 ps at the input stream and +220 ps
+at the output stream hold. Release 1.1's layout was built for 1.25 ns, so
+its first column shows where the time had to come from, not a layout of the
+grade.
+
+
 Timing budgets
 ==============
 
