@@ -24,6 +24,10 @@ closing (headers, hold 14)  GDS             +44.5 ps    0            +10.2 ps   
 context_grid (full load)    GDS             +35.1 ps    0            +8.7 ps     6 tracks      0      18,709 um2    815f91a
 spares_release_1_1          GDS             +36.8 ps    0            +8.9 ps     0             0      18,911 um2    25a3615
 metal_revision_1_2          metal ECO, GDS  +36.8 ps    0            +8.9 ps     ..            0      18,911 um2    92c9859
+g900 trial 0 (1.111 ns)     route           +23.4 ps    0            +6.8 ps     0             ..     18,899 um2    9fc1895 in part
+g900 trial 1 (coder)        route           +23.7 ps    0            +7.6 ps     0             ..     19,193 um2    9fc1895 in part
+g900 trial 2 (margin 40)    route           +58.3 ps    0            +7.5 ps     0             ..     19,195 um2    9fc1895
+speed_grade_900             GDS             +55.1 ps    0            +9.1 ps     0             0      19,237 um2    d1b69c1
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -44,3 +48,15 @@ route overflow to report. ``signoff.csv`` is generated: the sign-off
 command writes it with ``--record``. The rows of ``willamette_etx`` are
 those of release 1.1's whole run, and the rows of ``willamette_etx_eco``
 those of the revision's whole run.
+
+The three g900 trial rows are builds of the 900 MHz grade at commit 9fc1895
+with parts of its patch (trial 0 the revision and clock only, trial 1 with
+the coder's two stages) and, for trials 0 and 1, no setup margin in repair.
+They placed the pins anew, as the floorplan did before commit d50ff03, and
+were not run through sign-off. speed_grade_900 is the grade's final layout
+(release 1.3), whose record ``speed_grade_900.rst`` holds the trial, the RTL
+changes, the coder's unit bench, the layout, power and sign-off, with
+release 1.2 beside it; ``speed_grade_900_groups.txt`` holds the timing
+groups of each build and of release 1.1's layout at the grade's clock.
+``release_defs.sha256`` holds the SHA-256 of releases 1.1's and 1.2's
+final DEFs, which ``make release-defs`` and ``make signoff`` check.

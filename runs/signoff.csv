@@ -17,6 +17,25 @@ willamette_etx,setup_slack_ns,0.049147
 willamette_etx,synth_cells,114780
 willamette_etx,timed_endpoints,95162
 willamette_etx,wire_length_um,685742
+willamette_etx_900,bench_cycles,91258
+willamette_etx_900,bench_error_clear_gap_cycles,1
+willamette_etx_900,bench_lane_bin_rate,0.9634
+willamette_etx_900,bench_window_busy_pct,99.87
+willamette_etx_900,bench_window_end_ns,96094.9
+willamette_etx_900,bench_window_start_ns,1469.5
+willamette_etx_900,cell_area_um2,19237.4
+willamette_etx_900,core_area_um2,55522.6
+willamette_etx_900,die_area_um2,56566
+willamette_etx_900,excepted_endpoints,395
+willamette_etx_900,exceptions,11
+willamette_etx_900,hold_slack_ns,0.008952
+willamette_etx_900,max_delays_ns,2.361
+willamette_etx_900,period_ns,1.111
+willamette_etx_900,power_mw,72.0256
+willamette_etx_900,setup_slack_ns,0.061578
+willamette_etx_900,synth_cells,117375
+willamette_etx_900,timed_endpoints,96670
+willamette_etx_900,wire_length_um,691724
 willamette_etx_eco,bench_cycles,90388
 willamette_etx_eco,bench_error_clear_gap_cycles,1
 willamette_etx_eco,bench_lane_bin_rate,0.9634
