@@ -527,4 +527,6 @@ the work began, in the same way. Its four findings follow.
      - Estimates corrected in the plan and in the grade's limits and check
        targets (1.35 mW for each 256-word macro, 0.675 mW for the others).
        The bar is unchanged.
-     - Sign-off ``ir`` and ``power`` of the grade.
+     - Sign-off ``ir`` and ``power`` of the grade's whole run: 72.03 mW at
+       full load, VDD 2.01% at lane 0's context register file and VSS
+       1.58%, under the 2.4% bar with the grid unchanged.

@@ -9,7 +9,29 @@ register port on its own 100 MHz clock gives control, status and counters.
 The block is one flat ASAP7 level at 800 MHz (SS, 0.63 V, 100 C), with
 eight SRAM macros in an L-shaped outline.
 
-![Routed layout: macros by lane and unit, pin edges and the notch](doc/layout.png)
+| release 1.2 and 1.1 (800 MHz) | release 1.3 (900 MHz grade) |
+|---|---|
+| ![Routed layout of release 1.2: macros by lane and unit, pin edges and the notch](doc/layout.png) | ![Routed layout of the 900 MHz grade](doc/layout_900.png) |
+
+**Release 1.3** is a 900 MHz grade of the block: release 1.2's function on
+base layers of its own, closed at 1.111 ns at SS in release 1.2's outline,
+notch and pins, so that a second recorder SoC can take either layout in
+the same slot. ID reads 0x4554_5821. The grade is a build of its own in
+build/g900/ (g900/g900.mk) from the same stage scripts: release 1.2's copy
+of the RTL and benches with the grade's patch g900/speed_grade.patch
+(revision, clock, the coder's fetch stage with its forward and bypass, and
+a register stage in context initialization), its own functional
+constraints (constraints/func_900.sdc), layout settings
+(flow/settings_900.tcl: SLVT scan flops allowed, 40 ps setup margin in
+repair, release 1.2's pins copied) and check targets. Its whole run,
+`signoff run signoff/willamette_etx_900.toml` on the layout of commit
+d1b69c1, gave **SIGNOFF PASS** (29 checks passed; antenna, rebuilt,
+levels, faults and record not applicable), with setup +61.6 ps and hold
++9.0 ps at FF, IR 2.01% and 1.58%, 72.0 mW at full load, and `frozen`
+finding 0 changes to release 1.2's ports, pins, pin order and outline.
+Releases 1.1 and 1.2 keep their final DEFs byte for byte
+(`make release-defs`). Run record "900 MHz grade and release 1.3"; design
+review rows G1 to G4.
 
 **Release 1.2** is release 1.1's layout with a change made in signal metal
 and vias only, as it would be once the base layers are made: CONTROL[1]
@@ -65,7 +87,11 @@ Release 1.2's RTL change lives in eco/ as a patch, and rtl/ is release
 1.1's.
 
 Each figure below names the run it comes from; the runs are recorded in
-[runs/](runs/README.rst). For release 1.2, "whole run" is the revision's
+[runs/](runs/README.rst). For release 1.3, "whole run" is the grade's
+whole sign-off run on the layout of commit d1b69c1 (run record "900 MHz
+grade and release 1.3"), and its own checks (`make g900-checks`,
+`make g900-check-views`) ran on the same build; its SRAM estimates are
+1.35 mW and 0.675 mW. For release 1.2, "whole run" is the revision's
 whole sign-off run on the layout that `make` builds at commit ddc2c7b, and
 its own checks ran on the same layout in a clean checkout of that commit
 (run record "Metal revision 0x12 and release 1.2"). For release 1.1 it is
@@ -76,39 +102,51 @@ the same figures. Figures that rest on the SRAM estimates (1.2 mW for each
 in the run; in sign-off's power and IR checks the kit's placeholder power
 plus those flat figures) are estimates.
 
-| target | limit | release 1.2 | release 1.1 | run |
-|---|---|---|---|---|
-| setup at 800 MHz, SS | slack >= 0 | func +0.0491 ns, shift +0.2965 ns | func +0.0491 ns, shift +0.3092 ns | whole run |
-| hold, SS, TT and FF | slack >= 0 | +0.0091 ns worst (FF); +0.0287 ns SS, +0.0151 ns TT | +0.0090 ns worst (FF); +0.0286 ns SS, +0.0150 ns TT | whole run |
-| clock slew, skew, port skew | 60 ps, sign-off limits | 37.4 ps, 16.5 ps, 6.4 ps; all passed | 37.4 ps, 16.5 ps, 6.4 ps; all passed | whole run |
-| router violations, DRC, LVS | none | 0 router violations (6, 3, 2, 1, 0, 0 by pass in the metal stage); DRC 0 judged markers on 120 of 600 windows, and 0 new markers in boxes round all 28 touched nets; LVS passed | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run, `make eco-drc` |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.77%, VSS 1.41% (2.22% and 1.76% at 1.25x) (estimate) | the same (estimate) | whole run |
-| RTL against the final netlist | proved | all seven items passed; 184 of 70,816 compare points by 20,000 random cycles | all seven items passed; 173 of 70,813 points by random cycles | whole run |
-| final netlist against the synthesized one | proved | equal to the patched RTL's netlist | equal to release 1.1's | whole run, `equiv` |
-| metal-only change | no cell added, removed, resized or moved; power grid, pins and outline kept | 0, 0, 0, 0; ports, pins, pin order, outline, base layers and V7 to M9 unchanged; 26 nets rerouted | .. | whole run, `frozen`, `goals` |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9634 (`FIGURE lane_bin_rate`) | 0.9634 | whole run, bench `workload` |
-| every lane busy at full load | >= 95% of the power window | 99.96% on each lane | 99.96% on each lane; window 98.70% of the loaded stretch | whole run, bench `workload` |
-| gate-level bench runs | all pass | 24 of 24 (synthesized and final netlists), `error_clear` among them | 24 of 24 | whole run |
-| coverage (lines, branches) | >= 90% | 98.1%, 96.3% | 98.1%, 96.3% | whole run |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | whole run |
-| SLVT share of cells | <= 28% | 2.3% | 2.3% | `make check-vt` |
-| idle standard-cell power | <= 15% of full load | 5.7% | 5.7% | `make check-power` |
-| one lane busy (two lanes) | <= 72% of full load | 60.1% (estimate) | 60.1% (estimate) | `make check-power` |
-| total power at full load, TT | recorded | 63.9 mW (estimate) | 63.9 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | whole run |
-| no SRAM enable on an idle lane | none in simulation | 0% duty in `idle` | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
-| clock gates closed on idle units | as the specification's rule | the same assertions, and one more holding the register block's gate open for the error clear | RTL assertions on all 13 gates in every run; five check cases fail as expected | bench, CI |
-| starting utilization over the L | 53% | release 1.1's placement | 52.9% at the floorplan, 58.6% placed (58.2% without the spare cells) | `make check-floorplan` |
-| die area | <= 56,570 um² (frozen outline) | 56,566 um² | 56,566 um² | whole run, `goals` |
-| above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | the same | bench |
-| planned size | about 111,000 cells (corrected from the first synthesis; ceiling 100,000, size check 1.5 times) | 114,300 cells in the patched netlist; the layout's cells are release 1.1's | 114,780 synthesized cells at two lanes, 23,207 of them registers | whole run, `size` |
-| spare cells | about 1% of standard-cell area, every cell within about 30 um of an island | 1,601 left free; 9 used (1 flop, 4 NAND2, 2 NOR2, 1 AOI21, 1 inverter), 8 of them in island spare_07 | 1,610 in 46 islands of 35 (201.9 um², 1.12% of the placed cell area); farthest cell 28.9 um from an island | `make metal-eco`, `make check-floorplan` |
-| revision field | changeable by metal alone | ID 0x4554_5812; bits 0 and 1 moved to their other tie cells | ID 0x4554_5811 | bench `registers`, `make metal-eco` |
-| error counter clear (CONTROL[1]) | as the interface specifies | `error_clear` passes on the patched RTL and both netlists, and fails on release 1.1's RTL as required | bit ignored | bench, CI |
+| target | limit | release 1.3 (900 MHz grade) | release 1.2 | release 1.1 | run |
+|---|---|---|---|---|---|
+| setup at 800 MHz (900 MHz for 1.3), SS | slack >= 0 | func +0.0616 ns at 1.111 ns, shift +0.4378 ns | func +0.0491 ns, shift +0.2965 ns | func +0.0491 ns, shift +0.3092 ns | whole run |
+| hold, SS, TT and FF | slack >= 0 | +0.0090 ns worst (FF); +0.0244 ns SS, +0.0150 ns TT | +0.0091 ns worst (FF); +0.0287 ns SS, +0.0151 ns TT | +0.0090 ns worst (FF); +0.0286 ns SS, +0.0150 ns TT | whole run |
+| clock slew, skew, port skew | 60 ps, sign-off limits | 38.6 ps; port skew 10.5 ps (limit 55.6 ps); all passed | 37.4 ps, 16.5 ps, 6.4 ps; all passed | 37.4 ps, 16.5 ps, 6.4 ps; all passed | whole run |
+| router violations, DRC, LVS | none | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | 0 router violations (6, 3, 2, 1, 0, 0 by pass in the metal stage); DRC 0 judged markers on 120 of 600 windows, and 0 new markers in boxes round all 28 touched nets; LVS passed | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run, `make eco-drc` |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 2.01%, VSS 1.58% (estimate) | VDD 1.77%, VSS 1.41% (2.22% and 1.76% at 1.25x) (estimate) | the same (estimate) | whole run |
+| RTL against the final netlist | proved | all seven items passed; 55 of 72,027 compare points by random cycles | all seven items passed; 184 of 70,816 compare points by 20,000 random cycles | all seven items passed; 173 of 70,813 points by random cycles | whole run |
+| final netlist against the synthesized one | proved | equal to the grade's netlist | equal to the patched RTL's netlist | equal to release 1.1's | whole run, `equiv` |
+| metal-only change | no cell added, removed, resized or moved; power grid, pins and outline kept | new base layers; ports, pins, pin order and outline equal to release 1.2's (0 changes) | 0, 0, 0, 0; ports, pins, pin order, outline, base layers and V7 to M9 unchanged; 26 nets rerouted | .. | whole run, `frozen`, `goals` |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9634 | 0.9634 (`FIGURE lane_bin_rate`) | 0.9634 | whole run, bench `workload` |
+| every lane busy at full load | >= 95% of the power window | 99.87% on each lane | 99.96% on each lane | 99.96% on each lane; window 98.70% of the loaded stretch | whole run, bench `workload` |
+| gate-level bench runs | all pass | 24 of 24 | 24 of 24 (synthesized and final netlists), `error_clear` among them | 24 of 24 | whole run |
+| coverage (lines, branches) | >= 90% | 98.1%, 96.4% | 98.1%, 96.3% | 98.1%, 96.3% | whole run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | whole run |
+| SLVT share of cells | <= 28% | 3.3% (98 SLVT scan flops) | 2.3% | 2.3% | `make check-vt` |
+| idle standard-cell power | <= 15% of full load | 5.5% | 5.7% | 5.7% | `make check-power` |
+| one lane busy (two lanes) | <= 72% of full load | 60.5% (estimate) | 60.1% (estimate) | 60.1% (estimate) | `make check-power` |
+| total power at full load, TT | recorded | 72.0 mW (estimate) | 63.9 mW (estimate) | 63.9 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | whole run |
+| no SRAM enable on an idle lane | none in simulation | 0% duty in `idle` | 0% duty in `idle` | 0% duty in `idle`; RTL assertions in every run | bench, `make check-power` |
+| clock gates closed on idle units | as the specification's rule | the same assertions | the same assertions, and one more holding the register block's gate open for the error clear | RTL assertions on all 13 gates in every run; five check cases fail as expected | bench, CI |
+| starting utilization over the L | 53% | 53.5% at the floorplan, 59.3% placed | release 1.1's placement | 52.9% at the floorplan, 58.6% placed (58.2% without the spare cells) | `make check-floorplan` |
+| die area | <= 56,570 um² (frozen outline) | 56,566 um² | 56,566 um² | 56,566 um² | whole run, `goals` |
+| above-row record at context selection | <= 5 cycles after a macroblock starts | the same assertion, never fired | RTL assertion, never fired in the bench | the same | bench |
+| planned size | about 111,000 cells (corrected from the first synthesis; ceiling 100,000, size check 1.5 times) | 117,383 synthesized cells, 23,584 of them registers | 114,300 cells in the patched netlist; the layout's cells are release 1.1's | 114,780 synthesized cells at two lanes, 23,207 of them registers | whole run, `size` |
+| spare cells | about 1% of standard-cell area, every cell within about 30 um of an island | 46 islands of 35, farthest cell 28.9 um from an island | 1,601 left free; 9 used (1 flop, 4 NAND2, 2 NOR2, 1 AOI21, 1 inverter), 8 of them in island spare_07 | 1,610 in 46 islands of 35 (201.9 um², 1.12% of the placed cell area); farthest cell 28.9 um from an island | `make metal-eco`, `make check-floorplan` |
+| revision field | changeable by metal alone | ID 0x4554_5821 (new base layers) | ID 0x4554_5812; bits 0 and 1 moved to their other tie cells | ID 0x4554_5811 | bench `registers`, `make metal-eco` |
+| error counter clear (CONTROL[1]) | as the interface specifies | release 1.2's, `registers +then=error_clear` passes | `error_clear` passes on the patched RTL and both netlists, and fails on release 1.1's RTL as required | bit ignored | bench, CI |
 
 Power, IR drop and the hand-off views are described in
 [doc/power.rst](doc/power.rst) and [doc/integration.rst](doc/integration.rst).
 
 ### Known weaknesses
+
+* Release 1.3's hold slack is 9.0 ps at FF, on a scan path inside the new
+  initialization stage (``init_offsets[25]`` to ``init_pairs[50]``), and no
+  hold ECO was run. Its `rtl` check rests 55 of 72,027 compare points on
+  random cycles, most of them the new stage's products.
+* The grade's coder unit bench sees the ports only, so its count of hazards
+  next to an output stall is approximate; stalls under about 500 cycles
+  cover nothing, and it leaves out dropped NAL units, resets in traffic,
+  the counters, clock gating and contexts above 435. The lane unit bench
+  stalls the fetch stage only 9 to 23 times a case.
+* The grade's trial builds (run record, section "Trial") were not signed
+  off; their figures are the flow's.
 
 * Four mutants of the main draw survive (26 of 30 caught, the bar): none
   changes anything at the ports that a bench run can reach, as the design
@@ -190,13 +228,22 @@ patch, its `error_clear` run and changed unit benches on the patched copy,
 the bad-input cases of the bench's own checks (clock gates, power window,
 revision, and `error_clear` on release 1.1's RTL, which must fail), the flow through
 placement with the floorplan check, equivalence of the placed
-netlist with the RTL, and the early sign-off on the placed DEF, and prints
+netlist with the RTL, and the early sign-off on the placed DEF. For the
+900 MHz grade it applies the grade's patch, runs its unit benches (the
+coder's hazard cases among them), its `registers` run with revision 0x21,
+the coder check cases that must fail, the function sign-off checks on the
+grade's RTL, and its placement with the floorplan check and early sign-off, and prints
 one line `N passed, N failed`.
 
 `make` rebuilds everything from the committed files to GDS and the hand-off
-views, release 1.1's layout first and then the metal revision's (`make
-eco`, into build/eco/), and `make signoff` then runs the sign-off command
-and the project's own checks on both: `make checks` and `signoff-run` for
+views, release 1.1's layout first, then the metal revision's (`make
+eco`, into build/eco/) and the 900 MHz grade's (`make g900`, into
+build/g900/). `make signoff` checks that releases 1.1 and 1.2 keep their
+final DEFs (`make release-defs`), then runs the sign-off command and the
+project's own checks on the three, one sign-off run at a time; for the
+grade these are `make g900-checks`, `g900-check-views`,
+`g900-compare-abstracts`, `g900-unit-tests` and `g900-signoff-run`. For the
+two releases they are: `make checks` and `signoff-run` for
 release 1.1, and `make eco-checks`, `eco-check-views`, `eco-drc`,
 `eco-timing`, `eco-compare`, `eco-signoff-run` and `eco-drc-windows` for
 the revision. `make eco-drc-seeds` (not part of `make signoff`) runs
@@ -217,13 +264,14 @@ packages.
 |---|---|
 | `doc/` | specification, interface, design review table, integration notes |
 | `eco/` | the metal revision's patch of the RTL and benches, and its make rules |
+| `g900/` | the 900 MHz grade's patch of the RTL and benches, and its make rules |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds our SRAM models |
 | `model/` | Python reference model |
 | `tb/` | top-level testbench, unit benches, benches of our own checks |
 | `tests/` | model and stream tests; `tests/cases/` holds generated bench cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the grade's `func` (func_900.sdc) |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | stream generators, table generators, our own checks, CI steps |
-| `signoff/` | sign-off configurations of release 1.1 and of the metal revision, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1, the metal revision and the 900 MHz grade, locked limits of the block and the grade, and the pending list |
 | `tools/` | everything that names a tool, and their versions |
 | `runs/` | run table and run records |
