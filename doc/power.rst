@@ -306,6 +306,20 @@ package add to it at chip level ("willamette-etx integration notes",
 section "Supply and bumps").
 
 
+The 900 MHz grade
+=================
+
+The grade's figures come from the same checks on its own layout, with the
+bench's windows at 1.111 ns and its SRAM estimates (1.35 mW and 0.675 mW).
+At TT its standard cells draw 37.985 mW at full load, 23.103 mW with one
+lane busy and 2.087 mW idle, so idle is 5.5% of full load and one lane
+60.5% with the SRAMs. Leakage is 0.128 mW at TT and 1.075 mW at SS with the
+full-load activity. Sign-off reads 72.03 mW at full load with the kit's SRAM
+placeholder, and the worst static drop is 2.01% on VDD at lane 0's context
+register file. The tables are in the run record "900 MHz grade and release
+1.3".
+
+
 What these figures leave out
 ============================
 
