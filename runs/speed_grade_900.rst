@@ -337,6 +337,29 @@ rows. Two earlier runs were stopped: the first after ``frozen`` failed on
 the pins placed anew, the second once the floorplan check had found the
 split revision pair.
 
+Clean checkout and release runs
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8 --release"`` in a fresh clone of commit
+20105e6 with build/ empty (23 Dec, 10:33 to 13:22) built releases 1.1 and
+1.2 and the grade, found both releases' final DEFs equal to
+runs/release_defs.sha256, built the grade's final DEF byte for byte as the
+working build's (SHA-256 772e8dcadd202699...), passed the own checks of all
+three (for the grade: reset, scan shift in 6,784 cycles, SLVT 3.3%, idle
+5.5% and one lane 60.5%, views 5 of 5, abstracts equal to release 1.2's,
+36 of 36 unit runs) and ran the three sign-offs one after another, each as
+a release run::
+
+    SIGNOFF PASS willamette_etx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS willamette_etx_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS willamette_etx_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``record`` passed in all three (20, 21 and 21 items), the grade's against
+the whole run above, with the same figures. ``lock`` is not applicable in a
+fresh clone; ``signoff lock`` passes in the project's checkout. CI
+(.ci/run in a clean clone of commit 20105e6 with HOME unset) passed 17 of
+17 steps in 20 m 38 s.
+
 Releases 1.2 and 1.3 side by side
 ---------------------------------
 

@@ -30,7 +30,11 @@ levels, faults and record not applicable), with setup +61.6 ps and hold
 +9.0 ps at FF, IR 2.01% and 1.58%, 72.0 mW at full load, and `frozen`
 finding 0 changes to release 1.2's ports, pins, pin order and outline.
 Releases 1.1 and 1.2 keep their final DEFs byte for byte
-(`make release-defs`). Run record "900 MHz grade and release 1.3"; design
+(`make release-defs`). `make signoff SIGNOFF_FLAGS="-j 8 --release"` from a
+clean checkout of commit 20105e6 with build/ empty built all three layouts
+(the grade's final DEF equal to the whole run's) and gave SIGNOFF PASS in
+the release runs of release 1.1 (28 passed), release 1.2 (29) and the grade
+(29), `record` passing in each. Run record "900 MHz grade and release 1.3"; design
 review rows G1 to G4.
 
 **Release 1.2** is release 1.1's layout with a change made in signal metal
