@@ -70,16 +70,16 @@ layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 model-tests:
 	python3 -m pytest -q tests/model tests/test_streams.py
 
-# Sign-off rebuilds everything first and checks that releases 1.1 and 1.2
-# keep their final DEFs, then runs the sign-off command and our own checks
+# Sign-off rebuilds everything first and checks that releases 1.1, 1.2
+# and 1.3 keep their final DEFs, then runs the sign-off command and our own checks
 # on release 1.1's layout, the metal revision's and the 900 MHz grade's,
 # one sign-off run at a time
 signoff: all g900 release-defs checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
   eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run
 
-# Final DEFs of releases 1.1 and 1.2, as released
+# Final DEFs of releases 1.1, 1.2 and 1.3, as released
 .PHONY: release-defs
-release-defs: $(PNR_DIR)/10_final.def $(ECO_PNR_DIR)/10_final.def
+release-defs: $(PNR_DIR)/10_final.def $(ECO_PNR_DIR)/10_final.def g900-finish
 	sha256sum --check --strict runs/release_defs.sha256
 
 # SIGNOFF_FLAGS adds options, such as --record or --release
