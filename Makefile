@@ -13,6 +13,7 @@ include tools/equivalence.mk
 include scripts/checks/checks.mk
 include eco/eco.mk
 include g900/g900.mk
+include lane3/lane3.mk
 
 .PHONY: all ci signoff signoff-run model-tests readme-picture
 
