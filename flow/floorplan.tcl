@@ -155,19 +155,24 @@ set fifo [find_macro {^u_in_fifo\.u_ram}]
 set param [find_macro {^u_rewriter\.u_param_ram}]
 puts "  $lanes lanes"
 
-# Line SRAMs: upright along the north edge of the north arm, eastmost lane
-# first against the notch. The lane 0 SRAM faces west into the north arm,
-# the others face east into their channels, which lead south to the inside
-# corner and the east arm. Lane 0 and lane 1 stand back to back.
+if {$lanes != 2 && $lanes != 3} { error "floorplan: no macro plan for $lanes lanes" }
+
+# Line SRAMs: upright along the north edge of the north arm, lane 1's
+# against the notch facing east into its channel, which leads south to the
+# inside corner, and lane 0's back to back with it facing west into the
+# north arm. With three lanes, lane 2's stands on the east edge of the east
+# arm facing west into its lane.
 lassign [macro_size $line(0)] line_width line_height
-set x $arm_right
-for {set lane [expr {$lanes - 1}]} {$lane >= 1} {incr lane -1} {
-  set x [place_sram $line($lane) [expr {$x - [pin_channel $line($lane)] - $line_width}] \
-           [expr {$core_top - $line_height}] MY]
-}
+set x [place_sram $line(1) [expr {$arm_right - [pin_channel $line(1)] - $line_width}] \
+         [expr {$core_top - $line_height}] MY]
 set x [expr {$x - $line_width}]
 place_sram $line(0) $x [expr {$core_top - $line_height}] R0
 pin_channel $line(0)
+if {$lanes == 3} {
+  pin_channel $line(2)
+  place_sram $line(2) [expr {$core_right - $line_width - $macro_row_halo}] \
+    [expr {$arm_bottom / 2 - $line_height / 2}] R0
+}
 
 # Input FIFO: behind the input pins in the middle of the west edge, facing
 # the dispatcher between it and the pins
@@ -177,23 +182,23 @@ place_sram $fifo [expr {$core_left + $dispatcher_strip + [pin_channel $fifo]}] \
   [expr {$die_height / 2 - $fifo_height / 2}] R0
 
 # Context macros beside their coders: lane 0 in the northwest corner of
-# the north arm and the last lane on the east edge of the east arm; with
-# three or four lanes, lane 1 under the inside corner, and with four, lane 2
-# on the east edge of the north arm.
+# the north arm. With two lanes, lane 1 on the east edge of the east arm.
+# With three, lane 1 under the inside corner and lane 2 under the notch
+# halfway along the east arm, both facing west, since lane 2's line SRAM
+# takes the east edge.
 lassign [macro_size $context(0)] context_width context_height
 place_sram $context(0) [expr {$core_left + $macro_row_halo}] [expr {$core_top - $context_height - $macro_row_halo}] MY
 pin_channel $context(0)
-set east $context([expr {$lanes - 1}])
-pin_channel $east
-place_sram $east [expr {$core_right - $context_width - $macro_row_halo}] \
-  [expr {$arm_bottom / 2 - $context_height / 2}] R0
-if {$lanes >= 3} {
+if {$lanes == 2} {
+  pin_channel $context(1)
+  place_sram $context(1) [expr {$core_right - $context_width - $macro_row_halo}] \
+    [expr {$arm_bottom / 2 - $context_height / 2}] R0
+} else {
   place_sram $context(1) [expr {$arm_right + [pin_channel $context(1)]}] \
     [expr {$arm_bottom - $context_height - $macro_row_halo}] R0
-}
-if {$lanes == 4} {
-  place_sram $context(2) [expr {$arm_right - [pin_channel $context(2)] - $context_width}] \
-    [expr {$arm_bottom + 3 * $macro_row_halo}] MY
+  place_sram $context(2) [expr {($arm_right + $core_right) / 2}] \
+    [expr {$arm_bottom - $context_height - $macro_row_halo}] R0
+  pin_channel $context(2)
 }
 
 # South edge: lane 0 output buffer and the parameter memory west of the

@@ -64,6 +64,9 @@ set spare_lattice 26.0
 set spare_shift_most 10.0
 set spare_pin_keepout 8.0
 set spare_island_rows 4
+# Releases 1.1 to 1.3 also keep islands clear of the bump pads (M9 supply
+# pins), and their layouts stay as released.
+set spare_keepout_supply_pins 1
 # Kind, cell and count per island: for a fix of a few gates and one or two
 # registers, at the drive and thresholds of the design's own logic (RVT x1)
 # and registers (LVT scan flops). AO22 with an inverter is the 2:1 mux,

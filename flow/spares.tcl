@@ -56,6 +56,7 @@ foreach blockage [$block getBlockages] {
 }
 set pins 0
 foreach bterm [$block getBTerms] {
+  if {!$spare_keepout_supply_pins && [$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
       lappend keep_outs [grow [box $shape] [dbu $spare_pin_keepout]]
