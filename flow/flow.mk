@@ -34,7 +34,7 @@ scan_stitch_INPUTS = $(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/4_global_pla
 spares_INPUTS = $(FLOW_COMMON) flow/spares.tcl $(PNR_DIR)/5_scan_stitch.odb
 place_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/check_place.tcl $(PNR_DIR)/5_spares.odb
 picture_INPUTS = flow/picture.tcl $(PNR_DIR)/6_place.def
-check_floorplan_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.def \
+check_floorplan_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(FLOW_VARIANT_FILE) $(PNR_DIR)/1_floorplan.def \
   $(PNR_DIR)/6_place.def $(PNR_DIR)/scan_chains.txt
 
 .PHONY: synth floorplan place picture check-floorplan check-floorplan-test flow-ci FORCE
@@ -112,9 +112,11 @@ $(STAMP_DIR)/check_floorplan.done: $(STAMP_DIR)/check_floorplan.inputs
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(PNR_DIR)/logs/check_floorplan.log; exit $$status
 	@touch $@
 
-# The check must fail on each broken copy in tests/cases/check_floorplan
+# The check must fail on each broken copy in tests/cases/check_floorplan,
+# and a build variant's on those in its own folder
+CHECK_BREAK_CASES ?= tests/cases/check_floorplan
 check-floorplan-test: $(PNR_DIR)/6_place.odb $(PNR_DIR)/scan_chains.txt
-	@for case in tests/cases/check_floorplan/*.tcl; do \
+	@for case in $(CHECK_BREAK_CASES)/*.tcl; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  if CHECK_RESULTS=$(abspath $(PNR_DIR)) CHECK_BREAK=$(abspath $$case) \
 	       $(PNR_RUN) scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_$$(basename $$case .tcl).log 2>&1; then \

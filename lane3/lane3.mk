@@ -40,6 +40,11 @@ lane3: lane3-gds lane3-views lane3-picture lane3-check-floorplan
 $(LANE3_TARGETS): lane3-%: $(LANE3_SRC)/design.json
 	$(LANE3_MAKE) $*
 
+# The floorplan check fails on the derivative's broken copies
+.PHONY: lane3-check-floorplan-test
+lane3-check-floorplan-test: $(LANE3_SRC)/design.json
+	$(LANE3_MAKE) CHECK_BREAK_CASES=tests/cases/check_floorplan_3lane check-floorplan-test
+
 # Sign-off of the derivative under its own configuration
 lane3-signoff-run:
 	signoff run signoff/willamette_etx_3lane.toml $(SIGNOFF_FLAGS)

@@ -242,7 +242,8 @@ verdict "pin sides" $faults "$counted pins on their edges and layers"
 # an M4 track; the pin edge faces a channel of at least pin_channel_least
 # before the notch or another macro, and twice that before the core edge,
 # where no logic can lie beyond it; line SRAMs along the north edge of the
-# north arm, output buffers on the south edge.
+# north arm, but for lane 2's of three on the east edge of the east arm,
+# output buffers on the south edge.
 set faults {}
 set track_grid [$block findTrackGrid [$tech findLayer M4]]
 lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
@@ -275,7 +276,12 @@ foreach macro $macros {
       lappend faults "$name faces [plain [$other getName]]"
     }
   }
-  if {[regexp {u_line_ram} $name] && ($top < $core_top - $dbu || $right > [lindex $keep_out 0])} {
+  set line_rams [llength [lsearch -all -regexp [lmap other $macros { plain [$other getName] }] {u_line_ram}]]
+  if {$line_rams == 3 && [regexp {^gen_lane\[2\]\..*u_line_ram} $name]} {
+    if {$right < $core_right - round(2 * $macro_row_halo * $dbu) || $top > [lindex $keep_out 1]} {
+      lappend faults "$name is not on the east edge of the east arm"
+    }
+  } elseif {[regexp {u_line_ram} $name] && ($top < $core_top - $dbu || $right > [lindex $keep_out 0])} {
     lappend faults "$name is not on the north edge of the north arm"
   }
   if {[regexp {u_out_ram} $name] && $bottom > $core_bottom + round(2 * $macro_row_halo * $dbu)} {
@@ -306,6 +312,7 @@ foreach inst [$block getInsts] {
 set pin_boxes {}
 set pin_keep_out [expr {round($spare_pin_keepout * $dbu)}]
 foreach bterm [$block getBTerms] {
+  if {!$spare_keepout_supply_pins && [$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
       lassign [box $shape] left bottom right top
