@@ -17,7 +17,7 @@ include lane3/lane3.mk
 
 .PHONY: all ci signoff signoff-run model-tests readme-picture
 
-all: gds views picture check-floorplan eco g900
+all: gds views picture check-floorplan eco g900 lane3
 
 # the test command of the README
 ci:
@@ -58,6 +58,21 @@ g900-doc-picture: $(G900_DIR)/pnr/10_final.def
 	$(call draw_die,layout,10_final,none)
 	$(call label_die,layout,--width 600 --text 11 --title "900 MHz grade (release 1.3)" --out doc/layout_900.png)
 
+# The three-lane derivative's final layout, placement density and global
+# route congestion
+.PHONY: lane3-doc-pictures
+lane3-doc-pictures: private PNR_DIR = $(LANE3_DIR)/pnr
+lane3-doc-pictures: lane3-finish
+	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
+	$(call draw_die,layout,10_final,none)
+	$(call draw_die,density,6_place,density)
+	$(call draw_die,congestion,10_final,congestion)
+	$(call label_die,layout,--width 700 --text 11 --title "three-lane derivative (release 1.4)" --out doc/layout_3lane.png)
+	$(call label_die,density,--width 1000 --text 12 --dim 0 \
+	  --title "three-lane derivative: placement density (blue low to red high)" --out doc/placement_density_3lane.png)
+	$(call label_die,congestion,--width 1000 --text 12 --dim 0 \
+	  --title "three-lane derivative: global route congestion (blue low to red high)" --out doc/routing_congestion_3lane.png)
+
 layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
 	$(call draw_die,density,6_place,density)
@@ -72,11 +87,12 @@ model-tests:
 	python3 -m pytest -q tests/model tests/test_streams.py
 
 # Sign-off rebuilds everything first and checks that releases 1.1, 1.2
-# and 1.3 keep their final DEFs, then runs the sign-off command and our own checks
-# on release 1.1's layout, the metal revision's and the 900 MHz grade's,
-# one sign-off run at a time
-signoff: all g900 release-defs checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
-  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run
+# and 1.3 keep their final DEFs, then runs the sign-off command and our own
+# checks on release 1.1's layout, the metal revision's, the 900 MHz grade's
+# and the three-lane derivative's, one sign-off run at a time
+signoff: all release-defs checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
+  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run \
+  lane3-checks lane3-check-views lane3-check-floorplan-test lane3-unit-tests lane3-signoff-run
 
 # Final DEFs of releases 1.1, 1.2 and 1.3, as released
 .PHONY: release-defs
