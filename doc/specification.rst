@@ -1190,6 +1190,466 @@ its first column shows where the time had to come from, not a layout of the
 grade.
 
 
+Three-lane derivative
+=====================
+
+Release 1.4 is the block at the lane count that the plan first named. A
+larger recorder SoC brings more cameras to one engine than two lanes can
+take, so it gets release 1.2's function and registers built with
+``LANES`` = 3, on new base layers, closed at 800 MHz at SS in a larger
+outline that takes a slot of its own in that SoC. Releases 1.1 to 1.3
+are not touched, and ``make`` still builds each of them to its released
+final DEF.
+
+What this specification sets for the 800 MHz block holds for the
+derivative unless this section says otherwise. That covers the clocks and
+their uncertainties, the two modes, the port budgets with their drivers
+and loads, the pin edge rules, full scan with eight chains through the
+same scan ports, the clock gating rules (18 gates with three lanes), the
+spare rule, the revision field on tie-cell pairs, the 50 um bump pitch and
+the layers (signals on M1 to M7, power on M8 and M9, no bump over the
+notch). The targets hold as well, with the three-lane figure of 55% of
+full load for one busy lane, and at least 0.9 bins per busy cycle on each
+of the three lanes.
+
+At the ports, ``s_axis_lane_ready`` is three bits wide, a ``tdest`` of 3
+is the one bad lane, and CONFIG and REVISION read as in `Revision and
+CONFIG of the derivative`_. Inside, the input FIFO's one macro is split
+into three circular regions of 85 words, which leaves its top word
+unused, and each lane's credit still promises 16 beats.
+
+The derivative's sources are release 1.2's copy of the RTL and benches
+with one more patch applied (lane3/three_lanes.patch), in a copy under
+build/lane3/src. That patch sets ``LANES`` = 3 and the revision, and makes
+the bench changes that three lanes need. The same stage scripts lay it out
+with flow/settings_3lane.tcl (``make lane3``), the project's checks take
+scripts/checks/targets_3lane.toml, and it is signed off under
+signoff/willamette_etx_3lane.toml with the limits in
+signoff/willamette_etx_3lane.limits.toml. The layout figures below come
+from the flow's own reports of the derivative's layout at commit 69d3d55
+(build/lane3), not from sign-off. The derivative's sign-off run is not yet
+recorded here.
+
+Size and macros
+---------------
+
+The plan took the first synthesis at three lanes (158,277 cells, run
+record "Lane count from the first synthesis") and the 3.6% by which the
+two-lane netlist has grown since, which gives about 165,000 cells. The
+limits put the size ceiling at twice that, 330,000 cells, as the
+block's ceiling is twice its estimate. Synthesis of the derivative
+gives these figures (``make lane3-unit-cells`` for the count by unit):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Three lanes
+     - Release 1.2, two lanes
+   * - standard cells
+     - 165,962
+     - 114,300
+   * - cells of each lane
+     - 44,823
+     -
+   * - cells of the shared units
+     - 31,493
+     -
+   * - against the plan of 165,000
+     - +0.6%
+     -
+   * - registers
+     - 33,263
+     -
+   * - standard-cell area
+     - 22,628.6 um²
+     -
+   * - macros
+     - 11
+     - 8
+
+Each lane has a line SRAM, a context register file and an output buffer,
+and the input FIFO and the parameter memory are shared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - Macro
+     - Instances
+     - Size (um)
+     - Area (um²)
+   * - fakeram_256x128
+     - three line SRAMs
+     - 16.72 x 84
+     - 4,213.4
+   * - fakeram_256x64
+     - three output buffers and the input FIFO
+     - 16.72 x 42
+     - 2,809.0
+   * - fakeregfile_64x64
+     - three context register files
+     - 8.36 x 28
+     - 702.2
+   * - fakeram7_64x256
+     - parameter memory
+     - 33.25 x 46.8
+     - 1,556.1
+   * - all
+     - 11
+     -
+     - 9,280.7
+
+Outline of the derivative
+-------------------------
+
+The outline follows the rule of `Floorplan`_. With 22,628.6 um² of cells
+and 9,280.7 um² of macros the formula gives
+
+.. math::
+
+   H = \sqrt{\frac{22628.6 + 9280.7}{0.53 \times 1.1625}} = 227.6\ \mathrm{um}, \qquad W = 1.5 H = 341.4\ \mathrm{um}
+
+That box puts 53% over the whole L. The floorplan script counts only the
+core inside the L, after the 1.08 um margin and with the core and the
+notch edges rounded to whole sites (0.054 um) and rows (0.27 um). It
+therefore widens the box a site at a time until the core inside the L
+holds 31,909.3 / 0.53 = 60,206 um². That happens at a die width of
+344.142 um, 0.8% wider than the formula's box and 2.0% larger in area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Frozen outline of the derivative
+   * - bounding box (die)
+     - 344.142 x 230.310 um (1.494 : 1), 79,259 um²
+   * - core (1.08 um margin)
+     - 341.982 x 228.150 um
+   * - notch (northeast)
+     - from x = 189.324 um and y = 115.290 um, 154.818 x 115.020 um
+       (45.0% of the width, 49.9% of the height)
+   * - north arm, east arm
+     - 115.020 um tall, 115.290 um tall
+   * - die inside the L
+     - 61,452 um²
+   * - core inside the L
+     - 60,216 um²
+   * - starting utilization
+     - 53.0%
+   * - placed utilization (scan flops, buffers, taps and spares)
+     - 58.8% (58.4% without the spare cells)
+
+Each arm is about 115 um tall, so an upright line SRAM (84 um) fits in
+either arm with its halo and a row of cells beside it. The outline
+followed synthesis through the placement trial and was frozen at the
+derivative's RTL freeze, when the width was written into
+flow/settings_3lane.tcl (``frozen_die_width``). No register stage was
+needed before the freeze (see `Timing of the derivative`_). The
+derivative's limits hold the die to at most 90,000 um² (sign-off goal
+``die_area_um2``), and ``make lane3-check-floorplan`` holds the frozen
+width and the starting utilization within two points of 53%.
+
+Floorplan of the derivative
+---------------------------
+
+We split the core inside the L at the inside corner into three regions,
+and give each owner a region before placing any macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Region
+     - Extent of the core (um)
+     - Core area (um²)
+   * - north arm
+     - x from 1.080 to 188.244, y from 114.210 to 229.230
+     - 21,528
+   * - lower west part
+     - x from 1.080 to 188.244, y from 1.080 to 114.210
+     - 21,174
+   * - east arm
+     - x from 188.244 to 343.062, y from 1.080 to 114.210
+     - 17,515
+
+At synthesis a lane has 6,076.9 um² of cells and 2,340.8 um² of macros,
+so at 53% it needs 15,882 um² of core. The shared units have 4,398.1 um²
+of cells and, with the input FIFO and the parameter memory (2,258.3 um²),
+need 12,559 um². If lane 0 takes the north arm, lane 2 the east arm and
+the shared units the lower west part, what is left over in those regions
+is 5,646, 1,633 and 8,615 um², 15,894 um² in all, which matches lane 1's
+need. So lane 1 sits on the inside corner and reaches into all three
+regions, and each region starts near 53%. The first proposal put lane 1, the shared units and two output
+buffers in the lower west part, which would have started it near 69%
+(design review, row L4).
+
+The macros then go where the data flow and these regions want them. Each
+stands upright, with its pins on the M4 edge that R0 puts west and MY
+east, and each pin edge faces a channel of at least 10 um.
+
+* Lane 0's line SRAM stands on the north edge back to back with lane 1's,
+  which stands 10 um short of the notch and faces east into the channel
+  that leads down to the inside corner. Lane 0's faces west into the north
+  arm, and lane 0's context register file sits in the northwest corner.
+* Lane 2's line SRAM stands on the east edge of the east arm, halfway up
+  the arm, facing west into its lane. Its context register file sits under
+  the notch halfway along the east arm, and lane 1's under the inside
+  corner, both facing west.
+* The input FIFO sits in the middle of the west edge behind the input pins,
+  facing the dispatcher's strip of 0.1 W.
+* The parameter memory and lane 0's output buffer stand on the south edge
+  west of the output pins and face east. Lanes 1 and 2's output buffers
+  stand east of the pins and face west. The parameter memory's pin edge
+  was the block's most congested spot at its first route and now carries
+  three lanes' parameter words, so the channel in front of it holds no
+  other macro up to lane 1's output buffer. The rewriter sits in that
+  channel right behind the output pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 12 18
+
+   * - Macro
+     - Lower left corner (um)
+     - Orientation
+     - Pins face
+   * - lane 0 context register file
+     - (3.024, 199.056)
+     - MY
+     - east
+   * - lane 0 line SRAM
+     - (144.288, 145.200)
+     - R0
+     - west
+   * - lane 1 line SRAM
+     - (161.136, 145.200)
+     - MY
+     - east
+   * - lane 1 context register file
+     - (197.856, 84.048)
+     - R0
+     - west
+   * - lane 2 context register file
+     - (265.248, 84.048)
+     - R0
+     - west
+   * - lane 2 line SRAM
+     - (324.000, 15.072)
+     - R0
+     - west
+   * - input FIFO
+     - (45.360, 94.128)
+     - R0
+     - west
+   * - lane 0 output buffer
+     - (44.496, 3.216)
+     - MY
+     - east
+   * - parameter memory
+     - (71.280, 3.216)
+     - MY
+     - east
+   * - lane 1 output buffer
+     - (239.760, 3.216)
+     - R0
+     - west
+   * - lane 2 output buffer
+     - (266.544, 3.216)
+     - R0
+     - west
+
+The placer spreads the owners across the region lines more than the
+budget does, but the density comes out even. scripts/region_use.py on
+the placed DEF gives the cell area in each region's rows, which exclude
+the macros and their halos:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 10 40
+
+   * - Region
+     - Rows (um²)
+     - Cells at placement (um²)
+     - Share
+     - Owners (um² of cells)
+   * - north arm
+     - 17,336
+     - 9,465
+     - 54.6%
+     - lane 0 4,774, lane 1 3,981, shared 710
+   * - lower west part
+     - 17,796
+     - 9,686
+     - 54.4%
+     - lane 0 1,933, lane 1 2,059, lane 2 1,218, shared 4,476
+   * - east arm
+     - 12,857
+     - 6,989
+     - 54.4%
+     - lane 1 669, lane 2 5,494, shared 826
+
+The first global route ran 5,824 tracks over, and rerouting left no
+overflow on any layer. The tightest spot is 107% of what detailed routing
+can fill, at (188.1, 50.2) um on the line between the lower west part and
+the east arm, and 0.0% of the die is above 100%. Detailed routing ends
+with no violation. The placement density and the routing congestion are
+drawn in doc/placement_density_3lane.png and
+doc/routing_congestion_3lane.png (``make lane3-doc-pictures``).
+
+Bumps, spares and scan of the derivative
+----------------------------------------
+
+The power grid keeps the block's layers and pitches over the new outline,
+and the dense M5 straps stand over all three context register files. The
+bump rule of `Power grid`_ gives 26 bumps in 5 rows and 7 columns, the
+rows 50 um apart from y = 15.155 um and centred in the die height. The
+middle row lies on the line between the arms, so it loses the pads east
+of the notch's west edge, as do the two rows of the north arm. The two
+south rows hold seven bumps each and the other three rows four each. The
+power grid stage writes 208 feed points, eight a bump, for the
+derivative's sign-off configuration.
+
+The spare rule stays, with one change. Releases 1.1 to 1.3 keep
+islands off the bump pads (the M9 supply pins) as off the signal pins. At
+this outline the pads' keep-outs closed the southwest corner and the
+channels between the south macros to islands, and the pads hold no port
+buffers under them, so the derivative lets islands stand under them
+(``spare_keepout_supply_pins`` in flow/settings_3lane.tcl). That gives
+61 islands of 35 cells, 46 of them on the lattice and 15 added for reach,
+2,135 cells and 267.7 um² in all (1.03% of the standard-cell area). The
+farthest placed cell lies 28.6 um from an island, within the 30 um reach.
+
+Scan keeps eight chains, split by clock domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``reg_clk``
+     - 65
+   * - 1 to 7
+     - ``clk``
+     - 4,742 or 4,743 each
+
+The 33,263 scan flops are the design's registers. The longest chain takes
+4,743 shift cycles, 47.4 us at 100 MHz.
+
+Timing of the derivative
+------------------------
+
+The RTL is release 1.2's with three lanes, so the known limits are the
+same (context loop, context initialization, parser). The bigger die adds
+wire to the paths that cross it: the input FIFO's read data into each
+lane's bit reader and the lane's ready back, the rewriter's reads of each
+lane's output buffer, and the register block's counter reads. The
+dispatcher, the FIFO and the credit sit at the west edge. The plan's rule
+was to place the derivative first and give a register stage, in the
+patch, to any path that stayed more than about 5% of the
+period (62.5 ps) short after placement and sizing. A register stage in
+the credit path would break the 16-beat promise unless the pending count
+included it.
+
+At placement every group had positive slack, the least being +63.7 ps in
+the parser, and every FIFO, rewriter and register crossing had at least
++206.0 ps. No register stage was added, so the lanes keep one bin per
+cycle and the 5-cycle bound as in release 1.2, and the credit path is
+unchanged. ``make lane3-timing-groups`` reports the worst slack by group
+at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Placed (ps)
+     - Routed (ps)
+   * - context read
+     - +64.2
+     - +59.4
+   * - context loop
+     - above +100
+     - +27.6
+   * - context initialization
+     - above +100
+     - +43.1
+   * - slice-data parser
+     - +63.7
+     - +33.8
+   * - others
+     - +95.3
+     - +67.7
+   * - input stream, in and out
+     - +225.8, +257.4
+     - +148.1, +213.9
+   * - output stream, in and out
+     - +227.6, +227.8
+     - +175.0, +216.2
+   * - register block's reads
+     - +266.8
+     - +252.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Crossing, routed (placed) in ps
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - input FIFO's read data into the lane
+     - +163.0 (+255.9)
+     - +165.9 (+243.6)
+     - +164.3 (+214.9)
+   * - lane's ready back into the FIFO
+     - +262.5 (+320.5)
+     - +336.5 (+386.3)
+     - +298.1 (+347.9)
+   * - rewriter's reads of the lane
+     - +130.4 (+206.0)
+     - +153.7 (+210.1)
+     - +153.1 (+225.6)
+
+Lane 2, the farthest from the FIFO and the rewriter, is not the worst
+lane on any crossing. The final layout holds 189,890 cells (27,211 um², SLVT 2.7% of
+cells), with setup at +27.6 ps (context loop, lane 1) and hold at +8.7 ps
+in the flow's report at the slow corner.
+
+Revision and CONFIG of the derivative
+-------------------------------------
+
+The derivative is a new set of base layers, so by the rule of `ID and
+revision`_ it starts the next high nibble. REVISION reads 0x31 (ID
+0x4554_5831) through the same tie-cell pairs, and a metal fix on it
+counts 0x32 and up. CONFIG reads 0x0100_4003 (256 macroblocks, 64
+channels, three lanes), where the two-lane parts read 0x0100_4002.
+Software tells the parts apart by CONFIG's lane count and REVISION's high
+nibble, which is 1 for the 800 MHz two-lane parts, 2 for the 900 MHz grade
+and 3 for the derivative ("willamette-etx interface", section "Register
+map").
+
+Power of the derivative
+-----------------------
+
+Scaled from release 1.2, the plan estimates about 89 mW at full load.
+That is about 47 mW of standard cells and about 42 mW of macros, the
+kit's placeholder power plus 10.8 mW of flat SRAM estimates for the
+eleven macros. The die is about 1.4 times as large, so the density and
+the static drop stay near release 1.2's, about 1.8% at a context register
+file against the 2.4% bar. At
+three lanes the shared part is about 17% of full load and a busy lane
+about 28%, so one busy lane comes to about 45% against the 55% target.
+These are the plan's estimates. The power check
+(``make lane3-checks``) and sign-off measure them, and their figures are
+not yet recorded here.
+
+
 Timing budgets
 ==============
 
