@@ -15,7 +15,9 @@ Ports
 
 ``LANES`` is the top-level parameter. It is 2 in the block as built, chosen
 from the first synthesis (run record "Lane count from the first synthesis"),
-and the RTL also builds with 3 or 4.
+and the RTL also builds with 3 or 4. Release 1.4, the three-lane
+derivative, is built with 3, so its ``s_axis_lane_ready`` is
+``s_axis_lane_ready[2:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ and the RTL also builds with 3 or 4.
      - ``clk``
      - west
      - lane, 0 to ``LANES`` - 1 (values 2 and 3 are bad lanes with two
-       lanes)
+       lanes, and 3 with three)
    * - ``s_axis_lane_ready``
      - out
      - ``LANES``
@@ -339,9 +341,9 @@ BRIDGE_STATUS by the register reset only.
 Register map
 ------------
 
-The map below is that of release 1.2 and of the 900 MHz grade, release 1.3,
-which has release 1.2's function. Release 1.1 differs from it only in
-REVISION and CONTROL[1].
+The map below is that of release 1.2, of the 900 MHz grade (release 1.3)
+and of the three-lane derivative (release 1.4), which have release 1.2's
+function. Release 1.1 differs from it only in REVISION and CONTROL[1].
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +357,16 @@ REVISION and CONTROL[1].
    * - 0x0000
      - ID
      - RO
-     - 0x4554_5812 (release 1.2), 0x4554_5821 (release 1.3)
-     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x21 in
-       release 1.3, 0x12 in release 1.2 and 0x11 in release 1.1
+     - 0x4554_5812 (release 1.2), 0x4554_5821 (release 1.3),
+       0x4554_5831 (release 1.4)
+     - [31:8] ID_NAME, 0x455458 ("ETX"), and [7:0] REVISION, 0x31 in
+       release 1.4, 0x21 in release 1.3, 0x12 in release 1.2 and 0x11 in
+       release 1.1
        ("willamette-etx specification", section "ID and revision")
    * - 0x0004
      - CONFIG
      - RO
-     - 0x0100_4002 with two lanes
+     - 0x0100_4002 with two lanes, 0x0100_4003 with three
      - see below
    * - 0x0008
      - CONTROL
@@ -507,6 +511,50 @@ nibble of REVISION tells the parts apart: 1 for the 800 MHz parts (0x11,
 present on every part whose REVISION is 0x12 or more. The driver is the
 same for both grades, and only the core clock that the SoC gives the block
 differs.
+
+The three-lane derivative (release 1.4) has release 1.2's function with
+three lanes on new base layers, so REVISION starts the next
+high nibble at 0x31 and its metal revisions would count 0x32 and up.
+CONFIG[3:0] reads 3. Software tells the parts apart by CONFIG's lane
+count and REVISION's high nibble, which is 1 for the 800 MHz two-lane
+parts, 2 for the 900 MHz grade and 3 for the 800 MHz three-lane part:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 26 26
+
+   * - Release
+     - ``clk``
+     - Lanes
+     - CONFIG
+     - ID
+   * - 1.1
+     - 800 MHz
+     - 2
+     - 0x0100_4002
+     - 0x4554_5811
+   * - 1.2
+     - 800 MHz
+     - 2
+     - 0x0100_4002
+     - 0x4554_5812
+   * - 1.3
+     - 900 MHz
+     - 2
+     - 0x0100_4002
+     - 0x4554_5821
+   * - 1.4
+     - 800 MHz
+     - 3
+     - 0x0100_4003
+     - 0x4554_5831
+
+A driver that takes the lane count from CONFIG[3:0] serves all four. On
+release 1.4 it finds lane 2's counters at 0x0140 to 0x014C, lane 2's busy
+bit in STATUS[2] and lane 2's credit in ``s_axis_lane_ready[2]``, and a
+beat with ``s_axis_tdest`` of 3 is counted in CNT_BAD_LANE. The credit
+rule of `Lane credit`_ holds for each of the three lanes unchanged, with
+16 beats per lane.
 
 A driver written for release 1.1 may have written ones to CONTROL[31:1]
 without effect. On release 1.2 such a write clears the error counters
