@@ -531,6 +531,157 @@ What differs for the chip:
   drop per rail are in the run record "900 MHz grade and release 1.3".
 
 
+Release 1.4: the three-lane derivative
+======================================
+
+The derivative is release 1.2's function built with three transcode lanes
+and 11 SRAM macros on new base layers, for ``clk`` at 800 MHz
+("willamette-etx specification", section "Three-lane derivative"). It is
+larger than releases 1.1 to 1.3 and is not a drop-in for them. It takes a
+slot of its own in the SoC's floorplan, with a larger outline and other
+pin and bump places, although it keeps their edge rules, layers and bump
+pitch. The figures below come from the flow's own reports of the
+derivative's layout at commit 69d3d55 (build/lane3), not from sign-off. ``make lane3`` builds
+that layout and writes its views by the same script, under the same names,
+to build/lane3/pnr/views/, with its scan description in
+build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
+``fakeram_256x128`` (3 instances), ``fakeram_256x64`` (4),
+``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). This document does
+not yet give a read-back of the derivative's views or any figure of its
+sign-off run.
+
+Outline and pins of the derivative
+----------------------------------
+
+The bounding box is 3:2 and its northeast corner, 45% of the width by
+half the height, is left to the video decoder, as in the block. The
+outline is frozen since the derivative's RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Value
+   * - bounding box
+     - (0, 0) to (344.142, 230.310), 79,259 um²
+   * - notch (video decoder)
+     - (189.324, 115.290) to (344.142, 230.310), 154.818 x 115.020 um
+   * - outline of the L
+     - (0, 0), (344.142, 0), (344.142, 115.290), (189.324, 115.290),
+       (189.324, 230.310), (0, 230.310)
+   * - die inside the L
+     - 61,452 um²
+   * - core margin
+     - 1.08 um on every side of the L
+
+The abstract's ``SIZE`` is the bounding box, 344.142 by 230.31 um, for the
+same reason as in the block. The derivative has 271 signal pins, one more
+than releases 1.1 to 1.3 because ``s_axis_lane_ready`` is
+``s_axis_lane_ready[2:0]``. They follow the block's edge rules and order
+along the edge (register port from the southwest corner, scan above it,
+the input stream in the middle third of the west edge with ``clk`` at
+half the height and ``rst_n`` just above it, the output stream in the
+middle third of the south edge), with the same layers and shapes. Their
+places follow from the larger outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Interface
+     - Pins
+     - Layer
+     - Span on its edge
+   * - register port (``reg_*``), ``reg_clk``, ``reg_rst_n``
+     - 85
+     - M4
+     - west, y = 1.152 to 46.008
+   * - scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 17
+     - M4
+     - west, y = 47.136 to 75.768
+   * - input stream (``s_axis_*``)
+     - 86
+     - M4
+     - west, y = 96.480 to 133.368
+   * - ``clk``
+     - 1
+     - M4
+     - west, y = 115.152 to 115.176, among the input stream pins
+   * - ``rst_n``
+     - 1
+     - M4
+     - west, y = 116.160 to 116.184
+   * - output stream (``m_axis_*``)
+     - 81
+     - M5
+     - south, x = 127.968 to 216.888
+
+Supply and bumps of the derivative
+----------------------------------
+
+The grid has the block's layers, widths and pitches over the new outline,
+with the dense M5 straps over all three context register files. The bump
+rule is the block's on the chip's 50 um grid, ``VDD`` and ``VSS``
+alternating, with no pad over the notch. That gives 26 bumps in five rows.
+The middle row lies on the line between the two arms and, like the two
+rows of the north arm, keeps only the bumps west of the notch. Each bump's
+centre below is the middle of the two M9 straps of its net under its pad,
+as in `Supply and bumps`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Row (y)
+     - Bump centres, west to east (x)
+   * - 15.155
+     - VDD 21.830, VSS 68.705, VDD 121.830, VSS 168.705, VDD 221.830,
+       VSS 268.705, VDD 321.830
+   * - 65.155
+     - VSS 18.705, VDD 71.830, VSS 118.705, VDD 171.830, VSS 218.705,
+       VDD 271.830, VSS 318.705
+   * - 115.155
+     - VDD 21.830, VSS 68.705, VDD 121.830, VSS 168.705
+   * - 165.155
+     - VSS 18.705, VDD 71.830, VSS 118.705, VDD 171.830
+   * - 215.155
+     - VDD 21.830, VSS 68.705, VDD 121.830, VSS 168.705
+
+The power grid stage writes 8 feed points a bump, 208 in all, to
+build/lane3/pnr/power_sources.toml, and the derivative's sign-off
+configuration feeds its IR check there. The plan estimates about 89 mW at
+full load and a static drop of about 1.8% at full load against the 2.4%
+bar. These are estimates, and the block's share of the drop is given here
+once sign-off has measured it.
+
+Clocks, port budgets and scan of the derivative
+-----------------------------------------------
+
+``clk`` runs at 800 MHz (1.25 ns) and ``reg_clk`` at 100 MHz, with
+100 MHz for both in shift mode and the uncertainties of the 800 MHz
+block. Both clocks enter on the west edge. The port budgets are those of
+`Port budgets`_ (500 ps input stream, 560 ps output stream, 5 ns register
+port, half the shift cycle in shift mode), counted from the mean clock
+arrival at the block's registers, with the same drivers and loads.
+
+Scan keeps eight chains through the same ports. Chain 0 on ``reg_clk``
+holds 65 flops and chains 1 to 7 on ``clk`` hold 4,742 or 4,743 flops
+each, so the longest chain takes 4,743 shift cycles, 47.4 us at
+100 MHz.
+
+Revision and CONFIG of the derivative
+-------------------------------------
+
+REVISION reads 0x31 (ID 0x4554_5831) and CONFIG reads 0x0100_4003, three
+lanes, where the two-lane parts read 0x0100_4002. Software tells the
+parts apart by CONFIG's lane count and REVISION's high nibble
+("willamette-etx interface", section "Register map"). Release 1.2's
+driver serves the derivative once it reads the lane count from
+CONFIG[3:0], and the DMA keeps a credit for each of the three lanes.
+
+
 What was not checked
 ====================
 
