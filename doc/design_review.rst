@@ -530,3 +530,123 @@ the work began, in the same way. Its four findings follow.
      - Sign-off ``ir`` and ``power`` of the grade's whole run: 72.03 mW at
        full load, VDD 2.01% at lane 0's context register file and VSS
        1.58%, under the 2.4% bar with the grid unchanged.
+
+The plan of the three-lane derivative (release 1.2's function with three
+lanes on new base layers, closed at 800 MHz in an outline of its own) was
+reviewed before the work began, in the same way. Its seven findings
+follow. The plan was fixed as the rows say, except for L1. Layout figures
+in the last column come from the flow's own reports of the derivative's
+layout at commit 69d3d55, not from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The derivative's limits allow 330,000 cells, twice its corrected
+       plan of 165,000, and the size check takes 1.5 times that, so a
+       netlist of twice the plan would still pass. The block is held to
+       150,000 against its 111,000.
+     - serious
+     - Not taken. The ceiling is twice the level's planned size, by the
+       block's rule (row B4). The requirements' estimate is corrected to
+       165,000 from the first synthesis at three lanes, as the block's
+       was, because the lane count is set by the job. The count is
+       reported by unit against 165,000, and a count more than 10% above
+       it would be explained unit by unit.
+     - Sign-off ``size``, and ``make lane3-unit-cells``: 165,962
+       standard cells against 165,000 (+0.6%), 44,823 in each lane and
+       31,493 in the shared units.
+   * - L2
+     - ``make release-defs`` held only releases 1.1 and 1.2, so a shared
+       floorplan, grid or tree script changed for three lanes could move
+       release 1.3's layout unnoticed. Sign-off's ``record`` allows 2%,
+       and ``frozen`` holds only pins and outline.
+     - serious
+     - Release 1.3's final DEF and its hash joined ``make release-defs``
+       (commit 2c5ab50) before any shared script changed for three lanes.
+     - ``make release-defs``, run by ``make signoff``, with the hashes of
+       releases 1.1 to 1.3 in runs/release_defs.sha256.
+   * - L3
+     - The bench's directed error units loop over lanes 0 and 1, the
+       held-tail runs use lanes 0 and 1 only (the other lane is
+       ``1 - held_lane``), and the reset check before CONFIG is read looks
+       at two credit bits. At three lanes, lane 2 never sees a slice-data
+       error end its slice or a full descriptor queue.
+     - serious
+     - The derivative's copy of the bench takes each of these to every
+       lane (the other lane is the next one, modulo the lane count),
+       checks every credit bit, expects revision 0x31 and changes nothing
+       else, so no check is weakened. The bench of releases 1.1 to 1.3
+       stays as it is.
+     - The derivative's ``errors``, ``resets`` and held-tail runs, with
+       lane 2 named in their logs (the derivative's bench runs, run record
+       of the derivative).
+   * - L4
+     - The first floorplan proposal put lane 1, the shared units, the
+       input FIFO, the parameter memory and two output buffers in the
+       lower west part, about 15,100 um² in 21,900 um² (69% at start),
+       while the north arm held lane 0 alone near 36%. The parameter
+       memory's pin edge, at 106% in the block's first route, takes three
+       lanes' parameter words.
+     - serious
+     - Budgets by region: lane 0 in the north arm, lane 2 in the east arm,
+       the shared units in the lower west part and lane 1 on the inside
+       corner, reaching into all three, so that each region starts near
+       53%. The channel at the parameter memory's pin edge holds no other
+       macro up to lane 1's output buffer (specification, section
+       "Three-lane derivative").
+     - scripts/region_use.py on the placed DEF: cells fill 54.6%, 54.4%
+       and 54.4% of the rows of the north arm, the lower west part and
+       the east arm. The maps doc/placement_density_3lane.png and
+       doc/routing_congestion_3lane.png (``make lane3-doc-pictures``).
+       Global route: 5,824 tracks over at first, no overflow on any layer
+       after rerouting, the tightest spot 107% at (188.1, 50.2) um and
+       0.0% of the die above 100%.
+   * - L5
+     - The derivative's limits held no outline, and the plan froze the
+       outline at the first synthesis, before any register stage that
+       placement might ask for. A widened outline would still sign off.
+     - serious
+     - The outline is frozen at the derivative's RTL freeze, after a
+       placement that needed no register stage, at a die width of
+       344.142 um (``frozen_die_width`` in flow/settings_3lane.tcl). The
+       limits hold the die to at most 90,000 um² against about 82,000 um²
+       expected (79,259 um² as built), and the floorplan check holds the
+       53%.
+     - Sign-off ``goals`` (``die_area_um2`` at most 90,000), and
+       ``make lane3-check-floorplan``: the frozen width, and 53.0% at the
+       start against 53% within two points.
+   * - L6
+     - The plan's one-lane breakdown used the two-lane shares. At three
+       lanes the shared part is about 17% of full load and a busy lane
+       about 28%. The estimate of 45% holds.
+     - minor
+     - Breakdown corrected in the plan and the specification.
+     - The derivative's power check (``make lane3-checks`` with
+       scripts/checks/targets_3lane.toml), which holds one busy lane to
+       at most 55% of full load at three lanes.
+   * - L7
+     - The plan named the dispatcher and the credit as far paths, but
+       they sit at the west edge. The path that crosses the die is the
+       input FIFO's read data to lane 2's bit reader and its ready back.
+       A register stage in the credit path breaks the 16-beat promise
+       unless the pending count includes it.
+     - minor
+     - Timing paragraph corrected, with the credit rule. Timing is
+       reported by group, with the FIFO's reads and the ready back for
+       each lane and the rewriter's reads of each lane. No register stage
+       was needed, because every group kept at least +63.7 ps and every
+       crossing at least +206.0 ps at placement, so the credit path is
+       release 1.2's.
+     - ``make lane3-timing-groups`` on the placed and routed layouts.
+       Routed, the FIFO's reads into lanes 0, 1 and 2 keep +163.0, +165.9
+       and +164.3 ps, the ready back +262.5, +336.5 and +298.1 ps and the
+       rewriter's reads +130.4, +153.7 and +153.1 ps. The derivative's
+       bench runs with the link sending at every credit (run record of
+       the derivative).
