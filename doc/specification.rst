@@ -1375,16 +1375,16 @@ and give each owner a region before placing any macro.
      - x from 188.244 to 343.062, y from 1.080 to 114.210
      - 17,515
 
-At synthesis a lane has 6,076.9 um² of cells and 2,340.8 um² of macros,
-so at 53% it needs 15,882 um² of core. The shared units have 4,398.1 um²
-of cells and, with the input FIFO and the parameter memory (2,258.3 um²),
+At synthesis a lane has 6,076.9 um² of cells and 2,340.8 um² of macros, so
+at 53% it needs 15,882 um² of core. The shared units have 4,398.1 um² of
+cells and, with the input FIFO and the parameter memory (2,258.3 um²),
 need 12,559 um². If lane 0 takes the north arm, lane 2 the east arm and
 the shared units the lower west part, what is left over in those regions
 is 5,646, 1,633 and 8,615 um², 15,894 um² in all, which matches lane 1's
 need. So lane 1 sits on the inside corner and reaches into all three
-regions, and each region starts near 53%. The first proposal put lane 1, the shared units and two output
-buffers in the lower west part, which would have started it near 69%
-(design review, row L4).
+regions, and each region starts near 53%. The first proposal put lane 1,
+the shared units and two output buffers in the lower west part, which
+would have started it near 69% (design review, row L4).
 
 The macros then go where the data flow and these regions want them. Each
 stands upright, with its pins on the M4 edge that R0 puts west and MY
@@ -1616,10 +1616,10 @@ at SS:
      - +153.7 (+210.1)
      - +153.1 (+225.6)
 
-Lane 2, the farthest from the FIFO and the rewriter, is not the worst
-lane on any crossing. The final layout holds 189,890 cells (27,211 um², SLVT 2.7% of
-cells), with setup at +27.6 ps (context loop, lane 1) and hold at +8.7 ps
-in the flow's report at the slow corner.
+Lane 2, the farthest from the FIFO and the rewriter, is not the worst lane
+on any crossing. The final layout holds 189,890 cells (27,211 um², SLVT
+2.7% of cells), with setup at +27.6 ps (context loop, lane 1) and hold at
++8.7 ps in the flow's report at the slow corner.
 
 Revision and CONFIG of the derivative
 -------------------------------------
