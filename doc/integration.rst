@@ -541,10 +541,10 @@ larger than releases 1.1 to 1.3 and is not a drop-in for them. It takes a
 slot of its own in the SoC's floorplan, with a larger outline and other
 pin and bump places, although it keeps their edge rules, layers and bump
 pitch. The figures below come from the flow's own reports of the
-derivative's layout at commit 69d3d55 (build/lane3), not from sign-off. ``make lane3`` builds
-that layout and writes its views by the same script, under the same names,
-to build/lane3/pnr/views/, with its scan description in
-build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
+derivative's layout at commit 69d3d55 (build/lane3), not from sign-off.
+``make lane3`` builds that layout and writes its views by the same script,
+under the same names, to build/lane3/pnr/views/, with its scan description
+in build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
 ``fakeram_256x128`` (3 instances), ``fakeram_256x64`` (4),
 ``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). This document does
 not yet give a read-back of the derivative's views or any figure of its
