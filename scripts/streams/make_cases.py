@@ -69,9 +69,9 @@ class Case:
 
 # case definitions
 
-# Four dense intra pictures of about equal bin counts (41,824, 40,538,
-# 42,392 and 43,179 bins), two for each lane at LANES = 2, so that every
-# lane stays busy through the power window.
+# Dense intra pictures of about equal bin counts (41,824, 40,538, 42,392,
+# 43,179, 43,350 and 42,643 bins for the first six), two for each lane, so
+# that every lane stays busy through the power window.
 WORKLOAD_SEEDS = [11, 12, 21, 22, 31, 32, 41, 42]
 
 
@@ -205,25 +205,39 @@ CASES = {
     "short": case_short,
 }
 
-# The bench's busy shares of the workload cases, for the README only
+# The bench's busy shares of the workload cases, by lane count, for the
+# README only
 WORKLOAD_BUSY = {
-    "source": "the sign-off bench runs of the RTL at release 1.0.1",
-    "lines": [
-        "``workload``: lane 0 and lane 1 each busy in 84,529 of the window's 84,563 cycles "
-        "(99.96%); the window spans 98.70% of the stretch in which a lane is loaded",
-        "``one_lane``: lane 0 busy in 171,838 of the window's 171,975 cycles (99.92%)",
-    ],
+    2: {
+        "source": "the sign-off bench runs of the RTL at release 1.0.1",
+        "lines": [
+            "``workload``: lane 0 and lane 1 each busy in 84,529 of the window's 84,563 cycles "
+            "(99.96%); the window spans 98.70% of the stretch in which a lane is loaded",
+            "``one_lane``: lane 0 busy in 171,838 of the window's 171,975 cycles (99.92%)",
+        ],
+    },
+    3: {
+        "source": "the run record \"Three-lane bench copy and cases\" (RTL revision 0x31)",
+        "lines": [
+            "``workload``: lanes 0, 1 and 2 busy in 85,866, 85,829 and 85,768 of the window's 85,900 "
+            "cycles (99.96%, 99.92% and 99.85%); the window spans 100.00% of the stretch in which a "
+            "lane is loaded",
+            "``one_lane``: lane 0 busy in 259,613 of the window's 260,060 cycles (99.83%)",
+        ],
+    },
 }
 
-# Bad inputs for the bench's own checks, written to tests/cases/checks
+# Bad inputs for the bench's own checks, written to the checks folder. Only
+# the block's checks read them, so they are built at its lane count alone.
 CHECK_CASES = {
     "workload_unbalanced": case_workload_unbalanced,
 }
+CHECK_LANES = 2
 
 
 # output
 
-def build(case, out):
+def build(case, out, command):
     beats = link.interleave(case.order(), case.seed)
     packets, bad_lane, switched = link.link_packets(beats, case.lanes)
     result = model_link.transcode(beats, case.lanes)
@@ -243,7 +257,7 @@ def build(case, out):
         }
     manifest = {
         "generator": GENERATOR,
-        "command": f"python3 {GENERATOR} --lanes {case.lanes} --out tests/cases",
+        "command": command,
         "case": case.name,
         "summary": case.summary,
         "lanes": case.lanes,
@@ -265,7 +279,7 @@ def build(case, out):
     return manifest
 
 
-def write_readme(out, manifests, lanes):
+def write_readme(out, manifests, lanes, command):
     lines = [
         "Bench cases",
         "===========",
@@ -276,7 +290,7 @@ def write_readme(out, manifests, lanes):
         "",
         "::",
         "",
-        f"    python3 {GENERATOR} --lanes {lanes} --out tests/cases",
+        f"    {command}",
         "",
         "Each folder holds ``input.hex`` (one input beat a line), ``expected.hex``",
         "(the model's output packets), ``counts.hex`` (lane and error counters)",
@@ -309,18 +323,32 @@ def write_readme(out, manifests, lanes):
         "power window. The busy shares below are not made by this generator:",
         "the bench measures them from each lane's LANE_BUSY counter and prints",
         "them in its ``workload`` and ``one_lane`` runs, and fails a run in",
-        "which a loaded lane is busy in less than 95% of the window. They are",
-        f"copied here from {WORKLOAD_BUSY['source']}.",
-        "",
     ]
-    for line in WORKLOAD_BUSY["lines"]:
-        lines.append(f"* {line}")
-    lines += [
-        "",
-        "The bad input of that check, release 1.0's workload (lane 0 on two",
-        "channels of 80,382 bins, lane 1 on one of 50,733), is",
-        "``checks/workload_unbalanced``, built by the same command.",
-    ]
+    busy = WORKLOAD_BUSY.get(lanes)
+    if busy:
+        lines += [
+            "which a loaded lane is busy in less than 95% of the window. They are",
+            f"copied here from {busy['source']}.",
+            "",
+        ]
+        for line in busy["lines"]:
+            lines.append(f"* {line}")
+    else:
+        lines.append("which a loaded lane is busy in less than 95% of the window.")
+    lines.append("")
+    if lanes == CHECK_LANES:
+        lines += [
+            "The bad input of that check, release 1.0's workload (lane 0 on two",
+            "channels of 80,382 bins, lane 1 on one of 50,733), is",
+            "``checks/workload_unbalanced``, built by the same command.",
+        ]
+    else:
+        lines += [
+            f"With LANES = {lanes} the bench copy of the derivative reads these folders,",
+            f"and a ``tdest`` of {lanes} marks the bad lane in ``errors``. The bad inputs",
+            f"of the bench's own checks are built at LANES = {CHECK_LANES} only, since only",
+            "the block's checks read them.",
+        ]
     with open(os.path.join(out, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -332,22 +360,26 @@ def main():
     parser.add_argument("--out", default="tests/cases", help="folder of the case folders")
     parser.add_argument("--scratch", default="build/streams",
                         help="folder for the encoder's temporary files")
-    parser.add_argument("--checks-out", default="tests/cases/checks",
-                        help="folder of the bad-input case folders")
+    parser.add_argument("--checks-out", help="folder of the bad-input case folders (default: checks in --out)")
     parser.add_argument("cases", nargs="*", help="cases to build (all by default)")
     args = parser.parse_args()
 
     os.makedirs(args.scratch, exist_ok=True)
-    names = args.cases or list(CASES) + list(CHECK_CASES)
+    checks_out = args.checks_out or os.path.join(args.out, "checks")
+    command = f"python3 {GENERATOR} --lanes {args.lanes} --out {args.out}"
+    names = args.cases or list(CASES) + (list(CHECK_CASES) if args.lanes == CHECK_LANES else [])
     manifests = []
     for name in names:
         started = time.time()
         if name in CHECK_CASES:
-            build(CHECK_CASES[name](args.lanes, args.scratch), args.checks_out)
-            print(f"{name}: written to {args.checks_out}, {time.time() - started:.1f} s")
+            if args.lanes != CHECK_LANES:
+                print(f"{name}: built only at --lanes {CHECK_LANES}", file=sys.stderr)
+                return 1
+            build(CHECK_CASES[name](args.lanes, args.scratch), checks_out, command)
+            print(f"{name}: written to {checks_out}, {time.time() - started:.1f} s")
             continue
         case = CASES[name](args.lanes, args.scratch)
-        manifest = build(case, args.out)
+        manifest = build(case, args.out, command)
         manifests.append(manifest)
         print(f"{name}: {manifest['beats']} beats, {manifest['expected_bytes']} bytes out, "
               f"bins {manifest['lane_bins'][:args.lanes]}, {time.time() - started:.1f} s")
@@ -355,7 +387,7 @@ def main():
             print(f"workload: a lane codes fewer than {WORKLOAD_BINS} bins", file=sys.stderr)
             return 1
     if not args.cases:
-        write_readme(args.out, manifests, args.lanes)
+        write_readme(args.out, manifests, args.lanes, command)
     return 0
 
 
