@@ -13,19 +13,34 @@ sys.path.insert(0, os.path.join(ROOT, "scripts", "streams"))
 import decode  # noqa: E402
 import packets as link  # noqa: E402
 
-CASES = os.environ.get("STREAM_CASES", os.path.join(ROOT, "tests", "cases"))
+# the block's cases and the three-lane derivative's
+CASE_FOLDERS = os.environ.get("STREAM_CASES", os.pathsep.join(
+    os.path.join(ROOT, "tests", folder) for folder in ("cases", "cases_3lane"))).split(os.pathsep)
+FOLDERS = {os.path.basename(os.path.normpath(folder)): folder for folder in CASE_FOLDERS}
 SCRATCH = os.path.join(ROOT, "build", "streams")
 
 
 def case_names():
-    if not os.path.isdir(CASES):
-        return []
-    return sorted(name for name in os.listdir(CASES)
-                  if os.path.isfile(os.path.join(CASES, name, "manifest.json")))
+    """Every case as FOLDER/CASE."""
+    names = []
+    for label, folder in FOLDERS.items():
+        if os.path.isdir(folder):
+            names += sorted(f"{label}/{name}" for name in os.listdir(folder)
+                            if os.path.isfile(os.path.join(folder, name, "manifest.json")))
+    return names
+
+
+def case_folder(name):
+    label, case = name.split("/")
+    return os.path.join(FOLDERS[label], case)
+
+
+def case_of(name):
+    return name.split("/")[1]
 
 
 def load(name):
-    folder = os.path.join(CASES, name)
+    folder = case_folder(name)
     with open(os.path.join(folder, "manifest.json")) as handle:
         manifest = json.load(handle)
     beats = link.read_input(os.path.join(folder, "input.hex"))
@@ -83,7 +98,9 @@ def compared_channels():
 
 def test_cases_present():
     names = case_names()
-    assert names, f"no case folders under {CASES}"
+    assert names, f"no case folders under {', '.join(CASE_FOLDERS)}"
+    for folder in CASE_FOLDERS:
+        assert any(case_folder(name).startswith(folder) for name in names), f"no case folder under {folder}"
     assert list(compared_channels()), "no channel to compare"
 
 
@@ -109,7 +126,7 @@ def _flip_slice_byte(result):
 def test_check_fails_on_corrupt_output():
     """One inverted byte in a slice of the model's output must fail the check."""
     found = [(name, channel) for name, channel in compared_channels()
-             if name in ("p_slices", "wide")]
+             if case_of(name) in ("p_slices", "wide")]
     assert found, "no case to corrupt"
     name, channel = found[0]
     manifest, beats, outputs = load(name)
@@ -122,7 +139,7 @@ def test_check_fails_on_corrupt_output():
 
 def test_check_fails_on_missing_picture():
     """A slice left out of the output must fail the check as well."""
-    found = [(name, channel) for name, channel in compared_channels() if name == "p_slices"]
+    found = [(name, channel) for name, channel in compared_channels() if case_of(name) == "p_slices"]
     assert found, "no case to cut"
     name, channel = found[0]
     manifest, beats, outputs = load(name)
@@ -138,7 +155,7 @@ def test_case_files_well_formed(name):
     manifest, beats, outputs = load(name)
     assert len(beats) == manifest["beats"]
     assert len(outputs) == manifest["output_packets"]
-    counts = link.read_hex(os.path.join(CASES, name, "counts.hex"))
+    counts = link.read_hex(os.path.join(case_folder(name), "counts.hex"))
     assert len(counts) == 21
     for beat in beats:
         assert beat.keep in (0x01, 0x03, 0x07, 0x0F, 0x1F, 0x3F, 0x7F, 0xFF)
@@ -154,7 +171,7 @@ def test_expected_matches_model(name):
     manifest, beats, outputs = load(name)
     result = model_link.transcode(beats, manifest["lanes"])
     assert result.outputs == outputs, f"{name}: expected.hex is stale, rerun {manifest['command']}"
-    counts = link.read_hex(os.path.join(CASES, name, "counts.hex"))
+    counts = link.read_hex(os.path.join(case_folder(name), "counts.hex"))
     assert result.counts == counts, f"{name}: counts.hex is stale, rerun {manifest['command']}"
 
 
