@@ -66,6 +66,16 @@ G900_UNIT_RUNS = $(subst +case=tests/,+case=$(abspath tests)/,$(UNIT_RUNS)) \
 g900-unit-tests: g900-src
 	@$(call unit_runs,$(G900_UNIT_RUNS),$(G900_SRC),$(abspath $(G900_DIR)/unit))
 
+# The three-lane derivative's unit benches on its patched copy
+# (lane3/lane3.mk): every unit run above, with tb_registers expecting the
+# derivative's revision. The shared units' benches build at LANES = 3 already.
+LANE3_UNIT_RUNS = $(subst +case=tests/,+case=$(abspath tests)/,$(UNIT_RUNS))
+
+.PHONY: lane3-unit-tests
+
+lane3-unit-tests: lane3-src
+	@$(call unit_runs,$(LANE3_UNIT_RUNS),$(LANE3_SRC),$(abspath $(LANE3_DIR)/unit))
+
 # One run of the coder's unit bench on the grade's copy, for the tests of the
 # bench's own checks: CODER_CASE names the case, CODER_RUN holds more
 # plusargs and CODER_SWAP a damaged copy of the coder. It passes on exit 0
