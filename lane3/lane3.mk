@@ -10,7 +10,7 @@ LANE3_PATCH ?= lane3/three_lanes.patch
 # check targets. Its pins are placed by the block's edge rules on its outline.
 LANE3_SETTINGS = BUILD=$(LANE3_DIR) LANES=3 DESIGN_JSON=$(LANE3_SRC)/design.json \
   FLOW_VARIANT_FILE=flow/settings_3lane.tcl CHECK_DESIGN=$(LANE3_SRC)/design.json CHECK_TB=$(LANE3_SRC)/tb \
-  CHECK_TARGETS=scripts/checks/targets_3lane.toml
+  CHECK_TARGETS=scripts/checks/targets_3lane.toml CHECK_CASES_DIR=tests/cases_3lane
 LANE3_MAKE = $(MAKE) --no-print-directory $(LANE3_SETTINGS)
 
 # Patched copy

@@ -117,7 +117,8 @@ report-clock: $(CLOCK_DEF)
 # alone. Results are kept until an input changes.
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_NETLIST = $(if $(filter %.def,$(POWER_LAYOUT)),$(POWER_DIR)/netlist.v,$(POWER_LAYOUT))
-POWER_CASES = $(foreach run,$(POWER_RUNS),$(wildcard tests/cases/$(run)/*.hex))
+CHECK_CASES_DIR ?= tests/cases
+POWER_CASES = $(foreach run,$(POWER_RUNS),$(wildcard $(CHECK_CASES_DIR)/$(run)/*.hex))
 POWER_SOURCES = $(CHECK_TB)/willamette_etx_tb.sv $(POWER_CASES) $(wildcard rtl/macro_models/*.v) \
   $(CHECK_SCRIPTS)/power.tcl $(CHECK_SCRIPTS)/sim_files.py $(CHECK_SCRIPTS)/bench_window.py tools/checks.mk
 
