@@ -51,6 +51,14 @@ step equivalence make equivalence
 step signoff_early signoff_step build/ci/signoff_early --early build/pnr/6_place.def
 step grade_placement make g900-place g900-check-floorplan
 step grade_signoff_early signoff run signoff/willamette_etx_900.toml --out build/ci/signoff_900_early --early build/g900/pnr/6_place.def
+step lane3_patch make lane3-src
+step lane3_unit_benches make lane3-unit-tests
+step lane3_error_bench make check-bench-rtl BENCH_RUN="+test=errors" CHECK_DESIGN=build/lane3/src/design.json \
+  CHECK_TB=build/lane3/src/tb CHECKS_DIR=build/ci/lane3_error_bench
+step lane3_revision_bench make check-bench-rtl BENCH_RUN="+test=registers +then=error_clear" CHECK_DESIGN=build/lane3/src/design.json \
+  CHECK_TB=build/lane3/src/tb CHECKS_DIR=build/ci/lane3_revision_bench
+step lane3_placement make lane3-place lane3-check-floorplan lane3-check-floorplan-test
+step lane3_signoff_early signoff run signoff/willamette_etx_3lane.toml --out build/ci/signoff_3lane_early --early build/lane3/pnr/6_place.def
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
