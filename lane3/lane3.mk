@@ -30,7 +30,7 @@ $(LANE3_SRC)/design.json: $(STAMP_DIR)/lane3_src.inputs
 	python3 eco/design_copy.py --copy $(LANE3_SRC) --out $@
 
 # Stages and checks of the derivative, by the block's own targets
-LANE3_GOALS = synth floorplan place check-floorplan cts route eco finish gds views picture checks check-views
+LANE3_GOALS = synth floorplan place check-floorplan cts route eco finish gds views picture checks check-views power-activity
 LANE3_TARGETS = $(addprefix lane3-,$(LANE3_GOALS))
 
 .PHONY: lane3 $(LANE3_TARGETS) lane3-signoff-run
