@@ -88,11 +88,12 @@ model-tests:
 
 # Sign-off rebuilds everything first and checks that releases 1.1, 1.2
 # and 1.3 keep their final DEFs, then runs the sign-off command and our own
-# checks on release 1.1's layout, the metal revision's, the 900 MHz grade's
-# and the three-lane derivative's, one sign-off run at a time
-signoff: all release-defs checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
-  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run \
-  lane3-checks lane3-check-views lane3-check-floorplan-test lane3-unit-tests lane3-signoff-run
+# checks on the three-lane derivative's layout, release 1.1's, the metal
+# revision's and the 900 MHz grade's, one sign-off run at a time. The
+# newest level goes first, since the released ones keep their final DEFs.
+signoff: all release-defs lane3-checks lane3-check-views lane3-check-floorplan-test lane3-unit-tests lane3-signoff-run \
+  checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
+  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run
 
 # Final DEFs of releases 1.1, 1.2 and 1.3, as released
 .PHONY: release-defs
