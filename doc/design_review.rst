@@ -535,8 +535,9 @@ The plan of the three-lane derivative (release 1.2's function with three
 lanes on new base layers, closed at 800 MHz in an outline of its own) was
 reviewed before the work began, in the same way. Its seven findings
 follow. The plan was fixed as the rows say, except for L1. Layout figures
-in the last column come from the flow's own reports of the derivative's
-layout at commit 69d3d55, not from sign-off.
+in the last column come from the flow's own reports and the own checks of
+the derivative's layout at commit 69d3d55. Its whole sign-off run on that
+layout gave SIGNOFF PASS (run record of the derivative).
 
 .. list-table::
    :header-rows: 1
@@ -585,8 +586,11 @@ layout at commit 69d3d55, not from sign-off.
        else, so no check is weakened. The bench of releases 1.1 to 1.3
        stays as it is.
      - The derivative's ``errors``, ``resets`` and held-tail runs, with
-       lane 2 named in their logs (the derivative's bench runs, run record
-       of the derivative).
+       lane 2 named in their logs ("directed units on lanes 0 to 2",
+       "held tails: lane 2 held, lane 0 closes packets"), all twelve bench
+       runs passing at RTL and in the derivative's sign-off. The new credit
+       check fails a dispatcher copy that raises lane 2's credit in reset,
+       which the two-bit check passes (run record of the derivative).
    * - L4
      - The first floorplan proposal put lane 1, the shared units, the
        input FIFO, the parameter memory and two output buffers in the
@@ -630,7 +634,8 @@ layout at commit 69d3d55, not from sign-off.
      - Breakdown corrected in the plan and the specification.
      - The derivative's power check (``make lane3-checks`` with
        scripts/checks/targets_3lane.toml), which holds one busy lane to
-       at most 55% of full load at three lanes.
+       at most 55% of full load at three lanes: one lane 45.0% and idle
+       4.3% on the derivative's routed layout.
    * - L7
      - The plan named the dispatcher and the credit as far paths, but
        they sit at the west edge. The path that crosses the die is the
