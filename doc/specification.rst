@@ -1227,8 +1227,9 @@ scripts/checks/targets_3lane.toml, and it is signed off under
 signoff/willamette_etx_3lane.toml with the limits in
 signoff/willamette_etx_3lane.limits.toml. The layout figures below come
 from the flow's own reports of the derivative's layout at commit 69d3d55
-(build/lane3), not from sign-off. The derivative's sign-off run is not yet
-recorded here.
+(build/lane3), not from sign-off. The derivative's whole sign-off run on
+that layout gave SIGNOFF PASS, with setup +49.2 ps at SS and hold +9.3 ps at
+FF (run record "Three-lane derivative and release 1.4").
 
 Size and macros
 ---------------
@@ -1645,9 +1646,12 @@ the static drop stay near release 1.2's, about 1.8% at a context register
 file against the 2.4% bar. At
 three lanes the shared part is about 17% of full load and a busy lane
 about 28%, so one busy lane comes to about 45% against the 55% target.
-These are the plan's estimates. The power check
-(``make lane3-checks``) and sign-off measure them, and their figures are
-not yet recorded here.
+These are the plan's estimates. As built, the power check
+(``make lane3-checks``) measures 48.2 mW of standard cells at full load at
+TT, one busy lane at 45.0% and idle at 4.3% of full load. Sign-off reads
+90.6 mW at full load with the SRAM placeholder and estimates, and a static
+drop of 1.60% on VDD (lane 2's context register file) and 1.77% on VSS
+(lane 0's), so the grid keeps the block's pitch unchanged.
 
 
 Timing budgets
