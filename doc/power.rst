@@ -320,6 +320,23 @@ register file. The tables are in the run record "900 MHz grade and release
 1.3".
 
 
+The three-lane derivative
+=========================
+
+The derivative's figures come from the same checks on its own layout
+(``make lane3-checks``), with three-lane cases and the 800 MHz SRAM
+estimates. At TT its standard cells draw 48.182 mW at full load, 21.836 mW
+with one lane busy and 2.055 mW idle. With the SRAMs by enable duty, idle
+is 4.3% of full load and one lane 45.0%, against the three-lane bar of 55%.
+A lane adds about 14.7 mW to full load, a little less than release 1.2's
+lanes, since the shared units' power is split three ways. Leakage of the
+standard cells is 0.162 mW at TT and 1.413 mW at SS with the full-load
+activity. Sign-off reads 90.62 mW at full load with the kit's SRAM
+placeholder, and the worst static drops are 1.60% on VDD at lane 2's
+context register file and 1.77% on VSS at lane 0's. The tables are in the
+run record "Three-lane derivative and release 1.4".
+
+
 What these figures leave out
 ============================
 
