@@ -328,8 +328,8 @@ The derivative's figures come from the same checks on its own layout
 estimates. At TT its standard cells draw 48.182 mW at full load, 21.836 mW
 with one lane busy and 2.055 mW idle. With the SRAMs by enable duty, idle
 is 4.3% of full load and one lane 45.0%, against the three-lane bar of 55%.
-A lane adds about 14.7 mW to full load, a little less than release 1.2's
-lanes, since the shared units' power is split three ways. Leakage of the
+Each busy lane beyond the first adds about 13.2 mW at full load, as in
+release 1.1 (13.2 mW between its ``one_lane`` and ``workload``). Leakage of the
 standard cells is 0.162 mW at TT and 1.413 mW at SS with the full-load
 activity. Sign-off reads 90.62 mW at full load with the kit's SRAM
 placeholder, and the worst static drops are 1.60% on VDD at lane 2's
