@@ -28,6 +28,7 @@ g900 trial 0 (1.111 ns)     route           +23.4 ps    0            +6.8 ps    
 g900 trial 1 (coder)        route           +23.7 ps    0            +7.6 ps     0             ..     19,193 um2    9fc1895 in part
 g900 trial 2 (margin 40)    route           +58.3 ps    0            +7.5 ps     0             ..     19,195 um2    9fc1895
 speed_grade_900             GDS             +55.1 ps    0            +9.1 ps     0             0      19,237 um2    d1b69c1
+three_lane_derivative       GDS             +27.6 ps    0            +8.7 ps     0             0      27,211 um2    69d3d55
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -58,5 +59,14 @@ were not run through sign-off. speed_grade_900 is the grade's final layout
 changes, the coder's unit bench, the layout, power and sign-off, with
 release 1.2 beside it; ``speed_grade_900_groups.txt`` holds the timing
 groups of each build and of release 1.1's layout at the grade's clock.
-``release_defs.sha256`` holds the SHA-256 of releases 1.1's and 1.2's
-final DEFs, which ``make release-defs`` and ``make signoff`` check.
+``release_defs.sha256`` holds the SHA-256 of the final DEFs of releases
+1.1, 1.2 and 1.3, which ``make release-defs`` and ``make signoff`` check.
+
+three_lane_derivative is the three-lane derivative's final layout (release
+1.4), with the flow's own figures like the rows above. Its record
+``three_lane_derivative.rst`` holds the cells by unit, the outline, the
+floorplan and placement by region, timing by group, power and IR, the whole
+sign-off run (+49.2 ps setup, +9.3 ps hold) and releases 1.2 to 1.4 side by
+side; ``three_lane_bench.txt`` holds its bench runs at RTL, and
+``views_readback_1_4.txt`` the read-back of its views. The rows of
+``willamette_etx_3lane`` in ``signoff.csv`` are those of its whole run.
