@@ -546,9 +546,11 @@ derivative's layout at commit 69d3d55 (build/lane3), not from sign-off.
 under the same names, to build/lane3/pnr/views/, with its scan description
 in build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
 ``fakeram_256x128`` (3 instances), ``fakeram_256x64`` (4),
-``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). This document does
-not yet give a read-back of the derivative's views or any figure of its
-sign-off run.
+``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). The read-back of
+the derivative's views (``make lane3-check-views``) passes all five items
+(runs/views_readback_1_4.txt), and its whole sign-off run gave SIGNOFF
+PASS with setup +49.2 ps at SS and hold +9.3 ps at FF (run record
+"Three-lane derivative and release 1.4").
 
 Outline and pins of the derivative
 ----------------------------------
