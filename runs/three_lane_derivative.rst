@@ -266,13 +266,45 @@ Clean checkout
 --------------
 
 A fresh clone of commit e031c4e with build/ empty ran ``make all
-release-defs``: it built the four layouts, found releases 1.1, 1.2 and 1.3
-equal to runs/release_defs.sha256, and built the derivative's final DEF
-byte for byte as the working build's (38baf3e8e67158b2...). The clone was
-then moved on to commit 2d58b95, which changes only the record, documents
-and the order of ``make signoff``, for ``make signoff SIGNOFF_FLAGS="-j 8
---release"``. Its verdicts are in section "Release runs" below once the run
-has ended.
+release-defs`` (23 Dec, 17:05 to 17:25): it built the four layouts, found
+releases 1.1, 1.2 and 1.3 equal to runs/release_defs.sha256, and built the
+derivative's final DEF byte for byte as the working build's
+(38baf3e8e67158b2...). The clone was then moved on to commit 2d58b95, which
+changes only the record, documents and the order of ``make signoff``, and
+ran ``make signoff SIGNOFF_FLAGS="-j 8 --release"`` from 18:07. The layouts
+were up to date, release-defs passed again, and the derivative's own checks
+passed as in the working build (reset, scan shift in 9,550 cycles, SLVT
+2.7%, idle 4.3% and one lane 45.0%, views 5 of 5, both broken floorplan
+copies failing, 28 of 28 unit runs). Then the release runs::
+
+    SIGNOFF PASS willamette_etx_3lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS willamette_etx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` passed in both (21 and 20 items), the derivative's against its
+whole run with the same figures. Its ``rtl`` check rested 248 of 101,349
+compare points on random cycles, against 335 of 101,454 in the whole run;
+the difference was not traced. ``lock`` is not applicable in a fresh clone,
+and ``signoff lock`` passes in the project's checkout.
+
+To fit the session, release 1.3's own checks and release run were started
+in the same clone beside release 1.1's sign-off (``make g900-checks
+g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run``).
+The own checks passed (scan shift in 6,784 cycles, SLVT 3.3%, power, views
+5 of 5, abstracts equal to release 1.2's, 36 of 36 unit runs), but the
+machine ran out of memory and the kernel killed release 1.3's sign-off
+after its first eight checks, while release 1.1's finished and passed. The
+two runs together used up to 44 GB of the 47 GB, so sign-off runs stay one
+at a time.
+
+``make signoff`` went on alone with release 1.2's own checks (including
+``ECO DRC: 28 boxes, 0 markers that the start layout does not have``) and
+release run::
+
+    SIGNOFF PASS willamette_etx_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``record`` 21 of 21. It then started release 1.3's checks and release
+run again, which had not ended when the session stopped at 22:00, so
+release 1.3 has no verdict from this clean checkout yet.
 
 Releases 1.2, 1.3 and 1.4 side by side
 --------------------------------------
