@@ -63,6 +63,10 @@ A PPS is in scope when entropy_coding_mode_flag is 0, num_slice_groups_minus1
 is 0, pic_parameter_set_id is at most 5, and the channel holds an in-scope SPS
 whose id is the PPS's seq_parameter_set_id.
 
+An SPS that ends before frame_mbs_only_flag, or a PPS that ends after
+pic_parameter_set_id and before redundant_pic_cnt_present_flag, is out of
+scope. A PPS whose id cannot be read is copied like one with an id above 5.
+
 An SPS always leaves unchanged and is stored with an in-scope bit. An
 in-scope PPS leaves with entropy_coding_mode_flag set to 1, which is the only
 bit that changes, and its slot is marked patched. Any other PPS leaves
@@ -494,6 +498,13 @@ is cut off there, end_of_slice_flag 1 follows, and the engine is flushed. The
 packet is sent, CNT_SLICE_DATA_ERROR counts it, the ticket is released, and
 the rest of the NAL unit is discarded up to its TLAST. Other lanes and channels
 carry on, and the reference model produces the same bytes.
+
+Every whole macroblock before the fault is coded with its end_of_slice_flag
+0. Which elements of the cut macroblock are coded is free, from none to all
+of those read before the fault, and each I_PCM sample counts as an element.
+An mb_skip_run that reaches beyond the picture codes none of its
+macroblocks. Slice data that goes on after the picture's last macroblock is a
+slice data error, and the slice ends after that macroblock.
 
 The lane does not wait for the rest of the NAL unit before it sends the cut
 packet. Once 32 bytes beyond the faulty code have arrived, the packet leaves
