@@ -13,8 +13,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable low: the scan flops capture D and every clock gate follows ENA.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that its port budget is timed through its buffer
+# tree to the SE pin of every scan flop and clock gate. The scan flops' SI
+# paths are then timed in this mode as well.
 
 # Port budgets (ps)
 set input_stream_budget 500

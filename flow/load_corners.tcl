@@ -82,33 +82,26 @@ proc annotate_parasitics {spef} {
   }
 }
 
-# Setup repair in the functional mode, then design rules and hold with
-# scan_en free, so that the shift paths and the enable's own buffer tree
-# are repaired too
+# Design rules, setup and hold in the functional mode, in which scan_en is
+# free, so that the shift paths and the enable's own buffer tree are
+# repaired too
 proc repair_setup_and_hold {hold_margin} {
   global setup_margin
-  unset_case_analysis [get_ports scan_en]
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
   if {$setup_margin > 0} {
     repair_timing -setup -setup_margin $setup_margin
   } else {
     repair_timing -setup
   }
-  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
 }
 
-# Worst slacks in ps: setup in the functional mode, hold with scan_en free
+# Worst slacks in ps
 proc worst_setup_slack {} {
   sta::time_sta_ui [sta::worst_slack_cmd max]
 }
 proc worst_hold_slack {} {
-  unset_case_analysis [get_ports scan_en]
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set_case_analysis 0 [get_ports scan_en]
-  return $slack
+  sta::time_sta_ui [sta::worst_slack_cmd min]
 }
 
 # Writes a stage's figures for the runs table

@@ -12,14 +12,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Ports and design rules
-# scan_en is held by case analysis in the functional SDC, which would leave
-# its thousands of loads on the port. Free it while the ports get their
-# buffers and repair builds its tree, then hold it again for timing.
-unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 detailed_placement

@@ -47,6 +47,9 @@ step grade_coder_check_cases make checks-test CHECK_CASES="$(ls tests/cases/chec
 step grade_signoff_function signoff run signoff/willamette_etx_900.toml --out build/ci/signoff_900_function \
   --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step flow_to_placement make flow-ci
+step scan_enable_placed make check-scan-enable CLOCK_DEF=build/pnr/6_place.def CLOCK_SPEF=
+step scan_enable_check_cases env CLOCK_DEF=build/pnr/6_place.def CLOCK_SPEF= make checks-test \
+  CHECK_CASES="tests/cases/checks/scan_enable_held.case tests/cases/checks/scan_enable_late.case"
 step equivalence make equivalence
 step signoff_early signoff_step build/ci/signoff_early --early build/pnr/6_place.def
 step grade_placement make g900-place g900-check-floorplan

@@ -44,9 +44,9 @@ power_of = POWER_LAYOUT=$(abspath $(POWER_LAYOUT)) POWER_SPEF=$(if $(POWER_SPEF)
   $(PNR_RUN) $(CHECK_SCRIPTS)/power.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 .PHONY: checks check-bench-rtl check-reset check-reset-rtl check-reset-gates check-scan check-vt report-clock check-power \
-  power-summary power-activity checks-netlist FORCE
+  power-summary power-activity checks-netlist check-scan-enable FORCE
 
-checks: check-reset check-scan check-vt report-clock check-power
+checks: check-reset check-scan check-scan-enable check-vt report-clock check-power
 
 # Four-state reset
 check-reset: check-reset-rtl check-reset-gates
@@ -110,6 +110,17 @@ report-clock: $(CLOCK_DEF)
 	  CLOCK_RESULT=$(abspath $(CHECKS_DIR)/clock/figures.txt) \
 	  $(PNR_RUN) $(CHECK_SCRIPTS)/clock_tree.tcl > $(CHECKS_DIR)/clock/clock.log 2>&1; \
 	  status=$$?; grep -vE '^(\[INFO|read |wrote |generated-by)' $(CHECKS_DIR)/clock/clock.log; exit $$status
+
+# scan_en through its tree to every SE pin, in the functional mode at the
+# slow corner. SCAN_ENABLE_SDC replaces the functional SDC.
+SCAN_ENABLE_SDC ?=
+check-scan-enable: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS_DIR)/scan_enable
+	SCAN_ENABLE_LAYOUT=$(abspath $(CLOCK_DEF)) SCAN_ENABLE_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	  SCAN_ENABLE_SDC=$(if $(SCAN_ENABLE_SDC),$(abspath $(SCAN_ENABLE_SDC))) \
+	  SCAN_ENABLE_RESULT=$(abspath $(CHECKS_DIR)/scan_enable/figures.txt) \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/scan_enable.tcl > $(CHECKS_DIR)/scan_enable/scan_enable.log 2>&1; \
+	  status=$$?; grep -E '^(scan_en|  |FAIL|scan enable|Error)' $(CHECKS_DIR)/scan_enable/scan_enable.log | grep -v '^  *[0-9.-]* ' ; exit $$status
 
 # Power of the full-load, one-lane and idle runs. Each run is simulated
 # twice on the layout's gate netlist: whole, where it must pass and give the
