@@ -17,11 +17,12 @@ BASE_OPTIONS = [
 
 # Named settings used by the cases
 SETTINGS = {
-    # dense intra pictures for the throughput runs
+    # intra pictures at a recorder's quantizer, for the full-load runs
+    "intra_detail": ["--keyint", "1", "--min-keyint", "1", "--bframes", "0",
+                     "--ref", "1", "--qp", "24"],
+    # intra pictures at both ends of the quantizer range, for the lane's unit cases
     "intra_dense": ["--keyint", "1", "--min-keyint", "1", "--bframes", "0",
                     "--ref", "1", "--qp", "3"],
-    "intra_medium": ["--keyint", "1", "--min-keyint", "1", "--bframes", "0",
-                     "--ref", "1", "--qp", "10"],
     "intra_light": ["--keyint", "1", "--min-keyint", "1", "--bframes", "0",
                     "--ref", "1", "--qp", "18"],
     # P pictures on three references, 8x8 transform, JVT quantizer matrices
@@ -44,9 +45,9 @@ def command(setting, width, height, output, source):
 
 
 def encode(setting, width, height, frames, noise=0, shapes=True, seed=1,
-           scratch=None):
+           scratch=None, content="plain"):
     """Encode synthetic frames and return the Annex B byte stream."""
-    raw = pictures.sequence(width, height, frames, noise, shapes, seed)
+    raw = pictures.sequence(width, height, frames, noise, shapes, seed, content)
     with tempfile.TemporaryDirectory(dir=scratch) as folder:
         source = os.path.join(folder, "in.yuv")
         output = os.path.join(folder, "out.264")

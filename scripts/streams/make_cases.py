@@ -8,14 +8,19 @@ import random
 import sys
 import time
 
+import encoder
 import model_link
 import packets as link
 import synthetic
 
 GENERATOR = "scripts/streams/make_cases.py"
 
-# the throughput figure needs this many bins on every lane of the workload
+# Full load: every lane of the workload codes at least WORKLOAD_BINS bins
+# in macroblocks of WORKLOAD_MB_BINS bins on average, and at least
+# WORKLOAD_8X8_SHARE of them are on the 8x8 transform
 WORKLOAD_BINS = 30000
+WORKLOAD_MB_BINS = (800, 1500)
+WORKLOAD_8X8_SHARE = 0.5
 
 
 class Case:
@@ -30,6 +35,7 @@ class Case:
         self.channels = {}
         self.queues = {}
         self.notes = []
+        self.transform_figures = False
 
     def add(self, channel, stream, lanes):
         """Queue a stream's NAL units on a channel; lanes is the lane of
@@ -69,24 +75,28 @@ class Case:
 
 # case definitions
 
-# Dense intra pictures of about equal bin counts (41,824, 40,538, 42,392,
-# 43,179, 43,350 and 42,643 bins for the first six), two for each lane, so
-# that every lane stays busy through the power window.
-WORKLOAD_SEEDS = [11, 12, 21, 22, 31, 32, 41, 42]
+# Detailed pictures of 112x96 at QP 24, one I slice of 42 macroblocks each.
+# The seeds give 42,544, 42,398, 42,015, 42,168, 42,440, 42,700, 43,033 and
+# 42,872 bins, so that the two pictures of each lane add up to within 0.2% of
+# the other lanes' at two, three and four lanes.
+WORKLOAD_SEEDS = [35, 36, 21, 3, 13, 5, 29, 27]
+WORKLOAD_SIZE = (112, 96)
 
 
 def workload_streams(count, scratch):
     """Dense intra streams, one picture each."""
     streams = []
     for index in range(count):
-        stream = synthetic.x264_stream(f"intra_dense_{index}", "intra_dense", 64, 48, 1,
-                                       noise=4, seed=WORKLOAD_SEEDS[index], scratch=scratch)
+        stream = synthetic.x264_stream(f"intra_detail_{index}", "intra_detail", *WORKLOAD_SIZE, 1,
+                                       seed=WORKLOAD_SEEDS[index], scratch=scratch,
+                                       content="detailed")
         streams.append(stream)
     return streams
 
 
 def case_workload(lanes, scratch):
     case = Case("workload", "every lane on two dense I slices of about equal bin counts", lanes, 101)
+    case.transform_figures = True
     for channel, stream in enumerate(workload_streams(2 * lanes, scratch)):
         case.add(channel, stream, [channel % lanes])
     return case
@@ -94,29 +104,21 @@ def case_workload(lanes, scratch):
 
 def case_one_lane(lanes, scratch):
     case = Case("one_lane", "the workload's channels on lane 0 only", lanes, 101)
+    case.transform_figures = True
     for channel, stream in enumerate(workload_streams(2 * lanes, scratch)):
         case.add(channel, stream, [0])
     return case
 
 
-def unbalanced_streams(scratch):
-    """Release 1.0's workload: dense intra streams of unequal density."""
-    settings = [("intra_dense", 6, 1), ("intra_medium", 3, 2), ("intra_light", 0, 4)]
-    streams = []
-    for index, (setting, noise, frames) in enumerate(settings):
-        stream = synthetic.x264_stream(f"{setting}_{index}", setting, 64, 48, frames,
-                                       noise=noise, seed=11 + index, scratch=scratch)
-        streams.append(stream)
-    return streams
-
-
 def case_workload_unbalanced(lanes, scratch):
-    """A bad input for the bench's power-window check: release 1.0's
-    workload, whose lane 1 finishes at about 64% of the run."""
-    case = Case("workload_unbalanced", "release 1.0's workload: lane 0 on two channels, "
-                "lane 1 on one, of unequal bin counts", lanes, 101)
-    for channel, stream in enumerate(unbalanced_streams(scratch)):
-        case.add(channel, stream, [channel % lanes])
+    """A bad input for the bench's power-window check: three of the
+    workload's pictures, two on lane 0 and one on lane 1, so that lane 1
+    finishes at about half of the run."""
+    case = Case("workload_unbalanced", "the workload's first three channels, lane 0 on two "
+                "and lane 1 on one", lanes, 101)
+    case.transform_figures = True
+    for channel, stream in enumerate(workload_streams(3, scratch)):
+        case.add(channel, stream, [channel % 2])
     return case
 
 
@@ -209,20 +211,20 @@ CASES = {
 # README only
 WORKLOAD_BUSY = {
     2: {
-        "source": "the sign-off bench runs of the RTL at release 1.0.1",
+        "source": "the sign-off bench runs of RTL revision 0x11",
         "lines": [
-            "``workload``: lane 0 and lane 1 each busy in 84,529 of the window's 84,563 cycles "
-            "(99.96%); the window spans 98.70% of the stretch in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 171,838 of the window's 171,975 cycles (99.92%)",
+            "``workload``: lane 0 and lane 1 each busy in 103,445 of the window's 103,478 cycles "
+            "(99.97%); the window spans 98.94% of the stretch in which a lane is loaded",
+            "``one_lane``: lane 0 busy in 209,589 of the window's 209,726 cycles (99.93%)",
         ],
     },
     3: {
-        "source": "the run record \"Three-lane bench copy and cases\" (RTL revision 0x31)",
+        "source": "the bench copy of the derivative at RTL revision 0x31",
         "lines": [
-            "``workload``: lanes 0, 1 and 2 busy in 85,866, 85,829 and 85,768 of the window's 85,900 "
-            "cycles (99.96%, 99.92% and 99.85%); the window spans 100.00% of the stretch in which a "
-            "lane is loaded",
-            "``one_lane``: lane 0 busy in 259,613 of the window's 260,060 cycles (99.83%)",
+            "``workload``: lanes 0, 1 and 2 busy in 103,517, 103,481 and 103,420 of the window's "
+            "103,550 cycles (99.97%, 99.93% and 99.87%); the window spans 97.78% of the stretch "
+            "in which a lane is loaded",
+            "``one_lane``: lane 0 busy in 316,240 of the window's 316,686 cycles (99.86%)",
         ],
     },
 }
@@ -273,13 +275,32 @@ def build(case, out, command):
         "notes": case.notes,
         "channels": channels,
     }
+    figures = transform_figures(result)
+    if case.transform_figures:
+        manifest.update(figures)
     with open(os.path.join(folder, "manifest.json"), "w") as handle:
         json.dump(manifest, handle, indent=1, sort_keys=True)
         handle.write("\n")
-    return manifest
+    return manifest, figures
 
 
-def write_readme(out, manifests, lanes, command):
+def transform_figures(result):
+    """Bins per macroblock, the 8x8-transform macroblocks and the slices of
+    each lane."""
+    per_mb = []
+    share = []
+    for bins, mbs, mbs_8x8 in zip(result.lane_bins, result.lane_mbs, result.lane_8x8_mbs):
+        per_mb.append(round(bins / mbs, 1) if mbs else 0)
+        share.append(round(mbs_8x8 / mbs, 3) if mbs else 0)
+    return {"lane_bins_per_mb": per_mb, "lane_8x8_mbs": result.lane_8x8_mbs,
+            "lane_8x8_share": share, "lane_slices": result.lane_slices}
+
+
+def lane_cells(values, mbs, form):
+    return " ".join(form(value) if count else "-" for value, count in zip(values, mbs))
+
+
+def write_readme(out, built, lanes, command, unbalanced=None):
     lines = [
         "Bench cases",
         "===========",
@@ -300,12 +321,17 @@ def write_readme(out, manifests, lanes, command):
         f"The sizes are those for LANES = {lanes}.",
         "",
     ]
-    rows = [("case", "beats", "expected bytes", "bins per lane", "contents")]
-    for manifest in manifests:
+    rows = [("case", "beats", "expected bytes", "bins per lane", "bins per MB", "8x8 share",
+             "contents")]
+    for manifest, figures in built:
         used = manifest["lane_bins"][:lanes]
+        mbs = manifest["lane_mbs"][:lanes]
         rows.append((manifest["case"], str(manifest["beats"]), str(manifest["expected_bytes"]),
-                     " ".join(str(value) for value in used), manifest["summary"]))
-    widths = [max(len(row[column]) for row in rows) for column in range(5)]
+                     " ".join(str(value) for value in used),
+                     lane_cells(figures["lane_bins_per_mb"], mbs, lambda value: f"{value:.0f}"),
+                     lane_cells(figures["lane_8x8_share"], mbs, lambda value: f"{100 * value:.0f}%"),
+                     manifest["summary"]))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     lines.append(rule)
     for index, row in enumerate(rows):
@@ -313,36 +339,53 @@ def write_readme(out, manifests, lanes, command):
         if index == 0:
             lines.append(rule)
     lines.append(rule)
+    low, high = WORKLOAD_MB_BINS
+    width, height = WORKLOAD_SIZE
     lines += [
         "",
         "Full load",
         "---------",
         "",
-        "``workload`` gives each lane two dense I slices of about equal bin",
-        "counts (the table above), so that every lane stays busy through the",
-        "power window. The busy shares below are not made by this generator:",
-        "the bench measures them from each lane's LANE_BUSY counter and prints",
-        "them in its ``workload`` and ``one_lane`` runs, and fails a run in",
+        "``workload`` is the full load of the requirements, every lane on dense I",
+        "slices of the High profile with the 8x8 transform. Each lane takes two",
+        f"pictures of {width}x{height} ({width * height // 256} macroblocks, one I slice each) "
+        f"that x264 codes at QP {encoder.SETTINGS['intra_detail'][-1]}",
+        "(setting ``intra_detail`` in ``scripts/streams/encoder.py``). The pictures",
+        "come from ``detailed()`` in ``scripts/streams/pictures.py``, fine texture with",
+        "striped regions and soft-edged discs, on which the encoder puts most intra",
+        "macroblocks on the 8x8 transform. The generator stops when a lane of the",
+        f"workload gets fewer than {WORKLOAD_BINS:,} bins, an average outside {low:,} to {high:,}",
+        "bins per macroblock, or less than half of its macroblocks on the 8x8",
+        "transform. The manifests of ``workload`` and ``one_lane``",
+        "give these figures per lane (``lane_bins_per_mb``, ``lane_8x8_mbs``,",
+        "``lane_8x8_share`` and ``lane_slices``).",
+        "",
+        "The picture seeds give every lane about equal bins, so that every lane",
+        "stays busy through the power window. The busy shares below are not made",
+        "by this generator. The bench measures them from each lane's LANE_BUSY",
+        "counter, prints them in its ``workload`` and ``one_lane`` runs, and fails a",
     ]
     busy = WORKLOAD_BUSY.get(lanes)
     if busy:
         lines += [
-            "which a loaded lane is busy in less than 95% of the window. They are",
-            f"copied here from {busy['source']}.",
+            "run in which a loaded lane is busy in less than 95% of the window. They",
+            f"are copied here from {busy['source']}.",
             "",
         ]
         for line in busy["lines"]:
             lines.append(f"* {line}")
     else:
-        lines.append("which a loaded lane is busy in less than 95% of the window.")
+        lines.append("run in which a loaded lane is busy in less than 95% of the window.")
     lines.append("")
-    if lanes == CHECK_LANES:
+    if unbalanced:
+        bins = unbalanced["lane_bins"]
         lines += [
-            "The bad input of that check, release 1.0's workload (lane 0 on two",
-            "channels of 80,382 bins, lane 1 on one of 50,733), is",
-            "``checks/workload_unbalanced``, built by the same command.",
+            "The bad input of that check, ``checks/workload_unbalanced``, is built by",
+            "the same command. It holds the workload's first three pictures, two on",
+            f"lane 0 ({bins[0]:,} bins) and one on lane 1 ({bins[1]:,}), so that lane 1",
+            "finishes about halfway through the run.",
         ]
-    else:
+    elif lanes != CHECK_LANES:
         lines += [
             f"With LANES = {lanes} the bench copy of the derivative reads these folders,",
             f"and a ``tdest`` of {lanes} marks the bad lane in ``errors``. The bad inputs",
@@ -368,27 +411,45 @@ def main():
     checks_out = args.checks_out or os.path.join(args.out, "checks")
     command = f"python3 {GENERATOR} --lanes {args.lanes} --out {args.out}"
     names = args.cases or list(CASES) + (list(CHECK_CASES) if args.lanes == CHECK_LANES else [])
-    manifests = []
+    built = []
+    checks_built = {}
     for name in names:
         started = time.time()
         if name in CHECK_CASES:
             if args.lanes != CHECK_LANES:
                 print(f"{name}: built only at --lanes {CHECK_LANES}", file=sys.stderr)
                 return 1
-            build(CHECK_CASES[name](args.lanes, args.scratch), checks_out, command)
-            print(f"{name}: written to {checks_out}, {time.time() - started:.1f} s")
+            manifest, _ = build(CHECK_CASES[name](args.lanes, args.scratch), checks_out, command)
+            checks_built[name] = manifest
+            print(f"{name}: written to {checks_out}, bins {manifest['lane_bins'][:args.lanes]}, "
+                  f"{time.time() - started:.1f} s")
             continue
         case = CASES[name](args.lanes, args.scratch)
-        manifest = build(case, args.out, command)
-        manifests.append(manifest)
+        manifest, figures = build(case, args.out, command)
+        built.append((manifest, figures))
         print(f"{name}: {manifest['beats']} beats, {manifest['expected_bytes']} bytes out, "
               f"bins {manifest['lane_bins'][:args.lanes]}, {time.time() - started:.1f} s")
-        if name == "workload" and min(manifest["lane_bins"][:args.lanes]) < WORKLOAD_BINS:
-            print(f"workload: a lane codes fewer than {WORKLOAD_BINS} bins", file=sys.stderr)
+        if name == "workload" and not full_load(manifest, args.lanes):
             return 1
     if not args.cases:
-        write_readme(args.out, manifests, args.lanes, command)
+        write_readme(args.out, built, args.lanes, command, checks_built.get("workload_unbalanced"))
     return 0
+
+
+def full_load(manifest, lanes):
+    """True when every lane of the workload carries full load."""
+    low, high = WORKLOAD_MB_BINS
+    for lane in range(lanes):
+        bins = manifest["lane_bins"][lane]
+        per_mb = manifest["lane_bins_per_mb"][lane]
+        share = manifest["lane_8x8_share"][lane]
+        if bins < WORKLOAD_BINS or not low <= per_mb <= high or share < WORKLOAD_8X8_SHARE:
+            print(f"workload: lane {lane} codes {bins} bins, {per_mb} a macroblock, "
+                  f"{100 * share:.0f}% of its macroblocks on the 8x8 transform, "
+                  f"against at least {WORKLOAD_BINS}, {low} to {high} and "
+                  f"{100 * WORKLOAD_8X8_SHARE:.0f}%", file=sys.stderr)
+            return False
+    return True
 
 
 if __name__ == "__main__":

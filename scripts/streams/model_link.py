@@ -6,6 +6,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 from model import bits as _bits  # noqa: E402
+from model import elements as _elements  # noqa: E402
 from model import tables as _tables  # noqa: E402
 from model import transcoder as _transcoder  # noqa: E402
 
@@ -37,7 +38,21 @@ class Result:
         self.lane_bins = [counts[0] for counts in per_lane]
         self.lane_nals = [counts[1] for counts in per_lane]
         self.lane_mbs = [counts[2] for counts in per_lane]
+        self.lane_8x8_mbs = [_transform_8x8_count(lane) for lane in run.lanes]
+        self.lane_8x8_mbs += [0] * (_transcoder.MAX_LANES - len(run.lanes))
+        self.lane_slices = [_element_count(lane, _elements.SLICE_START) for lane in run.lanes]
+        self.lane_slices += [0] * (_transcoder.MAX_LANES - len(run.lanes))
         self.lanes = lanes
+
+
+def _transform_8x8_count(lane):
+    """Macroblocks coded with transform_size_8x8_flag = 1."""
+    return sum(1 for element in lane.elements
+               if element.kind == _elements.TRANSFORM_8X8 and element.value == 1)
+
+
+def _element_count(lane, kind):
+    return sum(1 for element in lane.elements if element.kind == kind)
 
 
 def transcode(beats, lanes):

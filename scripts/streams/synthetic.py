@@ -116,18 +116,21 @@ class Sequence:
 # x264 streams
 
 def x264_stream(name, setting, width, height, frames, noise=0, seed=1,
-                keep_sei=False, scratch=None):
+                keep_sei=False, scratch=None, content="plain"):
     data = encoder.encode(setting, width, height, frames, noise=noise, seed=seed,
-                          scratch=scratch)
+                          scratch=scratch, content=content)
     units = [unit for unit in nal.split(data) if keep_sei or nal.kind(unit) != nal.SEI]
     dropped = 0
     for unit in units:
         if nal.kind(unit) in (nal.SLICE, nal.IDR) and _slice_type(unit) == writer.B_SLICE:
             dropped += 1
+    notes = {"encoder": encoder.version(),
+             "options": " ".join(encoder.BASE_OPTIONS + encoder.SETTINGS[setting]),
+             "size": f"{width}x{height}", "frames": frames}
+    if content != "plain":
+        notes["pictures"] = content
     return Stream(name, units, dropped_pictures=dropped,
-                  notes={"encoder": encoder.version(),
-                         "options": " ".join(encoder.BASE_OPTIONS + encoder.SETTINGS[setting]),
-                         "size": f"{width}x{height}", "frames": frames})
+                  notes=notes)
 
 
 def _slice_type(unit):
@@ -661,3 +664,4 @@ def parameter_variants_stream(seed):
     return Stream("parameter_variants", units + sequence.units, compare=False,
                   notes={"out of scope": "4:2:2, 10-bit, lossless bypass and Main-profile "
                                          "SPS, a PPS with two slice groups"})
+
