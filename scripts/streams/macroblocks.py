@@ -49,6 +49,22 @@ def levels(rng, count, density, escape):
     return out
 
 
+def falling_levels(rng, count, density, peak):
+    """Levels whose chance and size fall with scan position. About density
+    of the positions are nonzero, from a chance of 1.6 times that at the
+    first position to 0.4 times at the last, and the mean magnitude falls
+    from peak to 1."""
+    out = [0] * count
+    for position in range(count):
+        share = position / count
+        if rng.random() >= density * (1.6 - 1.2 * share):
+            continue
+        mean = 1 + (peak - 1) * (1 - share) ** 2
+        magnitude = 1 + int(rng.expovariate(1 / mean))
+        out[position] = magnitude if rng.random() < 0.5 else -magnitude
+    return out
+
+
 def pcm_samples(rng):
     """384 samples; some macroblocks get runs of zeros that need emulation
     prevention bytes inside the raw sample data."""
@@ -161,6 +177,26 @@ def intra(rng, writer, style):
     mb["qp_delta"] = qp_delta(rng, writer, style)
     if transform_8x8 and rng.random() < style.empty_8x8:
         make_empty_8x8(rng, mb)
+    return mb
+
+
+def dense_8x8(rng, writer, density, peak):
+    """I_NxN on the 8x8 transform with all four luma 8x8 blocks and chroma
+    AC coded (coded_block_pattern 47)."""
+    left, top, top_left = writer.available_sides()
+    mb = {"kind": INTRA_NXN, "transform_8x8": 1, "qp_delta": 0, "cbp": (15, 2)}
+    mb["chroma_mode"] = rng.choice(_whole_modes(left, top, top_left, True))
+    mb["modes"] = [rng.choice(_nxn_modes(*writer.sample_sides(*BLOCK_XY[4 * b])))
+                   for b in range(4)]
+    mb["luma"] = []
+    for _ in range(4):
+        levels_8x8 = falling_levels(rng, 64, density, peak)
+        if not any(levels_8x8):
+            levels_8x8[0] = 1
+        mb["luma"].append(levels_8x8)
+    mb["chroma_dc"] = [falling_levels(rng, 4, density, peak) for _ in range(2)]
+    mb["chroma_ac"] = [[falling_levels(rng, 15, density, peak) for _ in range(4)]
+                       for _ in range(2)]
     return mb
 
 

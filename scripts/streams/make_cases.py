@@ -48,6 +48,12 @@ class Case:
         self.queues[channel] = packets
         return packets
 
+    def add_packets(self, channel, stream, packets):
+        """Queue packets made by the case itself on a channel."""
+        self.channels[channel] = {"stream": stream,
+                                  "lanes": sorted({packet.lane for packet in packets})}
+        self.queues[channel] = packets
+
     def framed(self, unit):
         start_code = self.rng.choice([3, 4, 4])
         draw = self.rng.random()
@@ -119,6 +125,46 @@ def case_workload_unbalanced(lanes, scratch):
     case.transform_figures = True
     for channel, stream in enumerate(workload_streams(3, scratch)):
         case.add(channel, stream, [channel % 2])
+    return case
+
+
+def case_dense_8x8(lanes, scratch):
+    case = Case("dense_8x8", "every lane on I slices of I_NxN macroblocks, each on the 8x8 "
+                "transform with coded_block_pattern 47", lanes, 108)
+    case.transform_figures = True
+    for lane in range(lanes):
+        case.add(lane, synthetic.dense_8x8_stream(40 + lane), [lane])
+    return case
+
+
+def case_stop_bit(lanes, scratch):
+    """NAL units that end in 00 00 03 after the byte of the stop bit, each
+    ended once by a channel-switch beat with TLAST and once whole."""
+    case = Case("stop_bit", "slices ending in zero bytes after the stop bit, cut by a "
+                "channel-switch beat with TLAST and whole, then a plain slice", lanes, 109)
+    stream, short, pcm_cut = synthetic.stop_bit_stream(28)
+    sps, pps, plain = stream.units
+    channel = 41
+    lane = 1 % lanes
+
+    # zeros ahead of the start code fill the last beat of the cut slice
+    pcm_packet = link.framed(pcm_cut)
+    pcm_packet = bytes(-len(pcm_packet) % 8) + pcm_packet
+    packets = [
+        link.Packet(0, channel, link.framed(sps)),
+        link.Packet(0, channel, link.framed(pps)),
+        link.Packet(lane, channel, link.framed(short, 3), switch_channel=42, switch_last=True),
+        link.Packet(lane, channel, link.framed(short, 3)),
+        link.Packet(lane, channel, pcm_packet, switch_channel=42, switch_last=True),
+        link.Packet(lane, channel, pcm_packet),
+        link.Packet(lane, channel, link.framed(plain)),
+    ]
+    case.add_packets(channel, stream, packets)
+    case.notes.append(f"channel {channel}: 00 00 01 61 b4 00 00 03 in one beat, ended by a beat "
+                      f"of channel 42 with TLAST, then again with its own TLAST")
+    case.notes.append(f"channel {channel}: an IDR slice of {len(pcm_packet)} bytes with an I_PCM "
+                      "macroblock cut in 80 00 00 03, ended the same two ways")
+    case.notes.append(f"channel {channel}: a plain I slice on lane {lane}")
     return case
 
 
@@ -205,6 +251,8 @@ CASES = {
     "wide": case_wide,
     "errors": case_errors,
     "short": case_short,
+    "dense_8x8": case_dense_8x8,
+    "stop_bit": case_stop_bit,
 }
 
 # The bench's busy shares of the workload cases, by lane count, for the
@@ -356,7 +404,7 @@ def write_readme(out, built, lanes, command, unbalanced=None):
         "macroblocks on the 8x8 transform. The generator stops when a lane of the",
         f"workload gets fewer than {WORKLOAD_BINS:,} bins, an average outside {low:,} to {high:,}",
         "bins per macroblock, or less than half of its macroblocks on the 8x8",
-        "transform. The manifests of ``workload`` and ``one_lane``",
+        "transform. The manifests of ``workload``, ``one_lane`` and ``dense_8x8``",
         "give these figures per lane (``lane_bins_per_mb``, ``lane_8x8_mbs``,",
         "``lane_8x8_share`` and ``lane_slices``).",
         "",
@@ -392,6 +440,28 @@ def write_readme(out, built, lanes, command, unbalanced=None):
             f"of the bench's own checks are built at LANES = {CHECK_LANES} only, since only",
             "the block's checks read them.",
         ]
+    lines += [
+        "",
+        "8x8 transform and stop bit",
+        "--------------------------",
+        "",
+        "``dense_8x8`` gives each lane a channel of its own from the syntax writer:",
+        "two I pictures of 96x48 in which every macroblock is I_NxN on the 8x8",
+        "transform with coded_block_pattern 47, with about 45% of the coefficient",
+        "positions nonzero and levels that fall with frequency. It runs as",
+        "``+test=workload +case=dense_8x8``, and ``make check-throughput-8x8``",
+        "fails unless that run passes with a ``lane_bin_rate`` of at least 0.9.",
+        "",
+        "``stop_bit`` holds two slices on channel 41 whose NAL unit ends in zero",
+        "bytes after the byte of the rbsp_stop_one_bit, so that a final 0x03",
+        "follows. In 61 b4 00 00 03 the stop bit is the 1 of pic_parameter_set_id,",
+        "so the slice must leave unchanged and count in CNT_PASS_THROUGH. The other",
+        "is an IDR slice cut inside an I_PCM macroblock, which must leave the",
+        "samples before the byte of the stop bit and end as a slice data error.",
+        "Each is sent once ended by a beat of channel 42 with TLAST and once with",
+        "its own TLAST, and a plain I slice follows on the same lane. The case runs",
+        "as ``+test=p_slices +case=stop_bit``.",
+    ]
     with open(os.path.join(out, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

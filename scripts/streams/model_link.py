@@ -12,6 +12,8 @@ from model import transcoder as _transcoder  # noqa: E402
 
 BitReader = _bits.BitReader
 BitWriter = _bits.BitWriter
+bits_to_bytes = _bits.bits_to_bytes
+ue_bits = _bits.ue_bits
 escape = _bits.add_emulation_prevention
 unescape = _bits.remove_emulation_prevention
 split = _bits.split_byte_stream

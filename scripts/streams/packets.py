@@ -8,28 +8,37 @@ class Packet:
 
     lane may be LANES or more (discarded by the block). switch_beats lists
     beat positions inside the packet where a beat of another channel is put
-    in, which the block discards.
+    in, which the block discards. With switch_last the packet is ended by
+    such a beat carrying TLAST, so its data must fill whole beats.
     """
 
-    def __init__(self, lane, channel, data, switch_beats=(), switch_channel=63):
+    def __init__(self, lane, channel, data, switch_beats=(), switch_channel=63,
+                 switch_last=False):
         self.lane = lane
         self.channel = channel
         self.data = bytes(data)
         self.switch_beats = tuple(switch_beats)
         self.switch_channel = switch_channel
+        self.switch_last = switch_last
+        if switch_last and len(self.data) % 8:
+            raise ValueError("a packet ended by a channel switch needs whole beats")
 
     def beats(self):
         count = (len(self.data) + 7) // 8
         out = []
         for index in range(count):
             if index in self.switch_beats:
-                out.append(Beat(bytes(range(0xA0, 0xA8)), 0xFF, False,
-                                self.switch_channel, self.lane))
+                out.append(self._switch_beat(False))
             chunk = self.data[8 * index:8 * index + 8]
             keep = (1 << len(chunk)) - 1
-            out.append(Beat(chunk, keep, index == count - 1, self.channel,
-                            self.lane))
+            last = index == count - 1 and not self.switch_last
+            out.append(Beat(chunk, keep, last, self.channel, self.lane))
+        if self.switch_last:
+            out.append(self._switch_beat(True))
         return out
+
+    def _switch_beat(self, last):
+        return Beat(bytes(range(0xA0, 0xA8)), 0xFF, last, self.switch_channel, self.lane)
 
 
 class Beat:
@@ -158,7 +167,8 @@ def link_packets(beats, lanes):
     """Packets as the block's dispatcher sees them.
 
     Applies the link rules: beats for a lane of LANES or more are dropped,
-    and a beat whose channel differs from its packet's first beat is dropped.
+    and a beat whose channel differs from its packet's first beat is dropped,
+    though its TLAST still ends the packet.
     Returns the packets in the order their first beats arrive, with the
     counts of both kinds of dropped beats.
     """
@@ -178,6 +188,8 @@ def link_packets(beats, lanes):
             open_packets[beat.lane] = entry
         elif beat.channel != entry[2]:
             switched += 1
+            if beat.last:
+                finished.append(open_packets.pop(beat.lane))
             continue
         entry[3] += beat.data
         if beat.last:

@@ -8,7 +8,7 @@ import cavlc_writer as writer
 import encoder
 import macroblocks
 import nal
-from model_link import BitReader
+from model_link import BitReader, bits_to_bytes, ue_bits
 from cavlc_writer import INTER, INTRA_NXN, INTRA_16X16, INTRA_PCM, Pps, SliceHeader, Sps
 
 
@@ -665,3 +665,53 @@ def parameter_variants_stream(seed):
                   notes={"out of scope": "4:2:2, 10-bit, lossless bypass and Main-profile "
                                          "SPS, a PPS with two slice groups"})
 
+
+def dense_8x8_stream(seed, pictures=2):
+    """I pictures in which every macroblock is I_NxN on the 8x8 transform
+    with coded_block_pattern 47, about 45% of the coefficient positions
+    nonzero, about 1,200 bins a macroblock."""
+    sps = Sps(6, 3, max_num_ref_frames=1)
+    sequence = Sequence(seed, sps, [Pps(0, transform_8x8_mode=1)])
+
+    def dense(slice_writer, rng):
+        return macroblocks.dense_8x8(rng, slice_writer, density=0.45, peak=3.5)
+
+    for _ in range(pictures):
+        explicit = {address: dense for address in range(sps.width_mbs * sps.height_mbs)}
+        sequence.picture(writer.I_SLICE, None, explicit=explicit)
+    return Stream(f"dense_8x8_{seed}", sequence.units,
+                  notes=sequence.notes(size="96x48", frames=pictures))
+
+
+def stop_bit_stream(seed, pcm_samples=100):
+    """Slices whose NAL unit ends in zero bytes after the byte that holds the
+    rbsp_stop_one_bit, so that a final 0x03 follows them.
+
+    Returns the stream of SPS, PPS 1 and a plain I slice, and the two such
+    NAL units: 61 b4 00 00 03, whose stop bit ends pic_parameter_set_id, and
+    an IDR slice cut inside its first macroblock, an I_PCM, after
+    pcm_samples samples.
+    """
+    sps = Sps(4, 3, max_num_ref_frames=1)
+    sequence = Sequence(seed, sps, [Pps(1)])
+    style = macroblocks.Style(density=0.2)
+
+    # first_mb_in_slice 0, slice_type 2, then the stop bit as the 1 of pps_id 1
+    short = nal.unit(nal.SLICE, bytes([0xB4, 0x00, 0x00]))
+
+    cut = sequence.picture(writer.I_SLICE, style, pps_id=1, explicit={0: pcm_macroblock},
+                           units=False)[0]
+    bits = cut.bits.bits
+    samples_start = cut.mb_starts[0] + len(ue_bits(25))
+    samples_start += -samples_start % 8
+    kept = bits[:samples_start + 8 * pcm_samples]
+    rbsp = bits_to_bytes(kept) + bytes([0x80, 0x00, 0x00])
+    pcm_cut = nal.unit(nal.IDR, rbsp, cut.header.ref_idc)
+
+    sequence.picture(writer.I_SLICE, style, pps_id=1)
+    stream = Stream("stop_bit", sequence.units, compare=False,
+                    notes={"size": "64x48",
+                           "stop bit in pic_parameter_set_id": "61 b4 00 00 03",
+                           "stop bit after I_PCM samples": f"{pcm_samples} samples, "
+                                                           "then 80 00 00 03"})
+    return stream, short, pcm_cut
