@@ -84,6 +84,20 @@ check-bench-rtl:
 	    echo "CHECK FAIL bench ($(BENCH_RUN)): exit status $$status, $$errors failed assertions or BENCH FAIL lines (log $(CHECKS_DIR)/bench/rtl.log)"; exit 1; fi; \
 	  echo "CHECK PASS bench ($(BENCH_RUN))"
 
+# Lane rate with every macroblock on the 8x8 transform, held to the
+# specification's 0.9. The bench run's own failure is left to the rate
+# check, which then finds no BENCH PASS.
+THROUGHPUT_CASE ?= dense_8x8
+THROUGHPUT_RUN ?= +test=workload +case=$(THROUGHPUT_CASE)
+LANE_RATE_MIN = 0.9
+
+.PHONY: check-throughput-8x8
+check-throughput-8x8:
+	@rm -f $(CHECKS_DIR)/bench/rtl.log
+	-@$(MAKE) --no-print-directory check-bench-rtl BENCH_RUN="$(THROUGHPUT_RUN)"
+	python3 $(CHECK_SCRIPTS)/lane_rate.py $(CHECKS_DIR)/bench/rtl.log --case $(CHECK_CASES_DIR)/$(THROUGHPUT_CASE) \
+	  --at-least $(LANE_RATE_MIN)
+
 # Scan shift through every chain of the stitched layout
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_GATES = $(or $(SCAN_NETLIST),$(SCAN_DIR)/netlist.v)
