@@ -47,7 +47,7 @@ module etx_bit_reader (
   logic [3:0]  count;
   logic [8:0]  position;
   logic [9:0]  buffered;
-  logic [3:0]  trailing;
+  logic [9:0]  stop_position;
   logic        draining;
   logic        first_seen;
   logic [2:0]  window_slot;
@@ -64,13 +64,17 @@ module etx_bit_reader (
   assign shifted = pair << position[5:0];
   assign window = shifted[127:64];
 
-  // Bits held from the read position
-  logic [9:0] available;
+  // Bits held from the read position, and data bits up to the stop bit
+  logic [9:0]  available;
+  logic [10:0] to_stop;
+  logic        past_stop;
 
   assign available = buffered - {1'b0, position};
   assign bits_left = available;
-  assign data_left = {1'b0, available} - {7'd0, trailing};
-  assign more_data = !end_held || (available > {6'd0, trailing});
+  assign to_stop = {stop_position[9], stop_position} - {2'd0, position};
+  assign past_stop = to_stop[10];
+  assign data_left = past_stop ? 11'd0 : to_stop;
+  assign more_data = !end_held || (!past_stop && to_stop != 11'd0);
   assign window_valid = end_held || (available >= 10'd64);
   assign bit_offset = position[5:0];
   assign hold_full = position[8:6] == 3'd7;
@@ -95,19 +99,25 @@ module etx_bit_reader (
       in_swapped[63 - 8 * i -: 8] = in_data[8 * i +: 8];
   end
 
-  // Stop bit of the last byte
-  logic [7:0] last_byte;
-  logic [3:0] last_trailing;
+  // Last 1 bit of the word being stored
+  logic [7:0] byte_set;
+  logic [2:0] bit_in_byte [8];
+  logic [2:0] last_set_byte;
+  logic       word_set;
 
   always_comb begin
-    last_byte = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      byte_set[i] = (!in_last || 4'(i) < in_bytes) && in_swapped[63 - 8 * i -: 8] != 8'd0;
+      bit_in_byte[i] = 3'd0;
+      for (int j = 7; j >= 0; j--)
+        if (in_swapped[56 - 8 * i + j])
+          bit_in_byte[i] = 3'(7 - j);
+    end
+    word_set = byte_set != 8'd0;
+    last_set_byte = 3'd0;
     for (int i = 0; i < 8; i++)
-      if (in_bytes == 4'(i + 1))
-        last_byte = in_swapped[63 - 8 * i -: 8];
-    last_trailing = 4'd8;
-    for (int i = 7; i >= 0; i--)
-      if (last_byte[i])
-        last_trailing = 4'(i + 1);
+      if (byte_set[i])
+        last_set_byte = 3'(i);
   end
 
   // Read side; a consume crosses at most one word boundary. The parser
@@ -135,12 +145,24 @@ module etx_bit_reader (
   assign buffered_kept = buffered + (store ? in_bits : 10'd0);
   assign buffered_freed = buffered_kept - 10'd64;
 
+  // The stop bit is the last 1 bit of the NAL, so it moves to each stored
+  // word that holds a 1 and stays over zero words. Words start on 64-bit
+  // boundaries, so the new position needs no adder. A stop bit in a freed
+  // word goes negative and stays at or above -64, since every negative
+  // value reads as no data left.
+  logic [9:0] stop_kept;
+  logic [9:0] stop_freed;
+
+  assign stop_kept = (store && word_set) ? {buffered[9:6], last_set_byte, bit_in_byte[last_set_byte]} : stop_position;
+  assign stop_freed = stop_kept[9] ? stop_kept : stop_kept - 10'd64;
+
   always_ff @(posedge clk) begin
     if (rst || finish) begin
       head <= 3'd0;
       count <= 4'd0;
       position <= 9'd0;
       buffered <= 10'd0;
+      stop_position <= 10'd0;
       end_held <= 1'b0;
       first_seen <= 1'b0;
     end else begin
@@ -156,6 +178,7 @@ module etx_bit_reader (
 
       count <= free ? count_freed : count_kept;
       buffered <= free ? buffered_freed : buffered_kept;
+      stop_position <= free ? stop_freed : stop_kept;
 
       if (store && in_last)
         end_held <= 1'b1;
@@ -223,11 +246,6 @@ module etx_bit_reader (
       window_slot <= head;
     else if (stepped)
       window_slot <= slot_of[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (store && in_last)
-      trailing <= last_trailing;
   end
 
   always_ff @(posedge clk) begin
