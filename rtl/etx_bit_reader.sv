@@ -75,7 +75,17 @@ module etx_bit_reader (
   assign past_stop = to_stop[10];
   assign data_left = past_stop ? 11'd0 : to_stop;
   assign more_data = !end_held || (!past_stop && to_stop != 11'd0);
-  assign window_valid = end_held || (available >= 10'd64);
+
+  // Before the NAL's end is held, the window opens only on bits ahead of the
+  // last 1 bit stored, because zero bytes after that bit may turn out to be
+  // the NAL's end. A full buffer opens it anyway to avoid a deadlock, so
+  // only a run of zeros longer than the buffer can still be read ahead.
+  logic full_open;
+  logic stop_open;
+
+  assign full_open = count[3] && available >= 10'd64;
+  assign stop_open = !past_stop && to_stop[9:6] != 4'd0;
+  assign window_valid = end_held || stop_open || full_open;
   assign bit_offset = position[5:0];
   assign hold_full = position[8:6] == 3'd7;
   assign nal_present = first_seen;
