@@ -12,6 +12,7 @@ ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 
 # name, file list, top and arguments; every run must end on BENCH PASS
 UNIT_RUNS = $(foreach b,$(SHARED_BENCHES),$(b)@tb/unit/$(b).f@$(b)@--seed=1) \
+  bit_reader@tb/unit/tb_bit_reader.f@tb_bit_reader@--seed=1 \
   $(foreach c,$(LANE_BACK_CASES),lane_back_$(c)@tb/unit/etx_lane_back_tb.f@etx_lane_back_tb@+case=tests/cases/lane_back/$(c)) \
   lane_back_gaps@tb/unit/etx_lane_back_tb.f@etx_lane_back_tb@+case=tests/cases/lane_back/stream_p_references,+gaps,+seed=3 \
   $(foreach c,$(LANE_FRONT_CASES),lane_front_$(c)@tb/unit/tb_lane_front.f@tb_lane_front@$(ICG_MODEL),+case=tests/cases/lane/$(c)) \
