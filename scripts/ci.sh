@@ -34,6 +34,9 @@ signoff_step() {
 step signoff_function signoff_step build/ci/signoff_function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step model_tests make model-tests
 step unit_benches make unit-tests
+step stop_bit_bench make check-bench-rtl BENCH_RUN="+test=p_slices +case=stop_bit" CHECKS_DIR=build/ci/stop_bit_bench
+step throughput_8x8 make check-throughput-8x8 CHECKS_DIR=build/ci/throughput_8x8
+step function_check_cases make checks-test CHECK_CASES="$(ls tests/cases/checks/stop_bit_*.case tests/cases/checks/throughput_*.case | tr '\n' ' ')"
 step revision_patch make eco-src
 step revision_bench make check-bench-rtl BENCH_RUN="+test=error_clear" CHECK_DESIGN=build/eco/src/design.json \
   CHECK_TB=build/eco/src/tb CHECKS_DIR=build/ci/revision_bench
@@ -60,6 +63,10 @@ step lane3_error_bench make check-bench-rtl BENCH_RUN="+test=errors" CHECK_DESIG
   CHECK_TB=build/lane3/src/tb CHECKS_DIR=build/ci/lane3_error_bench
 step lane3_revision_bench make check-bench-rtl BENCH_RUN="+test=registers +then=error_clear" CHECK_DESIGN=build/lane3/src/design.json \
   CHECK_TB=build/lane3/src/tb CHECKS_DIR=build/ci/lane3_revision_bench
+step lane3_stop_bit_bench make check-bench-rtl BENCH_RUN="+test=p_slices +case=stop_bit" CHECK_DESIGN=build/lane3/src/design.json \
+  CHECK_TB=build/lane3/src/tb CHECKS_DIR=build/ci/lane3_stop_bit_bench
+step lane3_throughput_8x8 make check-throughput-8x8 CHECK_DESIGN=build/lane3/src/design.json CHECK_TB=build/lane3/src/tb \
+  CHECK_CASES_DIR=tests/cases_3lane CHECKS_DIR=build/ci/lane3_throughput_8x8
 step lane3_placement make lane3-place lane3-check-floorplan lane3-check-floorplan-test
 step lane3_signoff_early signoff run signoff/willamette_etx_3lane.toml --out build/ci/signoff_3lane_early --early build/lane3/pnr/6_place.def
 
