@@ -46,4 +46,9 @@ module etx_parser_queue #(
       entry[write_pointer] <= push_data;
   end
 
+  // Checks, held off until rst is known
+  push_into_full: assert property (@(posedge clk)
+    (rst !== 1'b0) || !(push && !pop && count == DEPTH))
+    else $error("parser queue: push into a full queue");
+
 endmodule
