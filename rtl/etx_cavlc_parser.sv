@@ -169,17 +169,27 @@ module etx_cavlc_parser
     .valid         (code_valid)
   );
 
-  // Queue room, from registered counts only
-  logic [2:0] elem_count;
+  // Queue room, from registered counts only. Sixteen elements let the front
+  // reach the next 8x8-transform macroblock's luma residual while the
+  // binarizer still codes the chroma of the one before.
+  localparam int ELEMENT_DEPTH = 16;
+
+  logic [4:0] elem_count;
   logic [1:0] cw_count;
   logic       stage_valid;
+  logic       elem_room;
+  logic       coef_room;
   logic       room;
 
-  assign room = {1'b0, elem_count} + {3'd0, stage_valid} <= 4'd2 && cw_count <= 2'd1;
+  // A push needs the stage and the queue together below the depth, so the
+  // queue cannot overflow
+  assign elem_room = {1'b0, elem_count} + {5'd0, stage_valid} < 6'(ELEMENT_DEPTH);
+  assign coef_room = cw_count <= 2'd1;
+  assign room = elem_room && coef_room;
 
   logic queues_empty;
 
-  assign queues_empty = !stage_valid && elem_count == 3'd0 && cw_count == 2'd0;
+  assign queues_empty = !stage_valid && elem_count == 5'd0 && cw_count == 2'd0;
 
   // Header parser
   logic        header_consume;
@@ -301,7 +311,8 @@ module etx_cavlc_parser
     .code_length        (code_length),
     .code_plus_one      (code_plus_one),
     .code_valid         (code_valid),
-    .room               (room),
+    .elem_room          (elem_room),
+    .coef_room          (coef_room),
     .elem_push          (data_push),
     .elem_kind          (data_kind),
     .elem_value         (data_value),
@@ -401,7 +412,7 @@ module etx_cavlc_parser
 
   logic [44:0] elem_word;
 
-  etx_parser_queue #(.WIDTH(45), .DEPTH(4)) u_element_queue (
+  etx_parser_queue #(.WIDTH(45), .DEPTH(ELEMENT_DEPTH)) u_element_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (stage_valid),
@@ -437,6 +448,6 @@ module etx_cavlc_parser
   // Clock request: a NAL in hand, words waiting or output not yet taken
   assign busy = header_busy;
   assign clock_needed = header_busy || nal_present || in_valid || stage_valid
-                     || elem_count != 3'd0 || cw_count != 2'd0;
+                     || elem_count != 5'd0 || cw_count != 2'd0;
 
 endmodule

@@ -40,7 +40,8 @@ module etx_slice_data_parser
   input  logic        code_valid,
 
   // Output queues
-  input  logic        room,
+  input  logic        elem_room,
+  input  logic        coef_room,
   output logic        elem_push,
   output logic [4:0]  elem_kind,
   output logic [31:0] elem_value,
@@ -212,8 +213,6 @@ module etx_slice_data_parser
     endcase
   end
 
-  assign step = state != S_IDLE && room && (!consumes || window_valid);
-
   // Block classes
   logic       blk_is_luma;
   logic       blk_is_chroma_dc;
@@ -235,6 +234,29 @@ module etx_slice_data_parser
   end
 
   assign blk_max_15 = blk_category == 3'd1 || blk_category == 3'd4;
+
+  // A state waits only for room in the queues that it can add to. The held
+  // luma residual of an 8x8-transform macroblock adds no element, so it
+  // runs on while the binarizer drains a full element queue.
+  logic adds_element;
+  logic adds_coefficient;
+
+  always_comb begin
+    case (state)
+      S_SKIP_RUN, S_MB_TYPE, S_PCM_ALIGN, S_MVD_X, S_CBP, S_LEVEL, S_TOTAL_ZEROS, S_RUN, S_WRITE:
+        adds_element = 1'b0;
+      S_CBP_DISPATCH, S_QP:
+        adds_element = !hold;
+      S_COEFF_TOKEN, S_CLOSE:
+        adds_element = blk_category != 3'd5;
+      default:
+        adds_element = 1'b1;
+    endcase
+  end
+
+  assign adds_coefficient = state == S_WRITE || state == S_CLOSE;
+  assign step = state != S_IDLE && (!consumes || window_valid)
+             && (elem_room || !adds_element) && (coef_room || !adds_coefficient);
 
   // Macroblock geometry of the partition in progress
   logic [1:0] sub_type_now;
