@@ -409,9 +409,9 @@ twice. Each corner is written in a session of its own, so that the fast
 view does not take the slow corner's clock-to-output. The views do not
 model the following:
 
-* Shift mode. ``scan_en`` is held at 0, so it has no arc, while the scan
-  inputs keep the setup and hold of the first flop of each chain. Shift is
-  signed off inside the block with constraints/shift.sdc.
+* Shift mode. ``scan_en`` has the setup and hold arcs of its func budget,
+  and the scan inputs keep the setup and hold of the first flop of each
+  chain. Shift is signed off inside the block with constraints/shift.sdc.
 * The register port's crossing. Every path between ``reg_clk`` and ``clk``
   lies inside the block, on the bridge's handshake and its synchronizers,
   so no arc of the views covers it. It is bounded and checked inside the

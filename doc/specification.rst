@@ -243,7 +243,12 @@ in these steps.
 1. The bit reader keeps up to eight of the NAL unit's words in a circular
    buffer ahead of the read position and shows the parser a 64-bit window.
    While the parser reads ahead, no word is freed, so up to 448 bits can be
-   read and then read again from the NAL unit's first bit.
+   read and then read again from the NAL unit's first bit. The
+   rbsp_stop_one_bit is the last 1 bit of the NAL unit, so the bit reader
+   keeps the place of the last 1 bit of the words stored so far, and every
+   zero byte after it is outside the data. Until the NAL unit's end has
+   arrived, the window opens only on bits before a 1 bit that lies at least
+   64 bits ahead, or once all eight words are held.
 2. The header parser waits for its channel's ticket turn (see `Link and
    ordering`_), reads the channel's parameter word and then the NAL header.
    An SPS is read once, checked for scope and stored. A PPS up to
@@ -403,8 +408,12 @@ CBP and every element after it. It parses the luma blocks into the store
 first, then sends the CBP that CABAC codes (the bits of empty blocks
 cleared),
 transform_size_8x8_flag of an inter macroblock, mb_qp_delta and the luma
-block headers, one a cycle, and goes on with chroma. A four-entry element
-queue lies between the parser and the binarizer.
+block headers, one a cycle, and goes on with chroma. A 32-entry element
+queue lies between the parser and the binarizer. It holds the block elements
+of an 8x8-transform macroblock and the next macroblock's header together,
+so the parser reaches the next held luma residual while the binarizer still
+codes the macroblock before. Each parser state waits only for room in the
+queue that it writes, so a held luma parse never waits for element room.
 
 Context loop
 ------------
@@ -507,9 +516,10 @@ macroblocks. Slice data that goes on after the picture's last macroblock is a
 slice data error, and the slice ends after that macroblock.
 
 The lane does not wait for the rest of the NAL unit before it sends the cut
-packet. Once 32 bytes beyond the faulty code have arrived, the packet leaves
+packet. Once 72 bytes beyond the faulty code have arrived, the packet leaves
 even if the input then stops, because the input FIFO holds back only a NAL
-unit's newest word and the parser reads through a 64-bit window.
+unit's newest word and the bit reader opens its window over trailing zero
+bytes once its eight words are held.
 
 Slice header errors
 -------------------
@@ -566,21 +576,29 @@ binarizer waits only in three places:
 * At the CBP of an 8x8-transform macroblock, which waits for the luma residual.
   The store frees space block by block as the binarizer finishes the previous
   macroblock, and the front fills it behind, so when the binarizer reaches the
-  held CBP only the positions of the last freed block remain to be parsed.
-  That costs about 20 cycles per macroblock, plus the few cycles in which the
-  held elements are sent again.
+  held CBP only the positions of the last freed blocks remain to be parsed.
+  An 8x8 block takes four slots before its first coefficient is written, so
+  in dense macroblocks the last luma block waits for the previous
+  macroblock's last chroma block to be released, and its whole parse falls
+  into the hold.
 * In sparse stretches, where a block can take more parse cycles than bins (an
   8x8 block with one coefficient costs about 6 cycles for 4 bins). The store
   and the element queue let the front run on into such blocks while the
   binarizer still works on dense ones behind it, so only the average over a
   macroblock or more counts.
 
-As an estimate, a dense I macroblock gives about 1,000 bins and loses about 20
-cycles to the CBP hold, and an 80-macroblock slice adds 58 cycles of
-initialization, which gives about 0.98 bins per busy cycle. The measured
+A dense I macroblock gives about 1,000 bins. On the full-load case
+(``workload``, about 1,007 bins per macroblock, three quarters of them on the
+8x8 transform) the lanes lose 35 and 20 cycles per macroblock, 29 of lane
+0's to the CBP hold. With every macroblock on the 8x8 transform and about
+1,200 bins each (``dense_8x8``) the loss is about 57 cycles per macroblock.
+A slice adds 58 cycles of initialization. Every lane therefore codes above
+0.95 bins per busy cycle on dense I slices (RTL bench runs at commit
+5b025f2: 0.9662 on ``workload`` and 0.9522 on ``dense_8x8``). The measured
 figure is ``lane_bin_rate`` from the ``workload`` run (the lowest lane's
 LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the goal
-``bench_lane_bin_rate``. The README gives its current value. The output
+``bench_lane_bin_rate``, and ``make check-throughput-8x8`` holds
+``dense_8x8`` to the same 0.9. The README gives its current value. The output
 link moves 64 bits a cycle against well under one bit per bin from each lane,
 so it limits nothing unless the receiver holds ``m_axis_tready`` low.
 
@@ -738,7 +756,10 @@ Modes
 The block has two modes. In func, ``scan_en`` is 0 and the clocks run at their
 functional periods. In shift, ``scan_en`` is 1 and both clocks run at 100 MHz.
 The clock gates are ICGx1 cells whose SE pin takes ``scan_en``, so in shift
-all registers are clocked and shift.
+all registers are clocked and shift. The func constraints leave ``scan_en``
+free, so that its port budget is timed through its buffer tree to the SE pin
+of every scan flop and clock gate (``make check-scan-enable`` reports the
+tree and its slack).
 
 
 Link and ordering
