@@ -169,13 +169,12 @@ module etx_cavlc_parser
     .valid         (code_valid)
   );
 
-  // Queue room, from registered counts only. Thirty-two elements hold the
-  // block elements of an 8x8-transform macroblock and the next one's header
-  // together, so the front starts the next held luma residual while the
-  // binarizer still codes the luma of the one before.
-  localparam int ELEMENT_DEPTH = 32;
+  // Queue room, from registered counts only. Sixteen elements let the front
+  // reach the next 8x8-transform macroblock's luma residual while the
+  // binarizer still codes the chroma of the one before.
+  localparam int ELEMENT_DEPTH = 16;
 
-  logic [5:0] elem_count;
+  logic [4:0] elem_count;
   logic [1:0] cw_count;
   logic       stage_valid;
   logic       elem_room;
@@ -184,13 +183,13 @@ module etx_cavlc_parser
 
   // A push needs the stage and the queue together below the depth, so the
   // queue cannot overflow
-  assign elem_room = {1'b0, elem_count} + {6'd0, stage_valid} < 7'(ELEMENT_DEPTH);
+  assign elem_room = {1'b0, elem_count} + {5'd0, stage_valid} < 6'(ELEMENT_DEPTH);
   assign coef_room = cw_count <= 2'd1;
   assign room = elem_room && coef_room;
 
   logic queues_empty;
 
-  assign queues_empty = !stage_valid && elem_count == 6'd0 && cw_count == 2'd0;
+  assign queues_empty = !stage_valid && elem_count == 5'd0 && cw_count == 2'd0;
 
   // Header parser
   logic        header_consume;
@@ -449,6 +448,6 @@ module etx_cavlc_parser
   // Clock request: a NAL in hand, words waiting or output not yet taken
   assign busy = header_busy;
   assign clock_needed = header_busy || nal_present || in_valid || stage_valid
-                     || elem_count != 6'd0 || cw_count != 2'd0;
+                     || elem_count != 5'd0 || cw_count != 2'd0;
 
 endmodule
