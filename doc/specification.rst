@@ -408,12 +408,10 @@ CBP and every element after it. It parses the luma blocks into the store
 first, then sends the CBP that CABAC codes (the bits of empty blocks
 cleared),
 transform_size_8x8_flag of an inter macroblock, mb_qp_delta and the luma
-block headers, one a cycle, and goes on with chroma. A 32-entry element
-queue lies between the parser and the binarizer. It holds the block elements
-of an 8x8-transform macroblock and the next macroblock's header together,
-so the parser reaches the next held luma residual while the binarizer still
-codes the macroblock before. Each parser state waits only for room in the
-queue that it writes, so a held luma parse never waits for element room.
+block headers, one a cycle, and goes on with chroma. A 16-entry element
+queue lies between the parser and the binarizer, and each parser state
+waits only for room in the queue that it writes, so a held luma parse never
+waits for element room.
 
 Context loop
 ------------
@@ -589,12 +587,16 @@ binarizer waits only in three places:
 
 A dense I macroblock gives about 1,000 bins. On the full-load case
 (``workload``, about 1,007 bins per macroblock, three quarters of them on the
-8x8 transform) the lanes lose 35 and 20 cycles per macroblock, 29 of lane
-0's to the CBP hold. With every macroblock on the 8x8 transform and about
-1,200 bins each (``dense_8x8``) the loss is about 57 cycles per macroblock.
-A slice adds 58 cycles of initialization. Every lane therefore codes above
-0.95 bins per busy cycle on dense I slices (RTL bench runs at commit
-5b025f2: 0.9662 on ``workload`` and 0.9522 on ``dense_8x8``). The measured
+8x8 transform) the lanes lose 101 and 92 cycles per macroblock, 94 of lane
+0's to the CBP hold, because the element queue fills with the chroma
+elements of the macroblock being coded before the parser reaches the next
+held luma residual. With every macroblock on the 8x8 transform and about
+1,200 bins each (``dense_8x8``) the loss is about 64 cycles per macroblock.
+A slice adds 58 cycles of initialization. The lanes therefore code 0.909
+bins per busy cycle on ``workload`` and 0.947 on ``dense_8x8`` (RTL bench
+runs at commit 2870131). A 32-entry queue would give 0.966 and 0.952, but
+its 1,448 flops would raise the starting utilization of the frozen outline
+to 56.1%. The measured
 figure is ``lane_bin_rate`` from the ``workload`` run (the lowest lane's
 LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the goal
 ``bench_lane_bin_rate``, and ``make check-throughput-8x8`` holds
@@ -1170,8 +1172,7 @@ and the tables alone, and writes the state back through the mask as before.
 The macro's clock-to-output so leaves the loop. Initialization takes four
 steps a word (ROM, multiply, add and clip, write), one cycle more per slice
 than release 1.2, and no bin is fetched while a slice start or its
-initialization is in the pipe. Throughput stays one bin a cycle
-(``lane_bin_rate`` 0.9634 on the grade's RTL, as on release 1.2's).
+initialization is in the pipe. Throughput stays one bin a cycle.
 
 Timing budget of the grade
 --------------------------
@@ -2092,8 +2093,9 @@ must finish within 40 seconds.
      - Stimulus
      - Checks beyond the bytes and counters
    * - ``workload``
-     - four dense intra channels (QP 3, one picture each) of 40,538 to
-       43,179 bins, two on each lane, I_16x16 and I_NxN mixed
+     - dense I slices, two channels a lane of one 112x96 picture each
+       (x264 at QP 24), about 1,007 bins a macroblock with three quarters
+       of the macroblocks on the 8x8 transform, about 84,560 bins a lane
      - ``FIGURE lane_bin_rate``, at least 0.9 by the sign-off goal, and the
        power window for full load: every lane busy in at least 95% of it,
        and the window at least 95% of the stretch in which any lane is loaded
