@@ -76,11 +76,11 @@ results of these runs and checks.
      - serious
      - The DMA names the lane in ``s_axis_tdest`` and follows the per-lane
        credit ``s_axis_lane_ready``.
-     - ``workload``. Each lane carries two dense channels (QP 3) whose
-       beats the DMA interleaves, and the bench keeps the credit of each
-       lane; ``lane_bin_rate`` is the slower lane's figure. The channels'
-       input rates lie close together (0.66 to 0.69 bits per bin), so the
-       0.7 against 0.5 bits per bin of the finding is not reproduced; the
+     - ``workload``. Each lane carries two dense channels (x264 at QP 24)
+       whose beats the DMA interleaves, and the bench keeps the credit of
+       each lane; ``lane_bin_rate`` is the slower lane's figure. The
+       channels' input rates lie close together, so the 0.7 against 0.5
+       bits per bin of the finding is not reproduced; the
        ``backpressure`` runs stall the sink with both lanes loaded.
    * - E1
      - A shared header engine waited for channel A's header bytes while
@@ -506,8 +506,8 @@ the work began, in the same way. Its four findings follow.
        scripts/checks/targets_900.toml, so releases 1.1 and 1.2 keep
        theirs.
      - Sign-off ``design``, ``power`` and ``ir`` of the grade, the grade's
-       ``make g900-checks``, and ``make release-defs`` with releases 1.1's
-       and 1.2's final DEFs unchanged.
+       ``make g900-checks``, and ``make release-defs`` at commit 448aa80
+       (tag v1.4) with releases 1.1's and 1.2's final DEFs unchanged.
    * - G3
      - Keeping ID 0x4554_5812 on new base layers breaks the specification's
        rule that a new set of base layers starts the next high nibble: two
@@ -571,8 +571,10 @@ layout gave SIGNOFF PASS (run record of the derivative).
      - serious
      - Release 1.3's final DEF and its hash joined ``make release-defs``
        (commit 2c5ab50) before any shared script changed for three lanes.
-     - ``make release-defs``, run by ``make signoff``, with the hashes of
-       releases 1.1 to 1.3 in runs/release_defs.sha256.
+     - ``make release-defs`` at commit 448aa80 (tag v1.4), with the hashes
+       of releases 1.1 to 1.3 in runs/release_defs.sha256. The repaired
+       sources of rows F1 to F4 change every layout, so later commits
+       rebuild the releases only at their tags.
    * - L3
      - The bench's directed error units loop over lanes 0 and 1, the
        held-tail runs use lanes 0 and 1 only (the other lane is
@@ -655,3 +657,79 @@ layout gave SIGNOFF PASS (run record of the derivative).
        rewriter's reads +130.4, +153.7 and +153.1 ps. The derivative's
        bench runs with the link sending at every credit (run record of
        the derivative).
+
+Four faults were found in the delivered releases after their sign-off, each
+with a case worked through the specification and the testbench (F1 to F4).
+They lay in sources that every configuration shares, so the block, the
+three-lane derivative and the 900 MHz grade are built again from the
+repaired sources. Releases 1.1 to 1.4 carry them (README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Dense I slices with every macroblock on the 8x8 transform (CBP 47,
+       about 1,200 bins a macroblock) gave 0.78 bins per busy cycle. The
+       parser stepped only with room for two more elements in a
+       four-entry queue, so it waited among the next macroblock's
+       elements before its CBP and began that macroblock's luma residual
+       only when the binarizer had nearly finished, and the whole luma
+       parse fell into the CBP hold.
+     - serious
+     - A 16-entry element queue, and each parser state waits only for
+       room in the queue it writes. The loss per macroblock is stated as
+       measured (specification, section "Lane throughput"). A 32-entry
+       queue gained more but would fill the frozen outline beyond its
+       starting utilization.
+     - ``make check-throughput-8x8`` (``dense_8x8`` held to 0.9: 0.9465)
+       and sign-off's ``bench_lane_bin_rate`` on ``workload`` (0.9091 in
+       RTL). Check case ``throughput_queue_4`` (four entries) fails with
+       0.7655.
+   * - F2
+     - The ``workload`` case measured the throughput goal on macroblocks
+       of about 3,500 bins, 5 of 48 on the 8x8 transform, so the goal
+       held while dense High-profile I slices missed it.
+     - serious
+     - ``workload`` and ``one_lane`` are dense I slices as the
+       specification defines them: x264 at QP 24 on detailed pictures,
+       about 1,007 bins a macroblock, 75% of them on the 8x8 transform.
+       The generator stops on a lane outside 800 to 1,500 bins a
+       macroblock or under half on the 8x8 transform. The three-lane
+       cases follow the same rule.
+     - tests/cases/README.rst (bins per macroblock and 8x8 share of every
+       case), and the full-load power, shares and IR of the repaired
+       layouts (README).
+   * - F3
+     - A NAL unit cut by a channel-switch beat right after zero bytes
+       (61 b4 00 00 03) was read past its rbsp_stop_one_bit, because
+       the bit reader took the stop bit from the last byte alone.
+       pic_parameter_set_id was read through the stop bit and the slice
+       was transcoded from zero bytes. A cut I_PCM macroblock coded the
+       stop bit's byte as a sample.
+     - serious
+     - The bit reader keeps the place of the last 1 bit of every word
+       stored, and until the NAL unit's end arrives opens its window only
+       on bits before a 1 bit 64 bits ahead, or with its eight words
+       held. The reference model already followed the standard.
+     - Bench case ``stop_bit`` (``+test=p_slices +case=stop_bit``, at two
+       and three lanes in CI), unit bench ``tb_bit_reader``, model tests
+       tests/model/test_zero_tails.py. Check case ``stop_bit_last_byte``
+       fails at channel 41, packet 2, byte 6. A run of more than 48 zero
+       bytes after the stop bit can still be read ahead (README).
+   * - F4
+     - The func constraints held ``scan_en`` at 0 by case analysis, so its
+       500 ps port budget started no path and the 715 ps left for its
+       buffer tree was never timed in any mode.
+     - serious
+     - ``scan_en`` is free in func (800 MHz and 900 MHz constraints), and
+       the flow repairs its tree in that mode.
+     - Sign-off ``timing`` in func, and ``make check-scan-enable``, which
+       times ``scan_en`` to every SE pin but the tied-off spares'. Check
+       cases ``scan_enable_held`` and ``scan_enable_late`` fail as
+       required.
