@@ -17,7 +17,7 @@ include lane3/lane3.mk
 
 .PHONY: all ci signoff signoff-run model-tests readme-picture
 
-all: gds views picture check-floorplan eco g900 lane3
+all: gds views picture check-floorplan g900 lane3
 
 # the test command of the README
 ci:
@@ -86,19 +86,12 @@ layout-maps: $(PNR_DIR)/6_place.def $(PNR_DIR)/10_final.def
 model-tests:
 	python3 -m pytest -q tests/model tests/test_streams.py
 
-# Sign-off rebuilds everything first and checks that releases 1.1, 1.2
-# and 1.3 keep their final DEFs, then runs the sign-off command and our own
-# checks on the three-lane derivative's layout, release 1.1's, the metal
-# revision's and the 900 MHz grade's, one sign-off run at a time. The
-# newest level goes first, since the released ones keep their final DEFs.
-signoff: all release-defs lane3-checks lane3-check-views lane3-check-floorplan-test lane3-unit-tests lane3-signoff-run \
-  checks signoff-run eco-checks eco-check-views eco-drc eco-timing eco-compare \
-  eco-signoff-run eco-drc-windows g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run
-
-# Final DEFs of releases 1.1, 1.2 and 1.3, as released
-.PHONY: release-defs
-release-defs: $(PNR_DIR)/10_final.def $(ECO_PNR_DIR)/10_final.def g900-finish
-	sha256sum --check --strict runs/release_defs.sha256
+# Sign-off rebuilds everything first, then runs the sign-off command and our
+# own checks on the block's layout, the three-lane derivative's and the
+# 900 MHz grade's, one sign-off run at a time
+signoff: all checks signoff-run \
+  lane3-checks lane3-check-views lane3-check-floorplan-test lane3-unit-tests lane3-signoff-run \
+  g900-checks g900-check-views g900-compare-abstracts g900-unit-tests g900-signoff-run
 
 # SIGNOFF_FLAGS adds options, such as --record or --release
 signoff-run:

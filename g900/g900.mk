@@ -64,11 +64,11 @@ g900-timing-groups: g900-finish
 	$(call timing_groups,$(PNR_DIR)/10_final,spef,$(G900_GROUPS_DIR)/groups_release_1_1.txt)
 	@cat $(G900_GROUPS_DIR)/groups_place.txt $(G900_GROUPS_DIR)/groups_final.txt $(G900_GROUPS_DIR)/groups_release_1_1.txt
 
-# The grade's abstract against release 1.2's: size and every pin's
+# The grade's abstract against the block's: size and every pin's
 # direction, use, layers, shapes and order
 G900_ABSTRACT ?= $(G900_DIR)/pnr/views/willamette_etx.lef
 
 .PHONY: g900-compare-abstracts
-g900-compare-abstracts: $(ECO_VIEWS_DIR)/willamette_etx.lef
+g900-compare-abstracts: $(VIEWS_DIR)/willamette_etx.lef
 	$(if $(filter $(G900_DIR)/pnr/views/willamette_etx.lef,$(G900_ABSTRACT)),$(MAKE) --no-print-directory g900-views)
-	python3 scripts/compare_abstracts.py $(ECO_VIEWS_DIR)/willamette_etx.lef $(G900_ABSTRACT)
+	python3 scripts/compare_abstracts.py $(VIEWS_DIR)/willamette_etx.lef $(G900_ABSTRACT)

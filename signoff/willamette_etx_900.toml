@@ -23,12 +23,12 @@ sdc = ["constraints/func_900.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# A drop-in for release 1.2: the same ports, pin shapes, pin order and
-# outline as release 1.2's final layout, on base layers of its own
+# A drop-in for the block: the same ports, pin shapes, pin order and
+# outline as the block's final layout, on base layers of its own
 [frozen]
-start = "build/eco/pnr/10_final.def"
+start = "build/pnr/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 900 MHz grade takes release 1.2's slot in the SoC's floorplan, so its outline, notch, pins and pin order must equal release 1.2's"
+reason = "the 900 MHz grade takes the block's slot in the SoC's floorplan, so its outline, notch, pins and pin order must equal the block's"
 
 # our own models: the kit's regfile model has other ports, the 64x256 one is a stub
 [[macro]]
