@@ -303,8 +303,27 @@ release run::
     SIGNOFF PASS willamette_etx_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 with ``record`` 21 of 21. It then started release 1.3's checks and release
-run again, which had not ended when the session stopped at 22:00, so
-release 1.3 has no verdict from this clean checkout yet.
+run again, which had not ended when the session stopped at 22:00.
+
+Release 1.3's release run was then made in a fresh clone of commit 448aa80
+with build/ empty (24 Dec). ``make g900 eco-views release-defs`` built
+release 1.1's layout, the metal revision and the grade, and found releases
+1.1, 1.2 and 1.3 equal to runs/release_defs.sha256. The grade's own checks
+passed (``make g900-checks g900-check-views g900-compare-abstracts
+g900-unit-tests``), and ``signoff run signoff/willamette_etx_900.toml -j 8
+--release`` (05:52 to 07:00) gave::
+
+    SIGNOFF PASS willamette_etx_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``record`` 21 of 21 (setup +61.6 ps, hold +9.0 ps, 72.03 mW, IR
+2.01%, ``lane_bin_rate`` 0.9634 on the old full-load case). Two copies of
+the make command ran in that clone for the first 20 minutes, after the
+first stopped on a race between two parallel stage makes (``make -j4``),
+and the second sign-off start was refused because the first held the
+output folder. The DEF hashes were checked after both had built, so the
+layout judged is release 1.3's as released. With this run every release
+run of the clean checkout passed, and release 1.4 was tagged v1.4 at
+commit 448aa80.
 
 Releases 1.2, 1.3 and 1.4 side by side
 --------------------------------------
