@@ -56,7 +56,7 @@ g900-doc-picture: private PNR_DIR = $(G900_DIR)/pnr
 g900-doc-picture: $(G900_DIR)/pnr/10_final.def
 	@mkdir -p $(PICTURE_DIR) $(PNR_DIR)/logs
 	$(call draw_die,layout,10_final,none)
-	$(call label_die,layout,--width 600 --text 11 --title "900 MHz grade (release 1.3)" --out doc/layout_900.png)
+	$(call label_die,layout,--width 600 --text 11 --title "900 MHz grade" --out doc/layout_900.png)
 
 # The three-lane derivative's final layout, placement density and global
 # route congestion
@@ -67,7 +67,7 @@ lane3-doc-pictures: lane3-finish
 	$(call draw_die,layout,10_final,none)
 	$(call draw_die,density,6_place,density)
 	$(call draw_die,congestion,10_final,congestion)
-	$(call label_die,layout,--width 700 --text 11 --title "three-lane derivative (release 1.4)" --out doc/layout_3lane.png)
+	$(call label_die,layout,--width 700 --text 11 --title "three-lane derivative" --out doc/layout_3lane.png)
 	$(call label_die,density,--width 1000 --text 12 --dim 0 \
 	  --title "three-lane derivative: placement density (blue low to red high)" --out doc/placement_density_3lane.png)
 	$(call label_die,congestion,--width 1000 --text 12 --dim 0 \
