@@ -29,6 +29,9 @@ g900 trial 1 (coder)        route           +23.7 ps    0            +7.6 ps    
 g900 trial 2 (margin 40)    route           +58.3 ps    0            +7.5 ps     0             ..     19,195 um2    9fc1895
 speed_grade_900             GDS             +55.1 ps    0            +9.1 ps     0             0      19,237 um2    d1b69c1
 three_lane_derivative       GDS             +27.6 ps    0            +8.7 ps     0             0      27,211 um2    69d3d55
+repaired_block              GDS             +35.9 ps    0            +8.7 ps     0             0      19,583 um2    294056a
+repaired_grade (1.111 ns)   GDS             +68.1 ps    0            +9.0 ps     1 track       0      19,929 um2    294056a
+repaired_three_lane         GDS             +36.1 ps    0            +7.3 ps     0             0      28,323 um2    294056a
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -60,7 +63,8 @@ changes, the coder's unit bench, the layout, power and sign-off, with
 release 1.2 beside it; ``speed_grade_900_groups.txt`` holds the timing
 groups of each build and of release 1.1's layout at the grade's clock.
 ``release_defs.sha256`` holds the SHA-256 of the final DEFs of releases
-1.1, 1.2 and 1.3, which ``make release-defs`` and ``make signoff`` check.
+1.1, 1.2 and 1.3, which ``make release-defs`` and ``make signoff`` check at
+commit 448aa80 (tag v1.4).
 
 three_lane_derivative is the three-lane derivative's final layout (release
 1.4), with the flow's own figures like the rows above. Its record
@@ -70,3 +74,10 @@ sign-off run (+49.2 ps setup, +9.3 ps hold) and releases 1.2 to 1.4 side by
 side; ``three_lane_bench.txt`` holds its bench runs at RTL, and
 ``views_readback_1_4.txt`` the read-back of its views. The rows of
 ``willamette_etx_3lane`` in ``signoff.csv`` are those of its whole run.
+
+The three repaired rows are the block, the 900 MHz grade and the three-lane
+derivative laid out again from the sources that carry the repairs of design
+review rows F1 to F4 (RTL of commit 2870131, built by ``make all`` at commit
+294056a), with the flow's own figures. Their record
+``repairs_throughput_stop_bit_scan_enable.rst`` holds the causes, the
+fixes, the trials, the new full-load case and the sign-off runs.
