@@ -12,13 +12,15 @@ corner belongs to the video decoder. What is seen at the ports is in
 specification", and its power in "willamette-etx power".
 
 Unless a figure names another source, it comes from the layout that
-``make`` builds at commit 25b0d30 from a clean checkout (the layout of
-commit 25a3615), which release 1.1's whole sign-off run judged (run record
-"Spare cells and release 1.1"). The read-backs of the views come from
-``make check-views`` on that build, at commit 28f43eb, and its report is
-kept as runs/views_readback_1_1.txt. ``make`` writes the views of whatever
-layout it builds, so the files always match the build, while the figures in
-this document follow that layout until they are updated.
+``make all`` builds at commit 294056a from the repaired sources, which the
+block's whole sign-off run judged with SIGNOFF PASS (run record "Repairs:
+8x8-transform throughput, stop bit and scan_en budget"). The block has
+release 1.1's function, so REVISION reads 0x11 and CONTROL[1] is ignored.
+The read-backs of the views come from ``make check-views`` on that build,
+and its report is kept as runs/views_readback_block.txt. ``make`` writes the
+views of whatever layout it builds, so the files always match the build,
+while the figures in this document follow that layout until they are
+updated.
 
 
 Views
@@ -110,23 +112,19 @@ pin near that mean as ``-reference_pin``. The chip's tools have neither, so
 ``make views`` writes a copy of each mode for the chip. The copy has the
 clocks propagated, and names the reference pin itself. It is the pin that
 the procedure picks with the parasitics of all three corners loaded, so
-that one pin serves every corner. In release 1.1's layout these are
-``gen_lane[1].u_lane.u_parser.u_bit_reader.slot_word[5][28]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_reg_bridge.reg_rdata[14]$_DFFE_PP_/CLK`` for
+that one pin serves every corner. In the block's layout these are
+``gen_lane[0].u_lane.u_parser.u_element_queue.entry[6][21]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_reg_bridge.xfer_wdata[3]$_DFFE_PP_/CLK`` for
 ``reg_clk``. ``make check-views`` reads both copies with the three SPEFs:
 the func copy reads with no warning and both reference pins exist, and the
 shift copy holds the same 846 constraints as the committed shift
 constraints, with no difference beyond the reference pins.
 
-On release 1.0's layout we also read the func copy and the committed func
-constraints in turn at the slow corner; this was not repeated on release
-1.1's layout. Worst setup and hold slack were the same. On
-six port paths, from ``s_axis_tvalid``, ``m_axis_tready`` and ``reg_req``
-and to ``m_axis_tvalid``, ``s_axis_tready`` and ``reg_ack``, the slack
-differed by 0.1 to 9.8 ps, since the two pick their reference pins with
-different parasitics. On the path to ``m_axis_tvalid`` 7.8 ps of the 9.75 ps
-come from clock reconvergence pessimism removal, because the two pins share
-different lengths of the tree with the launching flop.
+The func copy and the committed func constraints pick their reference
+pins with different parasitics, so the slack of a port path can differ
+slightly between them, mostly through clock reconvergence pessimism
+removal, because the two pins share different lengths of the tree with the
+launching flop. The two were not compared path by path on this layout.
 
 
 Outline and pins
@@ -186,7 +184,7 @@ notch.
    * - input stream (``s_axis_*``)
      - 85
      - M4
-     - west, y = 89.472 to 118.776
+     - west, y = 84.768 to 117.144
    * - ``clk``
      - 1
      - M4
@@ -198,16 +196,16 @@ notch.
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 147.456 to 163.224
+     - south, x = 144.096 to 162.168
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 power grid. The supply pins are the M9 straps under the bump pads (see
 `Supply and bumps`_). ``make check-views`` compares the abstract with the
-DEF. On release 1.1's layout all 270 signal pins match within 1 nm (81 on
+DEF. On the block's layout all 270 signal pins match within 1 nm (81 on
 M5 south, 189 on M4 west), each of ``VDD`` and ``VSS`` has 18 M9
 rectangles, two under each bump pad of that net, all 18 of the DEF's
 matched, no obstruction or pin shape lies in the notch, and every one of
-the layout's 4.99 million wire points on M1 to M9 lies inside an
+the layout's 5.12 million wire points on M1 to M9 lies inside an
 obstruction of its layer.
 
 
@@ -255,11 +253,11 @@ IR budget
 
 The static IR drop inside the block must stay within 3% per rail at 1.25
 times full-load power, counted from the feed points down to the cells. At
-the full-load workload, with both lanes busy (63.9 mW at TT), sign-off
-measured 1.77% on ``VDD`` and 1.41% on ``VSS`` of the 0.70 V typical
-supply, which is 2.22% (15.5 mV) and 1.76% (12.3 mV) at 1.25 times full
+the full-load workload, with both lanes busy (65.7 mW at TT), sign-off
+measured 1.80% on ``VDD`` and 1.41% on ``VSS`` of the 0.70 V typical
+supply, which is 2.25% (15.7 mV) and 1.77% (12.4 mV) at 1.25 times full
 load ("willamette-etx power", section "Static IR drop"). The block
-therefore takes up to 2.22% of the supply at 1.25 times full load, and the
+therefore takes up to 2.25% of the supply at 1.25 times full load, and the
 drop in the bumps, the package and the board comes on top of it. These
 figures rest on the SRAM estimates, which for the IR check count each macro
 at its flat figure (7.8 mW for the 8 macros) on top of the kit's placeholder
@@ -301,16 +299,18 @@ block's clock pins against the DMA registers.
      - TT
      - FF
    * - ``clk``
-     - 302.0 ps
-     - 230.5 ps
-     - 191.0 ps
+     - 341.2 ps
+     - 254.3 ps
+     - 206.3 ps
    * - ``reg_clk``
-     - 92.7 ps
-     - 69.2 ps
-     - 55.9 ps
+     - 75.7 ps
+     - 54.3 ps
+     - 43.0 ps
 
-The same run read 16.5 ps of register clock skew, 6.4 ps of skew between
-the port registers and 37.4 ps of worst clock pin slew at TT.
+The same run read 18.9 ps of register clock skew, at most 10.8 ps of skew
+between the port registers (at SS) and 40.9 ps of worst clock pin slew at
+TT. The port registers of ``clk`` include the 24,240 flops behind
+``scan_en``.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
 active low and asynchronous at the pin. Each goes through a two-flop
@@ -383,17 +383,23 @@ function.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``reg_clk``
      - 65
-   * - 1 to 7
+   * - 1 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 3,306 each
+     - 3,463 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 3,462
 
 Each flop's inverted output drives the next flop's scan input, so a bit is
 inverted at every flop it passes, and a pattern generator must take the
 order and the inversions from build/pnr/scan_chains.txt. The longest chain
-takes 3,306 shift cycles, 33.1 us at 100 MHz. ``scan_en`` reaches every scan
+takes 3,463 shift cycles, 34.6 us at 100 MHz. ``scan_en`` reaches every scan
 flop and clock gate, and in func mode it has the input stream's budget of
-500 ps.
+500 ps. ``make check-scan-enable`` times it at SS to the 24,318 SE pins of
+the flops and clock gates (the tied-off spares aside): its buffer tree is
+at most 436.5 ps long and the worst pin keeps +143.1 ps.
 
 
 Timing views
@@ -435,12 +441,12 @@ with that corner's SPEF and the constraints the view was written from. An
 arc passes within 2% of the block's own figure or 5 ps, whichever is
 larger. That is wide enough for the table interpolation, about a
 picosecond, and far below a lost derate (about 30 ps at SS) or a view from
-the wrong corner (over 100 ps). On release 1.1's layout all 60 arcs pass.
-The largest difference is 0.73 ps, on the slow view's ``clk`` to
-``m_axis_tvalid`` late fall (562.98 ps against 562.25 ps), and the 14
+the wrong corner (over 100 ps). On the block's layout all 60 arcs pass.
+The largest difference is 0.95 ps, on the slow view's ``clk`` to
+``m_axis_tvalid`` late fall (713.20 ps against 712.25 ps), and the 14
 clock-to-output and insertion delays are ordered slow, typical, fast at
-every arc. Every one of the 130,967 routed signal nets has parasitics in
-each corner's SPEF, 118.48 pF of wire capacitance in each.
+every arc. Every one of the 135,489 routed signal nets has parasitics in
+each corner's SPEF, 120.59 pF of wire capacitance in each.
 
 .. list-table::
    :header-rows: 1
@@ -451,65 +457,34 @@ each corner's SPEF, 118.48 pF of wire capacitance in each.
      - TT
      - FF
    * - ``clk`` to ``m_axis_tvalid``
-     - 554.04 ps
-     - 406.03 ps
-     - 321.26 ps
+     - 697.22 ps
+     - 504.11 ps
+     - 393.36 ps
    * - ``clk`` to ``s_axis_tready``
-     - 418.19 ps
-     - 306.96 ps
-     - 243.84 ps
+     - 611.04 ps
+     - 442.12 ps
+     - 343.97 ps
    * - ``reg_clk`` to ``reg_ack``
-     - 247.79 ps
-     - 176.06 ps
-     - 135.15 ps
+     - 236.43 ps
+     - 164.69 ps
+     - 124.94 ps
 
 
-Release 1.2: metal revision 0x12
-================================
+The 900 MHz grade
+=================
 
-Release 1.2 is release 1.1's layout with one change in signal metal and
-vias (M1 to M7): CONTROL[1], ERROR_COUNTER_CLEAR, clears the six error
-counters and leaves the lane counters and the flags alone, and REVISION
-reads 0x12 (ID 0x4554_5812). The base layers, the power grid on M8 and M9,
-the pins and the outline are release 1.1's, so the chip's floorplan, bumps
-and supply connection stay as they are.
-
-Software tells the revisions apart by ID[7:0]: 0x11 ignores CONTROL[1], so a
-driver writes 2 only where it reads 0x12, and writes 1 to clear every
-counter on either. A driver written for release 1.1 that wrote ones to
-CONTROL[31:1] must write 0 there now, since on 0x12 such a write clears the
-error counts ("willamette-etx interface", section "Register map").
-
-``make`` builds release 1.1's layout first and then the revision's, whose
-views it writes to build/eco/pnr/views/ under the same names. Beside the
-function, the revision changes these points of the hand-off:
-
-* Scan chain 2 holds 3,307 flops instead of 3,306, with the new register
-  spliced in behind ``u_regs.core_ack``, and its output is inverted with
-  respect to its input. The revision's scan description is
-  build/eco/pnr/scan_chains.txt, and the longest chain now takes 3,307
-  shift cycles.
-* The abstract's 272 pins are release 1.1's. Its obstructions follow the
-  routed wires, so about 220 of their 120,700 rectangles, on M3 to M7 near
-  the register block, differ from release 1.1's.
-* The Liberty views are written from the revision's layout by the same
-  script and hold the same 264 tables. The largest difference from release
-  1.1's is 0.71 ps, in the output transition of ``scan_out[2]`` at the slow
-  corner, whose chain gained the flop (scripts/eco_liberty_diff.py, run by
-  ``make eco-check-views``).
-
-Release 1.3: the 900 MHz grade
-==============================
-
-The grade is release 1.2's function laid out again on base layers of its
-own for ``clk`` at 1.111 ns ("willamette-etx specification", section
-"Speed grade 900 MHz"). It is a drop-in for release 1.2: the outline and
-notch, the 272 abstract pins with their shapes, layers and order, the bump
-grid and the supply pins are release 1.2's. Sign-off's ``frozen`` check
-holds the grade's final DEF to release 1.2's for ports, pin shapes, pin
-order and outline, and ``make g900-compare-abstracts`` compares the two
-abstracts pin by pin. The SoC's top level can therefore take either layout
-in the same slot, with the same wiring to the pins.
+The grade has release 1.2's function on base layers of its own, for ``clk``
+at 1.111 ns ("willamette-etx specification", section "Speed grade 900
+MHz"). ``make all`` builds it from the same repaired sources, with the
+patch that adds ERROR_COUNTER_CLEAR (CONTROL[1]) and the grade's own patch,
+into build/g900/. It is a drop-in for the block: its floorplan copies the
+block's pins, so the outline and notch, the 270 signal pins with their
+shapes, layers, places and order, the bump grid and the supply pins are the
+block's. The grade's sign-off configuration freezes its ports, pin shapes,
+pin order and outline to the block's final DEF, and ``make
+g900-compare-abstracts`` compares the two abstracts pin by pin. The SoC's
+top level can therefore take either layout in the same slot, with the same
+wiring to the pins.
 
 What differs for the chip:
 
@@ -518,39 +493,58 @@ What differs for the chip:
   stream, 560 ps output stream, 5 ns register port) and count from the
   block's mean clock arrival, so the SoC's wires and the DMA's paths see
   the same budgets at both grades.
-* REVISION reads 0x21 (ID 0x4554_5821). The driver is release 1.2's, and
-  software tells the grades apart by REVISION's high nibble ("willamette-etx
-  interface", section "Register map").
+* REVISION reads 0x21 (ID 0x4554_5821) and CONFIG reads 0x0100_4002, as
+  on the block. On the grade a write of 2 to CONTROL clears the six error
+  counters and leaves the lane counters and the flags alone, while the
+  block's REVISION 0x11 ignores CONTROL[1]. A driver therefore writes 2
+  only where REVISION reads 0x12 or more, and writes 1 to clear every
+  counter on either. A driver written for the block that writes ones to
+  CONTROL[31:1] must write 0 there on the grade, since such a write clears
+  the error counters ("willamette-etx interface", section "Register
+  map").
 * The views are written by the same script to build/g900/pnr/views/ under
   the same names. The Liberty views and the two mode constraints carry the
   grade's clock, and its abstract's obstructions follow its own wires.
-* Scan has eight chains of 65 (``reg_clk``), 3,360 (six of them) and 3,359
-  flops, build/g900/pnr/scan_chains.txt, so the longest chain takes 3,360
-  shift cycles.
-* Full-load power is higher with the clock. The power figures and the
-  drop per rail are in the run record "900 MHz grade and release 1.3".
+  ``make g900-check-views`` passes all five items
+  (runs/views_readback_grade.txt): 60 Liberty arcs within at most 0.92 ps
+  of the grade's own timing, 137,218 routed signal nets with 122.11 pF of
+  wire capacitance in each corner's SPEF.
+* Scan has eight chains of 65 (``reg_clk``) and 3,517 flops (the other
+  seven), build/g900/pnr/scan_chains.txt, so the longest chain takes 3,517
+  shift cycles. ``scan_en`` reaches 24,697 SE pins through a tree of at
+  most 335.9 ps and keeps +101.6 ps at SS (``make g900-checks``).
+* The flow's own final timing of the grade's layout is +68.1 ps setup and
+  +9.0 ps hold (run table, row repaired_grade).
+* Full-load power is higher with the clock: 40.4 mW of standard cells at
+  TT ("willamette-etx power", section "The 900 MHz grade"). No sign-off
+  run of the grade's layout is recorded yet, so its static drop is not
+  given here.
 
 
-Release 1.4: the three-lane derivative
-======================================
+The three-lane derivative
+=========================
 
 The derivative is release 1.2's function built with three transcode lanes
-and 11 SRAM macros on new base layers, for ``clk`` at 800 MHz
+and 11 SRAM macros on base layers of its own, for ``clk`` at 800 MHz
 ("willamette-etx specification", section "Three-lane derivative"). It is
-larger than releases 1.1 to 1.3 and is not a drop-in for them. It takes a
-slot of its own in the SoC's floorplan, with a larger outline and other
-pin and bump places, although it keeps their edge rules, layers and bump
-pitch. The figures below come from the flow's own reports of the
-derivative's layout at commit 69d3d55 (build/lane3), not from sign-off.
-``make lane3`` builds that layout and writes its views by the same script,
-under the same names, to build/lane3/pnr/views/, with its scan description
-in build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
+larger than the block and is not a drop-in for it. It takes a slot of its
+own in the SoC's floorplan, with a larger outline and other pin and bump
+places, although it keeps the block's edge rules, layers and bump pitch.
+The figures below come from the flow's own reports and checks of the
+derivative's layout that ``make all`` builds at commit 294056a
+(build/lane3), not from sign-off. ``make lane3`` builds that layout and
+writes its views by the same script, under the same names, to
+build/lane3/pnr/views/, with its scan description in
+build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
 ``fakeram_256x128`` (3 instances), ``fakeram_256x64`` (4),
 ``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). The read-back of
 the derivative's views (``make lane3-check-views``) passes all five items
-(runs/views_readback_1_4.txt), and its whole sign-off run gave SIGNOFF
-PASS with setup +49.2 ps at SS and hold +9.3 ps at FF (run record
-"Three-lane derivative and release 1.4").
+(runs/views_readback_three_lane.txt): 271 signal pins and 26 M9 rectangles
+of each supply net as in the DEF, 60 Liberty arcs within at most 0.80 ps
+of the derivative's own timing, and 194,923 routed signal nets with
+182.29 pF of wire capacitance in each corner's SPEF. The flow's own final
+timing is +36.1 ps setup and +7.3 ps hold (run table, row
+repaired_three_lane).
 
 Outline and pins of the derivative
 ----------------------------------
@@ -579,13 +573,15 @@ outline is frozen since the derivative's RTL freeze.
 
 The abstract's ``SIZE`` is the bounding box, 344.142 by 230.31 um, for the
 same reason as in the block. The derivative has 271 signal pins, one more
-than releases 1.1 to 1.3 because ``s_axis_lane_ready`` is
+than the block because ``s_axis_lane_ready`` is
 ``s_axis_lane_ready[2:0]``. They follow the block's edge rules and order
 along the edge (register port from the southwest corner, scan above it,
 the input stream in the middle third of the west edge with ``clk`` at
 half the height and ``rst_n`` just above it, the output stream in the
-middle third of the south edge), with the same layers and shapes. Their
-places follow from the larger outline:
+middle third of the south edge), with the same layers and shapes. ``clk``
+lies one M4 track (48 nm) from ``s_axis_tid[0]``, and every other pair of
+neighbouring pins is at least 96 nm apart. Their places follow from the
+larger outline:
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +602,7 @@ places follow from the larger outline:
    * - input stream (``s_axis_*``)
      - 86
      - M4
-     - west, y = 96.480 to 133.368
+     - west, y = 88.512 to 137.016
    * - ``clk``
      - 1
      - M4
@@ -618,7 +614,7 @@ places follow from the larger outline:
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 127.968 to 216.888
+     - south, x = 180.960 to 217.944
 
 Supply and bumps of the derivative
 ----------------------------------
@@ -653,10 +649,11 @@ as in `Supply and bumps`_.
 
 The power grid stage writes 8 feed points a bump, 208 in all, to
 build/lane3/pnr/power_sources.toml, and the derivative's sign-off
-configuration feeds its IR check there. The plan estimates about 89 mW at
-full load and a static drop of about 1.8% at full load against the 2.4%
-bar. These are estimates, and the block's share of the drop is given here
-once sign-off has measured it.
+configuration feeds its IR check there. Its standard cells draw 51.5 mW at
+full load at TT ("willamette-etx power", section "The three-lane
+derivative"). The specification estimates a static drop of about 1.8% at
+full load against the 2.4% bar. No sign-off run of this layout is recorded
+yet, so the block's share of the drop is not given here.
 
 Clocks, port budgets and scan of the derivative
 -----------------------------------------------
@@ -669,9 +666,10 @@ port, half the shift cycle in shift mode), counted from the mean clock
 arrival at the block's registers, with the same drivers and loads.
 
 Scan keeps eight chains through the same ports. Chain 0 on ``reg_clk``
-holds 65 flops and chains 1 to 7 on ``clk`` hold 4,742 or 4,743 flops
-each, so the longest chain takes 4,743 shift cycles, 47.4 us at
-100 MHz.
+holds 65 flops and chains 1 to 7 on ``clk`` hold 4,978 flops each but
+chain 7 with 4,977, so the longest chain takes 4,978 shift cycles,
+49.8 us at 100 MHz. ``scan_en`` reaches 34,928 SE pins through a tree of
+at most 488.5 ps and keeps +132.7 ps at SS (``make lane3-checks``).
 
 Revision and CONFIG of the derivative
 -------------------------------------
@@ -679,9 +677,26 @@ Revision and CONFIG of the derivative
 REVISION reads 0x31 (ID 0x4554_5831) and CONFIG reads 0x0100_4003, three
 lanes, where the two-lane parts read 0x0100_4002. Software tells the
 parts apart by CONFIG's lane count and REVISION's high nibble
-("willamette-etx interface", section "Register map"). Release 1.2's
-driver serves the derivative once it reads the lane count from
-CONFIG[3:0], and the DMA keeps a credit for each of the three lanes.
+("willamette-etx interface", section "Register map"). The grade's driver
+serves the derivative once it reads the lane count from CONFIG[3:0], and
+the DMA keeps a credit for each of the three lanes.
+
+
+Releases 1.1 to 1.4
+===================
+
+Releases 1.1 to 1.4 are the layouts delivered before the repairs of design
+review rows F1 to F4, and they carry those faults. Their sources stay at
+tags v1.1 to v1.4, ``make`` rebuilds their layouts only at commit 448aa80
+(tag v1.4), and their figures are in the run records "Spare cells and
+release 1.1", "Metal revision 0x12 and release 1.2", "900 MHz grade and
+release 1.3" and "Three-lane derivative and release 1.4", with the
+read-backs of their views in runs/views_readback_1_1.txt to
+runs/views_readback_1_4.txt. The block and the grade keep the outline,
+bump grid, pin edges and layers of releases 1.1 to 1.3, and the derivative
+those of release 1.4, but the pin placer put their input and output stream
+pins on other stretches of the same edges. A chip wired to the releases'
+pins must therefore be rewired for the repaired layouts.
 
 
 What was not checked
@@ -698,10 +713,12 @@ figure. Beyond that, these points of the hand-off were not checked:
 * The Liberty views were compared with the block's own timing of the same
   arcs, not with flat timing of the block inside a chip.
 * The views and the flow's own timing use the layout tool's extraction,
-  which gives 118.5 pF of wire capacitance in this layout. Sign-off extracts
-  with its own rules and read 106.8 pF, 9.9% less, so the views are
-  somewhat slower than the layout that sign-off timed. The flow's final
-  figures (+36.8 ps setup, +8.9 ps hold) and sign-off's (+49.1 ps and
-  +9.0 ps) show how far that goes.
+  which gives 120.6 pF of wire capacitance in the block's layout. Sign-off
+  extracts with its own rules and read 108.6 pF, 9.9% less, so the views
+  are somewhat slower than the layout that sign-off timed. The flow's final
+  figures (+35.9 ps setup, +8.7 ps hold) and sign-off's (+54.7 ps and
+  +9.3 ps) show how far that goes.
+* The grade and the derivative have no recorded sign-off run yet, so their
+  figures here are the flow's and their own checks'.
 * The SRAMs are empty cells in the GDS, with typical-only timing and
   estimated power.

@@ -11,24 +11,14 @@ This document gives the power of the routed layout under the testbench's
 full-load, one-lane and idle runs, and the static IR drop that sign-off
 measured on the same layout.
 
-The figures below come from the layout that ``make`` builds at commit
-25b0d30, the layout of release 1.1, in the own checks and sign-off of its
-whole run (run record "Spare cells and release 1.1"). Its final DEF has the
-SHA-256 f9de489c1eeabdeb...; the power reports name it in their ``inputs``
-file. Every power figure that includes the SRAMs is
-an estimate, because the kit has no power model for its SRAM stand-ins.
-Release 1.0.1's figures are in that run record beside the new ones, and
-release 1.0's, whose full load left lane 1 idle for a third of the run, in
-the run record "Full load and release 1.0.1".
-
-Release 1.2, the metal revision 0x12 on release 1.1's layout, measures the
-same to the third digit: 33.466 mW of standard cells at full load, idle and
-one-lane shares of 5.7% and 60.1%, ``power_mw`` 63.91 and an IR drop of
-1.77% on VDD and 1.41% on VSS, at the same points (own checks in a clean
-checkout of commit ddc2c7b and the revision's whole sign-off run, run
-record "Metal revision 0x12 and release 1.2"). Its new flop and gates
-switch only on a CONTROL write, and the spare cells' share at full load is
-0.216 mW against 0.217 mW.
+The figures below come from the layout that ``make all`` builds at commit
+294056a from the repaired sources, in its own checks and in its whole
+sign-off run (run record "Repairs: 8x8-transform throughput, stop bit and
+scan_en budget"). Its final DEF has the SHA-256 40e8085a81ee0945...; the
+power reports name it in their ``inputs`` file. Every power figure that
+includes the SRAMs is an estimate, because the kit has no power model for
+its SRAM stand-ins. Releases 1.1 to 1.4 were laid out before these repairs,
+and their figures stay in their own run records.
 
 
 How the figures are made
@@ -67,20 +57,21 @@ unknown enable would count as high (none occurred).
      - Core cycles
      - Annotated pins
    * - ``workload``
-     - four dense intra channels of 40,538 to 43,179 bins, two on each
-       lane (84,216 and 83,717 bins)
-     - 1,607 to 107,371 ns
-     - 84,611
+     - four dense I slices of 112x96 at QP 24, two on each lane (84,559
+       and 84,566 bins, 1,007 a macroblock, 75% of the macroblocks on the
+       8x8 transform)
+     - 1,607 to 115,717 ns
+     - 91,287
      - 100%
    * - ``one_lane``
-     - the same channels, all on lane 0
-     - 1,527 to 216,495 ns
-     - 171,974
+     - the same slices, all on lane 0
+     - 1,527 to 232,226 ns
+     - 184,558
      - 100%
    * - ``idle``
      - parameter sets of two channels, then quiet streams with the clocks
        running
-     - 5,531 to 10,530 ns
+     - 5,521 to 10,521 ns
      - 3,999
      - 100%
 
@@ -89,13 +80,12 @@ The window of ``workload`` is the stretch in which both lanes are busy
 bench reads each lane's LANE_BUSY counter every 1,000 cycles, starts the
 window once both counters move and ends it at the last read after which
 both still move. In the gate-level runs of this layout each lane is busy
-in 84,529 of the window's 84,563 cycles (99.96%), and the window spans
-98.70% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
-is busy in 171,838 of 171,975 cycles (99.92%). The bench fails a run below
-95% on either count; release 1.0's workload, kept as a bad input, fails it
-with a window of 64.41% of its loaded stretch.
+in 91,227 of the window's 91,239 cycles (99.99%), and the window spans
+98.80% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
+is busy in 184,485 of 184,559 cycles (99.96%). The bench fails a run below
+95% on either count.
 
-Every one of the 566,200 cell pins on signal and clock nets gets its
+Every one of the 584,497 cell pins on signal and clock nets gets its
 activity from the simulation. The timer's own count agrees and lists 270
 pins without activity, which are the block's 270 signal ports and carry no
 cell power.
@@ -115,46 +105,46 @@ All figures are in mW at TT.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 10.205
-     - 6.132
-     - 0.652
+     - 10.255
+     - 6.168
+     - 0.702
    * - registers
-     - 22.036
-     - 13.444
-     - 1.206
+     - 23.283
+     - 14.088
+     - 1.214
    * - logic
-     - 1.226
-     - 0.634
-     - 0.052
+     - 1.715
+     - 0.891
+     - 0.072
    * - standard cells
-     - 33.466
-     - 20.210
-     - 1.910
+     - 35.253
+     - 21.147
+     - 1.989
    * - of which leakage
-     - 0.111
-     - 0.115
-     - 0.126
+     - 0.131
+     - 0.136
+     - 0.148
    * - SRAMs by enable duty (estimate)
-     - 0.986
-     - 0.494
+     - 1.023
+     - 0.512
      - 0.000
    * - total (estimate)
-     - 34.452
-     - 20.704
-     - 1.910
+     - 36.277
+     - 21.659
+     - 1.989
 
 The registers take about two thirds of the standard-cell power. The block
-holds 23,207 flops, and each lane's coefficient store alone keeps 256
-levels of 16 bits in them. The logic takes under 4%. Its activity comes
+holds 24,305 flops, and each lane's coefficient store alone keeps 256
+levels of 16 bits in them. The logic takes about 5%. Its activity comes
 from a simulation without cell delays, so glitches are not counted. With
-both lanes busy throughout, full load is 1.66 times one lane's standard-cell
-power: the second lane adds 13.3 mW to the 20.2 mW of one lane with the
+both lanes busy throughout, full load is 1.67 times one lane's standard-cell
+power: the second lane adds 14.1 mW to the 21.1 mW of one lane with the
 shared units.
 
-The 1,610 spare cells are inside these figures. With their inputs tied they
+The 1,575 spare cells are inside these figures. With their inputs tied they
 draw leakage and, in their flops' clock pins, part of the gated clocks'
-power: 0.217 mW at full load (0.182 mW in the spares themselves and 0.035
-mW in the spare flops' clock pins), 0.65% of the standard cells, 0.116 mW
+power: 0.213 mW at full load (0.179 mW in the spares themselves and 0.034
+mW in the spare flops' clock pins), 0.60% of the standard cells, 0.121 mW
 with one lane busy and 0.0006 mW idle, when their gated clocks stop.
 
 SRAM power
@@ -173,44 +163,44 @@ SRAM power
    * - ``gen_lane[0].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 74.99%
-     - 74.41%
+     - 76.11%
+     - 76.20%
      - 0
    * - ``gen_lane[0].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 1.97%
-     - 1.96%
+     - 2.11%
+     - 2.11%
      - 0
    * - ``gen_lane[0].u_lane.u_neighbor.u_line_ram``
      - fakeram_256x128
      - 1.2
-     - 0.06%
-     - 0.06%
+     - 0.18%
+     - 0.18%
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 73.69%
+     - 76.56%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 1.93%
+     - 2.12%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_neighbor.u_line_ram``
      - fakeram_256x128
      - 1.2
-     - 0.06%
+     - 0.18%
      - 0
      - 0
    * - ``u_in_fifo.u_ram``
      - fakeram_256x64
      - 1.2
-     - 3.78%
-     - 1.96%
+     - 4.35%
+     - 2.24%
      - 0
    * - ``u_rewriter.u_param_ram``
      - fakeram7_64x256
@@ -243,18 +233,16 @@ The block has two lanes, so one busy lane may take at most 72% of full load.
      - Limit
      - Result
    * - idle standard-cell power over full-load standard-cell power
-     - 1.910 / 33.466 = 5.7%
+     - 1.989 / 35.253 = 5.6%
      - 15%
      - pass
    * - one lane over full load, SRAMs included (estimate)
-     - 20.704 / 34.452 = 60.1%
+     - 21.659 / 36.277 = 59.7%
      - 72%
      - pass
 
-Since release 1.0.1 measured full load with both lanes busy, the one-lane
-share has stood near 60% (70.2% in release 1.0) and the idle share near
-5.7% (6.5%). The one-lane share rests little on the SRAM estimates: without
-them it would read 60.4%.
+The one-lane share rests little on the SRAM estimates: without them it
+would read 60.0%.
 
 
 Static IR drop
@@ -263,12 +251,12 @@ Static IR drop
 Sign-off's ``ir`` check solves the grid of each rail from the 72 feed points
 under the bump pads down to every cell, at the power of its own full-load
 run on the same layout, read over the same window as above. That run gives
-63.91 mW at TT: 33.53 mW of standard cells (clock tree 9.99, registers
-22.31, logic 1.23) and 30.38 mW of macros. The macro figure is the kit's
-placeholder power, 22.58 mW (35.3% of the total), which the instance list
-gives, plus the specification's flat estimates, 7.80 mW (12.2%), which the
+65.67 mW at TT: 35.28 mW of standard cells (clock tree 10.02, registers
+23.57, logic 1.69) and 30.38 mW of macros. The macro figure is the kit's
+placeholder power, 22.58 mW (34.4% of the total), which the instance list
+gives, plus the specification's flat estimates, 7.80 mW (11.9%), which the
 limits file adds to each macro. So it is far above the duty-weighted
-0.99 mW above, and the drop is an estimate that errs high. Static drop
+1.02 mW above, and the drop is an estimate that errs high. Static drop
 scales with current, so the drop at 1.25 times full load is 1.25 times the
 measured one.
 
@@ -277,64 +265,141 @@ measured one.
    :widths: 12 22 22 22 22
 
    * - Rail
-     - At full load (63.91 mW)
+     - At full load (65.67 mW)
      - At 1.25 times full load
      - Limit at 1.25 times
      - Worst point
    * - VDD
-     - 1.77% (12.4 mV of 0.70 V)
-     - 2.22% (15.5 mV)
+     - 1.80% (12.6 mV of 0.70 V)
+     - 2.25% (15.7 mV)
      - 3%
      - lane 0's context register file, (7.204, 177.312)
    * - VSS
-     - 1.41% (9.8 mV)
-     - 1.76% (12.3 mV)
+     - 1.41% (9.9 mV)
+     - 1.77% (12.4 mV)
      - 3%
      - lane 1's context register file, (282.820, 48.096)
 
 The worst points are the context register files, the macros that draw the
 most current (5.05 mW each, of which 4.45 mW is the kit's placeholder
-figure). The standard cells around them read at most 9.0 mV on VDD and
-7.9 mV on VSS, and most of the die 2 to 6 mV (``scripts/ir_map.py`` on the
-run's maps; the run record "Full load and release 1.0.1" has the map by
-tile). Lane 0's lies in the northwest corner of the die, about 57 um from the
-centre of the nearest VDD bump at (21.830, 122.335) um. Over both context
-register files the M5 straps stand every 1.8 um instead of 5.4 um: on the
-same workload with the core grid alone, the drop read 2.30% on VDD and
-1.82% on VSS. The drop counts from the feed points, so the bumps and the
-package add to it at chip level ("willamette-etx integration notes",
-section "Supply and bumps").
+figure). Lane 0's lies in the northwest corner of the die, about 57 um from
+the centre of the nearest VDD bump at (21.830, 122.335) um. Over both
+context register files the M5 straps stand every 1.8 um instead of 5.4 um
+to keep this drop down. The drop counts from the feed points, so the bumps
+and the package add to it at chip level ("willamette-etx integration
+notes", section "Supply and bumps").
 
 
 The 900 MHz grade
 =================
 
-The grade's figures come from the same checks on its own layout, with the
-bench's windows at 1.111 ns and its SRAM estimates (1.35 mW and 0.675 mW).
-At TT its standard cells draw 37.985 mW at full load, 23.103 mW with one
-lane busy and 2.087 mW idle, so idle is 5.5% of full load and one lane
-60.5% with the SRAMs. Leakage is 0.128 mW at TT and 1.075 mW at SS with the
-full-load activity. Sign-off reads 72.03 mW at full load with the kit's SRAM
-placeholder, and the worst static drop is 2.01% on VDD at lane 0's context
-register file. The tables are in the run record "900 MHz grade and release
-1.3".
+The grade's figures come from the same checks on its own layout of commit
+294056a (``make g900-checks``), with the bench's windows at 1.111 ns and
+the grade's SRAM estimates (1.35 mW and 0.675 mW, 8.775 mW with every
+enable high). The ``workload`` window runs from 1,470 to 102,399 ns
+(90,844 core cycles), in which each lane is busy in 99.90% of the cycles,
+and lane 0 is busy in 99.87% of the ``one_lane`` window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group (mW at TT)
+     - ``workload``
+     - ``one_lane``
+     - ``idle``
+   * - clock tree
+     - 11.962
+     - 7.278
+     - 0.682
+   * - registers
+     - 26.576
+     - 16.003
+     - 1.359
+   * - logic
+     - 1.887
+     - 0.985
+     - 0.090
+   * - standard cells
+     - 40.424
+     - 24.266
+     - 2.131
+   * - of which leakage
+     - 0.155
+     - 0.159
+     - 0.171
+   * - SRAMs by enable duty (estimate)
+     - 1.151
+     - 0.576
+     - 0.000
+   * - total (estimate)
+     - 41.575
+     - 24.842
+     - 2.131
+
+Idle takes 5.3% of the full-load standard-cell power and one busy lane
+59.8% of full load with the SRAMs, against 15% and 72%. The SRAM enable
+duties are those of the block within 0.05 points, and lane 1's macros and
+every macro in ``idle`` have no enable high. The 1,575 spare cells take
+0.239 mW at full load. No sign-off run of the grade's layout is recorded
+yet, so its sign-off power and static drop are not given here.
 
 
 The three-lane derivative
 =========================
 
-The derivative's figures come from the same checks on its own layout
-(``make lane3-checks``), with three-lane cases and the 800 MHz SRAM
-estimates. At TT its standard cells draw 48.182 mW at full load, 21.836 mW
-with one lane busy and 2.055 mW idle. With the SRAMs by enable duty, idle
-is 4.3% of full load and one lane 45.0%, against the three-lane bar of 55%.
-Each busy lane beyond the first adds about 13.2 mW at full load, as in
-release 1.1 (13.2 mW between its ``one_lane`` and ``workload``). Leakage of the
-standard cells is 0.162 mW at TT and 1.413 mW at SS with the full-load
-activity. Sign-off reads 90.62 mW at full load with the kit's SRAM
-placeholder, and the worst static drops are 1.60% on VDD at lane 2's
-context register file and 1.77% on VSS at lane 0's. The tables are in the
-run record "Three-lane derivative and release 1.4".
+The derivative's figures come from the same checks on its own layout of
+commit 294056a (``make lane3-checks``), with three-lane cases and the
+800 MHz SRAM estimates (10.8 mW for the eleven macros with every enable
+high). The three lanes of ``workload`` carry 84,712, 84,838 and 84,715
+bins and are busy in 99.99%, 99.94% and 99.88% of its 91,896 cycles, and
+lane 0 carries all 254,265 bins of ``one_lane``, busy in 99.88% of its
+278,934 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group (mW at TT)
+     - ``workload``
+     - ``one_lane``
+     - ``idle``
+   * - clock tree
+     - 15.528
+     - 6.988
+     - 0.672
+   * - registers
+     - 33.388
+     - 15.035
+     - 1.327
+   * - logic
+     - 2.558
+     - 0.940
+     - 0.102
+   * - standard cells
+     - 51.474
+     - 22.963
+     - 2.101
+   * - of which leakage
+     - 0.190
+     - 0.201
+     - 0.213
+   * - SRAMs by enable duty (estimate)
+     - 1.529
+     - 0.510
+     - 0.000
+   * - total (estimate)
+     - 53.003
+     - 23.472
+     - 2.101
+
+With the SRAMs by enable duty, idle is 4.1% of full load and one lane
+44.3%, against the three-lane bar of 55%. Each busy lane beyond the first
+adds about 14.3 mW at full load, close to the 14.1 mW of the block's second
+lane. No enable of the macros of lanes 1 and 2 is high in ``one_lane``, and
+none at all in ``idle``. The 2,135 spare cells take 0.290 mW at full load.
+No sign-off run of the derivative's layout is recorded yet, so its sign-off
+power and static drop are not given here.
 
 
 What these figures leave out
@@ -343,9 +408,7 @@ What these figures leave out
 * SRAM power is an estimate, and so is every total that includes it. The
   SRAM timing views are typical only, which does not change these figures.
 * Power is at TT, as sign-off's power check reads it. Leakage grows fast
-  towards SS. A check of the ``idle`` activity at SS gave 2.549 mW of
-  standard cells, 1.144 mW of it leakage against 0.133 mW at TT. The other
-  runs were not read at SS.
+  towards SS, which these figures do not show.
 * The activity comes from simulation without cell delays, so glitch power
   is not counted.
 * The register port is read every 1,000 cycles during ``workload`` and
