@@ -124,6 +124,10 @@ Power, IR drop and the hand-off views are described in
   emulation prevention byte after a single final zero byte that follows
   one (RBSP 00 00 00 becomes 00 00 03 00 03), which a decoder reads as
   data, for copies of NAL units that were already cut.
+* The repaired layouts are not drop-ins for the releases: the stream pins
+  of the block moved along their edges from release 1.1's and 1.2's places,
+  and the derivative's from release 1.4's, because the pins follow the new
+  placement (integration notes). The grade keeps the block's pins.
 * Hold slack is 9.3 ps at FF on the block, on a scan path (coder counter
   into the input FIFO's descriptor ticket), with no hold ECO. 
 * The `rtl` check rests 197 of 74,107 compare points on 20,000 random
