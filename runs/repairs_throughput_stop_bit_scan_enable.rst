@@ -201,3 +201,19 @@ path, as in shift. The own checks of the same build passed: reset, scan
 shift through 8 chains in 6,990 cycles, ``scan_en`` as above, SLVT 3.3%,
 power (full load 36.28 mW at TT with SRAM estimates, one lane 59.7%, idle
 5.6%), views 5 of 5.
+
+The derivative's whole run, ``signoff run signoff/willamette_etx_3lane.toml
+-j 8 --record`` on the layout of commit 294056a (24 Dec 08:01 to 09:31)::
+
+    SIGNOFF PASS willamette_etx_3lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +44.9 ps at SS in func (lane 2's context read into its range
+register) and +306.4 ps in shift, hold +8.1, +13.0 and +22.5 ps at FF, TT
+and SS (a scan path in lane 2), clock skew 25.1 ps, port skew 13.5 ps,
+clock slew 40.7 ps, IR 1.62% on ``VDD`` and 1.83% on ``VSS``, 93.90 mW at
+full load, ``lane_bin_rate`` 0.9067, coverage 98.1% and 96.3%, mutants 27
+of 30 and 17 of 20, 363 of 106,290 ``rtl`` compare points on random
+cycles, and DRC on 168 of 840 windows. Release 1.4 read +49.2 ps, +9.3 ps
+and 90.62 mW. Its own checks passed on the same build (scan shift in
+10,020 cycles, SLVT 3.2%, one lane 44.3% and idle 4.1% of full load, views
+5 of 5, both broken floorplan copies failing, 29 of 29 unit runs).
