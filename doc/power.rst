@@ -398,8 +398,11 @@ With the SRAMs by enable duty, idle is 4.1% of full load and one lane
 adds about 14.3 mW at full load, close to the 14.1 mW of the block's second
 lane. No enable of the macros of lanes 1 and 2 is high in ``one_lane``, and
 none at all in ``idle``. The 2,135 spare cells take 0.290 mW at full load.
-No sign-off run of the derivative's layout is recorded yet, so its sign-off
-power and static drop are not given here.
+The derivative's whole sign-off run on the same layout read 93.90 mW at
+full load, with the SRAMs at the kit's placeholder power plus their flat
+estimates (an estimate), and a static drop of 1.62% on ``VDD`` (at lane 2's
+context register file) and 1.83% on ``VSS`` (at lane 0's), within the 2.4%
+bar at full load (run record of the repairs).
 
 
 What these figures leave out
