@@ -259,20 +259,20 @@ CASES = {
 # README only
 WORKLOAD_BUSY = {
     2: {
-        "source": "the sign-off bench runs of RTL revision 0x11",
+        "source": "the whole sign-off run of the block's repaired layout\n(commit 294056a)",
         "lines": [
-            "``workload``: lane 0 and lane 1 each busy in 103,445 of the window's 103,478 cycles "
-            "(99.97%); the window spans 98.94% of the stretch in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 209,589 of the window's 209,726 cycles (99.93%)",
+            "``workload``: lane 0 and lane 1 each busy in 91,227 of the window's 91,239 cycles "
+            "(99.99%); the window spans 98.80% of the stretch in which a lane is loaded",
+            "``one_lane``: lane 0 busy in 184,485 of the window's 184,559 cycles (99.96%)",
         ],
     },
     3: {
-        "source": "the bench copy of the derivative at RTL revision 0x31",
+        "source": "the whole sign-off run of the derivative's repaired\nlayout (commit 294056a)",
         "lines": [
-            "``workload``: lanes 0, 1 and 2 busy in 103,517, 103,481 and 103,420 of the window's "
-            "103,550 cycles (99.97%, 99.93% and 99.87%); the window spans 97.78% of the stretch "
+            "``workload``: lanes 0, 1 and 2 busy in 91,772, 91,732 and 91,675 of the window's "
+            "91,783 cycles (99.99%, 99.94% and 99.88%); the window spans 100.00% of the stretch "
             "in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 316,240 of the window's 316,686 cycles (99.86%)",
+            "``one_lane``: lane 0 busy in 278,598 of the window's 278,935 cycles (99.88%)",
         ],
     },
 }
