@@ -217,3 +217,30 @@ cycles, and DRC on 168 of 840 windows. Release 1.4 read +49.2 ps, +9.3 ps
 and 90.62 mW. Its own checks passed on the same build (scan shift in
 10,020 cycles, SLVT 3.2%, one lane 44.3% and idle 4.1% of full load, views
 5 of 5, both broken floorplan copies failing, 29 of 29 unit runs).
+
+The grade's whole run, ``signoff run signoff/willamette_etx_900.toml -j 8
+--record`` on the layout of commit 294056a (24 Dec 09:31 to 10:39)::
+
+    SIGNOFF PASS willamette_etx_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found the grade's ports, pin shapes, pin order and outline equal
+to the block's final DEF. At 1.111 ns: setup +74.2 ps at SS in func
+(``m_axis_tready`` into the rewriter) and +452.7 ps in shift, hold +6.1,
++17.4 and +26.0 ps at FF, TT and SS (the worst at FF into lane 1's line
+SRAM), clock skew 20.4 ps, port skew 10.6 ps, clock slew 34.6 ps, IR 2.03%
+on ``VDD`` and 1.59% on ``VSS``, 74.48 mW at full load, ``lane_bin_rate``
+0.9091, coverage 98.0% and 96.3%, mutants 26 of 30 and 17 of 20, and 55 of
+75,327 ``rtl`` compare points on random cycles. Release 1.3 read +61.6 ps,
++9.0 ps and 72.03 mW. Its own checks passed on the same build (scan shift
+in 7,098 cycles, SLVT 3.4%, one lane 59.8% and idle 5.3%, views 5 of 5,
+abstract equal to the block's, 37 of 37 unit runs).
+
+What went unchecked
+-------------------
+
+No release run (``--release``) and no clean-checkout ``make signoff`` was
+made of the repaired layouts; the three whole runs judged the working
+build, whose CI passed in a clean clone (30 of 30 steps at commit
+007d02b). The 32-entry trial and the probe of the lane's idle cycles were
+not signed off and are not in the tree. No hold ECO was run on any of the
+three layouts.

@@ -36,25 +36,25 @@ willamette_etx_3lane,setup_slack_ns,0.044946
 willamette_etx_3lane,synth_cells,171574
 willamette_etx_3lane,timed_endpoints,177606
 willamette_etx_3lane,wire_length_um,1.0545e+06
-willamette_etx_900,bench_cycles,91258
+willamette_etx_900,bench_cycles,96932
 willamette_etx_900,bench_error_clear_gap_cycles,1
-willamette_etx_900,bench_lane_bin_rate,0.9634
-willamette_etx_900,bench_window_busy_pct,99.87
-willamette_etx_900,bench_window_end_ns,96094.9
+willamette_etx_900,bench_lane_bin_rate,0.9091
+willamette_etx_900,bench_window_busy_pct,99.9
+willamette_etx_900,bench_window_end_ns,102399
 willamette_etx_900,bench_window_start_ns,1469.5
-willamette_etx_900,cell_area_um2,19237.4
+willamette_etx_900,cell_area_um2,19929.3
 willamette_etx_900,core_area_um2,55522.6
 willamette_etx_900,die_area_um2,56566
-willamette_etx_900,excepted_endpoints,395
-willamette_etx_900,exceptions,11
-willamette_etx_900,hold_slack_ns,0.008952
+willamette_etx_900,excepted_endpoints,590
+willamette_etx_900,exceptions,10
+willamette_etx_900,hold_slack_ns,0.00608
 willamette_etx_900,max_delays_ns,2.361
 willamette_etx_900,period_ns,1.111
-willamette_etx_900,power_mw,72.0256
-willamette_etx_900,setup_slack_ns,0.061578
-willamette_etx_900,synth_cells,117375
-willamette_etx_900,timed_endpoints,96670
-willamette_etx_900,wire_length_um,691724
+willamette_etx_900,power_mw,74.4751
+willamette_etx_900,setup_slack_ns,0.074209
+willamette_etx_900,synth_cells,120970
+willamette_etx_900,timed_endpoints,125767
+willamette_etx_900,wire_length_um,711937
 willamette_etx_eco,bench_cycles,90388
 willamette_etx_eco,bench_error_clear_gap_cycles,1
 willamette_etx_eco,bench_lane_bin_rate,0.9634
