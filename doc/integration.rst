@@ -718,7 +718,7 @@ figure. Beyond that, these points of the hand-off were not checked:
   are somewhat slower than the layout that sign-off timed. The flow's final
   figures (+35.9 ps setup, +8.7 ps hold) and sign-off's (+54.7 ps and
   +9.3 ps) show how far that goes.
-* The grade and the derivative have no recorded sign-off run yet, so their
-  figures here are the flow's and their own checks'.
+* The repaired layouts had whole sign-off runs on the working build, not
+  release runs from a clean checkout (run record of the repairs).
 * The SRAMs are empty cells in the GDS, with typical-only timing and
   estimated power.

@@ -341,8 +341,10 @@ Idle takes 5.3% of the full-load standard-cell power and one busy lane
 59.8% of full load with the SRAMs, against 15% and 72%. The SRAM enable
 duties are those of the block within 0.05 points, and lane 1's macros and
 every macro in ``idle`` have no enable high. The 1,575 spare cells take
-0.239 mW at full load. No sign-off run of the grade's layout is recorded
-yet, so its sign-off power and static drop are not given here.
+0.239 mW at full load. The grade's whole sign-off run read 74.48 mW at
+full load (an estimate, with the SRAMs as in the block's run) and a static
+drop of 2.03% on ``VDD`` and 1.59% on ``VSS``, within the 2.4% bar (run
+record of the repairs).
 
 
 The three-lane derivative

@@ -44,15 +44,19 @@ antenna, rebuilt, levels, faults and record not applicable), with setup
 load and `lane_bin_rate` 0.9091 on the new full-load case. Its own checks
 (`make checks check-views`) passed on the same build. The block's RTL is
 release 1.1's function, which the locked testbench holds: REVISION 0x11,
-and CONTROL[1] is ignored. The three-lane derivative, built from the same sources by the same `make
-all`, gave **SIGNOFF PASS** in its whole run, `signoff run
-signoff/willamette_etx_3lane.toml -j 8 --record` on that layout (28 checks
-passed, the same not applicable), with setup +44.9 ps, hold +8.1 ps, IR
-1.62% and 1.83%, 93.9 mW and `lane_bin_rate` 0.9067, and its own checks
-passed. The 900 MHz grade was built and passed its own checks (`make
-g900-checks g900-check-views g900-compare-abstracts g900-unit-tests`); its
-whole sign-off run was not finished when this README was written, so it is
-not signed off, and its sign-off cells below say so.
+and CONTROL[1] is ignored.
+
+The 900 MHz grade and the three-lane derivative were built from the same
+sources by the same `make all` and gave **SIGNOFF PASS** in their whole
+runs on the layouts of that commit: the grade (`signoff run
+signoff/willamette_etx_900.toml -j 8 --record`, 29 checks passed, with
+`frozen` finding its ports, pins, pin order and outline equal to the
+block's) with setup +74.2 ps at 1.111 ns, hold +6.1 ps, IR 2.03% and
+1.59% and 74.5 mW, and the derivative (`signoff run
+signoff/willamette_etx_3lane.toml -j 8 --record`, 28 passed) with setup
++44.9 ps, hold +8.1 ps, IR 1.62% and 1.83%, 93.9 mW and `lane_bin_rate`
+0.9067. The own checks of both passed on the same build. No release run
+and no clean-checkout `make signoff` was made of the repaired layouts.
 
 Releases 1.1 to 1.4 (tags v1.1 to v1.4) carry all three faults and measured
 the throughput goal on the old full-load case. Their layouts are not built
@@ -75,23 +79,23 @@ plus those flat figures) are estimates.
 
 | target | limit | the block | 900 MHz grade | three lanes | run |
 |---|---|---|---|---|---|
-| setup at 800 MHz (900 MHz for the grade), SS | slack >= 0 | func +0.0547 ns, shift +0.4030 ns | whole run not finished | func +0.0449 ns, shift +0.3064 ns | whole run |
-| hold, SS, TT and FF | slack >= 0 | +0.0093 ns worst (FF); +0.0265 ns SS, +0.0166 ns TT | whole run not finished | +0.0081 ns worst (FF); +0.0225 ns SS, +0.0130 ns TT | whole run |
-| clock slew, skew, port skew | 60 ps, sign-off limits | 40.9 ps, 18.9 ps, 10.8 ps; all passed | whole run not finished | 40.7 ps, 25.1 ps, 13.5 ps; all passed | whole run |
-| router violations, DRC, LVS | none | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | whole run not finished | 0 router violations; DRC 0 judged markers on 168 of 840 windows; LVS passed | whole run |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.80%, VSS 1.41% (estimate) | whole run not finished | VDD 1.62%, VSS 1.83% (estimate) | whole run |
-| RTL against the final netlist | proved | all seven items passed; 197 of 74,107 compare points by random cycles | whole run not finished | all seven items passed; 363 of 106,290 compare points by random cycles | whole run |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9091 on `workload`, 0.9465 on `dense_8x8` | whole run not finished | 0.9067 on `workload`, `dense_8x8` passes at three lanes (CI) | whole run (bench `workload`), `make check-throughput-8x8` |
+| setup at 800 MHz (900 MHz for the grade), SS | slack >= 0 | func +0.0547 ns, shift +0.4030 ns | func +0.0742 ns at 1.111 ns, shift +0.4527 ns | func +0.0449 ns, shift +0.3064 ns | whole run |
+| hold, SS, TT and FF | slack >= 0 | +0.0093 ns worst (FF); +0.0265 ns SS, +0.0166 ns TT | +0.0061 ns worst (FF); +0.0260 ns SS, +0.0174 ns TT | +0.0081 ns worst (FF); +0.0225 ns SS, +0.0130 ns TT | whole run |
+| clock slew, skew, port skew | 60 ps, sign-off limits | 40.9 ps, 18.9 ps, 10.8 ps; all passed | 34.6 ps, 20.4 ps, 10.6 ps (limit 55.6 ps); all passed | 40.7 ps, 25.1 ps, 13.5 ps; all passed | whole run |
+| router violations, DRC, LVS | none | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | 0 router violations; DRC 0 judged markers on 168 of 840 windows; LVS passed | whole run |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.80%, VSS 1.41% (estimate) | VDD 2.03%, VSS 1.59% (estimate) | VDD 1.62%, VSS 1.83% (estimate) | whole run |
+| RTL against the final netlist | proved | all seven items passed; 197 of 74,107 compare points by random cycles | all seven items passed; 55 of 75,327 compare points by random cycles | all seven items passed; 363 of 106,290 compare points by random cycles | whole run |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9091 on `workload`, 0.9465 on `dense_8x8` | 0.9091 on `workload` (the same RTL front as the block) | 0.9067 on `workload`, `dense_8x8` passes at three lanes (CI) | whole run (bench `workload`), `make check-throughput-8x8` |
 | every lane busy at full load | >= 95% of the power window | 99.99% on each lane | 99.90% on each lane (gate level, own check) | 99.99%, 99.94% and 99.88% on lanes 0 to 2 (gate level, own check) | whole run, bench `workload` |
-| gate-level bench runs | all pass | 24 of 24 | whole run not finished | 24 of 24 | whole run |
-| coverage (lines, branches) | >= 90% | 98.0%, 96.3% | whole run not finished | 98.1%, 96.3% | whole run |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | whole run not finished | 27 of 30, 17 of 20 | whole run |
+| gate-level bench runs | all pass | 24 of 24 | 24 of 24 | 24 of 24 | whole run |
+| coverage (lines, branches) | >= 90% | 98.0%, 96.3% | 98.0%, 96.3% | 98.1%, 96.3% | whole run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | whole run |
 | `scan_en` through its tree to every SE pin, func, SS | slack >= 0 (715 ps inside at 800 MHz) | 24,318 pins, tree 436.5 ps, slack +143.1 ps | 24,697 pins, tree 335.9 ps, slack +101.6 ps at 1.111 ns | 34,928 pins, tree 488.5 ps, slack +132.7 ps | `make check-scan-enable` |
 | NAL unit ending in zero bytes after its stop bit | as the model | `stop_bit` passes | the same RTL | `stop_bit` passes at three lanes | CI |
 | SLVT share of cells | <= 28% | 3.3% | 3.4% | 3.2% | `make check-vt` |
 | idle standard-cell power | <= 15% of full load | 5.6% | 5.3% | 4.1% | `make check-power` |
 | one lane busy | <= 72% of full load (55% at three lanes) | 59.7% (estimate) | 59.8% (estimate) | 44.3% (estimate) | `make check-power` |
-| total power at full load, TT | recorded | 65.7 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | whole run not finished | 93.9 mW (estimate) | whole run |
+| total power at full load, TT | recorded | 65.7 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | 74.5 mW (estimate) | 93.9 mW (estimate) | whole run |
 | no SRAM enable on an idle lane | none in simulation | 0% duty in `idle`; RTL assertions in every run | 0% duty in `idle` | 0% duty in `idle` on all three lanes | bench, `make check-power` |
 | starting utilization over the L | 53% (two points) | 54.3% at the floorplan, 60.3% placed | 54.8%, 60.9% placed | 54.6%, 60.9% placed | `make check-floorplan` |
 | die area | <= 56,570 um² (frozen outline) | 56,566 um² | 56,566 um², the block's pins and outline | 79,259 um² (limit 90,000 um²) | whole run, `goals` |
@@ -133,8 +137,12 @@ Power, IR drop and the hand-off views are described in
   emulation prevention byte after a single final zero byte that follows
   one (RBSP 00 00 00 becomes 00 00 03 00 03), which a decoder reads as
   data, for copies of NAL units that were already cut.
+* The repaired layouts are not drop-ins for the releases: the stream pins
+  of the block moved along their edges from release 1.1's and 1.2's places,
+  and the derivative's from release 1.4's, because the pins follow the new
+  placement (integration notes). The grade keeps the block's pins.
 * Hold slack is 9.3 ps at FF on the block, on a scan path (coder counter
-  into the input FIFO's descriptor ticket), with no hold ECO. The derivative's is 8.1 ps, also a scan path (lane 2).
+  into the input FIFO's descriptor ticket), with no hold ECO. The derivative's is 8.1 ps, also a scan path (lane 2), and the grade's 6.1 ps, into lane 1's line SRAM.
 * The `rtl` check rests 197 of 74,107 compare points on 20,000 random
   cycles instead of a proof, most of them the coder's `init_pre_states`.
 * Sign-off's DRC runs on 120 of the die's 600 windows (168 of 840 on the
