@@ -513,12 +513,12 @@ What differs for the chip:
   seven), build/g900/pnr/scan_chains.txt, so the longest chain takes 3,517
   shift cycles. ``scan_en`` reaches 24,697 SE pins through a tree of at
   most 335.9 ps and keeps +101.6 ps at SS (``make g900-checks``).
-* The flow's own final timing of the grade's layout is +68.1 ps setup and
-  +9.0 ps hold (run table, row repaired_grade).
+* The grade's whole sign-off run read +74.2 ps setup at SS and +6.1 ps
+  hold at FF at 1.111 ns, and found its ports, pins, pin order and outline
+  equal to the block's (run record of the repairs).
 * Full-load power is higher with the clock: 40.4 mW of standard cells at
-  TT ("willamette-etx power", section "The 900 MHz grade"). No sign-off
-  run of the grade's layout is recorded yet, so its static drop is not
-  given here.
+  TT ("willamette-etx power", section "The 900 MHz grade"), and the static
+  drop 2.03% on ``VDD`` and 1.59% on ``VSS``.
 
 
 The three-lane derivative
@@ -544,7 +544,9 @@ of each supply net as in the DEF, 60 Liberty arcs within at most 0.80 ps
 of the derivative's own timing, and 194,923 routed signal nets with
 182.29 pF of wire capacitance in each corner's SPEF. The flow's own final
 timing is +36.1 ps setup and +7.3 ps hold (run table, row
-repaired_three_lane).
+repaired_three_lane), and the derivative's whole sign-off run on the same
+layout read +44.9 ps and +8.1 ps, with a static drop of 1.62% on ``VDD``
+and 1.83% on ``VSS`` (run record of the repairs).
 
 Outline and pins of the derivative
 ----------------------------------
