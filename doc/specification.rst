@@ -1094,6 +1094,11 @@ bits 0 and 1 move to their other tie cells.
 How a metal revision is made
 ----------------------------
 
+These steps work on release 1.1's final layout, which ``make`` builds at
+commit 448aa80 (tag v1.4). Later commits build the repaired layouts
+instead, so a metal revision of one of those would start from its own
+final layout.
+
 #. Write the change as a patch in eco/ against release 1.1's RTL and benches,
    including every bench run whose expectation the change moves, and a bench
    case of the new behaviour that fails on the released RTL (run in CI).
