@@ -219,6 +219,10 @@ its emulation prevention bytes up to TLAST, and no trailing zero bytes.
 beat, and never 0. ``s_axis_tid`` gives the camera channel and
 ``s_axis_tdest`` the lane, which the DMA chooses.
 
+A NAL unit other than a CABAC slice carries no zero byte after its
+rbsp_stop_one_bit, as ITU-T H.264 requires. For one that does, its own output
+packet and counts are free.
+
 A packet whose bytes before the first 00 00 01 are not all zero, that has no
 00 00 01, or that ends right after its 00 00 01 with no NAL unit byte, is
 discarded and counted once in CNT_BAD_START_CODE. It gives no output, takes

@@ -506,18 +506,20 @@ packet is sent, CNT_SLICE_DATA_ERROR counts it, the ticket is released, and
 the rest of the NAL unit is discarded up to its TLAST. Other lanes and channels
 carry on, and the reference model produces the same bytes.
 
-Every whole macroblock before the fault is coded with its end_of_slice_flag
-0. Which elements of the cut macroblock are coded is free, from none to all
-of those read before the fault, and each I_PCM sample counts as an element.
-An mb_skip_run that reaches beyond the picture codes none of its
-macroblocks. Slice data that goes on after the picture's last macroblock is a
-slice data error, and the slice ends after that macroblock.
+Every whole macroblock before the fault but the picture's last is coded with
+its end_of_slice_flag 0. Which elements of the cut macroblock are coded is
+free, from none to all of those read before the fault, and each I_PCM sample
+counts as an element, zero samples after the NAL unit's last 1 bit included.
+An mb_skip_run that reaches beyond the picture codes none of its macroblocks.
+Slice data that goes on after the picture's last macroblock is a slice data
+error, and that macroblock ends the slice with end_of_slice_flag 1.
 
 The lane does not wait for the rest of the NAL unit before it sends the cut
-packet. Once 72 bytes beyond the faulty code have arrived, the packet leaves
-even if the input then stops, because the input FIFO holds back only a NAL
-unit's newest word and the bit reader opens its window over trailing zero
-bytes once its eight words are held.
+packet. Once 72 bytes of the RBSP beyond the faulty code have arrived (up to
+108 bytes of the packet where zero bytes carry emulation prevention), the
+packet leaves even if the input then stops, because the input FIFO holds
+back only a NAL unit's newest word and the bit reader opens its window over
+trailing zero bytes once its eight words are held.
 
 Slice header errors
 -------------------

@@ -122,10 +122,12 @@ Power, IR drop and the hand-off views are described in
   CBP hold of 8x8-transform macroblocks. A 32-entry element queue gave
   0.9662, but its flops raised the block's starting utilization to 56.1% in
   the frozen outline (run record of the repairs).
-* A run of more than 48 zero bytes after a NAL unit's stop bit (32 behind
-  a read-ahead of 128 bits) can still be read as data before the NAL unit's
-  end arrives, and the block then differs from the model. A cut packet may
-  wait for up to 72 bytes beyond its faulty code.
+* Zero bytes after the rbsp_stop_one_bit of a NAL unit other than a CABAC
+  slice are outside the standard, and their output is free (interface
+  notes, section "Packets"). Where more than the bit reader's eight words of
+  them arrive before the NAL unit's end, the block reads them as slice data
+  and its output then differs from the model's. A cut packet may wait for 72
+  bytes of the RBSP beyond its faulty code, up to 108 bytes of the packet.
 * The `stop_bit` case compares the cut I_PCM slice byte for byte with the
   model, which codes every sample before the stop bit's byte, while the
   specification leaves free which elements of a cut macroblock are coded.
