@@ -195,10 +195,15 @@ class SliceFront:
             if self.transform_8x8_mode:
                 mb.transform_8x8 = reader.u(1)
                 self.emit(TRANSFORM_8X8, mb.transform_8x8, self._transform_inc())
-            for _ in range(4 if mb.transform_8x8 else 16):
-                flag = reader.u(1)
-                remainder = 0 if flag else reader.u(3)
-                self.emit(INTRA_MODE, (flag << 3) | remainder)
+            # the modes leave four at a time, so a fault inside a group of
+            # four sends none of that group
+            for _ in range(1 if mb.transform_8x8 else 4):
+                modes = []
+                for _ in range(4):
+                    flag = reader.u(1)
+                    modes.append((flag << 3) | (0 if flag else reader.u(3)))
+                for mode in modes:
+                    self.emit(INTRA_MODE, mode)
             self._chroma_pred(mb)
             code = reader.ue()
             if code > 47:

@@ -411,6 +411,7 @@ module etx_cavlc_parser
   end
 
   logic [44:0] elem_word;
+  logic        elem_pop;
 
   etx_parser_queue #(.WIDTH(45), .DEPTH(ELEMENT_DEPTH)) u_element_queue (
     .clk       (clk),
@@ -418,13 +419,27 @@ module etx_cavlc_parser
     .push      (stage_valid),
     .push_data ({stage_kind, aligned_value, stage_aux}),
     .out_valid (elem_valid),
-    .out_ready (elem_ready),
+    .out_ready (elem_pop),
     .out_data  (elem_word),
     .count     (elem_count)
   );
 
+  // An entry of intra prediction modes leaves as four elements
+  logic       modes_entry;
+  logic [1:0] mode_part;
+
+  assign modes_entry = elem_word[44:40] == ELEM_INTRA_MODE;
+  assign elem_pop = elem_ready && (!modes_entry || mode_part == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mode_part <= 2'd0;
+    else if (elem_valid && elem_ready && modes_entry)
+      mode_part <= mode_part + 2'd1;
+  end
+
   assign elem_kind = elem_word[44:40];
-  assign elem_value = elem_word[39:8];
+  assign elem_value = modes_entry ? {28'd0, elem_word[8 + 4 * mode_part +: 4]} : elem_word[39:8];
   assign elem_aux = elem_word[7:0];
 
   // Coefficient writes

@@ -1,9 +1,10 @@
 // CAVLC slice_data parser: one syntax element or one coefficient a cycle.
 //
 // Elements leave in CABAC order with their neighbor context increments. A
-// residual block is parsed whole (levels, then runs) before its first write
-// to the coefficient store, so that a fault never leaves half a block there,
-// and its BLOCK element follows the close. In an 8x8-transform macroblock the
+// residual block's levels are read first, and each coefficient goes to the
+// coefficient store in the cycle that reads its run_before. A block's BLOCK
+// element follows its close, so a fault leaves at most an unclosed block in
+// the store, which the slice's flush clears. In an 8x8-transform macroblock the
 // CBP and all after it wait for the luma residual, because an 8x8 block
 // without coefficients must lose its CBP bit (CABAC infers
 // coded_block_flag = 1 for it).
@@ -194,8 +195,6 @@ module etx_slice_data_parser
   logic [3:0]  zeros_left;
   logic [3:0]  position;
   logic [3:0]  coef_index;
-  logic [3:0]  run_store [16];
-  logic [3:0]  runs_decoded;
   logic        level_range_bad;
 
   // Step condition
@@ -249,12 +248,14 @@ module etx_slice_data_parser
         adds_element = !hold;
       S_COEFF_TOKEN, S_CLOSE:
         adds_element = blk_category != 3'd5;
+      S_INTRA_MODE:
+        adds_element = index[1:0] == 2'd3;
       default:
         adds_element = 1'b1;
     endcase
   end
 
-  assign adds_coefficient = state == S_WRITE || state == S_CLOSE;
+  assign adds_coefficient = state == S_RUN || state == S_WRITE || state == S_CLOSE;
   assign step = state != S_IDLE && (!consumes || window_valid)
              && (elem_room || !adds_element) && (coef_room || !adds_coefficient);
 
@@ -375,14 +376,19 @@ module etx_slice_data_parser
     .valid         (token_valid)
   );
 
+  // The trailing ones' signs are read with the token
+  logic [6:0]  token_span;
+  logic [18:0] after_token;
+
+  assign token_span = {2'd0, token_length} + {5'd0, token_ones};
+  assign after_token = window[63:45] << token_length;
+
   logic [5:0]  level_length;
   logic [15:0] level_suffix_bits;
   logic [2:0]  level_suffix_next;
   logic        level_prefix_ok;
-  logic        level_is_one;
   logic        first_after_ones;
 
-  assign level_is_one = level_index < {2'd0, trailing_ones};
   assign first_after_ones = level_index == {2'd0, trailing_ones} && trailing_ones != 2'd3;
 
   etx_level_decoder u_level (
@@ -525,16 +531,16 @@ module etx_slice_data_parser
         short_of_bits = bit_now ? data_left == 11'd0 : data_left < 11'd4;
       end
       S_COEFF_TOKEN: begin
-        length = {2'd0, token_length};
-        crosses = passes_word({2'd0, token_length}, bit_offset);
+        length = token_span;
+        crosses = passes_word(token_span, bit_offset);
         code_ok = token_valid && !(blk_max_15 && token_total == 5'd16);
-        short_of_bits = exceeds({2'd0, token_length}, data_left);
+        short_of_bits = exceeds(token_span, data_left);
       end
       S_LEVEL: begin
-        length = level_is_one ? 7'd1 : {1'b0, level_length};
-        crosses = level_is_one ? passes_word(7'd1, bit_offset) : passes_word({1'b0, level_length}, bit_offset);
-        code_ok = level_is_one || level_prefix_ok;
-        short_of_bits = level_is_one ? data_left == 11'd0 : exceeds({1'b0, level_length}, data_left);
+        length = {1'b0, level_length};
+        crosses = passes_word({1'b0, level_length}, bit_offset);
+        code_ok = level_prefix_ok;
+        short_of_bits = exceeds({1'b0, level_length}, data_left);
       end
       S_TOTAL_ZEROS: begin
         length = {3'd0, tz_length};
@@ -693,9 +699,9 @@ module etx_slice_data_parser
         elem_aux = {6'd0, ctx_transform};
       end
       S_INTRA_MODE: begin
-        elem_push = 1'b1;
+        elem_push = index[1:0] == 2'd3;
         elem_kind = ELEM_INTRA_MODE;
-        elem_value = {28'd0, bit_now ? 4'b1000 : window[63:60]};
+        elem_value = {16'd0, intra_mode_now, intra_modes_before};
       end
       S_CHROMA_PRED: begin
         elem_push = 1'b1;
@@ -824,7 +830,7 @@ module etx_slice_data_parser
   always_comb begin
     cw_push = 1'b0;
     cw_close = 1'b0;
-    if (state == S_WRITE)
+    if (state == S_RUN || state == S_WRITE)
       cw_push = 1'b1;
     if (state == S_CLOSE) begin
       cw_push = blk_category != 3'd5 || group_closes;
@@ -957,7 +963,7 @@ module etx_slice_data_parser
           state_next = (chroma_first != BLOCK_NONE) ? S_COEFF_TOKEN : S_MB_END;
       S_COEFF_TOKEN:
         if (token_total != 5'd0)
-          state_next = S_LEVEL;
+          state_next = (token_total == {3'd0, token_ones}) ? S_TOTAL_ZEROS : S_LEVEL;
         else if (blk_category == 3'd5 && blk[1:0] == 2'd3)
           state_next = S_CLOSE;
         else
@@ -973,7 +979,7 @@ module etx_slice_data_parser
           state_next = S_WRITE;
       S_WRITE:
         if (coef_index == total_coeff[3:0] - 4'd1)
-          state_next = S_CLOSE;
+          state_next = (blk_category == 3'd5 && blk[1:0] != 2'd3) ? S_COEFF_TOKEN : S_CLOSE;
       S_CLOSE:
         state_next = state_after_block;
       S_REPLAY_CBP:
@@ -1102,6 +1108,17 @@ module etx_slice_data_parser
     shape = (mb_type_value > 5'd4) ? SHAPE_16X16 : mb_type_value[2:0];
   end
 
+  // Intra prediction modes leave four to a queue entry
+  logic [3:0]  intra_mode_now;
+  logic [11:0] intra_modes_before;
+
+  assign intra_mode_now = bit_now ? 4'b1000 : window[63:60];
+
+  always_ff @(posedge clk) begin
+    if (step && state == S_INTRA_MODE)
+      intra_modes_before <= {intra_mode_now, intra_modes_before[11:4]};
+  end
+
   // The CBP of an Intra_16x16 macroblock comes with mb_type
 
   assign intra_code = intra_type - 5'd1;
@@ -1216,6 +1233,9 @@ module etx_slice_data_parser
         S_COEFF_TOKEN:
           if (token_total == 5'd0 && !(blk_category == 3'd5 && blk[1:0] == 2'd3))
             blk <= block_after;
+        S_WRITE:
+          if (state_next == S_COEFF_TOKEN)
+            blk <= blk + 5'd1;
         S_CLOSE:
           blk <= block_after;
         S_REPLAY_BLOCK:
@@ -1232,23 +1252,22 @@ module etx_slice_data_parser
     if (step && state == S_COEFF_TOKEN) begin
       total_coeff <= token_total;
       trailing_ones <= token_ones;
-      level_index <= 4'd0;
+      level_index <= {2'd0, token_ones};
       suffix_length <= (token_total > 5'd10 && token_ones != 2'd3) ? 3'd1 : 3'd0;
     end else if (step && state == S_LEVEL) begin
       level_index <= level_index + 4'd1;
-      if (!level_is_one)
-        suffix_length <= level_suffix_next;
+      suffix_length <= level_suffix_next;
     end
   end
 
   // Levels other than trailing ones are worked out a cycle after their code
   // is read, and one beyond 16 bits is caught then, which is early enough:
-  // nothing of the block leaves before its runs are read.
+  // the block's first coefficient leaves a cycle after its last level code.
   always_ff @(posedge clk) begin
     if (rst)
       pending_valid <= 1'b0;
     else
-      pending_valid <= step && state == S_LEVEL && !level_is_one;
+      pending_valid <= step && state == S_LEVEL;
   end
 
   always_ff @(posedge clk) begin
@@ -1262,8 +1281,10 @@ module etx_slice_data_parser
   end
 
   always_ff @(posedge clk) begin
-    if (step && state == S_LEVEL && level_is_one)
-      levels[level_index] <= bit_now ? -16'sd1 : 16'sd1;
+    if (step && state == S_COEFF_TOKEN)
+      for (int one = 0; one < 3; one++)
+        if (2'(one) < token_ones)
+          levels[one] <= after_token[18 - one] ? -16'sd1 : 16'sd1;
     if (pending_valid)
       levels[pending_index] <= pending_level;
   end
@@ -1280,34 +1301,25 @@ module etx_slice_data_parser
 
   assign last_position = total_coeff[3:0] - 4'd1;
 
-  logic [3:0] run_now;
-
-  assign run_now = (coef_index < runs_decoded) ? run_store[coef_index] : 4'd0;
-
   always_ff @(posedge clk) begin
     if (step) begin
-      if (state == S_LEVEL && level_index == total_coeff[3:0] - 4'd1) begin
+      if (state == S_COEFF_TOKEN) begin
+        coef_index <= 4'd0;
+      end else if (state == S_LEVEL && level_index == total_coeff[3:0] - 4'd1) begin
         zeros_left <= 4'd0;
         position <= last_position;
-        coef_index <= 4'd0;
-        runs_decoded <= 4'd0;
       end else if (state == S_TOTAL_ZEROS) begin
         zeros_left <= tz_value;
         position <= last_position + tz_value;
       end else if (state == S_RUN) begin
         zeros_left <= zeros_left - run_value;
-        runs_decoded <= runs_decoded + 4'd1;
-        coef_index <= (state_next == S_WRITE) ? 4'd0 : coef_index + 4'd1;
+        coef_index <= coef_index + 4'd1;
+        position <= position - 4'd1 - run_value;
       end else if (state == S_WRITE) begin
         coef_index <= coef_index + 4'd1;
-        position <= position - 4'd1 - run_now;
+        position <= position - 4'd1;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step && state == S_RUN)
-      run_store[coef_index] <= run_value;
   end
 
   // Coefficient counts of the 8x8 blocks
