@@ -1,5 +1,7 @@
 """Random but legal macroblocks for the syntax writer."""
 
+from dataclasses import dataclass
+
 from cavlc_writer import BLOCK_XY, INTER, INTRA_16X16, INTRA_NXN, INTRA_PCM, P_SLICE
 
 # Level ranges used for escapes: the 12-bit suffix of prefix 15, and the
@@ -49,15 +51,15 @@ def levels(rng, count, density, escape):
     return out
 
 
-def falling_levels(rng, count, density, peak):
-    """Levels whose chance and size fall with scan position. About density
-    of the positions are nonzero, from a chance of 1.6 times that at the
-    first position to 0.4 times at the last, and the mean magnitude falls
-    from peak to 1."""
+def falling_levels(rng, count, density, peak, first=1.6, slope=1.2):
+    """Levels whose chance and size fall with scan position. A level is
+    nonzero with a chance of density * (first - slope * position / count),
+    so that the defaults put about density of the positions nonzero. The
+    mean magnitude falls from peak to 1."""
     out = [0] * count
     for position in range(count):
         share = position / count
-        if rng.random() >= density * (1.6 - 1.2 * share):
+        if rng.random() >= density * (first - slope * share):
             continue
         mean = 1 + (peak - 1) * (1 - share) ** 2
         magnitude = 1 + int(rng.expovariate(1 / mean))
@@ -180,24 +182,44 @@ def intra(rng, writer, style):
     return mb
 
 
+@dataclass
+class Falloff:
+    """Arguments of falling_levels for one kind of block."""
+    density: float
+    peak: float
+    first: float = 1.6
+    slope: float = 1.2
+
+    def levels(self, rng, count):
+        return falling_levels(rng, count, self.density, self.peak, self.first, self.slope)
+
+
+def dense_nxn(rng, writer, transform_8x8, luma, chroma_dc, chroma_ac):
+    """I_NxN with every luma block and the chroma AC coded
+    (coded_block_pattern 47), each kind of block on its own Falloff. A luma
+    block that draws no level gets a 1 at its first position."""
+    left, top, top_left = writer.available_sides()
+    mb = {"kind": INTRA_NXN, "transform_8x8": int(transform_8x8), "qp_delta": 0, "cbp": (15, 2)}
+    mb["chroma_mode"] = rng.choice(_whole_modes(left, top, top_left, True))
+    blocks, size = (4, 64) if transform_8x8 else (16, 16)
+    mb["modes"] = [rng.choice(_nxn_modes(*writer.sample_sides(*BLOCK_XY[16 // blocks * b])))
+                   for b in range(blocks)]
+    mb["luma"] = []
+    for _ in range(blocks):
+        block = luma.levels(rng, size)
+        if not any(block):
+            block[0] = 1
+        mb["luma"].append(block)
+    mb["chroma_dc"] = [chroma_dc.levels(rng, 4) for _ in range(2)]
+    mb["chroma_ac"] = [[chroma_ac.levels(rng, 15) for _ in range(4)] for _ in range(2)]
+    return mb
+
+
 def dense_8x8(rng, writer, density, peak):
     """I_NxN on the 8x8 transform with all four luma 8x8 blocks and chroma
-    AC coded (coded_block_pattern 47)."""
-    left, top, top_left = writer.available_sides()
-    mb = {"kind": INTRA_NXN, "transform_8x8": 1, "qp_delta": 0, "cbp": (15, 2)}
-    mb["chroma_mode"] = rng.choice(_whole_modes(left, top, top_left, True))
-    mb["modes"] = [rng.choice(_nxn_modes(*writer.sample_sides(*BLOCK_XY[4 * b])))
-                   for b in range(4)]
-    mb["luma"] = []
-    for _ in range(4):
-        levels_8x8 = falling_levels(rng, 64, density, peak)
-        if not any(levels_8x8):
-            levels_8x8[0] = 1
-        mb["luma"].append(levels_8x8)
-    mb["chroma_dc"] = [falling_levels(rng, 4, density, peak) for _ in range(2)]
-    mb["chroma_ac"] = [[falling_levels(rng, 15, density, peak) for _ in range(4)]
-                       for _ in range(2)]
-    return mb
+    AC coded (coded_block_pattern 47), luma and chroma alike."""
+    falloff = Falloff(density, peak)
+    return dense_nxn(rng, writer, True, falloff, falloff, falloff)
 
 
 def _mvd(rng, style):
