@@ -137,6 +137,24 @@ def case_dense_8x8(lanes, scratch):
     return case
 
 
+def case_dense_8x8_light(lanes, scratch):
+    case = Case("dense_8x8_light", "every lane on I slices of I_NxN macroblocks, each on the 8x8 "
+                "transform with coded_block_pattern 47, dense luma and light chroma", lanes, 110)
+    case.transform_figures = True
+    for lane in range(lanes):
+        case.add(lane, synthetic.dense_light_stream(50 + lane), [lane])
+    return case
+
+
+def case_dense_mixed_light(lanes, scratch):
+    case = Case("dense_mixed_light", "as dense_8x8_light, with a quarter of the macroblocks "
+                "on the 4x4 transform", lanes, 111)
+    case.transform_figures = True
+    for lane in range(lanes):
+        case.add(lane, synthetic.dense_light_stream(60 + lane, share_8x8=0.75), [lane])
+    return case
+
+
 def case_stop_bit(lanes, scratch):
     """NAL units that end in 00 00 03 after the byte of the stop bit, each
     ended once by a channel-switch beat with TLAST and once whole."""
@@ -252,6 +270,8 @@ CASES = {
     "errors": case_errors,
     "short": case_short,
     "dense_8x8": case_dense_8x8,
+    "dense_8x8_light": case_dense_8x8_light,
+    "dense_mixed_light": case_dense_mixed_light,
     "stop_bit": case_stop_bit,
 }
 
@@ -388,6 +408,7 @@ def write_readme(out, built, lanes, command, unbalanced=None):
             lines.append(rule)
     lines.append(rule)
     low, high = WORKLOAD_MB_BINS
+    low_qp, high_qp = synthetic.LIGHT_QP
     width, height = WORKLOAD_SIZE
     lines += [
         "",
@@ -404,8 +425,8 @@ def write_readme(out, built, lanes, command, unbalanced=None):
         "macroblocks on the 8x8 transform. The generator stops when a lane of the",
         f"workload gets fewer than {WORKLOAD_BINS:,} bins, an average outside {low:,} to {high:,}",
         "bins per macroblock, or less than half of its macroblocks on the 8x8",
-        "transform. The manifests of ``workload``, ``one_lane`` and ``dense_8x8``",
-        "give these figures per lane (``lane_bins_per_mb``, ``lane_8x8_mbs``,",
+        "transform. The manifests of ``workload``, ``one_lane`` and the dense cases",
+        "below give these figures per lane (``lane_bins_per_mb``, ``lane_8x8_mbs``,",
         "``lane_8x8_share`` and ``lane_slices``).",
         "",
         "The picture seeds give every lane about equal bins, so that every lane",
@@ -448,9 +469,22 @@ def write_readme(out, built, lanes, command, unbalanced=None):
         "``dense_8x8`` gives each lane a channel of its own from the syntax writer:",
         "two I pictures of 96x48 in which every macroblock is I_NxN on the 8x8",
         "transform with coded_block_pattern 47, with about 45% of the coefficient",
-        "positions nonzero and levels that fall with frequency. It runs as",
-        "``+test=workload +case=dense_8x8``, and ``make check-throughput-8x8``",
-        "fails unless that run passes with a ``lane_bin_rate`` of at least 0.9.",
+        "positions nonzero and levels that fall with frequency.",
+        "",
+        "``dense_8x8_light`` and ``dense_mixed_light`` come from the same writer",
+        "with dense luma and light chroma. Each lane takes two I pictures of 640x32",
+        "(40 by 2 macroblocks, one slice each) whose slice QP is drawn from",
+        f"{low_qp} to {high_qp}. A luma 8x8 block holds about 29 nonzero levels, more and larger",
+        "at low frequencies, and its last one lies near scan position 54. A chroma",
+        "DC block holds about 1.3 and a chroma AC block about 2.5. Every macroblock",
+        "of ``dense_8x8_light`` is on the 8x8 transform, while a quarter of each",
+        "picture of ``dense_mixed_light``, drawn at random, is on the 4x4 transform",
+        "at the same density. Each channel's notes in the manifest give its slice",
+        "QPs and the mean nonzero levels per block.",
+        "",
+        "The three cases run as ``+test=workload +case=NAME``, each in a run of its",
+        "own, and ``make check-throughput-8x8`` fails unless every run passes with",
+        "a ``lane_bin_rate`` of at least 0.9.",
         "",
         "``stop_bit`` holds two slices on channel 41 whose NAL unit ends in zero",
         "bytes after the byte of the rbsp_stop_one_bit, so that a final 0x03",

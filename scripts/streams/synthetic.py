@@ -683,6 +683,71 @@ def dense_8x8_stream(seed, pictures=2):
                   notes=sequence.notes(size="96x48", frames=pictures))
 
 
+# Dense luma and light chroma: about 29 nonzero levels in each luma 8x8
+# block with the last near scan position 54, about 1.3 in each chroma DC
+# block and 2.5 in each chroma AC block. The luma peak sets about 1,000
+# bins a macroblock.
+LIGHT_LUMA = macroblocks.Falloff(0.446, 3.9, first=2.0, slope=2.0)
+LIGHT_CHROMA_DC = macroblocks.Falloff(0.283, 2.0)
+LIGHT_CHROMA_AC = macroblocks.Falloff(0.162, 2.0)
+LIGHT_QP = (10, 24)
+
+
+def residual_notes(mbs):
+    """Mean nonzero levels per block of each kind, and the mean last
+    position of the luma 8x8 blocks."""
+    counts = {"luma 8x8": [], "luma 4x4": [], "chroma DC": [], "chroma AC": []}
+    last = []
+    for mb in mbs:
+        kind = "luma 8x8" if mb["transform_8x8"] else "luma 4x4"
+        for block in mb["luma"]:
+            nonzero = [position for position, level in enumerate(block) if level]
+            counts[kind].append(len(nonzero))
+            if mb["transform_8x8"]:
+                last.append(nonzero[-1])
+        counts["chroma DC"] += [sum(map(bool, block)) for block in mb["chroma_dc"]]
+        counts["chroma AC"] += [sum(map(bool, block)) for side in mb["chroma_ac"] for block in side]
+    notes = {f"nonzero per {kind} block": round(sum(values) / len(values), 2)
+             for kind, values in counts.items() if values}
+    if last:
+        notes["last position per luma 8x8 block"] = round(sum(last) / len(last), 1)
+    return notes
+
+
+def dense_light_stream(seed, share_8x8=1.0, pictures=2):
+    """I pictures of 640x32 in which every macroblock is I_NxN with
+    coded_block_pattern 47, dense luma and light chroma. share_8x8 of the
+    macroblocks of each picture are on the 8x8 transform and the others on
+    the 4x4, and each picture draws its slice QP from LIGHT_QP."""
+    sps = Sps(40, 2, max_num_ref_frames=1)
+    pps = Pps(0, transform_8x8_mode=1)
+    sequence = Sequence(seed, sps, [pps])
+    rng = sequence.rng
+    count = sps.width_mbs * sps.height_mbs
+    written = []
+
+    def dense(transform_8x8):
+        def build(slice_writer, rng):
+            mb = macroblocks.dense_nxn(rng, slice_writer, transform_8x8, LIGHT_LUMA,
+                                       LIGHT_CHROMA_DC, LIGHT_CHROMA_AC)
+            written.append(mb)
+            return mb
+        return build
+
+    slice_qps = []
+    for _ in range(pictures):
+        slice_qp = rng.randint(*LIGHT_QP)
+        on_4x4 = set(rng.sample(range(count), round(count * (1 - share_8x8))))
+        explicit = {address: dense(address not in on_4x4) for address in range(count)}
+        sequence.picture(writer.I_SLICE, None, explicit=explicit,
+                         qp_delta=slice_qp - pps.pic_init_qp)
+        slice_qps.append(slice_qp)
+    notes = sequence.notes(size="640x32", frames=pictures, **residual_notes(written))
+    notes["slice QP"] = slice_qps
+    name = "dense_8x8_light" if share_8x8 == 1 else "dense_mixed_light"
+    return Stream(f"{name}_{seed}", sequence.units, notes=notes)
+
+
 def stop_bit_stream(seed, pcm_samples=100):
     """Slices whose NAL unit ends in zero bytes after the byte that holds the
     rbsp_stop_one_bit, so that a final 0x03 follows them.
