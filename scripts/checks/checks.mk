@@ -84,19 +84,37 @@ check-bench-rtl:
 	    echo "CHECK FAIL bench ($(BENCH_RUN)): exit status $$status, $$errors failed assertions or BENCH FAIL lines (log $(CHECKS_DIR)/bench/rtl.log)"; exit 1; fi; \
 	  echo "CHECK PASS bench ($(BENCH_RUN))"
 
-# Lane rate with every macroblock on the 8x8 transform, held to the
-# specification's 0.9. The bench run's own failure is left to the rate
-# check, which then finds no BENCH PASS.
-THROUGHPUT_CASE ?= dense_8x8
-THROUGHPUT_RUN ?= +test=workload +case=$(THROUGHPUT_CASE)
+# Lane rate on the dense I cases, each held to the specification's 0.9 in
+# a bench run of its own under THROUGHPUT_DIR/CASE. THROUGHPUT_CASE may
+# name a single case. The bench run's own failure is left to the rate
+# check, which then finds no BENCH PASS. Every case runs even when another
+# fails, so that the log gives every rate.
+THROUGHPUT_CASE ?= dense_8x8 dense_8x8_light dense_mixed_light
+THROUGHPUT_RUN ?= +test=workload +case=$*
+THROUGHPUT_DIR = $(CHECKS_DIR)/throughput
+THROUGHPUT_JOBS ?= 3
 LANE_RATE_MIN = 0.9
 
 .PHONY: check-throughput-8x8
 check-throughput-8x8:
-	@rm -f $(CHECKS_DIR)/bench/rtl.log
-	-@$(MAKE) --no-print-directory check-bench-rtl BENCH_RUN="$(THROUGHPUT_RUN)"
-	python3 $(CHECK_SCRIPTS)/lane_rate.py $(CHECKS_DIR)/bench/rtl.log --case $(CHECK_CASES_DIR)/$(THROUGHPUT_CASE) \
-	  --at-least $(LANE_RATE_MIN)
+	@$(if $(strip $(THROUGHPUT_CASE)),,echo "CHECK FAIL lane rate: THROUGHPUT_CASE names no case"; exit 1)
+	@rm -rf $(THROUGHPUT_DIR)
+	-@$(MAKE) --no-print-directory -k -j $(THROUGHPUT_JOBS) --output-sync=target \
+	  $(addprefix throughput-,$(THROUGHPUT_CASE))
+	@status=0; \
+	for case in $(THROUGHPUT_CASE); do \
+	  verdict=$(THROUGHPUT_DIR)/$$case/lane_rate.txt; \
+	  grep -s '^CHECK' $$verdict || echo "CHECK FAIL lane rate ($$case): no verdict in $$verdict"; \
+	  grep -qs '^CHECK PASS' $$verdict || status=1; \
+	done; \
+	exit $$status
+
+throughput-%:
+	@mkdir -p $(THROUGHPUT_DIR)/$*
+	-@$(MAKE) --no-print-directory check-bench-rtl CHECKS_DIR=$(THROUGHPUT_DIR)/$* BENCH_RUN="$(THROUGHPUT_RUN)"
+	@python3 $(CHECK_SCRIPTS)/lane_rate.py $(THROUGHPUT_DIR)/$*/bench/rtl.log --case $(CHECK_CASES_DIR)/$* \
+	  --at-least $(LANE_RATE_MIN) > $(THROUGHPUT_DIR)/$*/lane_rate.txt; \
+	  status=$$?; cat $(THROUGHPUT_DIR)/$*/lane_rate.txt; exit $$status
 
 # Scan shift through every chain of the stitched layout
 SCAN_DIR = $(CHECKS_DIR)/scan

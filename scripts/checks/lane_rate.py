@@ -41,8 +41,8 @@ def main():
         slices = manifest.get("lane_slices", [0] * 4)[lane]
         if mbs:
             loss = (busy - bins - INIT_CYCLES * slices) / mbs
-            print(f"lane {lane}: {bins} bins in {busy} busy cycles, {mbs} macroblocks in "
-                  f"{slices} slices, {loss:.1f} cycles lost per macroblock")
+            print(f"lane {lane}: {bins} bins in {busy} busy cycles ({bins / busy:.4f}), {mbs} "
+                  f"macroblocks in {slices} slices, {loss:.1f} cycles lost per macroblock")
 
     rates = [float(match.group(1)) for match in map(RATE.match, lines) if match]
     if not lines or lines[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
