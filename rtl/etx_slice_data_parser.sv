@@ -836,7 +836,7 @@ module etx_slice_data_parser
       cw_push = blk_category != 3'd5 || group_closes;
       cw_close = 1'b1;
     end
-    cw_push = cw_push && step && !bad;
+    cw_push = cw_push && step && (state == S_RUN || !bad);
   end
 
   assign cw_pos = store_position;
