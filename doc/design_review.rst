@@ -687,10 +687,10 @@ repaired sources. Releases 1.1 to 1.4 carry them (README).
        measured (specification, section "Lane throughput"). A 32-entry
        queue gained more but would fill the frozen outline beyond its
        starting utilization.
-     - ``make check-throughput-8x8`` (``dense_8x8`` held to 0.9: 0.9465)
-       and sign-off's ``bench_lane_bin_rate`` on ``workload`` (0.9091 in
-       RTL). Check case ``throughput_queue_4`` (four entries) fails with
-       0.7655.
+     - ``make check-throughput-8x8`` (``dense_8x8`` held to 0.9) and
+       sign-off's ``bench_lane_bin_rate`` on ``workload``, figures in the
+       specification, section "Lane throughput". Check case
+       ``throughput_queue_4`` (four entries) fails below 0.9.
    * - F2
      - The ``workload`` case measured the throughput goal on macroblocks
        of about 3,500 bins, 5 of 48 on the 8x8 transform, so the goal
@@ -720,8 +720,10 @@ repaired sources. Releases 1.1 to 1.4 carry them (README).
      - Bench case ``stop_bit`` (``+test=p_slices +case=stop_bit``, at two
        and three lanes in CI), unit bench ``tb_bit_reader``, model tests
        tests/model/test_zero_tails.py. Check case ``stop_bit_last_byte``
-       fails at channel 41, packet 2, byte 6. A run of more than 48 zero
-       bytes after the stop bit can still be read ahead (README).
+       fails at channel 41, packet 2, byte 6. Zero bytes after the stop
+       bit beyond the bit reader's eight words are read as data, and the
+       interface leaves that output free (interface notes, section
+       "Packets").
    * - F4
      - The func constraints held ``scan_en`` at 0 by case analysis, so its
        500 ps port budget started no path and the 715 ps left for its
@@ -733,3 +735,21 @@ repaired sources. Releases 1.1 to 1.4 carry them (README).
        times ``scan_en`` to every SE pin but the tied-off spares'. Check
        cases ``scan_enable_held`` and ``scan_enable_late`` fail as
        required.
+   * - F5
+     - Dense I slices with little chroma (CBP 47, about 1,000 bins a
+       macroblock, chroma AC blocks of about 2.5 coefficients) gave 0.85
+       bins per busy cycle with every macroblock on the 8x8 transform and
+       0.88 with three quarters. The queue filled with the chroma block
+       headers and the next macroblock's modes, the store with the luma
+       blocks, and the front parsed about three cycles a coefficient, so
+       the next luma parse fell into the CBP hold.
+     - serious
+     - The parser writes each coefficient in the cycle that reads its
+       run_before, reads the trailing ones' signs with coeff_token and
+       skips the empty close of an 8x8 block's first three 4x4 parts.
+       Intra prediction modes take one queue entry for four. No flops
+       were added.
+     - ``make check-throughput-8x8`` holds ``dense_8x8_light`` and
+       ``dense_mixed_light`` to 0.9 beside ``dense_8x8`` (0.9604 and
+       0.9717; 0.8490 and 0.8832 on the RTL before the fix). Check case
+       ``throughput_light_queue_8`` (eight entries) fails below 0.9.

@@ -263,8 +263,9 @@ in these steps.
    Words are freed as they are read, so a slice header of any length
    streams through. Other NAL units are copied, so the lane writes every
    RBSP byte of the output and the rewriter only frames it.
-3. The parser decodes slice_data at one element per cycle, and one coefficient
-   level per cycle in residual blocks, using nC from the neighbor unit.
+3. The parser decodes slice_data at one element per cycle, and in residual
+   blocks one level or one run_before per cycle, using nC from the neighbor
+   unit. The trailing ones' signs are read with coeff_token.
    Coefficients go into the coefficient store and block headers into the
    element stream. The four interleaved 4x4 CAVLC blocks of an 8x8 transform
    block are merged into one 64-coefficient block (position 4i + k for
@@ -400,8 +401,11 @@ The store has sixteen slots of sixteen positions, each a 16-bit level per
 position and a bitmap of the nonzero ones, all in flops. A block takes slots
 in ring order as its positions need them (one for a 4x4 block, up to four for
 an 8x8 block), and gives them back when the binarizer releases it. The parser
-parses a residual block whole before it writes the block's first coefficient,
-so that a slice data error never leaves half a block in the store.
+reads a block's levels first and writes each coefficient in the cycle that
+reads its run_before (the ones below the last zero run follow one a cycle).
+A block is closed only after its last coefficient, and its block header
+follows the close, so a slice data error leaves at most an unclosed block in
+the store, which the slice's flush clears.
 
 In an 8x8-transform macroblock with luma residual, the parser holds back the
 CBP and every element after it. It parses the luma blocks into the store
@@ -411,7 +415,11 @@ transform_size_8x8_flag of an inter macroblock, mb_qp_delta and the luma
 block headers, one a cycle, and goes on with chroma. A 16-entry element
 queue lies between the parser and the binarizer, and each parser state
 waits only for room in the queue that it writes, so a held luma parse never
-waits for element room.
+waits for element room. The intra prediction modes of a macroblock take
+one queue entry for every four modes, which leave the queue one by one, so
+that a macroblock's chroma block headers and the next macroblock's elements
+before its CBP fit in the queue together. A slice data error inside a group
+of four modes therefore sends none of that group.
 
 Context loop
 ------------
@@ -566,43 +574,70 @@ bins on one context, so the rate depends on how well the front keeps the
 binarizer fed.
 
 On residual data the front is the faster side. A coefficient costs the parser
-about one cycle, while CABAC spends about four bins on it (its significance
+two cycles, one for its level and one for its run_before and store write (a
+trailing one only the second), and a 4x4 block adds coeff_token and
+total_zeros. CABAC spends about four bins on a coefficient (its significance
 flag, last flag, at least one level bin and the bypass sign), plus one
 significance bin per zero before the last coefficient. A dense 8x8 block with
-48 nonzero coefficients takes about 60 parse cycles and well over 200 bins. The
+29 nonzero coefficients takes about 60 parse cycles and about 200 bins. The
 binarizer waits only in three places:
 
 * At slice start, for the 58 cycles of context initialization.
 * At the CBP of an 8x8-transform macroblock, which waits for the luma residual.
   The store frees space block by block as the binarizer finishes the previous
   macroblock, and the front fills it behind, so when the binarizer reaches the
-  held CBP only the positions of the last freed blocks remain to be parsed.
-  An 8x8 block takes four slots before its first coefficient is written, so
-  in dense macroblocks the last luma block waits for the previous
-  macroblock's last chroma block to be released, and its whole parse falls
-  into the hold.
+  held CBP only the blocks that got their slots last remain to be parsed. An
+  8x8 block takes four slots before its first coefficient is written, so in
+  dense macroblocks the last luma block waits for the previous macroblock's
+  last chroma blocks to be released, and part of its parse falls into the
+  hold. The element queue holds the previous macroblock's chroma block
+  headers and the next macroblock's elements before its CBP (18 elements,
+  15 entries with the modes four to an entry), so the front reaches the held
+  residual before the binarizer has finished the previous macroblock's luma.
 * In sparse stretches, where a block can take more parse cycles than bins (an
   8x8 block with one coefficient costs about 6 cycles for 4 bins). The store
   and the element queue let the front run on into such blocks while the
   binarizer still works on dense ones behind it, so only the average over a
   macroblock or more counts.
 
-A dense I macroblock gives about 1,000 bins. On the full-load case
-(``workload``, about 1,007 bins per macroblock, three quarters of them on the
-8x8 transform) the lanes lose 101 and 92 cycles per macroblock, 94 of lane
-0's to the CBP hold, because the element queue fills with the chroma
-elements of the macroblock being coded before the parser reaches the next
-held luma residual. With every macroblock on the 8x8 transform and about
-1,200 bins each (``dense_8x8``) the loss is about 64 cycles per macroblock.
-A slice adds 58 cycles of initialization. The lanes therefore code 0.909
-bins per busy cycle on ``workload`` and 0.947 on ``dense_8x8`` (RTL bench
-runs at commit 2870131). A 32-entry queue would give 0.966 and 0.952, but
-its 1,448 flops would raise the starting utilization of the frozen outline
-to 56.1%. The measured
-figure is ``lane_bin_rate`` from the ``workload`` run (the lowest lane's
-LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the goal
-``bench_lane_bin_rate``, and ``make check-throughput-8x8`` holds
-``dense_8x8`` to the same 0.9. The README gives its current value. The output
+A dense I macroblock gives about 1,000 bins. The table gives the rate of the
+lowest lane and the cycles lost per macroblock beyond the 58 of each slice's
+initialization, from RTL bench runs at commit 046a352 (``make
+check-throughput-8x8``, and ``THROUGHPUT_CASE=workload``) at two lanes. The
+three-lane derivative's lanes give the same figures within 0.001. A probe of
+the binarizer in a copy of the same runs put 32 and 35 of the cycles lost
+per macroblock on ``dense_8x8_light`` at the CBP hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Case
+     - Bins per macroblock
+     - Bins per busy cycle
+     - Cycles lost per macroblock
+   * - ``workload`` (three quarters 8x8)
+     - 1,007
+     - 0.9855
+     - 13.5 and 8.7
+   * - ``dense_8x8``
+     - 1,210 and 1,203
+     - 0.9653
+     - 40.3 and 39.7
+   * - ``dense_8x8_light``
+     - 1,006 and 999
+     - 0.9604
+     - 38.4 and 40.5
+   * - ``dense_mixed_light`` (three quarters 8x8)
+     - 1,016 and 1,017
+     - 0.9717
+     - 28.9 and 26.1
+
+The measured figure is ``lane_bin_rate`` from the ``workload`` run (the lowest
+lane's LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the
+goal ``bench_lane_bin_rate``. ``make check-throughput-8x8`` holds
+``dense_8x8``, ``dense_8x8_light`` and ``dense_mixed_light`` to the same 0.9.
+The README gives the current values. The output
 link moves 64 bits a cycle against well under one bit per bin from each lane,
 so it limits nothing unless the receiver holds ``m_axis_tready`` low.
 
