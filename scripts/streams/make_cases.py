@@ -142,7 +142,7 @@ def case_dense_8x8_light(lanes, scratch):
                 "transform with coded_block_pattern 47, dense luma and light chroma", lanes, 110)
     case.transform_figures = True
     for lane in range(lanes):
-        case.add(lane, synthetic.dense_light_stream(50 + lane), [lane])
+        case.add(lane, synthetic.dense_light_stream(50 + lane, "dense_8x8_light"), [lane])
     return case
 
 
@@ -151,7 +151,31 @@ def case_dense_mixed_light(lanes, scratch):
                 "on the 4x4 transform", lanes, 111)
     case.transform_figures = True
     for lane in range(lanes):
-        case.add(lane, synthetic.dense_light_stream(60 + lane, share_8x8=0.75), [lane])
+        stream = synthetic.dense_light_stream(60 + lane, "dense_mixed_light", share_8x8=0.75)
+        case.add(lane, stream, [lane])
+    return case
+
+
+def case_dense_8x8_empty_ac(lanes, scratch):
+    case = Case("dense_8x8_empty_ac", "as dense_8x8_light, with every chroma AC block coded "
+                "and empty", lanes, 112)
+    case.transform_figures = True
+    for lane in range(lanes):
+        stream = synthetic.dense_light_stream(70 + lane, "dense_8x8_empty_ac",
+                                              chroma_ac=synthetic.EMPTY_CHROMA_AC)
+        case.add(lane, stream, [lane])
+    return case
+
+
+def case_dense_8x8_heavy_luma(lanes, scratch):
+    case = Case("dense_8x8_heavy_luma", "as dense_8x8_light, with heavier luma and lighter "
+                "chroma AC", lanes, 113)
+    case.transform_figures = True
+    for lane in range(lanes):
+        stream = synthetic.dense_light_stream(80 + lane, "dense_8x8_heavy_luma",
+                                              luma=synthetic.HEAVY_LUMA,
+                                              chroma_ac=synthetic.HEAVY_CHROMA_AC)
+        case.add(lane, stream, [lane])
     return case
 
 
@@ -272,6 +296,8 @@ CASES = {
     "dense_8x8": case_dense_8x8,
     "dense_8x8_light": case_dense_8x8_light,
     "dense_mixed_light": case_dense_mixed_light,
+    "dense_8x8_empty_ac": case_dense_8x8_empty_ac,
+    "dense_8x8_heavy_luma": case_dense_8x8_heavy_luma,
     "stop_bit": case_stop_bit,
 }
 
@@ -482,9 +508,16 @@ def write_readme(out, built, lanes, command, unbalanced=None):
         "at the same density. Each channel's notes in the manifest give its slice",
         "QPs and the mean nonzero levels per block.",
         "",
-        "The three cases run as ``+test=workload +case=NAME``, each in a run of its",
-        "own, and ``make check-throughput-8x8`` fails unless every run passes with",
-        "a ``lane_bin_rate`` of at least 0.9.",
+        "Two more cases are written like ``dense_8x8_light``, every macroblock on the",
+        "8x8 transform, with one kind of block changed. In ``dense_8x8_empty_ac``",
+        "every chroma AC block is coded and holds no level, which leaves about 840",
+        "bins a macroblock. In ``dense_8x8_heavy_luma`` a luma 8x8 block holds about",
+        "37 nonzero levels, its last near scan position 55, and a chroma AC block",
+        "about 1.5, for about 1,100 bins a macroblock.",
+        "",
+        "The five dense cases run as ``+test=workload +case=NAME``, each in a run of",
+        "its own, and ``make check-throughput-8x8`` fails unless every run passes",
+        "with a ``lane_bin_rate`` of at least 0.9.",
         "",
         "``stop_bit`` holds two slices on channel 41 whose NAL unit ends in zero",
         "bytes after the byte of the rbsp_stop_one_bit, so that a final 0x03",

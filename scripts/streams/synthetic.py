@@ -692,6 +692,13 @@ LIGHT_CHROMA_DC = macroblocks.Falloff(0.283, 2.0)
 LIGHT_CHROMA_AC = macroblocks.Falloff(0.162, 2.0)
 LIGHT_QP = (10, 24)
 
+# Variants of the light case: chroma AC coded but empty (about 840 bins a
+# macroblock), and heavier luma of about 37 levels per 8x8 block with about
+# 1.5 per chroma AC block (about 1,100 bins a macroblock).
+EMPTY_CHROMA_AC = macroblocks.Falloff(0.0, 2.0)
+HEAVY_LUMA = macroblocks.Falloff(0.58, 3.9, first=2.0, slope=2.0)
+HEAVY_CHROMA_AC = macroblocks.Falloff(0.097, 2.0)
+
 
 def residual_notes(mbs):
     """Mean nonzero levels per block of each kind, and the mean last
@@ -714,11 +721,13 @@ def residual_notes(mbs):
     return notes
 
 
-def dense_light_stream(seed, share_8x8=1.0, pictures=2):
+def dense_light_stream(seed, name, share_8x8=1.0, luma=LIGHT_LUMA,
+                       chroma_ac=LIGHT_CHROMA_AC, pictures=2):
     """I pictures of 640x32 in which every macroblock is I_NxN with
-    coded_block_pattern 47, dense luma and light chroma. share_8x8 of the
-    macroblocks of each picture are on the 8x8 transform and the others on
-    the 4x4, and each picture draws its slice QP from LIGHT_QP."""
+    coded_block_pattern 47, its luma and chroma AC blocks drawn from the
+    luma and chroma_ac falloffs. share_8x8 of the macroblocks of each
+    picture are on the 8x8 transform and the others on the 4x4, and each
+    picture draws its slice QP from LIGHT_QP."""
     sps = Sps(40, 2, max_num_ref_frames=1)
     pps = Pps(0, transform_8x8_mode=1)
     sequence = Sequence(seed, sps, [pps])
@@ -728,8 +737,8 @@ def dense_light_stream(seed, share_8x8=1.0, pictures=2):
 
     def dense(transform_8x8):
         def build(slice_writer, rng):
-            mb = macroblocks.dense_nxn(rng, slice_writer, transform_8x8, LIGHT_LUMA,
-                                       LIGHT_CHROMA_DC, LIGHT_CHROMA_AC)
+            mb = macroblocks.dense_nxn(rng, slice_writer, transform_8x8, luma,
+                                       LIGHT_CHROMA_DC, chroma_ac)
             written.append(mb)
             return mb
         return build
@@ -744,7 +753,6 @@ def dense_light_stream(seed, share_8x8=1.0, pictures=2):
         slice_qps.append(slice_qp)
     notes = sequence.notes(size="640x32", frames=pictures, **residual_notes(written))
     notes["slice QP"] = slice_qps
-    name = "dense_8x8_light" if share_8x8 == 1 else "dense_mixed_light"
     return Stream(f"{name}_{seed}", sequence.units, notes=notes)
 
 
