@@ -749,7 +749,9 @@ repaired sources. Releases 1.1 to 1.4 carry them (README).
        skips the empty close of an 8x8 block's first three 4x4 parts.
        Intra prediction modes take one queue entry for four. No flops
        were added.
-     - ``make check-throughput-8x8`` holds ``dense_8x8_light`` and
-       ``dense_mixed_light`` to 0.9 beside ``dense_8x8`` (0.9604 and
-       0.9717; 0.8490 and 0.8832 on the RTL before the fix). Check case
-       ``throughput_light_queue_8`` (eight entries) fails below 0.9.
+     - ``make check-throughput-8x8`` holds ``dense_8x8_light``,
+       ``dense_mixed_light``, ``dense_8x8_empty_ac`` and
+       ``dense_8x8_heavy_luma`` to 0.9 beside ``dense_8x8`` (0.9604,
+       0.9717, 0.9339 and 0.9128; the first two 0.8490 and 0.8832 on the
+       RTL before the fix). Check case ``throughput_light_queue_8`` (eight
+       entries) fails below 0.9.

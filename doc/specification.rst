@@ -604,9 +604,12 @@ A dense I macroblock gives about 1,000 bins. The table gives the rate of the
 lowest lane and the cycles lost per macroblock beyond the 58 of each slice's
 initialization, from RTL bench runs at commit 046a352 (``make
 check-throughput-8x8``, and ``THROUGHPUT_CASE=workload``) at two lanes. The
-three-lane derivative's lanes give the same figures within 0.001. A probe of
+three-lane derivative's lanes give the same figures within 0.003 (its
+third lane's 0.9100 on ``dense_8x8_heavy_luma`` the lowest). A probe of
 the binarizer in a copy of the same runs put 32 and 35 of the cycles lost
-per macroblock on ``dense_8x8_light`` at the CBP hold.
+per macroblock on ``dense_8x8_light`` at the CBP hold. With heavy luma the
+parse of the held residual outlasts the little chroma that overlaps it,
+which makes ``dense_8x8_heavy_luma`` the case nearest the limit.
 
 .. list-table::
    :header-rows: 1
@@ -632,11 +635,19 @@ per macroblock on ``dense_8x8_light`` at the CBP hold.
      - 1,016 and 1,017
      - 0.9717
      - 28.9 and 26.1
+   * - ``dense_8x8_empty_ac`` (chroma AC coded and empty)
+     - 851 and 841
+     - 0.9339
+     - 59.5 and 55.9
+   * - ``dense_8x8_heavy_luma`` (37 levels a luma block)
+     - 1,113 and 1,102
+     - 0.9128
+     - 105.2 and 104.5
 
 The measured figure is ``lane_bin_rate`` from the ``workload`` run (the lowest
 lane's LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the
-goal ``bench_lane_bin_rate``. ``make check-throughput-8x8`` holds
-``dense_8x8``, ``dense_8x8_light`` and ``dense_mixed_light`` to the same 0.9.
+goal ``bench_lane_bin_rate``. ``make check-throughput-8x8`` holds the other
+five cases of the table to the same 0.9.
 The README gives the current values. The output
 link moves 64 bits a cycle against well under one bit per bin from each lane,
 so it limits nothing unless the receiver holds ``m_axis_tready`` low.
