@@ -32,6 +32,10 @@ three_lane_derivative       GDS             +27.6 ps    0            +8.7 ps    
 repaired_block              GDS             +35.9 ps    0            +8.7 ps     0             0      19,583 um2    294056a
 repaired_grade (1.111 ns)   GDS             +68.1 ps    0            +9.0 ps     1 track       0      19,929 um2    294056a
 repaired_three_lane         GDS             +36.1 ps    0            +7.3 ps     0             0      28,323 um2    294056a
+front_400cfe2 (stopped)     GDS             +45.8 ps    0            +10.8 ps    ..            ..     19,625 um2    400cfe2
+front_block                 GDS             +120.5 ps   0            +8.8 ps     0             0      19,676 um2    046a352
+front_grade (1.111 ns)      GDS             +57.3 ps    0            +7.4 ps     0             0      19,774 um2    046a352
+front_three_lane            GDS             +39.1 ps    0            +10.3 ps    1 track       0      28,260 um2    046a352
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -81,3 +85,11 @@ review rows F1 to F4 (RTL of commit 2870131, built by ``make all`` at commit
 294056a), with the flow's own figures. Their record
 ``repairs_throughput_stop_bit_scan_enable.rst`` holds the causes, the
 fixes, the trials, the new full-load case and the sign-off runs.
+
+The three front rows are the block, the 900 MHz grade and the three-lane
+derivative laid out again from the sources that carry the repair of the
+lane front (design review row F5, commit 046a352), with the flow's own
+figures. The row before them is the block's layout of the first form of
+that repair, whose runs were stopped when its grade's floorplan reached
+55.03% starting utilization. Their record ``throughput_light_chroma.rst`` holds the cause,
+the fix, the figures before and after, the area and the sign-off runs.
