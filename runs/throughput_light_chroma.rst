@@ -149,3 +149,30 @@ build: reset, scan shift (8 chains, 6,962 cycles), ``scan_en`` (24,216 SE
 pins, tree 432.4 ps, slack +168.8 ps), SLVT 4.1%, power (35.34 mW of cells
 at full load, idle 5.4%, one lane 59.8%) and views 5 of 5
 (``views_readback_block.txt``).
+
+Three-lane derivative, ``signoff run signoff/willamette_etx_3lane.toml -j 5
+--record`` on the layout of commit 046a352 (17:24 to 19:39)::
+
+    SIGNOFF PASS willamette_etx_3lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS: 0.046924 ns, gen_lane[0].u_lane.u_coder.init_qp[2] to ...init_pre_states[24]
+    setup/shift/SS: 0.32358 ns
+    hold/func/FF: 0.010443 ns, gen_lane[0].u_lane.u_coef_store.level[147][13] to ...level[231][4]/SI
+                  (SS 0.025134, TT 0.016997)
+    port_skew/func/SS/clk: 0.0091773 ns; slew 36.434 ps; clock skew 20.6 ps
+    drop/VDD: 1.6277 %, 11.4 mV at gen_lane[2].u_lane.u_coder.u_ctx_ram.u_macro
+    drop/VSS: 1.8194 %, 12.7 mV at gen_lane[0].u_lane.u_coder.u_ctx_ram.u_macro
+    power_mw=93.736; deck: 0 judged markers on 168 of the die's 840 windows
+    rtl: 1137 of 105831 compare points rest on 20000 random cycles (the coder's init_pre_states)
+    mutants: 27 of 30, control 17 of 20; coverage: lines 98.14 %, branches 96.325 %; gatesim 24 of 24
+    figures: bench_lane_bin_rate=0.9849 bench_window_busy_pct=99.51 cell_area_um2=28260
+
+Its own checks (``make lane3-checks lane3-check-views
+lane3-check-floorplan-test lane3-unit-tests``) passed: scan shift (9,976
+cycles), ``scan_en`` (34,775 SE pins, tree 430.3 ps, slack +138.9 ps),
+SLVT 2.9%, power (51.35 mW of cells at full load, idle 4.1%, one lane
+44.7%), views 5 of 5, the broken floorplan copies fail, 29 of 29 unit runs.
+
+The grade's first whole run, started beside the derivative's at 17:23, was
+killed by the kernel at 17:30 when memory ran out (its sign-off process
+held 12.7 GB); it gave no verdict and was started again alone once the
+derivative's run had ended.

@@ -305,20 +305,20 @@ CASES = {
 # README only
 WORKLOAD_BUSY = {
     2: {
-        "source": "the whole sign-off run of the block's repaired layout\n(commit 294056a)",
+        "source": "the whole sign-off run of the block's layout of\ncommit 046a352",
         "lines": [
-            "``workload``: lane 0 and lane 1 each busy in 91,227 of the window's 91,239 cycles "
-            "(99.99%); the window spans 98.80% of the stretch in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 184,485 of the window's 184,559 cycles (99.96%)",
+            "``workload``: lane 0 and lane 1 each busy in 84,551 of the window's 84,563 cycles "
+            "(99.99%); the window spans 100.00% of the stretch in which a lane is loaded",
+            "``one_lane``: lane 0 busy in 169,804 of the window's 169,878 cycles (99.96%)",
         ],
     },
     3: {
-        "source": "the whole sign-off run of the derivative's repaired\nlayout (commit 294056a)",
+        "source": "the whole sign-off run of the derivative's layout\nof commit 046a352",
         "lines": [
-            "``workload``: lanes 0, 1 and 2 busy in 91,772, 91,732 and 91,675 of the window's "
-            "91,783 cycles (99.99%, 99.94% and 99.88%); the window spans 100.00% of the stretch "
+            "``workload``: lanes 0, 1 and 2 busy in 84,711, 84,307 and 84,615 of the window's "
+            "84,723 cycles (99.99%, 99.51% and 99.87%); the window spans 100.00% of the stretch "
             "in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 278,598 of the window's 278,935 cycles (99.88%)",
+            "``one_lane``: lane 0 busy in 256,577 of the window's 256,914 cycles (99.87%)",
         ],
     },
 }
