@@ -176,3 +176,29 @@ The grade's first whole run, started beside the derivative's at 17:23, was
 killed by the kernel at 17:30 when memory ran out (its sign-off process
 held 12.7 GB); it gave no verdict and was started again alone once the
 derivative's run had ended.
+
+900 MHz grade, ``signoff run signoff/willamette_etx_900.toml -j 8 --record``
+on the layout of commit 046a352, alone (19:42 to 20:52)::
+
+    SIGNOFF PASS willamette_etx_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    frozen: ports, pins, pin_order and outline 0 changes against the block's final DEF
+    setup/func/SS: 0.064866 ns at 1.111 ns, gen_lane[1].u_lane.u_coder.stage_state[2] to ...range[2]
+    setup/shift/SS: 0.43027 ns
+    hold/func/FF: 0.007851 ns, gen_lane[0].u_lane.u_neighbor.ram_addr[6] to ...u_line_ram.u_macro/addr_in[6]
+                  (SS 0.021756, TT 0.013953)
+    port_skew/func/SS/clk: 0.012022 ns (at most 0.05555); slew 34.83 ps; clock skew 20.8 ps
+    drop/VDD: 2.0307 %, 14.2 mV at gen_lane[0].u_lane.u_coder.u_ctx_ram.u_macro
+    drop/VSS: 1.5864 %, 11.1 mV at gen_lane[1].u_lane.u_coder.u_ctx_ram.u_macro
+    power_mw=74.30; deck: 0 judged markers on 120 of the die's 600 windows
+    rtl: 838 of 74938 compare points rest on 20000 random cycles (the coder's init_products)
+    mutants: 26 of 30, control 17 of 20; coverage: lines 97.987 %, branches 96.303 %; gatesim 24 of 24
+    figures: bench_lane_bin_rate=0.9855
+
+Its own checks (``make g900-checks g900-check-views g900-compare-abstracts
+g900-unit-tests``) passed: scan shift (7,070 cycles), ``scan_en`` (24,595
+SE pins, tree 321.7 ps, slack +111.3 ps), SLVT 4.6%, power (40.27 mW of
+cells at full load, idle 5.3%, one lane 60.0%), views 5 of 5, abstract
+equal to the block's (272 pins, 306 shapes), 37 of 37 unit runs.
+
+CI (.ci/run in a clean clone of commit e312777 with HOME unset): 30 of 30
+steps passed. Later commits are records and documents.
