@@ -12,12 +12,13 @@ corner belongs to the video decoder. What is seen at the ports is in
 specification", and its power in "willamette-etx power".
 
 Unless a figure names another source, it comes from the layout that
-``make all`` builds at commit 294056a from the repaired sources, which the
-block's whole sign-off run judged with SIGNOFF PASS (run record "Repairs:
-8x8-transform throughput, stop bit and scan_en budget"). The block has
-release 1.1's function, so REVISION reads 0x11 and CONTROL[1] is ignored.
-The read-backs of the views come from ``make check-views`` on that build,
-and its report is kept as runs/views_readback_block.txt. ``make`` writes the
+``make all`` builds at commit 046a352, whose sources carry the repairs of
+design review rows F1 to F5. The block's whole sign-off run judged that
+layout with SIGNOFF PASS (run record "Repair: lane throughput on dense I
+slices with little chroma", section "Sign-off"). The block has release
+1.1's function, so REVISION reads 0x11 and CONTROL[1] is ignored. The
+read-backs of the views come from ``make check-views`` on that build, and
+its report is kept as runs/views_readback_block.txt. ``make`` writes the
 views of whatever layout it builds, so the files always match the build,
 while the figures in this document follow that layout until they are
 updated.
@@ -113,8 +114,8 @@ pin near that mean as ``-reference_pin``. The chip's tools have neither, so
 clocks propagated, and names the reference pin itself. It is the pin that
 the procedure picks with the parasitics of all three corners loaded, so
 that one pin serves every corner. In the block's layout these are
-``gen_lane[0].u_lane.u_parser.u_element_queue.entry[6][21]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_reg_bridge.xfer_wdata[3]$_DFFE_PP_/CLK`` for
+``gen_lane[1].u_lane.u_parser.u_bit_reader.word_b[17]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_reg_bridge.xfer_wdata[0]$_DFFE_PP_/CLK`` for
 ``reg_clk``. ``make check-views`` reads both copies with the three SPEFs:
 the func copy reads with no warning and both reference pins exist, and the
 shift copy holds the same 846 constraints as the committed shift
@@ -184,7 +185,7 @@ notch.
    * - input stream (``s_axis_*``)
      - 85
      - M4
-     - west, y = 84.768 to 117.144
+     - west, y = 75.840 to 116.952
    * - ``clk``
      - 1
      - M4
@@ -196,7 +197,7 @@ notch.
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 144.096 to 162.168
+     - south, x = 127.488 to 159.576
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 power grid. The supply pins are the M9 straps under the bump pads (see
@@ -205,7 +206,7 @@ DEF. On the block's layout all 270 signal pins match within 1 nm (81 on
 M5 south, 189 on M4 west), each of ``VDD`` and ``VSS`` has 18 M9
 rectangles, two under each bump pad of that net, all 18 of the DEF's
 matched, no obstruction or pin shape lies in the notch, and every one of
-the layout's 5.12 million wire points on M1 to M9 lies inside an
+the layout's 5.20 million wire points on M1 to M9 lies inside an
 obstruction of its layer.
 
 
@@ -254,7 +255,7 @@ IR budget
 The static IR drop inside the block must stay within 3% per rail at 1.25
 times full-load power, counted from the feed points down to the cells. At
 the full-load workload, with both lanes busy (65.7 mW at TT), sign-off
-measured 1.80% on ``VDD`` and 1.41% on ``VSS`` of the 0.70 V typical
+measured 1.799% on ``VDD`` and 1.415% on ``VSS`` of the 0.70 V typical
 supply, which is 2.25% (15.7 mV) and 1.77% (12.4 mV) at 1.25 times full
 load ("willamette-etx power", section "Static IR drop"). The block
 therefore takes up to 2.25% of the supply at 1.25 times full load, and the
@@ -299,17 +300,17 @@ block's clock pins against the DMA registers.
      - TT
      - FF
    * - ``clk``
-     - 341.2 ps
-     - 254.3 ps
-     - 206.3 ps
+     - 303.3 ps
+     - 229.2 ps
+     - 188.0 ps
    * - ``reg_clk``
-     - 75.7 ps
-     - 54.3 ps
-     - 43.0 ps
+     - 77.2 ps
+     - 55.3 ps
+     - 43.6 ps
 
-The same run read 18.9 ps of register clock skew, at most 10.8 ps of skew
-between the port registers (at SS) and 40.9 ps of worst clock pin slew at
-TT. The port registers of ``clk`` include the 24,240 flops behind
+The same run read 16.1 ps of register clock skew, at most 9.6 ps of skew
+between the port registers (at SS) and 33.7 ps of worst clock pin slew at
+TT. The port registers of ``clk`` include the 24,138 flops behind
 ``scan_en``.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
@@ -383,23 +384,23 @@ function.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``reg_clk``
      - 65
-   * - 1 to 6
+   * - 1 and 4
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 3,463 each
-   * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
+     - 3,449 each
+   * - 2, 3, 5, 6 and 7
+     - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 3,462
+     - 3,448 each
 
 Each flop's inverted output drives the next flop's scan input, so a bit is
 inverted at every flop it passes, and a pattern generator must take the
 order and the inversions from build/pnr/scan_chains.txt. The longest chain
-takes 3,463 shift cycles, 34.6 us at 100 MHz. ``scan_en`` reaches every scan
+takes 3,449 shift cycles, 34.5 us at 100 MHz. ``scan_en`` reaches every scan
 flop and clock gate, and in func mode it has the input stream's budget of
-500 ps. ``make check-scan-enable`` times it at SS to the 24,318 SE pins of
+500 ps. ``make check-scan-enable`` times it at SS to the 24,216 SE pins of
 the flops and clock gates (the tied-off spares aside): its buffer tree is
-at most 436.5 ps long and the worst pin keeps +143.1 ps.
+at most 432.4 ps long and the worst pin keeps +168.8 ps.
 
 
 Timing views
@@ -441,12 +442,13 @@ with that corner's SPEF and the constraints the view was written from. An
 arc passes within 2% of the block's own figure or 5 ps, whichever is
 larger. That is wide enough for the table interpolation, about a
 picosecond, and far below a lost derate (about 30 ps at SS) or a view from
-the wrong corner (over 100 ps). On the block's layout all 60 arcs pass.
-The largest difference is 0.95 ps, on the slow view's ``clk`` to
-``m_axis_tvalid`` late fall (713.20 ps against 712.25 ps), and the 14
+the wrong corner (91 ps on ``clk`` to ``m_axis_tvalid`` between the
+typical and fast views). On the block's layout all 60 arcs pass.
+The largest difference is 0.76 ps, on the slow view's ``clk`` to
+``m_axis_tvalid`` late fall (596.31 ps against 595.55 ps), and the 14
 clock-to-output and insertion delays are ordered slow, typical, fast at
-every arc. Every one of the 135,489 routed signal nets has parasitics in
-each corner's SPEF, 120.59 pF of wire capacitance in each.
+every arc. Every one of the 136,011 routed signal nets has parasitics in
+each corner's SPEF, 123.25 pF of wire capacitance in each.
 
 .. list-table::
    :header-rows: 1
@@ -457,17 +459,17 @@ each corner's SPEF, 120.59 pF of wire capacitance in each.
      - TT
      - FF
    * - ``clk`` to ``m_axis_tvalid``
-     - 697.22 ps
-     - 504.11 ps
-     - 393.36 ps
+     - 589.57 ps
+     - 431.04 ps
+     - 340.22 ps
    * - ``clk`` to ``s_axis_tready``
-     - 611.04 ps
-     - 442.12 ps
-     - 343.97 ps
+     - 675.30 ps
+     - 482.93 ps
+     - 370.44 ps
    * - ``reg_clk`` to ``reg_ack``
-     - 236.43 ps
-     - 164.69 ps
-     - 124.94 ps
+     - 229.20 ps
+     - 162.56 ps
+     - 124.84 ps
 
 
 The 900 MHz grade
@@ -475,16 +477,16 @@ The 900 MHz grade
 
 The grade has release 1.2's function on base layers of its own, for ``clk``
 at 1.111 ns ("willamette-etx specification", section "Speed grade 900
-MHz"). ``make all`` builds it from the same repaired sources, with the
-patch that adds ERROR_COUNTER_CLEAR (CONTROL[1]) and the grade's own patch,
-into build/g900/. It is a drop-in for the block: its floorplan copies the
-block's pins, so the outline and notch, the 270 signal pins with their
-shapes, layers, places and order, the bump grid and the supply pins are the
-block's. The grade's sign-off configuration freezes its ports, pin shapes,
-pin order and outline to the block's final DEF, and ``make
-g900-compare-abstracts`` compares the two abstracts pin by pin. The SoC's
-top level can therefore take either layout in the same slot, with the same
-wiring to the pins.
+MHz"). ``make all`` builds it at commit 046a352 from the same sources as
+the block, with the patch that adds ERROR_COUNTER_CLEAR (CONTROL[1]) and
+the grade's own patch, into build/g900/. It is a drop-in for the block: its
+floorplan copies the block's pins, so the outline and notch, the 270 signal
+pins with their shapes, layers, places and order, the bump grid and the
+supply pins are the block's. The grade's sign-off configuration freezes its
+ports, pin shapes, pin order and outline to the block's final DEF, and
+``make g900-compare-abstracts`` compares the two abstracts pin by pin. The
+SoC's top level can therefore take either layout in the same slot, with the
+same wiring to the pins.
 
 What differs for the chip:
 
@@ -506,17 +508,20 @@ What differs for the chip:
   the same names. The Liberty views and the two mode constraints carry the
   grade's clock, and its abstract's obstructions follow its own wires.
   ``make g900-check-views`` passes all five items
-  (runs/views_readback_grade.txt): 60 Liberty arcs within at most 0.92 ps
-  of the grade's own timing, 137,218 routed signal nets with 122.11 pF of
-  wire capacitance in each corner's SPEF.
-* Scan has eight chains of 65 (``reg_clk``) and 3,517 flops (the other
-  seven), build/g900/pnr/scan_chains.txt, so the longest chain takes 3,517
-  shift cycles. ``scan_en`` reaches 24,697 SE pins through a tree of at
-  most 335.9 ps and keeps +101.6 ps at SS (``make g900-checks``).
-* The grade's whole sign-off run read +74.2 ps setup at SS and +6.1 ps
-  hold at FF at 1.111 ns, and found its ports, pins, pin order and outline
-  equal to the block's (run record of the repairs).
-* Full-load power is higher with the clock: 40.4 mW of standard cells at
+  (runs/views_readback_grade.txt): 60 Liberty arcs within at most 0.72 ps
+  of the grade's own timing, 136,111 routed signal nets with 120.18 pF of
+  wire capacitance in each corner's SPEF. ``make g900-compare-abstracts``
+  finds the grade's abstract equal to the block's in size and in its 272
+  pins with their 306 shapes.
+* Scan has eight chains, build/g900/pnr/scan_chains.txt: chain 0 holds the
+  65 flops of ``reg_clk``, chains 1, 3 and 5 hold 3,503 flops each and
+  chains 2, 4, 6 and 7 hold 3,502, so the longest chain takes 3,503 shift
+  cycles. ``scan_en`` reaches 24,595 SE pins through a tree of at most
+  321.7 ps and keeps +111.3 ps at SS (``make g900-checks``).
+* The grade's whole sign-off run read +64.9 ps setup at SS and +7.9 ps
+  hold at FF at 1.111 ns, and its ``frozen`` check found the ports, pins,
+  pin order and outline equal to the block's.
+* Full-load power is higher with the clock: 40.3 mW of standard cells at
   TT ("willamette-etx power", section "The 900 MHz grade"), and the static
   drop 2.03% on ``VDD`` and 1.59% on ``VSS``.
 
@@ -531,7 +536,7 @@ larger than the block and is not a drop-in for it. It takes a slot of its
 own in the SoC's floorplan, with a larger outline and other pin and bump
 places, although it keeps the block's edge rules, layers and bump pitch.
 The figures below come from the flow's own reports and checks of the
-derivative's layout that ``make all`` builds at commit 294056a
+derivative's layout that ``make all`` builds at commit 046a352
 (build/lane3), not from sign-off. ``make lane3`` builds that layout and
 writes its views by the same script, under the same names, to
 build/lane3/pnr/views/, with its scan description in
@@ -540,13 +545,15 @@ build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
 ``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). The read-back of
 the derivative's views (``make lane3-check-views``) passes all five items
 (runs/views_readback_three_lane.txt): 271 signal pins and 26 M9 rectangles
-of each supply net as in the DEF, 60 Liberty arcs within at most 0.80 ps
-of the derivative's own timing, and 194,923 routed signal nets with
-182.29 pF of wire capacitance in each corner's SPEF. The flow's own final
-timing is +36.1 ps setup and +7.3 ps hold (run table, row
-repaired_three_lane), and the derivative's whole sign-off run on the same
-layout read +44.9 ps and +8.1 ps, with a static drop of 1.62% on ``VDD``
-and 1.83% on ``VSS`` (run record of the repairs).
+of each supply net as in the DEF, 60 Liberty arcs within at most 0.96 ps
+of the derivative's own timing, and 195,910 routed signal nets with
+184.20 pF of wire capacitance in each corner's SPEF. The flow's own final
+timing is +39.1 ps setup and +10.3 ps hold (run table, row
+front_three_lane), and the derivative's whole sign-off run on the same
+layout read +46.9 ps setup and
++10.4 ps hold, with a static drop of
+1.63% on ``VDD`` and
+1.82% on ``VSS``.
 
 Outline and pins of the derivative
 ----------------------------------
@@ -580,10 +587,9 @@ than the block because ``s_axis_lane_ready`` is
 along the edge (register port from the southwest corner, scan above it,
 the input stream in the middle third of the west edge with ``clk`` at
 half the height and ``rst_n`` just above it, the output stream in the
-middle third of the south edge), with the same layers and shapes. ``clk``
-lies one M4 track (48 nm) from ``s_axis_tid[0]``, and every other pair of
-neighbouring pins is at least 96 nm apart. Their places follow from the
-larger outline:
+middle third of the south edge), with the same layers and shapes.
+Neighbouring pins are at least 96 nm apart, as on the block. Their places
+follow from the larger outline:
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +610,7 @@ larger outline:
    * - input stream (``s_axis_*``)
      - 86
      - M4
-     - west, y = 88.512 to 137.016
+     - west, y = 92.448 to 136.920
    * - ``clk``
      - 1
      - M4
@@ -616,7 +622,7 @@ larger outline:
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 180.960 to 217.944
+     - south, x = 181.824 to 217.944
 
 Supply and bumps of the derivative
 ----------------------------------
@@ -651,11 +657,13 @@ as in `Supply and bumps`_.
 
 The power grid stage writes 8 feed points a bump, 208 in all, to
 build/lane3/pnr/power_sources.toml, and the derivative's sign-off
-configuration feeds its IR check there. Its standard cells draw 51.5 mW at
+configuration feeds its IR check there. Its standard cells draw 51.4 mW at
 full load at TT ("willamette-etx power", section "The three-lane
 derivative"). The specification estimates a static drop of about 1.8% at
-full load against the 2.4% bar. No sign-off run of this layout is recorded
-yet, so the block's share of the drop is not given here.
+full load against the 2.4% bar, and the derivative's whole sign-off run
+read 1.63% on ``VDD`` and
+1.82% on ``VSS`` at
+93.74 mW.
 
 Clocks, port budgets and scan of the derivative
 -----------------------------------------------
@@ -668,10 +676,10 @@ port, half the shift cycle in shift mode), counted from the mean clock
 arrival at the block's registers, with the same drivers and loads.
 
 Scan keeps eight chains through the same ports. Chain 0 on ``reg_clk``
-holds 65 flops and chains 1 to 7 on ``clk`` hold 4,978 flops each but
-chain 7 with 4,977, so the longest chain takes 4,978 shift cycles,
-49.8 us at 100 MHz. ``scan_en`` reaches 34,928 SE pins through a tree of
-at most 488.5 ps and keeps +132.7 ps at SS (``make lane3-checks``).
+holds 65 flops and chains 1 to 7 on ``clk`` hold 4,956 flops each, so the
+longest chain takes 4,956 shift cycles, 49.6 us at 100 MHz. ``scan_en``
+reaches 34,775 SE pins through a tree of at most 430.3 ps and keeps
++138.9 ps at SS (``make lane3-checks``).
 
 Revision and CONFIG of the derivative
 -------------------------------------
@@ -688,17 +696,17 @@ Releases 1.1 to 1.4
 ===================
 
 Releases 1.1 to 1.4 are the layouts delivered before the repairs of design
-review rows F1 to F4, and they carry those faults. Their sources stay at
-tags v1.1 to v1.4, ``make`` rebuilds their layouts only at commit 448aa80
-(tag v1.4), and their figures are in the run records "Spare cells and
-release 1.1", "Metal revision 0x12 and release 1.2", "900 MHz grade and
-release 1.3" and "Three-lane derivative and release 1.4", with the
-read-backs of their views in runs/views_readback_1_1.txt to
-runs/views_readback_1_4.txt. The block and the grade keep the outline,
-bump grid, pin edges and layers of releases 1.1 to 1.3, and the derivative
-those of release 1.4, but the pin placer put their input and output stream
-pins on other stretches of the same edges. A chip wired to the releases'
-pins must therefore be rewired for the repaired layouts.
+review rows F1 to F5, and they carry the faults of rows F1 and F3 to F5.
+Their sources stay at tags v1.1 to v1.4, ``make`` rebuilds their layouts
+only at commit 448aa80 (tag v1.4), and their figures are in the run records
+"Spare cells and release 1.1", "Metal revision 0x12 and release 1.2", "900
+MHz grade and release 1.3" and "Three-lane derivative and release 1.4",
+with the read-backs of their views in runs/views_readback_1_1.txt to
+runs/views_readback_1_4.txt. The block and the grade keep the outline, bump
+grid, pin edges and layers of releases 1.1 to 1.3, and the derivative those
+of release 1.4, but the pin placer put their input and output stream pins
+on other stretches of the same edges. A chip wired to the releases' pins
+must therefore be rewired for the layouts of commit 046a352.
 
 
 What was not checked
@@ -715,12 +723,15 @@ figure. Beyond that, these points of the hand-off were not checked:
 * The Liberty views were compared with the block's own timing of the same
   arcs, not with flat timing of the block inside a chip.
 * The views and the flow's own timing use the layout tool's extraction,
-  which gives 120.6 pF of wire capacitance in the block's layout. Sign-off
-  extracts with its own rules and read 108.6 pF, 9.9% less, so the views
+  which gives 123.25 pF of wire capacitance in the block's layout. Sign-off
+  extracts with its own rules and read 110.95 pF, 10.0% less, so the views
   are somewhat slower than the layout that sign-off timed. The flow's final
-  figures (+35.9 ps setup, +8.7 ps hold) and sign-off's (+54.7 ps and
-  +9.3 ps) show how far that goes.
-* The repaired layouts had whole sign-off runs on the working build, not
-  release runs from a clean checkout (run record of the repairs).
+  figures (+120.5 ps setup, +8.8 ps hold) and sign-off's (+126.9 ps and
+  +9.4 ps) show how far that goes.
+* The block's whole sign-off run was made on the working build, not as a
+  release run from a clean checkout (run record "Repair: lane throughput on
+  dense I slices with little chroma"), and so were the grade's
+  (SIGNOFF PASS, 29 passed) and the derivative's
+  (SIGNOFF PASS, 28 passed).
 * The SRAMs are empty cells in the GDS, with typical-only timing and
   estimated power.

@@ -12,13 +12,14 @@ full-load, one-lane and idle runs, and the static IR drop that sign-off
 measured on the same layout.
 
 The figures below come from the layout that ``make all`` builds at commit
-294056a from the repaired sources, in its own checks and in its whole
-sign-off run (run record "Repairs: 8x8-transform throughput, stop bit and
-scan_en budget"). Its final DEF has the SHA-256 40e8085a81ee0945...; the
+046a352, in its own checks (``make checks``) and in its whole sign-off run
+(run record "Repair: lane throughput on dense I slices with little chroma",
+section "Sign-off"). Its final DEF has the SHA-256 27ae09ba1136ff42...; the
 power reports name it in their ``inputs`` file. Every power figure that
 includes the SRAMs is an estimate, because the kit has no power model for
-its SRAM stand-ins. Releases 1.1 to 1.4 were laid out before these repairs,
-and their figures stay in their own run records.
+its SRAM stand-ins. Releases 1.1 to 1.4 were laid out before the repairs of
+design review rows F1 to F5, and their figures stay in their own run
+records.
 
 
 How the figures are made
@@ -60,13 +61,13 @@ unknown enable would count as high (none occurred).
      - four dense I slices of 112x96 at QP 24, two on each lane (84,559
        and 84,566 bins, 1,007 a macroblock, 75% of the macroblocks on the
        8x8 transform)
-     - 1,607 to 115,717 ns
-     - 91,287
+     - 1,607 to 107,371 ns
+     - 84,611
      - 100%
    * - ``one_lane``
      - the same slices, all on lane 0
-     - 1,527 to 232,226 ns
-     - 184,558
+     - 1,527 to 213,874 ns
+     - 169,877
      - 100%
    * - ``idle``
      - parameter sets of two channels, then quiet streams with the clocks
@@ -80,12 +81,12 @@ The window of ``workload`` is the stretch in which both lanes are busy
 bench reads each lane's LANE_BUSY counter every 1,000 cycles, starts the
 window once both counters move and ends it at the last read after which
 both still move. In the gate-level runs of this layout each lane is busy
-in 91,227 of the window's 91,239 cycles (99.99%), and the window spans
-98.80% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
-is busy in 184,485 of 184,559 cycles (99.96%). The bench fails a run below
+in 84,551 of the window's 84,563 cycles (99.99%), and the window spans
+100.00% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
+is busy in 169,804 of 169,878 cycles (99.96%). The bench fails a run below
 95% on either count.
 
-Every one of the 584,497 cell pins on signal and clock nets gets its
+Every one of the 585,986 cell pins on signal and clock nets gets its
 activity from the simulation. The timer's own count agrees and lists 270
 pins without activity, which are the block's 270 signal ports and carry no
 cell power.
@@ -105,46 +106,46 @@ All figures are in mW at TT.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 10.255
-     - 6.168
-     - 0.702
+     - 10.442
+     - 6.327
+     - 0.609
    * - registers
-     - 23.283
-     - 14.088
-     - 1.214
+     - 23.101
+     - 13.967
+     - 1.217
    * - logic
-     - 1.715
-     - 0.891
-     - 0.072
+     - 1.793
+     - 0.936
+     - 0.083
    * - standard cells
-     - 35.253
-     - 21.147
-     - 1.989
+     - 35.335
+     - 21.230
+     - 1.909
    * - of which leakage
-     - 0.131
-     - 0.136
-     - 0.148
+     - 0.140
+     - 0.145
+     - 0.159
    * - SRAMs by enable duty (estimate)
-     - 1.023
-     - 0.512
+     - 1.107
+     - 0.554
      - 0.000
    * - total (estimate)
-     - 36.277
-     - 21.659
-     - 1.989
+     - 36.442
+     - 21.783
+     - 1.909
 
 The registers take about two thirds of the standard-cell power. The block
-holds 24,305 flops, and each lane's coefficient store alone keeps 256
+holds 24,203 flops, and each lane's coefficient store alone keeps 256
 levels of 16 bits in them. The logic takes about 5%. Its activity comes
 from a simulation without cell delays, so glitches are not counted. With
-both lanes busy throughout, full load is 1.67 times one lane's standard-cell
-power: the second lane adds 14.1 mW to the 21.1 mW of one lane with the
+both lanes busy throughout, full load is 1.66 times one lane's standard-cell
+power: the second lane adds 14.1 mW to the 21.2 mW of one lane with the
 shared units.
 
-The 1,575 spare cells are inside these figures. With their inputs tied they
+The 1,610 spare cells are inside these figures. With their inputs tied they
 draw leakage and, in their flops' clock pins, part of the gated clocks'
-power: 0.213 mW at full load (0.179 mW in the spares themselves and 0.034
-mW in the spare flops' clock pins), 0.60% of the standard cells, 0.121 mW
+power: 0.221 mW at full load (0.186 mW in the spares themselves and 0.035
+mW in the spare flops' clock pins), 0.63% of the standard cells, 0.12 mW
 with one lane busy and 0.0006 mW idle, when their gated clocks stop.
 
 SRAM power
@@ -163,44 +164,44 @@ SRAM power
    * - ``gen_lane[0].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 76.11%
-     - 76.20%
+     - 82.44%
+     - 82.47%
      - 0
    * - ``gen_lane[0].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 2.11%
-     - 2.11%
+     - 2.28%
+     - 2.29%
      - 0
    * - ``gen_lane[0].u_lane.u_neighbor.u_line_ram``
      - fakeram_256x128
      - 1.2
-     - 0.18%
-     - 0.18%
+     - 0.20%
+     - 0.20%
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 76.56%
+     - 82.75%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 2.12%
+     - 2.29%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_neighbor.u_line_ram``
      - fakeram_256x128
      - 1.2
-     - 0.18%
+     - 0.20%
      - 0
      - 0
    * - ``u_in_fifo.u_ram``
      - fakeram_256x64
      - 1.2
-     - 4.35%
-     - 2.24%
+     - 4.69%
+     - 2.43%
      - 0
    * - ``u_rewriter.u_param_ram``
      - fakeram7_64x256
@@ -233,16 +234,16 @@ The block has two lanes, so one busy lane may take at most 72% of full load.
      - Limit
      - Result
    * - idle standard-cell power over full-load standard-cell power
-     - 1.989 / 35.253 = 5.6%
+     - 1.909 / 35.335 = 5.4%
      - 15%
      - pass
    * - one lane over full load, SRAMs included (estimate)
-     - 21.659 / 36.277 = 59.7%
+     - 21.783 / 36.442 = 59.8%
      - 72%
      - pass
 
 The one-lane share rests little on the SRAM estimates: without them it
-would read 60.0%.
+would read 60.1%.
 
 
 Static IR drop
@@ -251,12 +252,12 @@ Static IR drop
 Sign-off's ``ir`` check solves the grid of each rail from the 72 feed points
 under the bump pads down to every cell, at the power of its own full-load
 run on the same layout, read over the same window as above. That run gives
-65.67 mW at TT: 35.28 mW of standard cells (clock tree 10.02, registers
-23.57, logic 1.69) and 30.38 mW of macros. The macro figure is the kit's
-placeholder power, 22.58 mW (34.4% of the total), which the instance list
+65.70 mW at TT: 35.34 mW of standard cells (clock tree 10.19, registers
+23.38, logic 1.77) and 30.36 mW of macros. The macro figure is the kit's
+placeholder power, 22.56 mW (34.3% of the total), which the instance list
 gives, plus the specification's flat estimates, 7.80 mW (11.9%), which the
 limits file adds to each macro. So it is far above the duty-weighted
-1.02 mW above, and the drop is an estimate that errs high. Static drop
+1.11 mW above, and the drop is an estimate that errs high. Static drop
 scales with current, so the drop at 1.25 times full load is 1.25 times the
 measured one.
 
@@ -265,39 +266,39 @@ measured one.
    :widths: 12 22 22 22 22
 
    * - Rail
-     - At full load (65.67 mW)
+     - At full load (65.70 mW)
      - At 1.25 times full load
      - Limit at 1.25 times
      - Worst point
    * - VDD
-     - 1.80% (12.6 mV of 0.70 V)
+     - 1.799% (12.6 mV of 0.70 V)
      - 2.25% (15.7 mV)
      - 3%
      - lane 0's context register file, (7.204, 177.312)
    * - VSS
-     - 1.41% (9.9 mV)
+     - 1.415% (9.91 mV)
      - 1.77% (12.4 mV)
      - 3%
      - lane 1's context register file, (282.820, 48.096)
 
 The worst points are the context register files, the macros that draw the
-most current (5.05 mW each, of which 4.45 mW is the kit's placeholder
-figure). Lane 0's lies in the northwest corner of the die, about 57 um from
-the centre of the nearest VDD bump at (21.830, 122.335) um. Over both
-context register files the M5 straps stand every 1.8 um instead of 5.4 um
-to keep this drop down. The drop counts from the feed points, so the bumps
-and the package add to it at chip level ("willamette-etx integration
-notes", section "Supply and bumps").
+most current (5.04 and 5.05 mW, of which 4.44 and 4.45 mW is the kit's
+placeholder figure). Lane 0's lies in the northwest corner of the die,
+about 57 um from the centre of the nearest VDD bump at (21.830, 122.335)
+um. Over both context register files the M5 straps stand every 1.8 um
+instead of 5.4 um to keep this drop down. The drop counts from the feed
+points, so the bumps and the package add to it at chip level
+("willamette-etx integration notes", section "Supply and bumps").
 
 
 The 900 MHz grade
 =================
 
 The grade's figures come from the same checks on its own layout of commit
-294056a (``make g900-checks``), with the bench's windows at 1.111 ns and
+046a352 (``make g900-checks``), with the bench's windows at 1.111 ns and
 the grade's SRAM estimates (1.35 mW and 0.675 mW, 8.775 mW with every
-enable high). The ``workload`` window runs from 1,470 to 102,399 ns
-(90,844 core cycles), in which each lane is busy in 99.90% of the cycles,
+enable high). The ``workload`` window runs from 1,470 to 94,834 ns
+(84,036 core cycles), in which each lane is busy in 99.90% of the cycles,
 and lane 0 is busy in 99.87% of the ``one_lane`` window.
 
 .. list-table::
@@ -309,54 +310,53 @@ and lane 0 is busy in 99.87% of the ``one_lane`` window.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 11.962
-     - 7.278
-     - 0.682
+     - 11.787
+     - 7.292
+     - 0.669
    * - registers
-     - 26.576
-     - 16.003
+     - 26.475
+     - 15.925
      - 1.359
    * - logic
-     - 1.887
-     - 0.985
-     - 0.090
+     - 2.012
+     - 1.059
+     - 0.115
    * - standard cells
-     - 40.424
-     - 24.266
-     - 2.131
+     - 40.274
+     - 24.276
+     - 2.144
    * - of which leakage
-     - 0.155
-     - 0.159
-     - 0.171
+     - 0.178
+     - 0.182
+     - 0.196
    * - SRAMs by enable duty (estimate)
-     - 1.151
-     - 0.576
+     - 1.246
+     - 0.623
      - 0.000
    * - total (estimate)
-     - 41.575
-     - 24.842
-     - 2.131
+     - 41.520
+     - 24.899
+     - 2.144
 
-Idle takes 5.3% of the full-load standard-cell power and one busy lane
-59.8% of full load with the SRAMs, against 15% and 72%. The SRAM enable
-duties are those of the block within 0.05 points, and lane 1's macros and
-every macro in ``idle`` have no enable high. The 1,575 spare cells take
-0.239 mW at full load. The grade's whole sign-off run read 74.48 mW at
-full load (an estimate, with the SRAMs as in the block's run) and a static
-drop of 2.03% on ``VDD`` and 1.59% on ``VSS``, within the 2.4% bar (run
-record of the repairs).
+Idle takes 5.3% of the full-load standard-cell power and one busy lane 60.0%
+of full load with the SRAMs, against 15% and 72%. The SRAM enable duties are
+those of the block within 0.05 points, and lane 1's macros and every macro
+in ``idle`` have no enable high. The 1,610 spare cells take 0.249 mW at full
+load. The grade's whole sign-off run read 74.30 mW at full load (an
+estimate, with the SRAMs as in the block's run) and a static drop of 2.03%
+on ``VDD`` and 1.59% on ``VSS``, within the 2.4% bar.
 
 
 The three-lane derivative
 =========================
 
 The derivative's figures come from the same checks on its own layout of
-commit 294056a (``make lane3-checks``), with three-lane cases and the
+commit 046a352 (``make lane3-checks``), with three-lane cases and the
 800 MHz SRAM estimates (10.8 mW for the eleven macros with every enable
 high). The three lanes of ``workload`` carry 84,712, 84,838 and 84,715
-bins and are busy in 99.99%, 99.94% and 99.88% of its 91,896 cycles, and
-lane 0 carries all 254,265 bins of ``one_lane``, busy in 99.88% of its
-278,934 cycles.
+bins and are busy in 99.99%, 99.51% and 99.87% of its 84,835 cycles, and
+lane 0 carries all 254,265 bins of ``one_lane``, busy in 99.87% of its
+256,913 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -367,44 +367,44 @@ lane 0 carries all 254,265 bins of ``one_lane``, busy in 99.88% of its
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 15.528
-     - 6.988
-     - 0.672
+     - 15.395
+     - 7.124
+     - 0.685
    * - registers
-     - 33.388
-     - 15.035
-     - 1.327
+     - 33.205
+     - 14.981
+     - 1.315
    * - logic
-     - 2.558
-     - 0.940
-     - 0.102
+     - 2.749
+     - 1.024
+     - 0.103
    * - standard cells
-     - 51.474
-     - 22.963
-     - 2.101
+     - 51.350
+     - 23.128
+     - 2.102
    * - of which leakage
-     - 0.190
-     - 0.201
+     - 0.193
+     - 0.203
      - 0.213
    * - SRAMs by enable duty (estimate)
-     - 1.529
-     - 0.510
+     - 1.659
+     - 0.554
      - 0.000
    * - total (estimate)
-     - 53.003
-     - 23.472
-     - 2.101
+     - 53.008
+     - 23.682
+     - 2.102
 
-With the SRAMs by enable duty, idle is 4.1% of full load and one lane
-44.3%, against the three-lane bar of 55%. Each busy lane beyond the first
-adds about 14.3 mW at full load, close to the 14.1 mW of the block's second
-lane. No enable of the macros of lanes 1 and 2 is high in ``one_lane``, and
-none at all in ``idle``. The 2,135 spare cells take 0.290 mW at full load.
-The derivative's whole sign-off run on the same layout read 93.90 mW at
-full load, with the SRAMs at the kit's placeholder power plus their flat
-estimates (an estimate), and a static drop of 1.62% on ``VDD`` (at lane 2's
-context register file) and 1.83% on ``VSS`` (at lane 0's), within the 2.4%
-bar at full load (run record of the repairs).
+Idle takes 4.1% of the full-load standard-cell power and one busy lane 44.7%
+of full load with the SRAMs, against 15% and the three-lane bar of 55%. Each
+busy lane beyond the first adds about 14.1 mW of standard-cell power at full
+load, as the block's second lane does. No enable of the macros of lanes 1
+and 2 is high in ``one_lane``, and none at all in ``idle``. The 2,135 spare
+cells take 0.289 mW at full load. The derivative's whole sign-off run on the
+same layout read 93.74 mW at full load, with the SRAMs at the kit's
+placeholder power plus their flat estimates (an estimate), and a static drop
+of 1.63% (at lane 2's context register file) on ``VDD`` and 1.82% (at lane
+0's context register file) on ``VSS``, within the 2.4% bar at full load.
 
 
 What these figures leave out
