@@ -78,7 +78,8 @@ class SliceFront:
     """Parses one slice's slice_data and emits its elements.
 
     `emit` takes an Element, `close_block` a list of (position, level) for
-    every coefficient block written to the store.
+    every coefficient block written to the store and whether it is an 8x8
+    block.
     """
 
     def __init__(self, reader, sps, pps, header, emit, close_block, stats=None):
@@ -407,7 +408,7 @@ class SliceFront:
             merged.extend((4 * position + index, level) for position, level in coefficients)
         merged.sort()
         if merged:
-            self.close_block(merged)
+            self.close_block(merged, True)
         return merged
 
     def _luma_4x4_residual(self, mb, luma):
@@ -455,7 +456,7 @@ class SliceFront:
 
     def _emit_block(self, category, coefficients, cbf_inc):
         if coefficients:
-            self.close_block(coefficients)
+            self.close_block(coefficients, False)
         self.emit(BLOCK, category | (len(coefficients) << 8), cbf_inc | 4, coefficients)
 
     def _read_code(self, decode, longest):

@@ -40,6 +40,7 @@ class Lane:
         self.back = LaneBack()
         self.elements = []
         self.blocks = []
+        self.block_8x8 = []
         self.nal_count = 0
         self.stats = {}
 
@@ -51,8 +52,9 @@ class Lane:
         self.elements.append(element)
         self.back.element(element)
 
-    def _close_block(self, coefficients):
+    def _close_block(self, coefficients, transform_8x8):
         self.blocks.append(list(coefficients))
+        self.block_8x8.append(bool(transform_8x8))
 
     def process(self, state, rbsp, channel, ticket):
         """Handle one NAL unit's RBSP.

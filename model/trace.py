@@ -12,7 +12,8 @@ unit test must compare the concatenated RAW bits between two non-RAW
 elements, not the elements themselves.
 
 coefs.hex, 6 digits: the writes to the coefficient store in the order the
-front makes them, bit [22] close, [21:16] position, [15:0] level. A block
+front makes them, bit [23] set on every word of an 8x8 block, [22] close,
+[21:16] position, [15:0] level. A block
 is its nonzero coefficients in increasing position followed by one close
 word (0x400000); blocks without coefficients are never written. Within a
 block the order is free, so a unit test compares each block as a set.
@@ -43,12 +44,13 @@ def element_words(elements):
     return words
 
 
-def coefficient_words(blocks):
+def coefficient_words(blocks, blocks_8x8):
     words = []
-    for block in blocks:
+    for block, transform_8x8 in zip(blocks, blocks_8x8, strict=True):
+        flag = int(transform_8x8) << 23
         for position, level in sorted(block):
-            words.append((position & 0x3F) << 16 | (level & 0xFFFF))
-        words.append(1 << 22)
+            words.append(flag | (position & 0x3F) << 16 | (level & 0xFFFF))
+        words.append(flag | 1 << 22)
     return words
 
 
@@ -83,7 +85,7 @@ def write_lane_trace(lane, directory):
     write_hex(os.path.join(directory, "elements.hex"),
               element_words(lane.elements), 12, END_ELEMENTS)
     write_hex(os.path.join(directory, "coefs.hex"),
-              coefficient_words(lane.blocks), 6, END_COEFS)
+              coefficient_words(lane.blocks, lane.block_8x8), 6, END_COEFS)
     write_hex(os.path.join(directory, "bins.hex"),
               bin_words(lane.bins), 3, END_BINS)
     write_hex(os.path.join(directory, "rbsp.hex"),

@@ -49,6 +49,7 @@ module etx_cavlc_parser
   output logic         cw_valid,
   input  logic         cw_ready,
   output logic         cw_close,
+  output logic         cw_8x8,
   output logic [5:0]   cw_pos,
   output logic [15:0]  cw_level,
 
@@ -284,6 +285,7 @@ module etx_cavlc_parser
   logic [1:0]  data_form;
   logic        coef_push;
   logic        coef_close;
+  logic        coef_8x8;
   logic [5:0]  coef_pos;
   logic [15:0] coef_level;
 
@@ -320,6 +322,7 @@ module etx_cavlc_parser
     .elem_form          (data_form),
     .cw_push            (coef_push),
     .cw_close           (coef_close),
+    .cw_8x8             (coef_8x8),
     .cw_pos             (coef_pos),
     .cw_level           (coef_level),
     .mb_start           (mb_start),
@@ -443,19 +446,20 @@ module etx_cavlc_parser
   assign elem_aux = elem_word[7:0];
 
   // Coefficient writes
-  logic [22:0] coef_word;
+  logic [23:0] coef_word;
 
-  etx_parser_queue #(.WIDTH(23), .DEPTH(2)) u_coefficient_queue (
+  etx_parser_queue #(.WIDTH(24), .DEPTH(2)) u_coefficient_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (coef_push),
-    .push_data ({coef_close, coef_pos, coef_level}),
+    .push_data ({coef_8x8, coef_close, coef_pos, coef_level}),
     .out_valid (cw_valid),
     .out_ready (cw_ready),
     .out_data  (coef_word),
     .count     (cw_count)
   );
 
+  assign cw_8x8 = coef_word[23];
   assign cw_close = coef_word[22];
   assign cw_pos = coef_word[21:16];
   assign cw_level = coef_word[15:0];

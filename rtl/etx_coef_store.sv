@@ -1,8 +1,11 @@
 // Coefficient store between the lane front and the binarizer. It holds
 // sixteen slots of sixteen positions, each slot a nonzero bitmap and a row of
-// levels. A block takes slots in ring order as its positions need them (one
-// for a 4x4 block, up to four for an 8x8 block) and gives them back when the
-// binarizer releases it, so four 8x8 blocks or sixteen 4x4 blocks fit.
+// levels. A block takes slots in ring order as its writes need them and gives
+// them back when the binarizer releases it. A 4x4 block's positions fill one
+// slot. An 8x8 block keeps each of its four CAVLC 4x4 parts (positions 4i+k)
+// in a slot of its own, k after the block's first, so a part is written as
+// soon as one slot is free and four 8x8 blocks or sixteen 4x4 blocks fit.
+// The read port and the bitmap give positions in the block's own order.
 module etx_coef_store (
   input  logic        clk,
   input  logic        rst,
@@ -13,6 +16,7 @@ module etx_coef_store (
   input  logic        cw_valid,
   output logic        cw_ready,
   input  logic        cw_close,
+  input  logic        cw_8x8,
   input  logic [5:0]  cw_pos,
   input  logic [15:0] cw_level,
 
@@ -28,6 +32,7 @@ module etx_coef_store (
   logic [15:0] bitmap [16];
   logic [15:0] level [256];
   logic [1:0]  block_span [16];
+  logic [15:0] block_8x8;
   logic [3:0]  write_base;
   logic [2:0]  owned;
   logic [3:0]  read_base;
@@ -44,11 +49,15 @@ module etx_coef_store (
   logic       close_fire;
   logic       close_block;
 
-  assign write_offset = {1'b0, cw_pos[5:4]};
+  // An 8x8 block's part k (positions 4i+k) lies in its slot k at index i
+  logic [3:0] write_index;
+
+  assign write_offset = {1'b0, cw_8x8 ? cw_pos[1:0] : cw_pos[5:4]};
+  assign write_index = cw_8x8 ? cw_pos[5:2] : cw_pos[3:0];
   assign claim = (write_offset >= owned) ? (write_offset + 3'd1 - owned) : 3'd0;
   assign used_after_claim = {1'b0, used} + {3'b0, claim};
   assign room = used_after_claim <= 6'd16;
-  assign write_slot = write_base + {2'b0, cw_pos[5:4]};
+  assign write_slot = write_base + {2'b0, write_offset[1:0]};
 
   assign cw_ready = clock_on && (cw_close || room);
   assign write_fire = cw_valid && cw_ready && !cw_close;
@@ -70,11 +79,23 @@ module etx_coef_store (
   assign head_slot_3 = read_base + 4'd3;
   assign head_slots = {1'b0, head_span} + 3'd1;
 
+  logic        head_8x8;
+  logic [15:0] head_bits [4];
+
+  assign head_8x8 = block_8x8[read_base];
+  assign head_bits[0] = bitmap[read_base];
+  assign head_bits[1] = (head_span >= 2'd1) ? bitmap[head_slot_1] : 16'd0;
+  assign head_bits[2] = (head_span >= 2'd2) ? bitmap[head_slot_2] : 16'd0;
+  assign head_bits[3] = (head_span == 2'd3) ? bitmap[head_slot_3] : 16'd0;
+
   assign block_ready = clock_on && (closed != 5'd0);
-  assign block_bitmap[15:0] = bitmap[read_base];
-  assign block_bitmap[31:16] = (head_span >= 2'd1) ? bitmap[head_slot_1] : 16'd0;
-  assign block_bitmap[47:32] = (head_span >= 2'd2) ? bitmap[head_slot_2] : 16'd0;
-  assign block_bitmap[63:48] = (head_span == 2'd3) ? bitmap[head_slot_3] : 16'd0;
+
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      block_bitmap[position] = head_8x8 ? head_bits[position % 4][position / 4]
+                                        : head_bits[position / 16][position % 16];
+    end
+  end
 
   // Slots freed by a release
   logic [15:0] release_clear;
@@ -91,7 +112,7 @@ module etx_coef_store (
       if (rst || release_clear[slot]) begin
         bitmap[slot] <= 16'd0;
       end else if (write_fire && (write_slot == 4'(slot))) begin
-        bitmap[slot][cw_pos[3:0]] <= 1'b1;
+        bitmap[slot][write_index] <= 1'b1;
       end
     end
   end
@@ -99,18 +120,20 @@ module etx_coef_store (
   // Levels, qualified by the bitmaps so they need no reset
   always_ff @(posedge clk) begin
     if (write_fire) begin
-      level[{write_slot, cw_pos[3:0]}] <= cw_level;
+      level[{write_slot, write_index}] <= cw_level;
     end
   end
 
   // Read data register
   logic [3:0] read_slot;
+  logic [3:0] read_index;
 
-  assign read_slot = read_base + {2'b0, read_pos[5:4]};
+  assign read_slot = read_base + {2'b0, head_8x8 ? read_pos[1:0] : read_pos[5:4]};
+  assign read_index = head_8x8 ? read_pos[5:2] : read_pos[3:0];
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_level <= level[{read_slot, read_pos[3:0]}];
+      read_level <= level[{read_slot, read_index}];
     end
   end
 
@@ -157,8 +180,10 @@ module etx_coef_store (
     for (int slot = 0; slot < 16; slot++) begin
       if (rst) begin
         block_span[slot] <= 2'd0;
+        block_8x8[slot] <= 1'b0;
       end else if (close_block && (write_base == 4'(slot))) begin
         block_span[slot] <= 2'(owned - 3'd1);
+        block_8x8[slot] <= cw_8x8;
       end
     end
   end

@@ -192,6 +192,7 @@ module etx_lane
   logic        cw_valid;
   logic        cw_ready;
   logic        cw_close;
+  logic        cw_8x8;
   logic [5:0]  cw_pos;
   logic [15:0] cw_level;
 
@@ -228,6 +229,7 @@ module etx_lane
     .cw_valid           (cw_valid),
     .cw_ready           (cw_ready),
     .cw_close           (cw_close),
+    .cw_8x8             (cw_8x8),
     .cw_pos             (cw_pos),
     .cw_level           (cw_level),
     .evt_slice_dropped  (evt_slice_dropped),
@@ -347,6 +349,7 @@ module etx_lane
     .cw_valid      (cw_valid),
     .cw_ready      (cw_ready),
     .cw_close      (cw_close),
+    .cw_8x8        (cw_8x8),
     .cw_pos        (cw_pos),
     .cw_level      (cw_level),
     .block_ready   (block_ready),

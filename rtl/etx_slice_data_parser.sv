@@ -50,6 +50,7 @@ module etx_slice_data_parser
   output logic [1:0]  elem_form,
   output logic        cw_push,
   output logic        cw_close,
+  output logic        cw_8x8,
   output logic [5:0]  cw_pos,
   output logic [15:0] cw_level,
 
@@ -839,6 +840,7 @@ module etx_slice_data_parser
     cw_push = cw_push && step && (state == S_RUN || !bad);
   end
 
+  assign cw_8x8 = blk_category == 3'd5;
   assign cw_pos = store_position;
   assign cw_level = levels[coef_index];
 

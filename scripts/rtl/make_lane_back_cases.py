@@ -58,9 +58,10 @@ class Trace:
         if coefficients:
             order = list(coefficients)
             self.random.shuffle(order)
+            transform_8x8 = int(category == 5)
             for pos, level in order:
-                self.writes.append((0, pos, level & 0xFFFF))
-            self.writes.append((1, 0, 0))
+                self.writes.append((transform_8x8, 0, pos, level & 0xFFFF))
+            self.writes.append((transform_8x8, 1, 0, 0))
 
     def density(self, dense):
         return self.random.uniform(0.3, 0.9) if dense else self.random.uniform(0.0, 0.35)
@@ -236,8 +237,8 @@ def write_case(out_dir, name, trace, back):
     folder = os.path.join(out_dir, f"random_{name}")
     os.makedirs(folder, exist_ok=True)
     coefs = []
-    for close, pos, level in trace.writes:
-        coefs.append(close << 22 | pos << 16 | level)
+    for transform_8x8, close, pos, level in trace.writes:
+        coefs.append(transform_8x8 << 23 | close << 22 | pos << 16 | level)
     model_trace.write_hex(os.path.join(folder, "elements.hex"),
                           model_trace.element_words(trace.elements), 12, model_trace.END_ELEMENTS)
     model_trace.write_hex(os.path.join(folder, "coefs.hex"), coefs, 6, model_trace.END_COEFS)

@@ -80,6 +80,7 @@ module etx_lane_back_tb;
   logic        cw_valid = 1'b0;
   logic        cw_ready;
   logic        cw_close = 1'b0;
+  logic        cw_8x8 = 1'b0;
   logic [5:0]  cw_pos = 6'd0;
   logic [15:0] cw_level = 16'd0;
 
@@ -151,6 +152,7 @@ module etx_lane_back_tb;
     .cw_valid      (cw_valid),
     .cw_ready      (cw_ready),
     .cw_close      (cw_close),
+    .cw_8x8        (cw_8x8),
     .cw_pos        (cw_pos),
     .cw_level      (cw_level),
     .block_ready   (block_ready),
@@ -252,6 +254,7 @@ module etx_lane_back_tb;
         end else begin
           cw_valid <= 1'b1;
           cw_close <= coef_words[coef_index][22];
+          cw_8x8 <= coef_words[coef_index][23];
           cw_pos <= coef_words[coef_index][21:16];
           cw_level <= coef_words[coef_index][15:0];
           coef_index <= coef_index + 1;

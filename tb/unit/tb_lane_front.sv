@@ -287,20 +287,32 @@ module tb_lane_front;
   int blocks_seen = 0;
   logic [21:0] block_actual [$];
   logic [21:0] block_expected [$];
+  bit          block_flags [$];
 
   // The lane clears its store after a broken slice; writes of a block that
   // never closed go with it, as the model never wrote them.
   always @(posedge clk) begin
-    if (!rst && dut.coef_flush)
+    if (!rst && dut.coef_flush) begin
       block_actual.delete();
+      block_flags.delete();
+    end
   end
 
   always @(posedge clk) begin
     if (!rst && dut.cw_valid && dut.cw_ready) begin
+      // every write of an 8x8 block, its close too, is flagged as the
+      // model's words are (bit 23)
+      block_flags.push_back(dut.cw_8x8);
       if (!dut.cw_close) begin
         block_actual.push_back({dut.cw_pos, dut.cw_level});
       end else begin
         blocks_seen++;
+        if (coef_word[coef_index] !== COEF_END_WORD)
+          foreach (block_flags[i])
+            if (block_flags[i] != coef_word[coef_index][23])
+              fail($sformatf("coefficient block %0d: write %0d flagged 8x8 %0d, model %0d",
+                             blocks_seen - 1, i, block_flags[i], coef_word[coef_index][23]));
+        block_flags.delete();
         while (coef_word[coef_index] !== COEF_END_WORD && !coef_word[coef_index][22]) begin
           block_expected.push_back(coef_word[coef_index][21:0]);
           coef_index++;

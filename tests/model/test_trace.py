@@ -46,17 +46,25 @@ def test_trace_files(scratch):
     assert [(word >> 10, word >> 9 & 1, word & 0x1FF) for word in bins] == lane.bins
 
     blocks = []
+    flags = []
     current = []
+    current_flags = set()
     for word in _read(scratch / "trace" / "coefs.hex", 6):
-        if word >> 22:
+        current_flags.add(word >> 23)
+        if word >> 22 & 1:
+            assert len(current_flags) == 1
             blocks.append(current)
+            flags.append(current_flags.pop())
             current = []
         else:
             current.append((word >> 16 & 0x3F, _signed(word & 0xFFFF, 16)))
     assert current == []
-    consumed = [element.coefficients for element in lane.elements
+    consumed = [element for element in lane.elements
                 if element.kind == el.BLOCK and element.value >> 8]
-    assert blocks == consumed
+    assert blocks == [element.coefficients for element in consumed]
+    # bit 23 marks the words of an 8x8 block (category 5)
+    assert flags == [int(element.value & 7 == 5) for element in consumed]
+    assert 0 < sum(flags) < len(flags)
 
     nal_bytes = []
     for word in _read(scratch / "trace" / "rbsp.hex", 3):
