@@ -179,6 +179,19 @@ def case_dense_8x8_heavy_luma(lanes, scratch):
     return case
 
 
+def case_dense_8x8_thin_chroma(lanes, scratch):
+    case = Case("dense_8x8_thin_chroma", "as dense_8x8_light, with the first 27 scan positions "
+                "of each luma 8x8 block coded and thin chroma", lanes, 114)
+    case.transform_figures = True
+    for lane in range(lanes):
+        stream = synthetic.dense_light_stream(90 + lane, "dense_8x8_thin_chroma",
+                                              luma=synthetic.DENSE_LUMA,
+                                              chroma_dc=synthetic.THIN_CHROMA_DC,
+                                              chroma_ac=synthetic.THIN_CHROMA_AC)
+        case.add(lane, stream, [lane])
+    return case
+
+
 def case_stop_bit(lanes, scratch):
     """NAL units that end in 00 00 03 after the byte of the stop bit, each
     ended once by a channel-switch beat with TLAST and once whole."""
@@ -298,6 +311,7 @@ CASES = {
     "dense_mixed_light": case_dense_mixed_light,
     "dense_8x8_empty_ac": case_dense_8x8_empty_ac,
     "dense_8x8_heavy_luma": case_dense_8x8_heavy_luma,
+    "dense_8x8_thin_chroma": case_dense_8x8_thin_chroma,
     "stop_bit": case_stop_bit,
 }
 
@@ -508,14 +522,18 @@ def write_readme(out, built, lanes, command, unbalanced=None):
         "at the same density. Each channel's notes in the manifest give its slice",
         "QPs and the mean nonzero levels per block.",
         "",
-        "Two more cases are written like ``dense_8x8_light``, every macroblock on the",
-        "8x8 transform, with one kind of block changed. In ``dense_8x8_empty_ac``",
-        "every chroma AC block is coded and holds no level, which leaves about 840",
-        "bins a macroblock. In ``dense_8x8_heavy_luma`` a luma 8x8 block holds about",
-        "37 nonzero levels, its last near scan position 55, and a chroma AC block",
-        "about 1.5, for about 1,100 bins a macroblock.",
+        "Three more cases are written like ``dense_8x8_light``, every macroblock on",
+        "the 8x8 transform, with their own blocks. In ``dense_8x8_empty_ac`` every",
+        "chroma AC block is coded and holds no level, which leaves about 840 bins a",
+        "macroblock. In ``dense_8x8_heavy_luma`` a luma 8x8 block holds about 37",
+        "nonzero levels, its last near scan position 55, and a chroma AC block about",
+        "1.5, for about 1,100 bins a macroblock. In ``dense_8x8_thin_chroma`` every",
+        "one of the first 27 scan positions of a luma 8x8 block is nonzero and fewer",
+        "follow up to position 63 (about 46 levels, the last near position 57),",
+        "while a chroma DC block holds about 0.25 and a chroma AC block about 0.75,",
+        "for about 1,220 bins a macroblock.",
         "",
-        "The five dense cases run as ``+test=workload +case=NAME``, each in a run of",
+        "The six dense cases run as ``+test=workload +case=NAME``, each in a run of",
         "its own, and ``make check-throughput-8x8`` fails unless every run passes",
         "with a ``lane_bin_rate`` of at least 0.9.",
         "",

@@ -699,6 +699,14 @@ EMPTY_CHROMA_AC = macroblocks.Falloff(0.0, 2.0)
 HEAVY_LUMA = macroblocks.Falloff(0.58, 3.9, first=2.0, slope=2.0)
 HEAVY_CHROMA_AC = macroblocks.Falloff(0.097, 2.0)
 
+# Dense luma with thin chroma: every one of the first 27 scan positions of a
+# luma 8x8 block nonzero, then fewer up to position 63 (about 46 a block),
+# about 0.25 nonzero levels in each chroma DC block and 0.75 in each chroma
+# AC block, about 1,220 bins a macroblock.
+DENSE_LUMA = macroblocks.Falloff(0.865, 4.0, first=2.0, slope=2.0)
+THIN_CHROMA_DC = macroblocks.Falloff(0.054, 2.0)
+THIN_CHROMA_AC = macroblocks.Falloff(0.048, 2.0)
+
 
 def residual_notes(mbs):
     """Mean nonzero levels per block of each kind, and the mean last
@@ -722,10 +730,10 @@ def residual_notes(mbs):
 
 
 def dense_light_stream(seed, name, share_8x8=1.0, luma=LIGHT_LUMA,
-                       chroma_ac=LIGHT_CHROMA_AC, pictures=2):
+                       chroma_ac=LIGHT_CHROMA_AC, pictures=2, chroma_dc=LIGHT_CHROMA_DC):
     """I pictures of 640x32 in which every macroblock is I_NxN with
     coded_block_pattern 47, its luma and chroma AC blocks drawn from the
-    luma and chroma_ac falloffs. share_8x8 of the macroblocks of each
+    luma, chroma_dc and chroma_ac falloffs. share_8x8 of the macroblocks of each
     picture are on the 8x8 transform and the others on the 4x4, and each
     picture draws its slice QP from LIGHT_QP."""
     sps = Sps(40, 2, max_num_ref_frames=1)
@@ -738,7 +746,7 @@ def dense_light_stream(seed, name, share_8x8=1.0, luma=LIGHT_LUMA,
     def dense(transform_8x8):
         def build(slice_writer, rng):
             mb = macroblocks.dense_nxn(rng, slice_writer, transform_8x8, luma,
-                                       LIGHT_CHROMA_DC, chroma_ac)
+                                       chroma_dc, chroma_ac)
             written.append(mb)
             return mb
         return build
