@@ -89,7 +89,7 @@ check-bench-rtl:
 # name a single case. The bench run's own failure is left to the rate
 # check, which then finds no BENCH PASS. Every case runs even when another
 # fails, so that the log gives every rate.
-THROUGHPUT_CASE ?= dense_8x8 dense_8x8_light dense_mixed_light dense_8x8_empty_ac dense_8x8_heavy_luma
+THROUGHPUT_CASE ?= dense_8x8 dense_8x8_light dense_mixed_light dense_8x8_empty_ac dense_8x8_heavy_luma dense_8x8_thin_chroma
 THROUGHPUT_RUN ?= +test=workload +case=$*
 THROUGHPUT_DIR = $(CHECKS_DIR)/throughput
 THROUGHPUT_JOBS ?= 3
