@@ -50,8 +50,11 @@ module etx_cavlc_parser
   input  logic         cw_ready,
   output logic         cw_close,
   output logic         cw_8x8,
-  output logic [5:0]   cw_pos,
+  output logic [1:0]   cw_part,
+  output logic         cw_level_valid,
+  output logic [3:0]   cw_rank,
   output logic [15:0]  cw_level,
+  output logic [15:0]  cw_mask,
 
   // Events
   output logic         evt_slice_dropped,
@@ -286,8 +289,11 @@ module etx_cavlc_parser
   logic        coef_push;
   logic        coef_close;
   logic        coef_8x8;
-  logic [5:0]  coef_pos;
+  logic [1:0]  coef_part;
+  logic        coef_level_valid;
+  logic [3:0]  coef_rank;
   logic [15:0] coef_level;
+  logic [15:0] coef_mask;
 
   etx_slice_data_parser u_slice_data (
     .clk                (clk),
@@ -323,8 +329,11 @@ module etx_cavlc_parser
     .cw_push            (coef_push),
     .cw_close           (coef_close),
     .cw_8x8             (coef_8x8),
-    .cw_pos             (coef_pos),
+    .cw_part            (coef_part),
+    .cw_level_valid     (coef_level_valid),
+    .cw_rank            (coef_rank),
     .cw_level           (coef_level),
+    .cw_mask            (coef_mask),
     .mb_start           (mb_start),
     .nb_mb_end          (nb_mb_end),
     .nb_set_skip        (nb_set_skip),
@@ -446,23 +455,26 @@ module etx_cavlc_parser
   assign elem_aux = elem_word[7:0];
 
   // Coefficient writes
-  logic [23:0] coef_word;
+  logic [40:0] coef_word;
 
-  etx_parser_queue #(.WIDTH(24), .DEPTH(2)) u_coefficient_queue (
+  etx_parser_queue #(.WIDTH(41), .DEPTH(2)) u_coefficient_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (coef_push),
-    .push_data ({coef_8x8, coef_close, coef_pos, coef_level}),
+    .push_data ({coef_8x8, coef_close, coef_part, coef_level_valid, coef_rank, coef_level, coef_mask}),
     .out_valid (cw_valid),
     .out_ready (cw_ready),
     .out_data  (coef_word),
     .count     (cw_count)
   );
 
-  assign cw_8x8 = coef_word[23];
-  assign cw_close = coef_word[22];
-  assign cw_pos = coef_word[21:16];
-  assign cw_level = coef_word[15:0];
+  assign cw_8x8 = coef_word[40];
+  assign cw_close = coef_word[39];
+  assign cw_part = coef_word[38:37];
+  assign cw_level_valid = coef_word[36];
+  assign cw_rank = coef_word[35:32];
+  assign cw_level = coef_word[31:16];
+  assign cw_mask = coef_word[15:0];
 
   // Clock request: a NAL in hand, words waiting or output not yet taken
   assign busy = header_busy;

@@ -1,11 +1,17 @@
 // Coefficient store between the lane front and the binarizer. It holds
-// sixteen slots of sixteen positions, each slot a nonzero bitmap and a row of
+// sixteen slots of sixteen entries, each slot a nonzero bitmap and a row of
 // levels. A block takes slots in ring order as its writes need them and gives
-// them back when the binarizer releases it. A 4x4 block's positions fill one
-// slot. An 8x8 block keeps each of its four CAVLC 4x4 parts (positions 4i+k)
-// in a slot of its own, k after the block's first, so a part is written as
-// soon as one slot is free and four 8x8 blocks or sixteen 4x4 blocks fit.
-// The read port and the bitmap give positions in the block's own order.
+// them back when the binarizer releases it. A 4x4 block takes one slot. An
+// 8x8 block keeps each of its four CAVLC 4x4 parts (positions 4i+k) in a
+// slot of its own, k after the block's first, so a part is written as soon
+// as one slot is free, and four 8x8 blocks or sixteen 4x4 blocks fit.
+//
+// A part's levels are written as the front decodes them, by rank: rank 0 is
+// the part's highest nonzero position, as in CAVLC's level order. Its
+// positions arrive apart, as bits of the part's bitmap. The binarizer reads a
+// block's levels from the highest position down, which is each part's rank
+// order, so a count of the reads of each part gives the entry. The bitmap
+// leaves in the block's own position order.
 module etx_coef_store (
   input  logic        clk,
   input  logic        rst,
@@ -17,8 +23,11 @@ module etx_coef_store (
   output logic        cw_ready,
   input  logic        cw_close,
   input  logic        cw_8x8,
-  input  logic [5:0]  cw_pos,
+  input  logic [1:0]  cw_part,
+  input  logic        cw_level_valid,
+  input  logic [3:0]  cw_rank,
   input  logic [15:0] cw_level,
+  input  logic [15:0] cw_mask,
 
   // Read port, oldest closed block
   output logic        block_ready,
@@ -49,11 +58,9 @@ module etx_coef_store (
   logic       close_fire;
   logic       close_block;
 
-  // An 8x8 block's part k (positions 4i+k) lies in its slot k at index i
-  logic [3:0] write_index;
-
-  assign write_offset = {1'b0, cw_8x8 ? cw_pos[1:0] : cw_pos[5:4]};
-  assign write_index = cw_8x8 ? cw_pos[5:2] : cw_pos[3:0];
+  // An 8x8 block's part k (positions 4i+k) lies in its slot k, bit i of
+  // the bitmap; a 4x4 block is part 0
+  assign write_offset = {1'b0, cw_part};
   assign claim = (write_offset >= owned) ? (write_offset + 3'd1 - owned) : 3'd0;
   assign used_after_claim = {1'b0, used} + {3'b0, claim};
   assign room = used_after_claim <= 6'd16;
@@ -112,24 +119,38 @@ module etx_coef_store (
       if (rst || release_clear[slot]) begin
         bitmap[slot] <= 16'd0;
       end else if (write_fire && (write_slot == 4'(slot))) begin
-        bitmap[slot][write_index] <= 1'b1;
+        bitmap[slot] <= bitmap[slot] | cw_mask;
       end
     end
   end
 
   // Levels, qualified by the bitmaps so they need no reset
   always_ff @(posedge clk) begin
-    if (write_fire) begin
-      level[{write_slot, write_index}] <= cw_level;
+    if (write_fire && cw_level_valid) begin
+      level[{write_slot, cw_rank}] <= cw_level;
     end
   end
 
   // Read data register
+  // Reads so far of each part of the head block
+  logic [3:0] read_count [4];
+  logic [1:0] read_part;
   logic [3:0] read_slot;
   logic [3:0] read_index;
 
-  assign read_slot = read_base + {2'b0, head_8x8 ? read_pos[1:0] : read_pos[5:4]};
-  assign read_index = head_8x8 ? read_pos[5:2] : read_pos[3:0];
+  assign read_part = head_8x8 ? read_pos[1:0] : 2'd0;
+  assign read_slot = read_base + {2'b0, read_part};
+  assign read_index = read_count[read_part];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      if (rst || release_block) begin
+        read_count[part] <= 4'd0;
+      end else if (read_enable && (read_part == 2'(part))) begin
+        read_count[part] <= read_count[part] + 4'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
@@ -193,5 +214,9 @@ module etx_coef_store (
   // Checks, held off until rst is known
   read_needs_block: assert property (@(posedge clk)
     (rst !== 1'b0) || !(read_enable || release_block) || (closed != 5'd0));
+
+  // A read names a nonzero position of the head block
+  read_in_bitmap: assert property (@(posedge clk)
+    (rst !== 1'b0) || !read_enable || block_bitmap[read_pos]);
 
 endmodule

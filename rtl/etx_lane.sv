@@ -193,8 +193,11 @@ module etx_lane
   logic        cw_ready;
   logic        cw_close;
   logic        cw_8x8;
-  logic [5:0]  cw_pos;
+  logic [1:0]  cw_part;
+  logic        cw_level_valid;
+  logic [3:0]  cw_rank;
   logic [15:0] cw_level;
+  logic [15:0] cw_mask;
 
   etx_cavlc_parser u_parser (
     .clk                (parser_clk),
@@ -230,8 +233,11 @@ module etx_lane
     .cw_ready           (cw_ready),
     .cw_close           (cw_close),
     .cw_8x8             (cw_8x8),
-    .cw_pos             (cw_pos),
+    .cw_part            (cw_part),
+    .cw_level_valid     (cw_level_valid),
+    .cw_rank            (cw_rank),
     .cw_level           (cw_level),
+    .cw_mask            (cw_mask),
     .evt_slice_dropped  (evt_slice_dropped),
     .evt_slice_error    (evt_slice_error),
     .evt_pass_through   (evt_pass_through),
@@ -350,8 +356,11 @@ module etx_lane
     .cw_ready      (cw_ready),
     .cw_close      (cw_close),
     .cw_8x8        (cw_8x8),
-    .cw_pos        (cw_pos),
+    .cw_part       (cw_part),
+    .cw_level_valid (cw_level_valid),
+    .cw_rank       (cw_rank),
     .cw_level      (cw_level),
+    .cw_mask       (cw_mask),
     .block_ready   (block_ready),
     .block_bitmap  (block_bitmap),
     .read_enable   (read_enable),

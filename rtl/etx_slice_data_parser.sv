@@ -1,8 +1,10 @@
 // CAVLC slice_data parser: one syntax element or one coefficient a cycle.
 //
 // Elements leave in CABAC order with their neighbor context increments. A
-// residual block's levels are read first, and each coefficient goes to the
-// coefficient store in the cycle that reads its run_before. A block's BLOCK
+// residual block's levels go to the coefficient store by rank as they are
+// decoded, the trailing ones in cycles that write no other level, and its
+// positions follow as bitmap bits: all of them at once where no zero is
+// left, one a cycle while run_before codes are read. A block's BLOCK
 // element follows its close, so a fault leaves at most an unclosed block in
 // the store, which the slice's flush clears. In an 8x8-transform macroblock the
 // CBP and all after it wait for the luma residual, because an 8x8 block
@@ -51,8 +53,11 @@ module etx_slice_data_parser
   output logic        cw_push,
   output logic        cw_close,
   output logic        cw_8x8,
-  output logic [5:0]  cw_pos,
+  output logic [1:0]  cw_part,
+  output logic        cw_level_valid,
+  output logic [3:0]  cw_rank,
   output logic [15:0] cw_level,
+  output logic [15:0] cw_mask,
 
   // Neighbor unit
   output logic        mb_start,
@@ -192,7 +197,9 @@ module etx_slice_data_parser
   logic [1:0]  trailing_ones;
   logic [3:0]  level_index;
   logic [2:0]  suffix_length;
-  logic signed [15:0] levels [16];
+  logic [2:0]  t1_signs;
+  logic [1:0]  t1_left;
+  logic [1:0]  t1_rank;
   logic [3:0]  zeros_left;
   logic [3:0]  position;
   logic [3:0]  coef_index;
@@ -256,7 +263,8 @@ module etx_slice_data_parser
     endcase
   end
 
-  assign adds_coefficient = state == S_RUN || state == S_WRITE || state == S_CLOSE;
+  assign adds_coefficient = state == S_LEVEL || state == S_TOTAL_ZEROS || state == S_RUN
+                         || state == S_WRITE || state == S_CLOSE;
   assign step = state != S_IDLE && (!consumes || window_valid)
              && (elem_room || !adds_element) && (coef_room || !adds_coefficient);
 
@@ -652,10 +660,50 @@ module etx_slice_data_parser
   assign final_chroma = forced_chroma ? 2'd1 : cbp[5:4];
   assign qp_coded_after_hold = final_luma != 4'd0 || final_chroma != 2'd0;
 
-  // Positions in the coefficient store
-  logic [5:0] store_position;
+  // Store writes of the residual: a level a cycle, the pending one first,
+  // and the bitmap bits of the positions found in the cycle. A state leaves
+  // the write phase only once no level is owed.
+  logic [3:0]  last_position;
+  logic        write_phase;
+  logic        levels_owed_after;
+  logic [3:0]  run_next_position;
+  logic [15:0] position_mask;
 
-  assign store_position = (blk_category == 3'd5) ? {position, blk[1:0]} : {2'd0, position};
+  function automatic logic [15:0] up_to(input logic [3:0] top);
+    return 16'((17'd2 << top) - 17'd1);
+  endfunction
+
+  assign last_position = total_coeff[3:0] - 4'd1;
+  assign write_phase = state == S_LEVEL || state == S_TOTAL_ZEROS || state == S_RUN || state == S_WRITE;
+  assign levels_owed_after = pending_valid ? t1_left != 2'd0 : t1_left > 2'd1;
+  assign run_next_position = position - 4'd1 - run_value;
+
+  always_comb begin
+    position_mask = 16'd0;
+    case (state)
+      S_LEVEL:
+        if (level_index == total_coeff[3:0] - 4'd1
+            && total_coeff == (blk_is_chroma_dc ? 5'd4 : blk_max_15 ? 5'd15 : 5'd16))
+          position_mask = up_to(last_position);
+      S_TOTAL_ZEROS:
+        if (tz_value == 4'd0)
+          position_mask = up_to(last_position);
+        else if (total_coeff == 5'd1)
+          position_mask = 16'd1 << tz_value;
+      S_RUN: begin
+        position_mask = 16'd1 << position;
+        if (run_value == zeros_left)
+          position_mask = position_mask | up_to(run_next_position);
+        else if (coef_index == total_coeff[3:0] - 4'd2)
+          position_mask = position_mask | (16'd1 << run_next_position);
+      end
+      default: ;
+    endcase
+  end
+
+  state_t after_writes;
+
+  assign after_writes = (blk_category == 3'd5 && blk[1:0] != 2'd3) ? S_COEFF_TOKEN : S_CLOSE;
 
   // Element of this cycle
   always_comb begin
@@ -828,21 +876,26 @@ module etx_slice_data_parser
 
   assign group_closes = blk[1:0] == 2'd3 && group_count[blk[3:2]] != 7'd0;
 
+  // Writes into a block that a fault leaves open need no check: the slice's
+  // flush clears them. Only the close waits for the code's check.
   always_comb begin
     cw_push = 1'b0;
     cw_close = 1'b0;
-    if (state == S_RUN || state == S_WRITE)
-      cw_push = 1'b1;
+    if (write_phase)
+      cw_push = cw_level_valid || position_mask != 16'd0;
     if (state == S_CLOSE) begin
-      cw_push = blk_category != 3'd5 || group_closes;
+      cw_push = (blk_category != 3'd5 || group_closes) && !bad;
       cw_close = 1'b1;
     end
-    cw_push = cw_push && step && (state == S_RUN || !bad);
+    cw_push = cw_push && step;
   end
 
   assign cw_8x8 = blk_category == 3'd5;
-  assign cw_pos = store_position;
-  assign cw_level = levels[coef_index];
+  assign cw_part = (blk_category == 3'd5) ? blk[1:0] : 2'd0;
+  assign cw_level_valid = write_phase && (pending_valid || t1_left != 2'd0);
+  assign cw_rank = pending_valid ? pending_index : {2'd0, t1_rank};
+  assign cw_level = pending_valid ? pending_level : (t1_signs[t1_rank] ? 16'hFFFF : 16'd1);
+  assign cw_mask = position_mask;
 
   // Neighbor reports
   assign nb_block = blk;
@@ -975,13 +1028,16 @@ module etx_slice_data_parser
           state_next = (total_coeff == (blk_is_chroma_dc ? 5'd4 : blk_max_15 ? 5'd15 : 5'd16))
                      ? S_WRITE : S_TOTAL_ZEROS;
       S_TOTAL_ZEROS:
-        state_next = (tz_value != 4'd0 && total_coeff != 5'd1) ? S_RUN : S_WRITE;
+        if (tz_value != 4'd0 && total_coeff != 5'd1)
+          state_next = S_RUN;
+        else
+          state_next = levels_owed_after ? S_WRITE : after_writes;
       S_RUN:
         if (coef_index == total_coeff[3:0] - 4'd2 || run_value == zeros_left)
-          state_next = S_WRITE;
+          state_next = levels_owed_after ? S_WRITE : after_writes;
       S_WRITE:
-        if (coef_index == total_coeff[3:0] - 4'd1)
-          state_next = (blk_category == 3'd5 && blk[1:0] != 2'd3) ? S_COEFF_TOKEN : S_CLOSE;
+        if (!levels_owed_after)
+          state_next = after_writes;
       S_CLOSE:
         state_next = state_after_block;
       S_REPLAY_CBP:
@@ -1235,7 +1291,7 @@ module etx_slice_data_parser
         S_COEFF_TOKEN:
           if (token_total == 5'd0 && !(blk_category == 3'd5 && blk[1:0] == 2'd3))
             blk <= block_after;
-        S_WRITE:
+        S_TOTAL_ZEROS, S_RUN, S_WRITE:
           if (state_next == S_COEFF_TOKEN)
             blk <= blk + 5'd1;
         S_CLOSE:
@@ -1268,8 +1324,8 @@ module etx_slice_data_parser
   always_ff @(posedge clk) begin
     if (rst)
       pending_valid <= 1'b0;
-    else
-      pending_valid <= step && state == S_LEVEL;
+    else if (step)
+      pending_valid <= state == S_LEVEL;
   end
 
   always_ff @(posedge clk) begin
@@ -1282,13 +1338,16 @@ module etx_slice_data_parser
     end
   end
 
+  // Trailing ones, ranks 0 to 2, wait for cycles that write no other level
   always_ff @(posedge clk) begin
-    if (step && state == S_COEFF_TOKEN)
-      for (int one = 0; one < 3; one++)
-        if (2'(one) < token_ones)
-          levels[one] <= after_token[18 - one] ? -16'sd1 : 16'sd1;
-    if (pending_valid)
-      levels[pending_index] <= pending_level;
+    if (step && state == S_COEFF_TOKEN) begin
+      t1_signs <= {after_token[16], after_token[17], after_token[18]};
+      t1_left <= token_ones;
+      t1_rank <= 2'd0;
+    end else if (step && write_phase && !pending_valid && t1_left != 2'd0) begin
+      t1_left <= t1_left - 2'd1;
+      t1_rank <= t1_rank + 2'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1299,10 +1358,6 @@ module etx_slice_data_parser
   end
 
   // Last coefficient position and the zeros before it
-  logic [3:0] last_position;
-
-  assign last_position = total_coeff[3:0] - 4'd1;
-
   always_ff @(posedge clk) begin
     if (step) begin
       if (state == S_COEFF_TOKEN) begin
@@ -1317,9 +1372,6 @@ module etx_slice_data_parser
         zeros_left <= zeros_left - run_value;
         coef_index <= coef_index + 4'd1;
         position <= position - 4'd1 - run_value;
-      end else if (state == S_WRITE) begin
-        coef_index <= coef_index + 4'd1;
-        position <= position - 4'd1;
       end
     end
   end

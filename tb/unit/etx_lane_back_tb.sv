@@ -81,8 +81,11 @@ module etx_lane_back_tb;
   logic        cw_ready;
   logic        cw_close = 1'b0;
   logic        cw_8x8 = 1'b0;
-  logic [5:0]  cw_pos = 6'd0;
+  logic [1:0]  cw_part = 2'd0;
+  logic        cw_level_valid = 1'b0;
+  logic [3:0]  cw_rank = 4'd0;
   logic [15:0] cw_level = 16'd0;
+  logic [15:0] cw_mask = 16'd0;
 
   // Store to binarizer
   logic        block_ready;
@@ -153,8 +156,11 @@ module etx_lane_back_tb;
     .cw_ready      (cw_ready),
     .cw_close      (cw_close),
     .cw_8x8        (cw_8x8),
-    .cw_pos        (cw_pos),
+    .cw_part       (cw_part),
+    .cw_level_valid (cw_level_valid),
+    .cw_rank       (cw_rank),
     .cw_level      (cw_level),
+    .cw_mask       (cw_mask),
     .block_ready   (block_ready),
     .block_bitmap  (block_bitmap),
     .read_enable   (read_enable),
@@ -193,6 +199,7 @@ module etx_lane_back_tb;
   // Case files
   logic [47:0] element_words [ELEMENT_WORDS];
   logic [23:0] coef_words [COEF_WORDS];
+  logic [3:0]  coef_rank [COEF_WORDS];
   logic [11:0] bin_words [BIN_WORDS];
   logic [11:0] output_words [OUTPUT_WORDS];
 
@@ -253,10 +260,15 @@ module etx_lane_back_tb;
           cw_valid <= 1'b0;
         end else begin
           cw_valid <= 1'b1;
+          // one write a word: its level by rank and its position's bit
           cw_close <= coef_words[coef_index][22];
           cw_8x8 <= coef_words[coef_index][23];
-          cw_pos <= coef_words[coef_index][21:16];
+          cw_part <= coef_words[coef_index][23] ? coef_words[coef_index][17:16] : 2'd0;
+          cw_level_valid <= 1'b1;
+          cw_rank <= coef_rank[coef_index];
           cw_level <= coef_words[coef_index][15:0];
+          cw_mask <= 16'd1 << (coef_words[coef_index][23] ? coef_words[coef_index][21:18]
+                                                           : coef_words[coef_index][19:16]);
           coef_index <= coef_index + 1;
         end
       end
@@ -357,6 +369,25 @@ module etx_lane_back_tb;
     end
     $readmemh({case_dir, "/elements.hex"}, element_words);
     $readmemh({case_dir, "/coefs.hex"}, coef_words);
+    // Rank of each word within its block's part: the words of the same part
+    // at higher positions
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; coef_words[index] != 24'hFF_FFFF; index++) begin
+        if (coef_words[index][22]) begin
+          first = index + 1;
+        end else begin
+          coef_rank[index] = 4'd0;
+          for (int other = first; !coef_words[other][22]; other++) begin
+            if ((coef_words[other][21:16] > coef_words[index][21:16])
+                && (!coef_words[index][23] || (coef_words[other][17:16] == coef_words[index][17:16]))) begin
+              coef_rank[index] = coef_rank[index] + 4'd1;
+            end
+          end
+        end
+      end
+    end
     $readmemh({case_dir, "/bins.hex"}, bin_words);
     $readmemh({case_dir, "/rbsp.hex"}, output_words);
 

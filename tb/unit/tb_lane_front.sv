@@ -282,12 +282,28 @@ module tb_lane_front;
     end
   end
 
-  // Coefficient blocks, compared as sets of (position, level)
+  // Coefficient blocks, compared as sets of (position, level). The front
+  // writes each part's levels by rank (0 for the part's highest nonzero
+  // position) and its positions as bitmap bits; at the close, a part's set
+  // bits from the highest down take ranks 0, 1 and on, and every rank must
+  // be written exactly once.
   int coef_index = 0;
   int blocks_seen = 0;
   logic [21:0] block_actual [$];
   logic [21:0] block_expected [$];
   bit          block_flags [$];
+  logic [15:0] part_levels [4][16];
+  logic [15:0] part_written [4];
+  logic [15:0] part_bits [4];
+
+  task automatic clear_parts();
+    for (int part = 0; part < 4; part++) begin
+      part_written[part] = 16'd0;
+      part_bits[part] = 16'd0;
+    end
+  endtask
+
+  initial clear_parts();
 
   // The lane clears its store after a broken slice; writes of a block that
   // never closed go with it, as the model never wrote them.
@@ -295,6 +311,7 @@ module tb_lane_front;
     if (!rst && dut.coef_flush) begin
       block_actual.delete();
       block_flags.delete();
+      clear_parts();
     end
   end
 
@@ -304,8 +321,35 @@ module tb_lane_front;
       // model's words are (bit 23)
       block_flags.push_back(dut.cw_8x8);
       if (!dut.cw_close) begin
-        block_actual.push_back({dut.cw_pos, dut.cw_level});
+        if (!dut.cw_8x8 && dut.cw_part != 2'd0)
+          fail($sformatf("coefficient block %0d: part %0d of a 4x4 block", blocks_seen, dut.cw_part));
+        if (dut.cw_level_valid) begin
+          if (part_written[dut.cw_part][dut.cw_rank])
+            fail($sformatf("coefficient block %0d: part %0d rank %0d written twice",
+                           blocks_seen, dut.cw_part, dut.cw_rank));
+          part_written[dut.cw_part][dut.cw_rank] = 1'b1;
+          part_levels[dut.cw_part][dut.cw_rank] = dut.cw_level;
+        end
+        part_bits[dut.cw_part] = part_bits[dut.cw_part] | dut.cw_mask;
       end else begin
+        for (int part = 0; part < 4; part++) begin
+          int rank;
+          rank = 0;
+          for (int index = 15; index >= 0; index--) begin
+            if (part_bits[part][index]) begin
+              if (!part_written[part][rank])
+                fail($sformatf("coefficient block %0d: part %0d rank %0d has no level",
+                               blocks_seen, part, rank));
+              block_actual.push_back({dut.cw_8x8 ? 6'(4 * index + part) : 6'(index),
+                                      part_levels[part][rank]});
+              rank++;
+            end
+          end
+          if (part_written[part] != 16'((17'd1 << rank) - 17'd1))
+            fail($sformatf("coefficient block %0d: part %0d has levels of ranks %04h for %0d positions",
+                           blocks_seen, part, part_written[part], rank));
+        end
+        clear_parts();
         blocks_seen++;
         if (coef_word[coef_index] !== COEF_END_WORD)
           foreach (block_flags[i])
