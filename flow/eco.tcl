@@ -14,14 +14,18 @@ foreach corner $corners {
 }
 report_stage eco_before
 
-# What is left
+# What is left. Hold below the margin is mended too: sign-off read hold at
+# FF within about a picosecond of this stage's figure, and a layout that
+# came out of routing at +0.2 ps (scan links from lane 1's counters into the
+# shared event counters) would otherwise go to sign-off with nothing to
+# spare.
 set hold_margin 5
 set setup_slack [worst_setup_slack]
 set hold_slack [worst_hold_slack]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_slack $hold_slack $limits]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits > 0} {
   set block [ord::get_db_block]
 
   # Every cell that stands is locked, so that only new and resized ones
