@@ -658,8 +658,8 @@ layout gave SIGNOFF PASS (run record of the derivative).
        bench runs with the link sending at every credit (run record of
        the derivative).
 
-Four faults were found in the delivered releases after their sign-off, each
-with a case worked through the specification and the testbench (F1 to F4).
+Six faults were found in the delivered releases after their sign-off, each
+with a case worked through the specification and the testbench (F1 to F6).
 They lay in sources that every configuration shares, so the block, the
 three-lane derivative and the 900 MHz grade are built again from the
 repaired sources. Releases 1.1 to 1.4 carry them (README).
@@ -751,7 +751,32 @@ repaired sources. Releases 1.1 to 1.4 carry them (README).
        were added.
      - ``make check-throughput-8x8`` holds ``dense_8x8_light``,
        ``dense_mixed_light``, ``dense_8x8_empty_ac`` and
-       ``dense_8x8_heavy_luma`` to 0.9 beside ``dense_8x8`` (0.9604,
-       0.9717, 0.9339 and 0.9128; the first two 0.8490 and 0.8832 on the
-       RTL before the fix). Check case ``throughput_light_queue_8`` (eight
-       entries) fails below 0.9.
+       ``dense_8x8_heavy_luma`` to 0.9 beside ``dense_8x8`` (figures in the
+       specification, section "Lane throughput"; the first two gave 0.8490
+       and 0.8832 on the RTL before the fix). Check case
+       ``throughput_light_queue_8`` (eight entries) fails below 0.9.
+   * - F6
+     - Dense I slices with heavy luma and thin chroma (about 46 levels a
+       luma 8x8 block, 0.25 a chroma DC and 0.75 a chroma AC block, about
+       1,220 bins a macroblock) gave 0.892 bins per busy cycle. Four dense
+       8x8 blocks filled the store's sixteen slots, an 8x8 block took all
+       four with its first write, and the parser spent two cycles on a
+       coefficient, so the next macroblock's last luma block was parsed
+       after the binarizer had released all of the chroma, inside the CBP
+       hold.
+     - serious
+     - The store keeps each CAVLC 4x4 part of an 8x8 block in a slot of
+       its own, so a part is written as soon as one slot is free. The
+       parser writes each level by rank as it is decoded and the
+       positions as bitmap bits, all that are left in one cycle once no
+       zero is left, so a dense part takes about a cycle a coefficient. The
+       binarizer and the element stream are unchanged; the parser's
+       sixteen-level buffer is gone.
+     - ``make check-throughput-8x8`` holds ``dense_8x8_thin_chroma`` to
+       0.9 beside the five other dense cases (figures in the
+       specification, section "Lane throughput"; 0.8920 on the RTL before
+       the fix). The lane front's unit bench rebuilds every block from the
+       rank writes and bitmap bits against the model's trace and checks
+       the 8x8 flag of every write; four damaged copies fail it or the
+       back's bench (run record "Repair: lane throughput with heavy luma
+       and thin chroma").

@@ -397,15 +397,24 @@ transform (see `What the output contains`_). The front must know the whole
 luma residual of an 8x8-transform macroblock before it can send that
 macroblock's CBP, and the luma residual is 4 x 64 = 256 positions.
 
-The store has sixteen slots of sixteen positions, each a 16-bit level per
-position and a bitmap of the nonzero ones, all in flops. A block takes slots
-in ring order as its positions need them (one for a 4x4 block, up to four for
-an 8x8 block), and gives them back when the binarizer releases it. The parser
-reads a block's levels first and writes each coefficient in the cycle that
-reads its run_before (the ones below the last zero run follow one a cycle).
-A block is closed only after its last coefficient, and its block header
-follows the close, so a slice data error leaves at most an unclosed block in
-the store, which the slice's flush clears.
+The store has sixteen slots of sixteen entries, each a 16-bit level per
+entry and a bitmap of sixteen positions, all in flops. A block takes slots
+in ring order as its writes need them and gives them back when the binarizer
+releases it. A 4x4 block takes one slot. An 8x8 block keeps each of its four
+CAVLC 4x4 parts, the positions 4i+k, in the block's slot k (bit i of the
+bitmap), so it takes up to four slots and the parser writes a part as soon
+as one slot is free. Within a part, levels are kept by rank, rank 0 being
+the part's highest nonzero position as in CAVLC's level order. The parser
+writes each level at its rank in the cycle after it reads the level's code
+(the trailing ones in cycles that write no other level) and the positions
+as bitmap bits: every position left at once in the cycle that finds no zero
+left (total_zeros of 0, the last run_before, or a run that uses up the
+zeros), one a cycle before that. The binarizer reads a block's levels from
+the highest position down, which is each part's rank order, so the store
+counts the reads of each part to find the entry, and it gives the bitmap in
+the block's own position order. A block is closed only after its last
+write, and its block header follows the close, so a slice data error leaves
+at most an unclosed block in the store, which the slice's flush clears.
 
 In an 8x8-transform macroblock with luma residual, the parser holds back the
 CBP and every element after it. It parses the luma blocks into the store
@@ -574,23 +583,24 @@ bins on one context, so the rate depends on how well the front keeps the
 binarizer fed.
 
 On residual data the front is the faster side. A coefficient costs the parser
-two cycles, one for its level and one for its run_before and store write (a
-trailing one only the second), and a 4x4 block adds coeff_token and
-total_zeros. CABAC spends about four bins on a coefficient (its significance
-flag, last flag, at least one level bin and the bypass sign), plus one
-significance bin per zero before the last coefficient. A dense 8x8 block with
-29 nonzero coefficients takes about 60 parse cycles and about 200 bins. The
+one cycle for its level (a trailing one none), and a 4x4 block adds
+coeff_token, total_zeros and one cycle for each run_before read before the
+zeros are used up; a trailing one left unwritten then takes a cycle. CABAC
+spends about four bins on a coefficient (its significance flag, last flag,
+at least one level bin and the bypass sign), plus one significance bin per
+zero before the last coefficient. A dense 8x8 block with 46 nonzero
+coefficients takes about 60 parse cycles and 200 to 300 bins. The
 binarizer waits only in three places:
 
 * At slice start, for the 58 cycles of context initialization.
 * At the CBP of an 8x8-transform macroblock, which waits for the luma residual.
   The store frees space block by block as the binarizer finishes the previous
   macroblock, and the front fills it behind, so when the binarizer reaches the
-  held CBP only the blocks that got their slots last remain to be parsed. An
-  8x8 block takes four slots before its first coefficient is written, so in
-  dense macroblocks the last luma block waits for the previous macroblock's
-  last chroma blocks to be released, and part of its parse falls into the
-  hold. The element queue holds the previous macroblock's chroma block
+  held CBP only the parts that got their slots last remain to be parsed. Four
+  dense 8x8 blocks fill the sixteen slots, so in dense macroblocks the last
+  luma block's parts wait for the previous macroblock's chroma blocks to be
+  released one by one, and the parse of the last parts falls into the hold.
+  Thin chroma and small levels overlap that parse least. The element queue holds the previous macroblock's chroma block
   headers and the next macroblock's elements before its CBP (18 elements,
   15 entries with the modes four to an entry), so the front reaches the held
   residual before the binarizer has finished the previous macroblock's luma.
@@ -602,14 +612,15 @@ binarizer waits only in three places:
 
 A dense I macroblock gives about 1,000 bins. The table gives the rate of the
 lowest lane and the cycles lost per macroblock beyond the 58 of each slice's
-initialization, from RTL bench runs at commit 046a352 (``make
+initialization, from RTL bench runs at commit eb786e8 (``make
 check-throughput-8x8``, and ``THROUGHPUT_CASE=workload``) at two lanes. The
-three-lane derivative's lanes give the same figures within 0.003 (its
-third lane's 0.9100 on ``dense_8x8_heavy_luma`` the lowest). A probe of
-the binarizer in a copy of the same runs put 32 and 35 of the cycles lost
-per macroblock on ``dense_8x8_light`` at the CBP hold. With heavy luma the
-parse of the held residual outlasts the little chroma that overlaps it,
-which makes ``dense_8x8_heavy_luma`` the case nearest the limit.
+three-lane derivative's lanes give the same figures within 0.002 (its
+lowest 0.9669 on ``dense_8x8_empty_ac``, lane 1). Scratch variants of
+``dense_8x8_thin_chroma``, built outside the tree for the run record and
+not in the committed bench, gave 0.9596 with the same positions and smaller
+levels (about 1,020 bins a macroblock), 0.9600 with nearly full luma blocks
+(61 levels, about 1,470 bins) and 0.9669 to 0.9768 with 47 to 52 levels or
+more chroma (RTL bench, same commit).
 
 .. list-table::
    :header-rows: 1
@@ -621,33 +632,37 @@ which makes ``dense_8x8_heavy_luma`` the case nearest the limit.
      - Cycles lost per macroblock
    * - ``workload`` (three quarters 8x8)
      - 1,007
-     - 0.9855
-     - 13.5 and 8.7
+     - 0.9929
+     - 5.8 and 5.4
    * - ``dense_8x8``
      - 1,210 and 1,203
-     - 0.9653
-     - 40.3 and 39.7
+     - 0.9856
+     - 14.4 and 13.0
    * - ``dense_8x8_light``
      - 1,006 and 999
-     - 0.9604
-     - 38.4 and 40.5
+     - 0.9917
+     - 7.7 and 7.7
    * - ``dense_mixed_light`` (three quarters 8x8)
      - 1,016 and 1,017
-     - 0.9717
-     - 28.9 and 26.1
+     - 0.9927
+     - 6.8 and 5.3
    * - ``dense_8x8_empty_ac`` (chroma AC coded and empty)
      - 851 and 841
-     - 0.9339
-     - 59.5 and 55.9
+     - 0.9669
+     - 28.2 and 28.1
    * - ``dense_8x8_heavy_luma`` (37 levels a luma block)
      - 1,113 and 1,102
-     - 0.9128
-     - 105.2 and 104.5
+     - 0.9798
+     - 21.4 and 22.0
+   * - ``dense_8x8_thin_chroma`` (46 levels a luma block, thin chroma)
+     - 1,220 and 1,224
+     - 0.9696
+     - 36.7 and 37.6
 
 The measured figure is ``lane_bin_rate`` from the ``workload`` run (the lowest
 lane's LANE_BINS over LANE_BUSY), which sign-off holds to at least 0.9 as the
 goal ``bench_lane_bin_rate``. ``make check-throughput-8x8`` holds the other
-five cases of the table to the same 0.9.
+six cases of the table to the same 0.9.
 The README gives the current values. The output
 link moves 64 bits a cycle against well under one bit per bin from each lane,
 so it limits nothing unless the receiver holds ``m_axis_tready`` low.
