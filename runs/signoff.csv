@@ -1,22 +1,22 @@
 name,figure,value
 willamette_etx,bench_cycles,89275
-willamette_etx,bench_lane_bin_rate,0.9855
+willamette_etx,bench_lane_bin_rate,0.9929
 willamette_etx,bench_window_busy_pct,99.99
-willamette_etx,bench_window_end_ns,107372
+willamette_etx,bench_window_end_ns,105981
 willamette_etx,bench_window_start_ns,1606.9
-willamette_etx,cell_area_um2,19675.6
+willamette_etx,cell_area_um2,19459.2
 willamette_etx,core_area_um2,55522.6
 willamette_etx,die_area_um2,56566
 willamette_etx,excepted_endpoints,442
 willamette_etx,exceptions,7
-willamette_etx,hold_slack_ns,0.009427
+willamette_etx,hold_slack_ns,0.011103
 willamette_etx,max_delays_ns,1.25
 willamette_etx,period_ns,1.25
-willamette_etx,power_mw,65.7049
-willamette_etx,setup_slack_ns,0.126931
-willamette_etx,synth_cells,118588
-willamette_etx,timed_endpoints,123362
-willamette_etx,wire_length_um,716264
+willamette_etx,power_mw,65.397
+willamette_etx,setup_slack_ns,0.054467
+willamette_etx,synth_cells,118484
+willamette_etx,timed_endpoints,121512
+willamette_etx,wire_length_um,695876
 willamette_etx_3lane,bench_cycles,90740
 willamette_etx_3lane,bench_error_clear_gap_cycles,1
 willamette_etx_3lane,bench_lane_bin_rate,0.9849
