@@ -319,11 +319,11 @@ CASES = {
 # README only
 WORKLOAD_BUSY = {
     2: {
-        "source": "the whole sign-off run of the block's layout of\ncommit 046a352",
+        "source": "the whole sign-off run of the block's layout of\ncommit eb786e8",
         "lines": [
-            "``workload``: lane 0 and lane 1 each busy in 84,551 of the window's 84,563 cycles "
-            "(99.99%); the window spans 100.00% of the stretch in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 169,804 of the window's 169,878 cycles (99.96%)",
+            "``workload``: lane 0 and lane 1 each busy in 83,439 of the window's 83,450 cycles "
+            "(99.99%); the window spans 98.68% of the stretch in which a lane is loaded",
+            "``one_lane``: lane 0 busy in 168,756 of the window's 168,829 cycles (99.96%)",
         ],
     },
     3: {
