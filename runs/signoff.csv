@@ -36,25 +36,25 @@ willamette_etx_3lane,setup_slack_ns,0.046924
 willamette_etx_3lane,synth_cells,172218
 willamette_etx_3lane,timed_endpoints,176841
 willamette_etx_3lane,wire_length_um,1.06337e+06
-willamette_etx_900,bench_cycles,90124
+willamette_etx_900,bench_cycles,88989
 willamette_etx_900,bench_error_clear_gap_cycles,1
-willamette_etx_900,bench_lane_bin_rate,0.9855
+willamette_etx_900,bench_lane_bin_rate,0.9929
 willamette_etx_900,bench_window_busy_pct,99.9
 willamette_etx_900,bench_window_end_ns,94834.2
 willamette_etx_900,bench_window_start_ns,1469.5
-willamette_etx_900,cell_area_um2,19774
+willamette_etx_900,cell_area_um2,19805.6
 willamette_etx_900,core_area_um2,55522.6
 willamette_etx_900,die_area_um2,56566
 willamette_etx_900,excepted_endpoints,590
 willamette_etx_900,exceptions,10
-willamette_etx_900,hold_slack_ns,0.007851
+willamette_etx_900,hold_slack_ns,0.010701
 willamette_etx_900,max_delays_ns,2.361
 willamette_etx_900,period_ns,1.111
-willamette_etx_900,power_mw,74.3037
-willamette_etx_900,setup_slack_ns,0.064866
-willamette_etx_900,synth_cells,120558
-willamette_etx_900,timed_endpoints,125257
-willamette_etx_900,wire_length_um,704718
+willamette_etx_900,power_mw,73.8698
+willamette_etx_900,setup_slack_ns,0.081398
+willamette_etx_900,synth_cells,120437
+willamette_etx_900,timed_endpoints,123407
+willamette_etx_900,wire_length_um,695612
 willamette_etx_eco,bench_cycles,90388
 willamette_etx_eco,bench_error_clear_gap_cycles,1
 willamette_etx_eco,bench_lane_bin_rate,0.9634
