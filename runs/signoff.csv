@@ -17,25 +17,25 @@ willamette_etx,setup_slack_ns,0.054467
 willamette_etx,synth_cells,118484
 willamette_etx,timed_endpoints,121512
 willamette_etx,wire_length_um,695876
-willamette_etx_3lane,bench_cycles,90740
+willamette_etx_3lane,bench_cycles,89564
 willamette_etx_3lane,bench_error_clear_gap_cycles,1
-willamette_etx_3lane,bench_lane_bin_rate,0.9849
-willamette_etx_3lane,bench_window_busy_pct,99.51
-willamette_etx_3lane,bench_window_end_ns,107732
+willamette_etx_3lane,bench_lane_bin_rate,0.9927
+willamette_etx_3lane,bench_window_busy_pct,99.59
+willamette_etx_3lane,bench_window_end_ns,106261
 willamette_etx_3lane,bench_window_start_ns,1686.9
-willamette_etx_3lane,cell_area_um2,28259.6
+willamette_etx_3lane,cell_area_um2,28015.1
 willamette_etx_3lane,core_area_um2,78023.2
 willamette_etx_3lane,die_area_um2,79259.3
 willamette_etx_3lane,excepted_endpoints,446
 willamette_etx_3lane,exceptions,7
-willamette_etx_3lane,hold_slack_ns,0.010443
+willamette_etx_3lane,hold_slack_ns,0.00918
 willamette_etx_3lane,max_delays_ns,1.25
 willamette_etx_3lane,period_ns,1.25
-willamette_etx_3lane,power_mw,93.7363
-willamette_etx_3lane,setup_slack_ns,0.046924
-willamette_etx_3lane,synth_cells,172218
-willamette_etx_3lane,timed_endpoints,176841
-willamette_etx_3lane,wire_length_um,1.06337e+06
+willamette_etx_3lane,power_mw,93.8508
+willamette_etx_3lane,setup_slack_ns,0.043115
+willamette_etx_3lane,synth_cells,171082
+willamette_etx_3lane,timed_endpoints,174066
+willamette_etx_3lane,wire_length_um,1.05881e+06
 willamette_etx_900,bench_cycles,88989
 willamette_etx_900,bench_error_clear_gap_cycles,1
 willamette_etx_900,bench_lane_bin_rate,0.9929
