@@ -327,12 +327,12 @@ WORKLOAD_BUSY = {
         ],
     },
     3: {
-        "source": "the whole sign-off run of the derivative's layout\nof commit 046a352",
+        "source": "the whole sign-off run of the derivative's layout\nof commit eb786e8",
         "lines": [
-            "``workload``: lanes 0, 1 and 2 busy in 84,711, 84,307 and 84,615 of the window's "
-            "84,723 cycles (99.99%, 99.51% and 99.87%); the window spans 100.00% of the stretch "
+            "``workload``: lanes 0, 1 and 2 busy in 83,535, 83,207 and 83,438 of the window's "
+            "83,546 cycles (99.99%, 99.59% and 99.87%); the window spans 98.61% of the stretch "
             "in which a lane is loaded",
-            "``one_lane``: lane 0 busy in 256,577 of the window's 256,914 cycles (99.87%)",
+            "``one_lane``: lane 0 busy in 254,479 of the window's 254,817 cycles (99.87%)",
         ],
     },
 }
