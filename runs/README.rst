@@ -36,6 +36,10 @@ front_400cfe2 (stopped)     GDS             +45.8 ps    0            +10.8 ps   
 front_block                 GDS             +120.5 ps   0            +8.8 ps     0             0      19,676 um2    046a352
 front_grade (1.111 ns)      GDS             +57.3 ps    0            +7.4 ps     0             0      19,774 um2    046a352
 front_three_lane            GDS             +39.1 ps    0            +10.3 ps    1 track       0      28,260 um2    046a352
+parts_block (stopped)       GDS             +43.2 ps    0            +7.3 ps     ..            0      19,575 um2    37662e1
+thin_block                  GDS             +41.5 ps    0            +11.4 ps    0             0      19,428 um2    eb786e8
+thin_grade (1.111 ns)       GDS             +70.6 ps    0            +10.9 ps    1 track       0      19,806 um2    eb786e8
+thin_three_lane             GDS             +35.3 ps    0            +8.8 ps     2 tracks      0      28,015 um2    eb786e8
 ==========================  ==============  ==========  ===========  ==========  ============  =====  ============  ========
 
 Sign-off runs are recorded in ``signoff_*.rst``; the rows fifo_packed,
@@ -93,3 +97,14 @@ figures. The row before them is the block's layout of the first form of
 that repair, whose runs were stopped when its grade's floorplan reached
 55.03% starting utilization. Their record ``throughput_light_chroma.rst`` holds the cause,
 the fix, the figures before and after, the area and the sign-off runs.
+
+The three thin rows are the block, the 900 MHz grade and the three-lane
+derivative laid out again from the sources that carry the repair of the
+store and the parse (design review row F6, commit eb786e8), with the flow's
+own figures; the block's is after the ECO stage's hold repair of commit
+0a8ddb4 (it left routing at +0.2 ps of hold). The parts row before them is
+the block's layout of the first step of that repair (parts of an 8x8 block
+in slots of their own, commit 37662e1), built as a reference and not
+signed off; its overflow was not kept. Their record
+``throughput_thin_chroma.rst`` holds the cause, the two steps, the figures
+before and after, the area and the sign-off runs.
