@@ -12,10 +12,10 @@ corner belongs to the video decoder. What is seen at the ports is in
 specification", and its power in "willamette-etx power".
 
 Unless a figure names another source, it comes from the layout that
-``make all`` builds at commit 046a352, whose sources carry the repairs of
-design review rows F1 to F5. The block's whole sign-off run judged that
-layout with SIGNOFF PASS (run record "Repair: lane throughput on dense I
-slices with little chroma", section "Sign-off"). The block has release
+``make all`` builds at commit eb786e8, whose sources carry the repairs of
+design review rows F1 to F6. The block's whole sign-off run judged that
+layout with SIGNOFF PASS (run record "Repair: lane throughput with heavy
+luma and thin chroma", section "Sign-off"). The block has release
 1.1's function, so REVISION reads 0x11 and CONTROL[1] is ignored. The
 read-backs of the views come from ``make check-views`` on that build, and
 its report is kept as runs/views_readback_block.txt. ``make`` writes the
@@ -114,8 +114,8 @@ pin near that mean as ``-reference_pin``. The chip's tools have neither, so
 clocks propagated, and names the reference pin itself. It is the pin that
 the procedure picks with the parasitics of all three corners loaded, so
 that one pin serves every corner. In the block's layout these are
-``gen_lane[1].u_lane.u_parser.u_bit_reader.word_b[17]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_reg_bridge.xfer_wdata[0]$_DFFE_PP_/CLK`` for
+``u_rewriter.channel_written[6]$_SDFFE_PP0P_/CLK``
+for ``clk`` and ``u_reg_bridge.reg_rdata[21]$_DFFE_PP_/CLK`` for
 ``reg_clk``. ``make check-views`` reads both copies with the three SPEFs:
 the func copy reads with no warning and both reference pins exist, and the
 shift copy holds the same 846 constraints as the committed shift
@@ -177,7 +177,7 @@ notch.
    * - register port (``reg_*``), ``reg_clk``, ``reg_rst_n``
      - 85
      - M4
-     - west, y = 1.152 to 38.904
+     - west, y = 1.152 to 37.944
    * - scan (``scan_en``, ``scan_in``, ``scan_out``)
      - 17
      - M4
@@ -185,7 +185,7 @@ notch.
    * - input stream (``s_axis_*``)
      - 85
      - M4
-     - west, y = 75.840 to 116.952
+     - west, y = 71.712 to 106.104
    * - ``clk``
      - 1
      - M4
@@ -197,7 +197,7 @@ notch.
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 127.488 to 159.576
+     - south, x = 116.640 to 155.256
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 power grid. The supply pins are the M9 straps under the bump pads (see
@@ -206,7 +206,7 @@ DEF. On the block's layout all 270 signal pins match within 1 nm (81 on
 M5 south, 189 on M4 west), each of ``VDD`` and ``VSS`` has 18 M9
 rectangles, two under each bump pad of that net, all 18 of the DEF's
 matched, no obstruction or pin shape lies in the notch, and every one of
-the layout's 5.20 million wire points on M1 to M9 lies inside an
+the layout's 5.14 million wire points on M1 to M9 lies inside an
 obstruction of its layer.
 
 
@@ -254,8 +254,8 @@ IR budget
 
 The static IR drop inside the block must stay within 3% per rail at 1.25
 times full-load power, counted from the feed points down to the cells. At
-the full-load workload, with both lanes busy (65.7 mW at TT), sign-off
-measured 1.799% on ``VDD`` and 1.415% on ``VSS`` of the 0.70 V typical
+the full-load workload, with both lanes busy (65.4 mW at TT), sign-off
+measured 1.796% on ``VDD`` and 1.418% on ``VSS`` of the 0.70 V typical
 supply, which is 2.25% (15.7 mV) and 1.77% (12.4 mV) at 1.25 times full
 load ("willamette-etx power", section "Static IR drop"). The block
 therefore takes up to 2.25% of the supply at 1.25 times full load, and the
@@ -300,17 +300,17 @@ block's clock pins against the DMA registers.
      - TT
      - FF
    * - ``clk``
-     - 303.3 ps
-     - 229.2 ps
-     - 188.0 ps
+     - 312.5 ps
+     - 239.9 ps
+     - 199.9 ps
    * - ``reg_clk``
-     - 77.2 ps
-     - 55.3 ps
-     - 43.6 ps
+     - 85.8 ps
+     - 63.5 ps
+     - 51.2 ps
 
-The same run read 16.1 ps of register clock skew, at most 9.6 ps of skew
-between the port registers (at SS) and 33.7 ps of worst clock pin slew at
-TT. The port registers of ``clk`` include the 24,138 flops behind
+The same run read 22.0 ps of register clock skew, at most 11.4 ps of skew
+between the port registers (at SS) and 37.6 ps of worst clock pin slew at
+TT. The port registers of ``clk`` include the 23,768 flops behind
 ``scan_en``.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port, both
@@ -384,23 +384,23 @@ function.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``reg_clk``
      - 65
-   * - 1 and 4
+   * - 1, 3 and 5
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 3,449 each
-   * - 2, 3, 5, 6 and 7
+     - 3,396 each
+   * - 2, 4, 6 and 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 3,448 each
+     - 3,395 each
 
 Each flop's inverted output drives the next flop's scan input, so a bit is
 inverted at every flop it passes, and a pattern generator must take the
 order and the inversions from build/pnr/scan_chains.txt. The longest chain
-takes 3,449 shift cycles, 34.5 us at 100 MHz. ``scan_en`` reaches every scan
+takes 3,396 shift cycles, 34.0 us at 100 MHz. ``scan_en`` reaches every scan
 flop and clock gate, and in func mode it has the input stream's budget of
-500 ps. ``make check-scan-enable`` times it at SS to the 24,216 SE pins of
+500 ps. ``make check-scan-enable`` times it at SS to the 23,846 SE pins of
 the flops and clock gates (the tied-off spares aside): its buffer tree is
-at most 432.4 ps long and the worst pin keeps +168.8 ps.
+at most 432.3 ps long and the worst pin keeps +169.7 ps.
 
 
 Timing views
@@ -442,13 +442,13 @@ with that corner's SPEF and the constraints the view was written from. An
 arc passes within 2% of the block's own figure or 5 ps, whichever is
 larger. That is wide enough for the table interpolation, about a
 picosecond, and far below a lost derate (about 30 ps at SS) or a view from
-the wrong corner (91 ps on ``clk`` to ``m_axis_tvalid`` between the
+the wrong corner (108 ps on ``clk`` to ``m_axis_tvalid`` between the
 typical and fast views). On the block's layout all 60 arcs pass.
-The largest difference is 0.76 ps, on the slow view's ``clk`` to
-``m_axis_tvalid`` late fall (596.31 ps against 595.55 ps), and the 14
+The largest difference is 0.95 ps, on the slow view's ``clk`` to
+``s_axis_tready`` late fall (731.93 ps against 730.98 ps), and the 14
 clock-to-output and insertion delays are ordered slow, typical, fast at
-every arc. Every one of the 136,011 routed signal nets has parasitics in
-each corner's SPEF, 123.25 pF of wire capacitance in each.
+every arc. Every one of the 135,609 routed signal nets has parasitics in
+each corner's SPEF, 119.89 pF of wire capacitance in each.
 
 .. list-table::
    :header-rows: 1
@@ -459,17 +459,17 @@ each corner's SPEF, 123.25 pF of wire capacitance in each.
      - TT
      - FF
    * - ``clk`` to ``m_axis_tvalid``
-     - 589.57 ps
-     - 431.04 ps
-     - 340.22 ps
+     - 692.32 ps
+     - 509.21 ps
+     - 401.13 ps
    * - ``clk`` to ``s_axis_tready``
-     - 675.30 ps
-     - 482.93 ps
-     - 370.44 ps
+     - 709.44 ps
+     - 511.81 ps
+     - 397.23 ps
    * - ``reg_clk`` to ``reg_ack``
-     - 229.20 ps
-     - 162.56 ps
-     - 124.84 ps
+     - 247.13 ps
+     - 175.90 ps
+     - 134.45 ps
 
 
 The 900 MHz grade
@@ -477,7 +477,7 @@ The 900 MHz grade
 
 The grade has release 1.2's function on base layers of its own, for ``clk``
 at 1.111 ns ("willamette-etx specification", section "Speed grade 900
-MHz"). ``make all`` builds it at commit 046a352 from the same sources as
+MHz"). ``make all`` builds it at commit eb786e8 from the same sources as
 the block, with the patch that adds ERROR_COUNTER_CLEAR (CONTROL[1]) and
 the grade's own patch, into build/g900/. It is a drop-in for the block: its
 floorplan copies the block's pins, so the outline and notch, the 270 signal
@@ -508,22 +508,22 @@ What differs for the chip:
   the same names. The Liberty views and the two mode constraints carry the
   grade's clock, and its abstract's obstructions follow its own wires.
   ``make g900-check-views`` passes all five items
-  (runs/views_readback_grade.txt): 60 Liberty arcs within at most 0.72 ps
-  of the grade's own timing, 136,111 routed signal nets with 120.18 pF of
+  (runs/views_readback_grade.txt): 60 Liberty arcs within at most 0.97 ps
+  of the grade's own timing, 136,870 routed signal nets with 118.88 pF of
   wire capacitance in each corner's SPEF. ``make g900-compare-abstracts``
   finds the grade's abstract equal to the block's in size and in its 272
   pins with their 306 shapes.
 * Scan has eight chains, build/g900/pnr/scan_chains.txt: chain 0 holds the
-  65 flops of ``reg_clk``, chains 1, 3 and 5 hold 3,503 flops each and
-  chains 2, 4, 6 and 7 hold 3,502, so the longest chain takes 3,503 shift
-  cycles. ``scan_en`` reaches 24,595 SE pins through a tree of at most
-  321.7 ps and keeps +111.3 ps at SS (``make g900-checks``).
-* The grade's whole sign-off run read +64.9 ps setup at SS and +7.9 ps
+  65 flops of ``reg_clk``, chains 1, 2, 4 and 6 hold 3,450 flops each and
+  chains 3, 5 and 7 hold 3,449, so the longest chain takes 3,450 shift
+  cycles. ``scan_en`` reaches 24,225 SE pins through a tree of at most
+  316.6 ps and keeps +121.2 ps at SS (``make g900-checks``).
+* The grade's whole sign-off run read +81.4 ps setup at SS and +10.7 ps
   hold at FF at 1.111 ns, and its ``frozen`` check found the ports, pins,
   pin order and outline equal to the block's.
-* Full-load power is higher with the clock: 40.3 mW of standard cells at
+* Full-load power is higher with the clock: 39.4 mW of standard cells at
   TT ("willamette-etx power", section "The 900 MHz grade"), and the static
-  drop 2.03% on ``VDD`` and 1.59% on ``VSS``.
+  drop 2.04% on ``VDD`` and 1.60% on ``VSS``.
 
 
 The three-lane derivative
@@ -536,7 +536,7 @@ larger than the block and is not a drop-in for it. It takes a slot of its
 own in the SoC's floorplan, with a larger outline and other pin and bump
 places, although it keeps the block's edge rules, layers and bump pitch.
 The figures below come from the flow's own reports and checks of the
-derivative's layout that ``make all`` builds at commit 046a352
+derivative's layout that ``make all`` builds at commit eb786e8
 (build/lane3), not from sign-off. ``make lane3`` builds that layout and
 writes its views by the same script, under the same names, to
 build/lane3/pnr/views/, with its scan description in
@@ -545,14 +545,14 @@ build/lane3/pnr/scan_chains.txt. The GDS holds empty cells for
 ``fakeregfile_64x64`` (3) and ``fakeram7_64x256`` (1). The read-back of
 the derivative's views (``make lane3-check-views``) passes all five items
 (runs/views_readback_three_lane.txt): 271 signal pins and 26 M9 rectangles
-of each supply net as in the DEF, 60 Liberty arcs within at most 0.96 ps
-of the derivative's own timing, and 195,910 routed signal nets with
-184.20 pF of wire capacitance in each corner's SPEF. The flow's own final
-timing is +39.1 ps setup and +10.3 ps hold (run table, row
-front_three_lane), and the derivative's whole sign-off run on the same
-layout read +46.9 ps setup and
-+10.4 ps hold, with a static drop of
-1.63% on ``VDD`` and
+of each supply net as in the DEF, 60 Liberty arcs within at most 1.06 ps
+of the derivative's own timing, and 195,429 routed signal nets with
+183.61 pF of wire capacitance in each corner's SPEF. The flow's own final
+timing is +35.3 ps setup and +8.8 ps hold (run table, row
+thin_three_lane), and the derivative's whole sign-off run on the same
+layout read +43.1 ps setup and
++9.2 ps hold, with a static drop of
+1.61% on ``VDD`` and
 1.82% on ``VSS``.
 
 Outline and pins of the derivative
@@ -587,9 +587,10 @@ than the block because ``s_axis_lane_ready`` is
 along the edge (register port from the southwest corner, scan above it,
 the input stream in the middle third of the west edge with ``clk`` at
 half the height and ``rst_n`` just above it, the output stream in the
-middle third of the south edge), with the same layers and shapes.
-Neighbouring pins are at least 96 nm apart, as on the block. Their places
-follow from the larger outline:
+middle third of the south edge), with the same layers and shapes. ``clk``
+lies one M4 track (48 nm) from ``s_axis_tkeep[5]``, and every other pair of
+neighbouring pins is at least 96 nm apart. Their places follow from the
+larger outline:
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +611,7 @@ follow from the larger outline:
    * - input stream (``s_axis_*``)
      - 86
      - M4
-     - west, y = 92.448 to 136.920
+     - west, y = 105.120 to 136.344
    * - ``clk``
      - 1
      - M4
@@ -622,7 +623,7 @@ follow from the larger outline:
    * - output stream (``m_axis_*``)
      - 81
      - M5
-     - south, x = 181.824 to 217.944
+     - south, x = 115.296 to 182.040
 
 Supply and bumps of the derivative
 ----------------------------------
@@ -657,13 +658,13 @@ as in `Supply and bumps`_.
 
 The power grid stage writes 8 feed points a bump, 208 in all, to
 build/lane3/pnr/power_sources.toml, and the derivative's sign-off
-configuration feeds its IR check there. Its standard cells draw 51.4 mW at
+configuration feeds its IR check there. Its standard cells draw 50.9 mW at
 full load at TT ("willamette-etx power", section "The three-lane
 derivative"). The specification estimates a static drop of about 1.8% at
 full load against the 2.4% bar, and the derivative's whole sign-off run
-read 1.63% on ``VDD`` and
+read 1.61% on ``VDD`` and
 1.82% on ``VSS`` at
-93.74 mW.
+93.85 mW.
 
 Clocks, port budgets and scan of the derivative
 -----------------------------------------------
@@ -676,10 +677,10 @@ port, half the shift cycle in shift mode), counted from the mean clock
 arrival at the block's registers, with the same drivers and loads.
 
 Scan keeps eight chains through the same ports. Chain 0 on ``reg_clk``
-holds 65 flops and chains 1 to 7 on ``clk`` hold 4,956 flops each, so the
-longest chain takes 4,956 shift cycles, 49.6 us at 100 MHz. ``scan_en``
-reaches 34,775 SE pins through a tree of at most 430.3 ps and keeps
-+138.9 ps at SS (``make lane3-checks``).
+holds 65 flops and chains 1 to 7 on ``clk`` hold 4,877 flops each but
+chains 4 and 7 with 4,876, so the longest chain takes 4,877 shift cycles,
+48.8 us at 100 MHz. ``scan_en`` reaches 34,220 SE pins through a tree of
+at most 400.4 ps and keeps +182.4 ps at SS (``make lane3-checks``).
 
 Revision and CONFIG of the derivative
 -------------------------------------
@@ -696,7 +697,7 @@ Releases 1.1 to 1.4
 ===================
 
 Releases 1.1 to 1.4 are the layouts delivered before the repairs of design
-review rows F1 to F5, and they carry the faults of rows F1 and F3 to F5.
+review rows F1 to F6, and they carry the faults of rows F1 and F3 to F6.
 Their sources stay at tags v1.1 to v1.4, ``make`` rebuilds their layouts
 only at commit 448aa80 (tag v1.4), and their figures are in the run records
 "Spare cells and release 1.1", "Metal revision 0x12 and release 1.2", "900
@@ -704,9 +705,10 @@ MHz grade and release 1.3" and "Three-lane derivative and release 1.4",
 with the read-backs of their views in runs/views_readback_1_1.txt to
 runs/views_readback_1_4.txt. The block and the grade keep the outline, bump
 grid, pin edges and layers of releases 1.1 to 1.3, and the derivative those
-of release 1.4, but the pin placer put their input and output stream pins
-on other stretches of the same edges. A chip wired to the releases' pins
-must therefore be rewired for the layouts of commit 046a352.
+of release 1.4, but the pin placer put their input and output stream pins,
+and the register port pins of the block and the grade, on other stretches
+of the same edges. A chip wired to the releases' pins must therefore be
+rewired for the layouts of commit eb786e8.
 
 
 What was not checked
@@ -723,14 +725,14 @@ figure. Beyond that, these points of the hand-off were not checked:
 * The Liberty views were compared with the block's own timing of the same
   arcs, not with flat timing of the block inside a chip.
 * The views and the flow's own timing use the layout tool's extraction,
-  which gives 123.25 pF of wire capacitance in the block's layout. Sign-off
-  extracts with its own rules and read 110.95 pF, 10.0% less, so the views
+  which gives 119.89 pF of wire capacitance in the block's layout. Sign-off
+  extracts with its own rules and read 107.95 pF, 10.0% less, so the views
   are somewhat slower than the layout that sign-off timed. The flow's final
-  figures (+120.5 ps setup, +8.8 ps hold) and sign-off's (+126.9 ps and
-  +9.4 ps) show how far that goes.
+  figures (+41.5 ps setup, +11.4 ps hold) and sign-off's (+54.5 ps and
+  +11.1 ps) show how far that goes.
 * The block's whole sign-off run was made on the working build, not as a
-  release run from a clean checkout (run record "Repair: lane throughput on
-  dense I slices with little chroma"), and so were the grade's
+  release run from a clean checkout (run record "Repair: lane throughput
+  with heavy luma and thin chroma"), and so were the grade's
   (SIGNOFF PASS, 29 passed) and the derivative's
   (SIGNOFF PASS, 28 passed).
 * The SRAMs are empty cells in the GDS, with typical-only timing and

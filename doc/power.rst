@@ -12,13 +12,13 @@ full-load, one-lane and idle runs, and the static IR drop that sign-off
 measured on the same layout.
 
 The figures below come from the layout that ``make all`` builds at commit
-046a352, in its own checks (``make checks``) and in its whole sign-off run
-(run record "Repair: lane throughput on dense I slices with little chroma",
-section "Sign-off"). Its final DEF has the SHA-256 27ae09ba1136ff42...; the
+eb786e8, in its own checks (``make checks``) and in its whole sign-off run
+(run record "Repair: lane throughput with heavy luma and thin chroma",
+section "Sign-off"). Its final DEF has the SHA-256 cf136d1affb68bc7...; the
 power reports name it in their ``inputs`` file. Every power figure that
 includes the SRAMs is an estimate, because the kit has no power model for
 its SRAM stand-ins. Releases 1.1 to 1.4 were laid out before the repairs of
-design review rows F1 to F5, and their figures stay in their own run
+design review rows F1 to F6, and their figures stay in their own run
 records.
 
 
@@ -61,13 +61,13 @@ unknown enable would count as high (none occurred).
      - four dense I slices of 112x96 at QP 24, two on each lane (84,559
        and 84,566 bins, 1,007 a macroblock, 75% of the macroblocks on the
        8x8 transform)
-     - 1,607 to 107,371 ns
-     - 84,611
+     - 1,607 to 105,980 ns
+     - 83,498
      - 100%
    * - ``one_lane``
      - the same slices, all on lane 0
-     - 1,527 to 213,874 ns
-     - 169,877
+     - 1,527 to 212,563 ns
+     - 168,828
      - 100%
    * - ``idle``
      - parameter sets of two channels, then quiet streams with the clocks
@@ -81,12 +81,12 @@ The window of ``workload`` is the stretch in which both lanes are busy
 bench reads each lane's LANE_BUSY counter every 1,000 cycles, starts the
 window once both counters move and ends it at the last read after which
 both still move. In the gate-level runs of this layout each lane is busy
-in 84,551 of the window's 84,563 cycles (99.99%), and the window spans
-100.00% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
-is busy in 169,804 of 169,878 cycles (99.96%). The bench fails a run below
+in 83,439 of the window's 83,450 cycles (99.99%), and the window spans
+98.68% of the stretch in which any lane is loaded. In ``one_lane`` lane 0
+is busy in 168,756 of 168,829 cycles (99.96%). The bench fails a run below
 95% on either count.
 
-Every one of the 585,986 cell pins on signal and clock nets gets its
+Every one of the 585,434 cell pins on signal and clock nets gets its
 activity from the simulation. The timer's own count agrees and lists 270
 pins without activity, which are the block's 270 signal ports and carry no
 cell power.
@@ -106,46 +106,46 @@ All figures are in mW at TT.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 10.442
-     - 6.327
-     - 0.609
+     - 10.204
+     - 6.129
+     - 0.677
    * - registers
-     - 23.101
-     - 13.967
-     - 1.217
+     - 22.627
+     - 13.761
+     - 1.207
    * - logic
-     - 1.793
-     - 0.936
-     - 0.083
+     - 1.722
+     - 0.901
+     - 0.077
    * - standard cells
-     - 35.335
-     - 21.230
-     - 1.909
+     - 34.553
+     - 20.790
+     - 1.960
    * - of which leakage
-     - 0.140
-     - 0.145
-     - 0.159
+     - 0.134
+     - 0.139
+     - 0.152
    * - SRAMs by enable duty (estimate)
-     - 1.107
-     - 0.554
+     - 1.113
+     - 0.557
      - 0.000
    * - total (estimate)
-     - 36.442
-     - 21.783
-     - 1.909
+     - 35.666
+     - 21.347
+     - 1.960
 
 The registers take about two thirds of the standard-cell power. The block
-holds 24,203 flops, and each lane's coefficient store alone keeps 256
+holds 23,833 flops, and each lane's coefficient store alone keeps 256
 levels of 16 bits in them. The logic takes about 5%. Its activity comes
 from a simulation without cell delays, so glitches are not counted. With
 both lanes busy throughout, full load is 1.66 times one lane's standard-cell
-power: the second lane adds 14.1 mW to the 21.2 mW of one lane with the
+power: the second lane adds 13.8 mW to the 20.8 mW of one lane with the
 shared units.
 
-The 1,610 spare cells are inside these figures. With their inputs tied they
+The 1,645 spare cells are inside these figures. With their inputs tied they
 draw leakage and, in their flops' clock pins, part of the gated clocks'
-power: 0.221 mW at full load (0.186 mW in the spares themselves and 0.035
-mW in the spare flops' clock pins), 0.63% of the standard cells, 0.12 mW
+power: 0.227 mW at full load (0.191 mW in the spares themselves and 0.036
+mW in the spare flops' clock pins), 0.66% of the standard cells, 0.13 mW
 with one lane busy and 0.0006 mW idle, when their gated clocks stop.
 
 SRAM power
@@ -164,14 +164,14 @@ SRAM power
    * - ``gen_lane[0].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 82.44%
-     - 82.47%
+     - 83.02%
+     - 82.88%
      - 0
    * - ``gen_lane[0].u_lane.u_coder.u_out_ram``
      - fakeram_256x64
      - 1.2
-     - 2.28%
-     - 2.29%
+     - 2.30%
+     - 2.30%
      - 0
    * - ``gen_lane[0].u_lane.u_neighbor.u_line_ram``
      - fakeram_256x128
@@ -182,7 +182,7 @@ SRAM power
    * - ``gen_lane[1].u_lane.u_coder.u_ctx_ram``
      - fakeregfile_64x64
      - 0.6
-     - 82.75%
+     - 82.95%
      - 0
      - 0
    * - ``gen_lane[1].u_lane.u_coder.u_out_ram``
@@ -200,8 +200,8 @@ SRAM power
    * - ``u_in_fifo.u_ram``
      - fakeram_256x64
      - 1.2
-     - 4.69%
-     - 2.43%
+     - 4.75%
+     - 2.45%
      - 0
    * - ``u_rewriter.u_param_ram``
      - fakeram7_64x256
@@ -234,16 +234,16 @@ The block has two lanes, so one busy lane may take at most 72% of full load.
      - Limit
      - Result
    * - idle standard-cell power over full-load standard-cell power
-     - 1.909 / 35.335 = 5.4%
+     - 1.960 / 34.553 = 5.7%
      - 15%
      - pass
    * - one lane over full load, SRAMs included (estimate)
-     - 21.783 / 36.442 = 59.8%
+     - 21.347 / 35.666 = 59.9%
      - 72%
      - pass
 
 The one-lane share rests little on the SRAM estimates: without them it
-would read 60.1%.
+would read 60.2%.
 
 
 Static IR drop
@@ -252,9 +252,9 @@ Static IR drop
 Sign-off's ``ir`` check solves the grid of each rail from the 72 feed points
 under the bump pads down to every cell, at the power of its own full-load
 run on the same layout, read over the same window as above. That run gives
-65.70 mW at TT: 35.34 mW of standard cells (clock tree 10.19, registers
-23.38, logic 1.77) and 30.36 mW of macros. The macro figure is the kit's
-placeholder power, 22.56 mW (34.3% of the total), which the instance list
+65.40 mW at TT: 35.00 mW of standard cells (clock tree 9.97, registers
+23.33, logic 1.70) and 30.40 mW of macros. The macro figure is the kit's
+placeholder power, 22.60 mW (34.6% of the total), which the instance list
 gives, plus the specification's flat estimates, 7.80 mW (11.9%), which the
 limits file adds to each macro. So it is far above the duty-weighted
 1.11 mW above, and the drop is an estimate that errs high. Static drop
@@ -266,23 +266,23 @@ measured one.
    :widths: 12 22 22 22 22
 
    * - Rail
-     - At full load (65.70 mW)
+     - At full load (65.40 mW)
      - At 1.25 times full load
      - Limit at 1.25 times
      - Worst point
    * - VDD
-     - 1.799% (12.6 mV of 0.70 V)
+     - 1.796% (12.6 mV of 0.70 V)
      - 2.25% (15.7 mV)
      - 3%
      - lane 0's context register file, (7.204, 177.312)
    * - VSS
-     - 1.415% (9.91 mV)
+     - 1.418% (9.93 mV)
      - 1.77% (12.4 mV)
      - 3%
      - lane 1's context register file, (282.820, 48.096)
 
 The worst points are the context register files, the macros that draw the
-most current (5.04 and 5.05 mW, of which 4.44 and 4.45 mW is the kit's
+most current (5.05 and 5.06 mW, of which 4.45 and 4.46 mW is the kit's
 placeholder figure). Lane 0's lies in the northwest corner of the die,
 about 57 um from the centre of the nearest VDD bump at (21.830, 122.335)
 um. Over both context register files the M5 straps stand every 1.8 um
@@ -295,7 +295,7 @@ The 900 MHz grade
 =================
 
 The grade's figures come from the same checks on its own layout of commit
-046a352 (``make g900-checks``), with the bench's windows at 1.111 ns and
+eb786e8 (``make g900-checks``), with the bench's windows at 1.111 ns and
 the grade's SRAM estimates (1.35 mW and 0.675 mW, 8.775 mW with every
 enable high). The ``workload`` window runs from 1,470 to 94,834 ns
 (84,036 core cycles), in which each lane is busy in 99.90% of the cycles,
@@ -310,53 +310,53 @@ and lane 0 is busy in 99.87% of the ``one_lane`` window.
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 11.787
-     - 7.292
-     - 0.669
+     - 11.474
+     - 6.963
+     - 0.698
    * - registers
-     - 26.475
-     - 15.925
-     - 1.359
+     - 25.918
+     - 15.728
+     - 1.366
    * - logic
-     - 2.012
-     - 1.059
-     - 0.115
+     - 1.977
+     - 1.037
+     - 0.095
    * - standard cells
-     - 40.274
-     - 24.276
-     - 2.144
+     - 39.370
+     - 23.728
+     - 2.159
    * - of which leakage
-     - 0.178
-     - 0.182
-     - 0.196
+     - 0.156
+     - 0.161
+     - 0.174
    * - SRAMs by enable duty (estimate)
-     - 1.246
-     - 0.623
+     - 1.251
+     - 0.626
      - 0.000
    * - total (estimate)
-     - 41.520
-     - 24.899
-     - 2.144
+     - 40.621
+     - 24.355
+     - 2.159
 
-Idle takes 5.3% of the full-load standard-cell power and one busy lane 60.0%
+Idle takes 5.5% of the full-load standard-cell power and one busy lane 60.0%
 of full load with the SRAMs, against 15% and 72%. The SRAM enable duties are
 those of the block within 0.05 points, and lane 1's macros and every macro
-in ``idle`` have no enable high. The 1,610 spare cells take 0.249 mW at full
-load. The grade's whole sign-off run read 74.30 mW at full load (an
-estimate, with the SRAMs as in the block's run) and a static drop of 2.03%
-on ``VDD`` and 1.59% on ``VSS``, within the 2.4% bar.
+in ``idle`` have no enable high. The 1,645 spare cells take 0.250 mW at full
+load. The grade's whole sign-off run read 73.87 mW at full load (an
+estimate, with the SRAMs as in the block's run) and a static drop of 2.04%
+on ``VDD`` and 1.60% on ``VSS``, within the 2.4% bar.
 
 
 The three-lane derivative
 =========================
 
 The derivative's figures come from the same checks on its own layout of
-commit 046a352 (``make lane3-checks``), with three-lane cases and the
+commit eb786e8 (``make lane3-checks``), with three-lane cases and the
 800 MHz SRAM estimates (10.8 mW for the eleven macros with every enable
 high). The three lanes of ``workload`` carry 84,712, 84,838 and 84,715
-bins and are busy in 99.99%, 99.51% and 99.87% of its 84,835 cycles, and
+bins and are busy in 99.99%, 99.59% and 99.87% of its 83,659 cycles, and
 lane 0 carries all 254,265 bins of ``one_lane``, busy in 99.87% of its
-256,913 cycles.
+254,816 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -367,43 +367,43 @@ lane 0 carries all 254,265 bins of ``one_lane``, busy in 99.87% of its
      - ``one_lane``
      - ``idle``
    * - clock tree
-     - 15.395
-     - 7.124
-     - 0.685
+     - 15.911
+     - 7.708
+     - 0.733
    * - registers
-     - 33.205
-     - 14.981
-     - 1.315
+     - 32.336
+     - 14.681
+     - 1.307
    * - logic
-     - 2.749
-     - 1.024
-     - 0.103
+     - 2.613
+     - 0.933
+     - 0.107
    * - standard cells
-     - 51.350
-     - 23.128
-     - 2.102
+     - 50.860
+     - 23.322
+     - 2.147
    * - of which leakage
      - 0.193
      - 0.203
-     - 0.213
+     - 0.216
    * - SRAMs by enable duty (estimate)
-     - 1.659
-     - 0.554
+     - 1.670
+     - 0.557
      - 0.000
    * - total (estimate)
-     - 53.008
-     - 23.682
-     - 2.102
+     - 52.530
+     - 23.879
+     - 2.147
 
-Idle takes 4.1% of the full-load standard-cell power and one busy lane 44.7%
+Idle takes 4.2% of the full-load standard-cell power and one busy lane 45.5%
 of full load with the SRAMs, against 15% and the three-lane bar of 55%. Each
-busy lane beyond the first adds about 14.1 mW of standard-cell power at full
+busy lane beyond the first adds about 13.8 mW of standard-cell power at full
 load, as the block's second lane does. No enable of the macros of lanes 1
 and 2 is high in ``one_lane``, and none at all in ``idle``. The 2,135 spare
-cells take 0.289 mW at full load. The derivative's whole sign-off run on the
-same layout read 93.74 mW at full load, with the SRAMs at the kit's
+cells take 0.285 mW at full load. The derivative's whole sign-off run on the
+same layout read 93.85 mW at full load, with the SRAMs at the kit's
 placeholder power plus their flat estimates (an estimate), and a static drop
-of 1.63% (at lane 2's context register file) on ``VDD`` and 1.82% (at lane
+of 1.61% (at lane 2's context register file) on ``VDD`` and 1.82% (at lane
 0's context register file) on ``VSS``, within the 2.4% bar at full load.
 
 
