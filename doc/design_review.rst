@@ -573,7 +573,7 @@ layout gave SIGNOFF PASS (run record of the derivative).
        (commit 2c5ab50) before any shared script changed for three lanes.
      - ``make release-defs`` at commit 448aa80 (tag v1.4), with the hashes
        of releases 1.1 to 1.3 in runs/release_defs.sha256. The repaired
-       sources of rows F1 to F4 change every layout, so later commits
+       sources of rows F1 to F6 change every layout, so later commits
        rebuild the releases only at their tags.
    * - L3
      - The bench's directed error units loop over lanes 0 and 1, the

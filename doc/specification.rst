@@ -265,11 +265,13 @@ in these steps.
    RBSP byte of the output and the rewriter only frames it.
 3. The parser decodes slice_data at one element per cycle, and in residual
    blocks one level or one run_before per cycle, using nC from the neighbor
-   unit. The trailing ones' signs are read with coeff_token.
-   Coefficients go into the coefficient store and block headers into the
-   element stream. The four interleaved 4x4 CAVLC blocks of an 8x8 transform
-   block are merged into one 64-coefficient block (position 4i + k for
-   coefficient i of 4x4 block k).
+   unit. The trailing ones' signs are read with coeff_token, and no
+   run_before is read once the zeros are used up. Levels go into the
+   coefficient store as they are decoded, their positions follow as bitmap
+   bits, and block headers go into the element stream. The four
+   interleaved 4x4 CAVLC blocks of an 8x8 transform block are merged into
+   one 64-coefficient block (position 4i + k for coefficient i of 4x4
+   block k).
 4. The neighbor unit works at the parser's macroblock and computes all
    neighbor-dependent context increments there (mb_skip_flag, mb_type, the CBP
    bins, intra_chroma_pred_mode, ref_idx, mvd, coded_block_flag,
