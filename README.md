@@ -18,17 +18,22 @@ three-lane part with eleven macros in a larger outline of its own.
 ## Status
 
 The block, the 900 MHz grade and the three-lane derivative are built by
-`make` from the sources of commit 046a352, which carry the repairs of five
-faults that every release up to 1.4 has (design review, rows F1 to F5; run
-records "Repairs: 8x8-transform throughput, stop bit and scan_en budget" and
-"Repair: lane throughput on dense I slices with little chroma"):
+`make` from the RTL of commit eb786e8 and the flow of commit 0a8ddb4
+(whose ECO stage repairs hold below 5 ps), which carry the repairs of six
+faults that every release up to 1.4 has (design review, rows F1 to F6; run
+records "Repairs: 8x8-transform throughput, stop bit and scan_en budget",
+"Repair: lane throughput on dense I slices with little chroma" and "Repair:
+lane throughput with heavy luma and thin chroma"):
 
 * Dense I slices on the 8x8 transform fell below 0.9 bins per busy cycle,
-  down to 0.78 with dense chroma and 0.85 with little chroma. The parser now
-  has a 16-entry element queue in which each state waits only for the room
-  it needs, writes each coefficient in the cycle that reads its run_before,
-  reads the trailing ones' signs with coeff_token, and queues intra
-  prediction modes four to an entry.
+  down to 0.78 with dense chroma, 0.85 with little chroma and 0.89 with
+  heavy luma and thin chroma. The parser now has a 16-entry element queue
+  in which each state waits only for the room it needs, reads the trailing
+  ones' signs with coeff_token, queues intra prediction modes four to an
+  entry, and writes each level to the coefficient store as it is decoded,
+  with the positions following as bitmap bits, so a dense block costs about
+  a cycle a coefficient. The store keeps each 4x4 part of an 8x8 block in
+  a slot of its own, so a part is written as soon as a slot is free.
 * A NAL unit whose RBSP ends in zero bytes, as one cut by a channel-switch
   beat can, was read past its rbsp_stop_one_bit. The bit reader now keeps
   the place of the last 1 bit over every word.
@@ -37,14 +42,14 @@ records "Repairs: 8x8-transform throughput, stop bit and scan_en budget" and
   check-scan-enable` times it to every SE pin.
 * The full-load case that measures the throughput goal is dense I slices
   (x264 at QP 24, about 1,007 bins a macroblock, 75% of them on the 8x8
-  transform), and `make check-throughput-8x8` holds five crafted dense cases
-  to the same 0.9, among them slices with little or empty chroma.
+  transform), and `make check-throughput-8x8` holds six crafted dense cases
+  to the same 0.9, among them slices with little, thin or empty chroma.
 
-The block's layout of commit 046a352 gave **SIGNOFF PASS** in its whole
+The block's layout of commit eb786e8 gave **SIGNOFF PASS** in its whole
 run, `signoff run signoff/willamette_etx.toml -j 8 --record` (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), with setup +126.9 ps at SS, hold +9.4 ps at FF, IR 1.80% and
-1.42%, 65.7 mW at full load and `lane_bin_rate` 0.9855. Its own checks
+applicable), with setup +54.5 ps at SS, hold +11.1 ps at FF, IR 1.80% and
+1.42%, 65.4 mW at full load and `lane_bin_rate` 0.9929. Its own checks
 (`make checks check-views`) passed on the same build. The block's RTL is
 release 1.1's function, which the locked testbench holds: REVISION 0x11,
 and CONTROL[1] is ignored.
@@ -53,15 +58,18 @@ The 900 MHz grade and the three-lane derivative were built from the same
 sources by the same `make` and gave **SIGNOFF PASS** in their whole runs:
 the grade (`signoff run signoff/willamette_etx_900.toml -j 8 --record`, 29
 checks passed, with `frozen` finding its ports, pins, pin order and outline
-equal to the block's) with setup +64.9 ps at 1.111 ns, hold +7.9 ps, IR
-2.03% and 1.59% and 74.3 mW, and the derivative (`signoff run
-signoff/willamette_etx_3lane.toml -j 5 --record`, 28 passed) with setup
-+46.9 ps, hold +10.4 ps, IR 1.63% and 1.82%, 93.7 mW and `lane_bin_rate`
-0.9849. The own checks of both passed on the same build. No release run
-and no clean-checkout `make signoff` was made of these layouts.
+equal to the block's) with setup +81.4 ps at 1.111 ns, hold +10.7 ps, IR
+2.04% and 1.60% and 73.9 mW, and the derivative (`signoff run
+signoff/willamette_etx_3lane.toml -j 10 --record`, 28 passed) with setup
++43.1 ps, hold +9.2 ps, IR 1.61% and 1.82%, 93.9 mW and `lane_bin_rate`
+0.9927. The own checks of both passed on the same build. No release run
+and no clean-checkout `make signoff` was made of these layouts. `.ci/run`
+in a clean clone of commit 821e8b3 with HOME unset passed 30 of 30 steps;
+the later commits are records, documents and pictures.
 
-Releases 1.1 to 1.4 (tags v1.1 to v1.4) carry the faults of rows F1 and F3 to F5, and measured
-the throughput goal on the old full-load case. Their layouts are not built
+Releases 1.1 to 1.4 (tags v1.1 to v1.4) carry the faults of rows F1 and
+F3 to F6, and measured the throughput goal on the old full-load case.
+Their layouts are not built
 from this commit: the metal revision 0x12 of release 1.2 was a metal-only
 change on release 1.1's layout, and its stage (flow/metal_eco.tcl, the
 eco-* targets of eco/eco.mk and signoff/willamette_etx_eco.toml) stays in
@@ -70,7 +78,7 @@ release-defs` rebuilds releases 1.1 to 1.4 and checks their final DEFs
 against runs/release_defs.sha256, and `make signoff` signs them off; every
 one of them passed its release run from a clean checkout there (run record
 "Three-lane derivative and release 1.4", section "Clean checkout"). The
-layouts of commit 046a352 keep REVISION 0x11, 0x21 and 0x31 (Known
+layouts of commit eb786e8 keep REVISION 0x11, 0x21 and 0x31 (Known
 weaknesses).
 
 Each figure below names the run it comes from; the runs are recorded in
@@ -82,29 +90,29 @@ plus those flat figures) are estimates.
 
 | target | limit | the block | 900 MHz grade | three lanes | run |
 |---|---|---|---|---|---|
-| setup at 800 MHz (900 MHz for the grade), SS | slack >= 0 | func +0.1269 ns, shift +0.3970 ns | func +0.0649 ns at 1.111 ns, shift +0.4303 ns | func +0.0469 ns, shift +0.3236 ns | whole run |
-| hold, SS, TT and FF | slack >= 0 | +0.0094 ns worst (FF); +0.0136 ns SS, +0.0128 ns TT | +0.0079 ns worst (FF); +0.0218 ns SS, +0.0140 ns TT | +0.0104 ns worst (FF); +0.0251 ns SS, +0.0170 ns TT | whole run |
-| clock slew, skew, port skew | 60 ps, sign-off limits | 33.7 ps, 16.1 ps, 9.6 ps; all passed | 34.8 ps, 20.8 ps, 12.0 ps (limit 55.6 ps); all passed | 36.4 ps, 20.6 ps, 12.4 ps; all passed | whole run |
+| setup at 800 MHz (900 MHz for the grade), SS | slack >= 0 | func +0.0545 ns, shift +0.3211 ns | func +0.0814 ns at 1.111 ns, shift +0.4538 ns | func +0.0431 ns, shift +0.3390 ns | whole run |
+| hold, SS, TT and FF | slack >= 0 | +0.0111 ns worst (FF); +0.0319 ns SS, +0.0191 ns TT | +0.0107 ns worst (FF); +0.0253 ns SS, +0.0170 ns TT | +0.0092 ns worst (FF); +0.0250 ns SS, +0.0169 ns TT | whole run |
+| clock slew, skew, port skew | 60 ps, sign-off limits | 37.6 ps, 22.0 ps, 11.4 ps; all passed | 39.0 ps, 18.1 ps, 9.9 ps (limit 55.6 ps); all passed | 40.0 ps, 19.5 ps, 11.1 ps; all passed | whole run |
 | router violations, DRC, LVS | none | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | 0 router violations; DRC 0 judged markers on 120 of 600 windows; LVS passed | 0 router violations; DRC 0 judged markers on 168 of 840 windows; LVS passed | whole run |
-| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.80%, VSS 1.42% (estimate) | VDD 2.03%, VSS 1.59% (estimate) | VDD 1.63%, VSS 1.82% (estimate) | whole run |
-| RTL against the final netlist | proved | all seven items passed; 592 of 73,801 compare points by random cycles | all seven items passed; 838 of 74,938 compare points by random cycles | all seven items passed; 1,137 of 105,831 compare points by random cycles | whole run |
-| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9855 on `workload`; 0.9653, 0.9604, 0.9717, 0.9339 and 0.9128 on `dense_8x8`, `dense_8x8_light`, `dense_mixed_light`, `dense_8x8_empty_ac` and `dense_8x8_heavy_luma` | 0.9855 on `workload` (the same RTL front as the block) | 0.9849 on `workload`; the five dense cases pass at three lanes, lowest 0.9100 (`dense_8x8_heavy_luma`) | whole run (bench `workload`), `make check-throughput-8x8` at commit 046a352 |
-| every lane busy at full load | >= 95% of the power window | 99.99% on each lane | 99.90% on each lane (gate level, own check) | 99.99%, 99.51% and 99.87% on lanes 0 to 2 | whole run, bench `workload` |
+| static IR drop per rail | <= 2.4% at full load (3% at 1.25x) | VDD 1.80%, VSS 1.42% (estimate) | VDD 2.04%, VSS 1.60% (estimate) | VDD 1.61%, VSS 1.82% (estimate) | whole run |
+| RTL against the final netlist | proved | all seven items passed; 781 of 72,774 compare points by random cycles | all seven items passed; 606 of 73,828 compare points by random cycles | all seven items passed; 819 of 104,271 compare points by random cycles | whole run |
+| lane throughput on dense I slices | >= 0.9 bins per busy cycle | 0.9929 on `workload`; 0.9856, 0.9917, 0.9927, 0.9669, 0.9798 and 0.9696 on `dense_8x8`, `dense_8x8_light`, `dense_mixed_light`, `dense_8x8_empty_ac`, `dense_8x8_heavy_luma` and `dense_8x8_thin_chroma` | 0.9929 on `workload` (the same RTL front as the block) | 0.9927 on `workload`; the six dense cases pass at three lanes, lowest 0.9669 (`dense_8x8_empty_ac`) | whole run (bench `workload`), `make check-throughput-8x8` at commit eb786e8 |
+| every lane busy at full load | >= 95% of the power window | 99.99% on each lane | 99.90% on each lane | 99.99%, 99.59% and 99.87% on lanes 0 to 2 | whole run, bench `workload` |
 | gate-level bench runs | all pass | 24 of 24 | 24 of 24 | 24 of 24 | whole run |
-| coverage (lines, branches) | >= 90% | 98.0%, 96.3% | 98.0%, 96.3% | 98.1%, 96.3% | whole run |
+| coverage (lines, branches) | >= 90% | 98.2%, 96.4% | 98.2%, 96.4% | 98.2%, 96.4% | whole run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | whole run |
-| `scan_en` through its tree to every SE pin, func, SS | slack >= 0 (715 ps inside at 800 MHz) | 24,216 pins, tree 432.4 ps, slack +168.8 ps | 24,595 pins, tree 321.7 ps, slack +111.3 ps at 1.111 ns | 34,775 pins, tree 430.3 ps, slack +138.9 ps | `make check-scan-enable` |
+| `scan_en` through its tree to every SE pin, func, SS | slack >= 0 (715 ps inside at 800 MHz) | 23,846 pins, tree 432.3 ps, slack +169.7 ps | 24,225 pins, tree 316.6 ps, slack +121.2 ps at 1.111 ns | 34,220 pins, tree 400.4 ps, slack +182.4 ps | `make check-scan-enable` |
 | NAL unit ending in zero bytes after its stop bit | as the model | `stop_bit` passes | the same RTL | `stop_bit` passes at three lanes | CI |
-| SLVT share of cells | <= 28% | 4.1% | 4.6% | 2.9% | `make check-vt` |
-| idle standard-cell power | <= 15% of full load | 5.4% | 5.3% | 4.1% | `make check-power` |
-| one lane busy | <= 72% of full load (55% at three lanes) | 59.8% (estimate) | 60.0% (estimate) | 44.7% (estimate) | `make check-power` |
-| total power at full load, TT | recorded | 65.7 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | 74.3 mW (estimate) | 93.7 mW (estimate) | whole run |
+| SLVT share of cells | <= 28% | 3.3% | 3.9% | 3.4% | `make check-vt` |
+| idle standard-cell power | <= 15% of full load | 5.7% | 5.5% | 4.2% | `make check-power` |
+| one lane busy | <= 72% of full load (55% at three lanes) | 59.9% (estimate) | 60.0% (estimate) | 45.5% (estimate) | `make check-power` |
+| total power at full load, TT | recorded | 65.4 mW, SRAMs at the kit's placeholder power plus their flat estimates (estimate) | 73.9 mW (estimate) | 93.9 mW (estimate) | whole run |
 | no SRAM enable on an idle lane | none in simulation | 0% duty in `idle`; RTL assertions in every run | 0% duty in `idle` | 0% duty in `idle` on all three lanes | bench, `make check-power` |
-| starting utilization over the L | 53% (two points) | 54.3% at the floorplan, 60.3% placed | 54.7%, 60.7% placed | 54.5%, 60.5% placed | `make check-floorplan` |
+| starting utilization over the L | 53% (two points) | 53.9% at the floorplan, 59.7% placed | 54.6%, 60.5% placed | 54.0%, 60.0% placed | `make check-floorplan` |
 | die area | <= 56,570 um² (frozen outline) | 56,566 um² | 56,566 um², the block's pins and outline | 79,259 um² (limit 90,000 um²) | whole run, `goals` |
 | above-row record at context selection | <= 5 cycles after a macroblock starts | RTL assertion, never fired in the bench | the same | the same | bench |
-| planned size | about 111,000 cells (ceiling 100,000, size check 1.5 times) | 118,596 synthesized cells, 24,203 of them registers | 120,566 synthesized cells | 172,229 synthesized cells (plan 165,000, ceiling 330,000) | whole run, `size` |
-| spare cells | every cell within about 30 um of an island | 46 islands of 35, farthest cell 28.9 um | 46 islands, 28.9 um | 61 islands, 28.6 um | `make check-floorplan` |
+| planned size | about 111,000 cells (ceiling 100,000, size check 1.5 times) | 118,484 synthesized cells, 23,833 of them registers | 120,437 synthesized cells | 171,082 synthesized cells (plan 165,000, ceiling 330,000) | whole run, `size` |
+| spare cells | every cell within about 30 um of an island | 47 islands of 35, farthest cell 28.9 um | 47 islands, 28.9 um | 61 islands, 28.6 um | `make check-floorplan` |
 | revision field | changeable by metal alone | ID 0x4554_5811 | ID 0x4554_5821 | ID 0x4554_5831 | bench `registers` |
 | error counter clear (CONTROL[1]) | as the interface specifies | bit ignored (release 1.1's function) | `registers +then=error_clear` passes | `registers +then=error_clear` passes | CI |
 
@@ -113,18 +121,25 @@ Power, IR drop and the hand-off views are described in
 
 ### Known weaknesses
 
-* The layouts of commit 046a352 read the same REVISION as the faulty
+* The layouts of commit eb786e8 read the same REVISION as the faulty
   releases they replace (0x11, 0x21 and 0x31), so software cannot tell a
   repaired part from a faulty one by ID. The locked testbench holds REVISION 0x11 and
   ignores CONTROL[1] for the block, so the block is release 1.1's function
   without release 1.2's error counter clear; a two-lane part with the clear
   would be a build of the patched copy, which was not made here.
-* The lane rate keeps about 1% of margin on dense I slices with heavy luma
-  and little chroma (`dense_8x8_heavy_luma`, 0.9128 at two lanes and
-  0.9100 on the derivative's third lane), where the parse of a held 8x8
-  luma residual outlasts the chroma that overlaps it. More margin would
-  need a larger coefficient store, which the frozen outline has no room
-  for (starting utilization 54.7% on the grade against 55%).
+* The lane rate keeps about 3% of margin on the slowest committed dense
+  case, `dense_8x8_empty_ac` (0.9669 at two and three lanes), and about
+  4% on scratch slices built for the run record with small levels or
+  nearly full luma blocks (0.9596 and 0.9600, not in the committed bench).
+  In dense 8x8 macroblocks the last luma block's parts still wait for the
+  chroma before them to leave the sixteen-slot store, and a larger store
+  would not fit the frozen outline (starting utilization 54.6% on the grade
+  against 55%).
+* The parser reads its trailing-one signs past their end (index 3 of three)
+  in cycles that write no level, so the value is never used, but synthesis
+  warns of the read (SV-276) and may pick any value there. The equivalence
+  job therefore lets an x of the RTL stand for any value (tools/README.rst).
+  A four-entry register would remove the read at the next RTL change.
 * The parser's element queue works only at a power-of-two depth: a copy
   at 12 entries overran (run record of the lane-front repair). The design
   uses 16.
@@ -145,17 +160,18 @@ Power, IR drop and the hand-off views are described in
   emulation prevention byte after a single final zero byte that follows
   one (RBSP 00 00 00 becomes 00 00 03 00 03), which a decoder reads as
   data, for copies of NAL units that were already cut.
-* The layouts of commit 046a352 are not drop-ins for the releases: the
+* The layouts of commit eb786e8 are not drop-ins for the releases: the
   stream pins of the block moved along their edges from release 1.1's and
   1.2's places, and the derivative's from release 1.4's, because the pins follow the new
   placement (integration notes). The grade keeps the block's pins.
-* Hold slack is 9.4 ps at FF on the block and 10.4 ps on the derivative,
-  both on scan paths into the coefficient store, and +0.0079 ns worst (FF); +0.0218 ns SS, +0.0140 ns TTNOTE, with no
-  hold ECO. A chip's flat timing may read hold inside a block a few
-  picoseconds worse.
-* The `rtl` check rests 592 of 73,801 compare points on 20,000 random
-  cycles instead of a proof (1,137 of 105,831 on the derivative, all seven items passed; 838 of 74,938 compare points by random cyclesNOTE),
-  most of them the coder's `init_pre_states`.
+* Hold slack is 11.1 ps at FF on the block, 10.7 ps on the grade and
+  9.2 ps on the derivative, on scan paths between neighbouring flops.
+  The block left routing at +0.2 ps and reached that figure only by the
+  ECO stage's hold repair, which now runs below a 5 ps margin. A chip's
+  flat timing may read hold inside a block a few picoseconds worse.
+* The `rtl` check rests 781 of 72,774 compare points on 20,000 random
+  cycles instead of a proof (606 of 73,828 on the grade, 819 of 104,271 on the
+  derivative), most of them the coder's context initialization.
 * Sign-off's DRC runs on 120 of the die's 600 windows (168 of 840 on the
   derivative); the other windows were not checked.
 * Four mutants of the main draw survive (26 of 30 caught, the bar), three
@@ -193,7 +209,7 @@ The test command, which CI runs on every landing:
 
 It runs the sign-off checks lock, design, bench, coverage and mutants, the
 reference-model and stream tests, the unit benches, the `stop_bit` bench
-case and the throughput check on the five dense cases with their bad
+case and the throughput check on the six dense cases with their bad
 inputs, the
 metal revision's patch (a source step of both derivatives) with its
 `error_clear` run and changed unit benches, the bad-input cases of the
